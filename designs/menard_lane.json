@@ -1,0 +1,71 @@
+{
+  "top": "menard_lane",
+  "files": [
+    "rtl/menard_clock_gate.sv",
+    "rtl/menard_reset_sync.sv",
+    "rtl/menard_sram_prev.sv",
+    "rtl/menard_sram_table.sv",
+    "rtl/menard_lane_input.sv",
+    "rtl/menard_lane_control.sv",
+    "rtl/menard_ring.sv",
+    "rtl/menard_prev_store.sv",
+    "rtl/menard_context.sv",
+    "rtl/menard_context_fetch.sv",
+    "rtl/menard_prob_stage.sv",
+    "rtl/menard_range_stage.sv",
+    "rtl/menard_low_stage.sv",
+    "rtl/menard_packer.sv",
+    "rtl/menard_coder.sv",
+    "rtl/menard_lane.sv"
+  ],
+  "inc": [],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/menard_model.py",
+  "platform": "ihp-sg13g2",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    }
+  ],
+  "bench": {
+    "top": "menard_lane_tb",
+    "files": [
+      "tb/menard_lane_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/menard_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  }
+}
