@@ -1,0 +1,358 @@
+# Menard-CMP test cases
+
+import random
+from dataclasses import dataclass
+from pathlib import Path
+
+from menard_lane import (COLUMNS, FRAME_PIXELS, RADIUS_COUNT, ArithmeticEncoder,
+                         LaneConfig, LaneEncoder, suffix_of)
+from menard_packet import LANES
+
+GENERATOR = "model/menard_model.py cases"
+
+CENTER_X = 0x010
+CENTER_Y = 0x014
+RADIUS_SQ = 0x020
+KEY_INTERVAL = 0x00C
+FRAME_COUNT = 0x008
+
+
+class CaseError(Exception):
+    pass
+
+
+@dataclass
+class Case:
+    name: str
+    config: LaneConfig
+    frame_count: int
+    lanes: list
+
+
+def beam_config(key_interval, center=1016):
+    # Rings every 4 pixels from the beam centre, in 1/16 pixel squared
+    radii = [(64 * (index + 1)) ** 2 for index in range(RADIUS_COUNT)]
+    return LaneConfig(center, center, radii, key_interval)
+
+
+def radius_of(lane, pixel, center=63.5):
+    x = COLUMNS * lane + pixel % COLUMNS
+    y = pixel // COLUMNS
+    return ((x - center) ** 2 + (y - center) ** 2) ** 0.5
+
+
+def skewed_count(rng, radius=99.0):
+    # Saturate part of the direct beam, since the detector counts it at full rate
+    if radius < 5.0:
+        return 255 if rng.random() < 0.3 else rng.randint(128, 254)
+    draw = rng.random()
+    if draw < 0.62:
+        return 1
+    if draw < 0.84:
+        return 2
+    if draw < 0.92:
+        return 3
+    if draw < 0.98:
+        return rng.randint(4, 15)
+    return 255 if draw > 0.997 else rng.randint(16, 254)
+
+
+def weighted_pixels(rng, lane, hits):
+    # Draw positions without replacement, denser towards the beam
+    keys = []
+    for pixel in range(FRAME_PIXELS):
+        weight = 1.0 / (1.0 + (radius_of(lane, pixel) / 24.0) ** 2)
+        keys.append((rng.random() ** (1.0 / weight), pixel))
+    keys.sort(reverse=True)
+    return sorted(pixel for _, pixel in keys[:hits])
+
+
+def uniform_pixels(rng, hits):
+    return sorted(rng.sample(range(FRAME_PIXELS), hits))
+
+
+def diffraction_frame(rng, lane, hits, hot=2):
+    counts = [0] * FRAME_PIXELS
+    pixels = weighted_pixels(rng, lane, hits)
+    for pixel in pixels:
+        counts[pixel] = skewed_count(rng, radius_of(lane, pixel))
+
+    # Add hot pixels so that every lane sees full scale
+    for pixel in rng.sample(pixels, min(hot, len(pixels))):
+        counts[pixel] = 255
+    return counts
+
+
+def workload_case():
+    rng = random.Random(4101)
+    frames = 8
+    lanes = [[diffraction_frame(rng, lane, 1024) for _ in range(frames)] for lane in range(LANES)]
+    return Case("workload", beam_config(4), frames, lanes)
+
+
+def band_frame(rng, first_row, last_row):
+    counts = [0] * FRAME_PIXELS
+    for pixel in range(first_row * COLUMNS, (last_row + 1) * COLUMNS):
+        counts[pixel] = rng.randint(129, 255)
+    return counts
+
+
+def quiet_frame(rng):
+    counts = [0] * FRAME_PIXELS
+    for pixel in uniform_pixels(rng, 1024):
+        counts[pixel] = 1 if rng.random() < 0.8 else 2
+    return counts
+
+
+def litband_case():
+    rng = random.Random(4102)
+    lanes = []
+    for _ in range(LANES):
+        lanes.append([band_frame(rng, 48, 79), band_frame(rng, 96, 127),
+                      band_frame(rng, 0, 31), quiet_frame(rng)])
+    return Case("litband", beam_config(0), 4, lanes)
+
+
+def disk_case():
+    rng = random.Random(4103)
+    order = sorted(((2 * x - 127) ** 2 + (2 * y - 127) ** 2, y, x)
+                   for y in range(128) for x in range(128))
+    disk = {(x, y) for _, y, x in order[:4096]}
+    lanes = [[] for _ in range(LANES)]
+    for _ in range(4):
+        for lane in range(LANES):
+            counts = [0] * FRAME_PIXELS
+            for pixel in range(FRAME_PIXELS):
+                if (COLUMNS * lane + pixel % COLUMNS, pixel // COLUMNS) in disk:
+                    counts[pixel] = skewed_count(rng, radius_of(lane, pixel))
+            lanes[lane].append(counts)
+    return Case("disk", beam_config(0), 4, lanes)
+
+
+def key1_case():
+    rng = random.Random(4104)
+    heads = [[3, 0, 1, 0], [0, 7, 0, 0], [255, 0, 0, 2], [0, 0, 2, 0]]
+    tails = [[0, 0, 1, 0, 0, 0, 0, 9], [0, 2, 0, 0, 1, 0, 0, 255],
+             [0, 0, 0, 0, 0, 0, 0, 1], [4, 0, 0, 0, 3, 0, 0, 128]]
+    lanes = [[] for _ in range(LANES)]
+    for frame in range(4):
+        for lane in range(LANES):
+            counts = [0] * FRAME_PIXELS
+            for pixel in uniform_pixels(rng, 1024):
+                counts[pixel] = skewed_count(rng)
+
+            # Isolate the frame's first and last pixels, which sit in ring 11 with no neighbours
+            for pixel in range(4):
+                counts[pixel] = heads[frame][pixel]
+                counts[COLUMNS + pixel] = 0
+            for index in range(8):
+                counts[FRAME_PIXELS - 8 + index] = tails[frame][index]
+                counts[FRAME_PIXELS - COLUMNS - 8 + index] = 0
+            counts[FRAME_PIXELS - 9] = 0
+            lanes[lane].append(counts)
+    return Case("key1", beam_config(1), 4, lanes)
+
+
+COUNT_PATTERNS = [
+    [0], [1], [2], [3], [255], [254], [4, 5, 6, 7, 8], [0, 255], [1, 254], [0, 1],
+    [2, 3], [0, 0, 255, 255], [0, 1, 2, 3, 4, 5, 6, 7, 8], [128, 129], [0, 1, 2, 3, 255, 254],
+]
+
+
+def counts_case():
+    lanes = [[] for _ in range(LANES)]
+    for frame in range(3):
+        for lane in range(LANES):
+            counts = []
+            for row in range(128):
+                pattern = COUNT_PATTERNS[(row + 5 * frame + lane) % len(COUNT_PATTERNS)]
+                counts.extend(pattern[column % len(pattern)] for column in range(COLUMNS))
+            lanes[lane].append(counts)
+
+    # Put the beam centre on a pixel so that some distances equal a radius
+    return Case("counts", beam_config(2, center=1024), 3, lanes)
+
+
+def single_case():
+    rng = random.Random(4106)
+    lanes = [[[0] * FRAME_PIXELS for _ in range(3)] for _ in range(LANES)]
+    lanes[2] = [diffraction_frame(rng, 2, 1024) for _ in range(3)]
+    return Case("single", beam_config(0), 3, lanes)
+
+
+def uneven_case():
+    rng = random.Random(4107)
+    hits = [16, 2048, 410, 410]
+    lanes = [[diffraction_frame(rng, lane, hits[lane]) for _ in range(6)] for lane in range(LANES)]
+    return Case("uneven", beam_config(3), 6, lanes)
+
+
+class TailEncoder(ArithmeticEncoder):
+    TAIL_BITS = 256
+
+    @classmethod
+    def copy_of(cls, coder):
+        copy = cls()
+        copy.range = coder.range
+        copy.low = coder.low
+        copy.length = coder.length
+        copy.code = coder.code & ((1 << cls.TAIL_BITS) - 1)
+        return copy
+
+    def _append(self, bit_count, value):
+        super()._append(bit_count, value)
+        self.code &= (1 << self.TAIL_BITS) - 1
+
+
+def trial_pixel(encoder, context, count):
+    trial = TailEncoder.copy_of(encoder.coder)
+    trial.encode(int(count != 0), *encoder.zero_table.read(context))
+    if count:
+        value, bits = suffix_of(count) if count >= 2 else (0, 0)
+        trial.encode(int(count >= 2), *encoder.greater_table.read(context), value, bits)
+    return trial
+
+
+def steer_count(encoder, pixel, target):
+    # Prefer a carry over target all-ones words, else the longest run a carry can still reach
+    context = encoder.context(pixel)
+    best_count, best_run = None, -1
+    for count in range(256):
+        trial = trial_pixel(encoder, context, count)
+        if any(event.ones_words >= target for event in trial.carries):
+            return count
+        if trial.low + trial.range > 1 << 10:
+            run = (~trial.code & (trial.code + 1)).bit_length() - 1
+            if run > best_run:
+                best_count, best_run = count, run
+    return best_count
+
+
+def steered_frame(encoder, rng, targets):
+    encoder.begin_frame()
+    remaining = list(targets)
+    for pixel in range(FRAME_PIXELS):
+        count = steer_count(encoder, pixel, remaining[0]) if remaining else None
+        if count is None:
+            count = skewed_count(rng) if rng.random() < 0.25 else 0
+        before = len(encoder.coder.carries)
+        encoder.encode_pixel(pixel, count)
+        if remaining and any(event.ones_words >= remaining[0]
+                             for event in encoder.coder.carries[before:]):
+            remaining.pop(0)
+    if remaining:
+        raise CaseError(f"carry targets {remaining} not reached")
+    return encoder.counts
+
+
+def carry_case():
+    rng = random.Random(4108)
+    config = beam_config(0)
+    targets = [[1, 2, 1, 3], [2, 1, 3, 1]]
+    lanes = []
+    for lane in range(LANES):
+        encoder = LaneEncoder(config, lane)
+        frames = []
+        for frame_targets in targets:
+            frames.append(steered_frame(encoder, rng, frame_targets))
+            encoder.end_frame()
+        lanes.append(frames)
+    return Case("carry", config, 2, lanes)
+
+
+CASES = {
+    "workload": workload_case,
+    "litband": litband_case,
+    "disk": disk_case,
+    "key1": key1_case,
+    "counts": counts_case,
+    "single": single_case,
+    "uneven": uneven_case,
+    "carry": carry_case,
+}
+
+
+def config_writes(case):
+    config = case.config
+    writes = [(CENTER_X, config.center_x), (CENTER_Y, config.center_y)]
+    writes += [(RADIUS_SQ + 4 * index, radius) for index, radius in enumerate(config.radius_sq)]
+    writes += [(KEY_INTERVAL, config.key_interval), (FRAME_COUNT, case.frame_count)]
+    return writes
+
+
+def case_files(case, lane_words):
+    title = f"// generated by {GENERATOR}, case {case.name}, prev classes {case.config.prev_classes}\n"
+    files = {"config.hex": title + "".join(f"{address:03x}{data:08x}\n"
+                                           for address, data in config_writes(case))}
+    for lane in range(LANES):
+        pixels = [count for frame in case.lanes[lane] for count in frame]
+        files[f"pixels_lane{lane}.hex"] = title + "".join(f"{count:02x}\n" for count in pixels)
+        lines = []
+        for words in lane_words[lane]:
+            for index, word in enumerate(words):
+                last = int(index == len(words) - 1)
+                lines.append(f"{(last << 32) | word:09x}\n")
+        files[f"expect_lane{lane}.hex"] = title + "".join(lines)
+    return files
+
+
+def hex_values(path):
+    values = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.split("//")[0].strip()
+        if not text:
+            continue
+        try:
+            values.append(int(text, 16))
+        except ValueError:
+            raise CaseError(f"{path}:{number}: not a hex value: {line!r}") from None
+    return values
+
+
+def read_config(path):
+    config = LaneConfig()
+    frame_count = 0
+    for entry in hex_values(path):
+        address, data = entry >> 32, entry & 0xFFFFFFFF
+        if address == CENTER_X:
+            config.center_x = data & 0xFFF
+        elif address == CENTER_Y:
+            config.center_y = data & 0xFFF
+        elif RADIUS_SQ <= address < RADIUS_SQ + 4 * RADIUS_COUNT and address % 4 == 0:
+            config.radius_sq[(address - RADIUS_SQ) // 4] = data & 0xFFFFFF
+        elif address == KEY_INTERVAL:
+            config.key_interval = data & 0xFFFF
+        elif address == FRAME_COUNT:
+            frame_count = data & 0xFFFF
+        else:
+            raise CaseError(f"{path}: unexpected register write {entry:011x}")
+    return config, frame_count
+
+
+def read_pixels(path, frame_count):
+    counts = hex_values(path)
+    if len(counts) != frame_count * FRAME_PIXELS or max(counts, default=0) > 255:
+        raise CaseError(f"{path}: {len(counts)} pixel counts, expected {frame_count * FRAME_PIXELS}")
+    return [counts[start:start + FRAME_PIXELS] for start in range(0, len(counts), FRAME_PIXELS)]
+
+
+def read_expect(path):
+    frames, words = [], []
+    for entry in hex_values(path):
+        if entry >> 33:
+            raise CaseError(f"{path}: entry {entry:09x} has bits above the last flag")
+        words.append(entry & 0xFFFFFFFF)
+        if entry >> 32:
+            frames.append(words)
+            words = []
+    if words:
+        raise CaseError(f"{path}: {len(words)} words after the last flagged word")
+    return frames
+
+
+def read_case(directory):
+    directory = Path(directory)
+    config, frame_count = read_config(directory / "config.hex")
+    lanes = [read_pixels(directory / f"pixels_lane{lane}.hex", frame_count) for lane in range(LANES)]
+    expect = [read_expect(directory / f"expect_lane{lane}.hex") for lane in range(LANES)]
+    return Case(directory.name, config, frame_count, lanes), expect
