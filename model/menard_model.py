@@ -93,8 +93,8 @@ def compare_files(case, lane_words, directory, inject=None):
             raise CheckError(f"{name}: {len(expect[lane])} frames, model has {len(lane_words[lane])}")
         for frame, (got, want) in enumerate(zip(expect[lane], lane_words[lane])):
             for index in range(max(len(got), len(want))):
-                stored_word = got[index] if index < len(got) else None
-                model_word = want[index] if index < len(want) else None
+                stored_word = f"{got[index]:08x}" if index < len(got) else "missing"
+                model_word = f"{want[index]:08x}" if index < len(want) else "missing"
                 if stored_word != model_word:
                     raise CheckError(f"{name}: frame {frame} word {index} is {stored_word}, "
                                      f"model gives {model_word}")
@@ -239,13 +239,16 @@ def check_stress(rng):
 
 def run_check(args):
     if args.inject:
-        try:
-            check_case("workload", args.cases, args.inject)
-        except CheckError as error:
-            print(f"check: expected failure detected for {args.inject}: {error}")
-            return 0
-        print(f"check: FAIL, the {args.inject} corruption was not detected")
-        return 1
+        missed = 0
+        for kind in INJECTIONS if args.inject == "all" else [args.inject]:
+            try:
+                check_case("workload", args.cases, kind)
+            except CheckError as error:
+                print(f"check: expected failure detected for {kind}: {error}")
+                continue
+            print(f"check: FAIL, the {kind} corruption was not detected")
+            missed += 1
+        return 1 if missed else 0
 
     failures = []
     rng = random.Random(2024)
@@ -378,7 +381,7 @@ def main():
                                 help="encode, packetize and decode every case")
     check.add_argument("--cases", type=Path, default=CASES_DIR)
     check.add_argument("--only", nargs="+", choices=list(CASES))
-    check.add_argument("--inject", choices=INJECTIONS,
+    check.add_argument("--inject", choices=INJECTIONS + ("all",),
                        help="corrupt one input and pass only if the check catches it")
 
     cases = commands.add_parser("cases", parents=[common], help="write the test cases")
