@@ -1,0 +1,44 @@
+# Menard-CMP build
+
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+.PHONY: help model cases bench bench-lane bench-top mutants early ci signoff clean
+
+help:
+	@echo "make ci        checks that CI runs (bench, mutants, early constraints, lane placement)"
+	@echo "make model     reference model self-check, with its failure demonstration"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make bench     both testbenches through signoff"
+	@echo "make signoff   every level from a clean checkout, then the whole sign-off"
+
+# Reference model
+model:
+	$(PYTHON) model/menard_model.py check
+	$(PYTHON) model/menard_model.py check --inject-fault
+
+cases:
+	$(PYTHON) model/menard_model.py cases
+
+# Testbenches on RTL
+bench: bench-lane bench-top
+
+bench-lane:
+	$(SIGNOFF) run signoff/menard_lane.toml --only lock,design,bench --out $(BUILD)/signoff/bench-lane
+
+bench-top:
+	$(SIGNOFF) run signoff/menard_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+
+mutants:
+	$(SIGNOFF) run signoff/menard_lane.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-lane
+	$(SIGNOFF) run signoff/menard_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-top
+
+-include flow/lane.mk
+-include flow/top.mk
+
+clean:
+	rm -rf $(BUILD)/*
