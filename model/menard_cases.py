@@ -260,6 +260,17 @@ def carry_case():
     return Case("carry", config, 2, lanes)
 
 
+PURPOSES = {
+    "workload": "25% occupancy in every lane with counts skewed towards 1 to 3, for throughput and activity.",
+    "litband": "Rows 48 to 79 lit in all lanes, then a pair of frames lit at the end and the start, for buffer bursts.",
+    "disk": "A centred disk of 4,096 hits, which loads the middle lanes most.",
+    "key1": "Every frame a key frame, with the last pixels of a frame and the first of the next in context 176.",
+    "counts": "Rows of fixed counts and alternating patterns, with the beam centre on a pixel.",
+    "single": "Hits in lane 2 only, the other lanes all zero.",
+    "uneven": "Lane 1 at 50%, lane 0 almost empty and lanes 2 and 3 at 10%, for the stop test.",
+    "carry": "Pixels steered so that carries run through one to three complete all-ones words.",
+}
+
 CASES = {
     "workload": workload_case,
     "litband": litband_case,
