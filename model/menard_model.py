@@ -382,6 +382,8 @@ def main():
     check.add_argument("--only", nargs="+", choices=list(CASES))
     check.add_argument("--inject", choices=INJECTIONS + ("all",),
                        help="corrupt one input and pass only if the check catches it")
+    check.add_argument("--inject-fault", dest="inject", action="store_const", const="all",
+                       help="the same as --inject all")
 
     cases = commands.add_parser("cases", parents=[common], help="write the test cases")
     cases.add_argument("--out", type=Path, default=CASES_DIR)
