@@ -498,14 +498,17 @@ grant never uses old counts.
 
 A lane's ``code_valid`` is not a handshake. The lane samples ``code_ready``
 into a flop and can send one more word after it first samples it low (the
-credit rule of the interface specification). Every flop on the loop holds a
-word that may still arrive. With ``P`` pipeline flops added on the strip in
-each direction, the loop is the top's ready flop, ``P`` ready stages, the
-lane's ready flop, the lane's output flop, ``P`` data stages and the top's
-capture flop, which is ``2P + 4`` flops. The FIFO keeps ``code_ready`` high
-while it holds fewer than ``FIFO_DEPTH`` words, and it has ``2P + 4`` skid
-entries beyond that, each of 33 bits (``{last, data}``). No word is lost, and
-the FIFO always reaches the grant threshold below.
+credit rule of the interface specification). The top places ``P`` pipeline
+flops on the strip in each direction between a lane and its FIFO, and it has
+one in each direction for every lane (``P = 1``). The loop from the FIFO's
+decision back to the FIFO then holds ``2P + 4`` flops: the top's ready flop,
+``P`` ready stages, the lane's ready flop, the lane's output flop, ``P`` data
+stages and the top's capture flop. The FIFO keeps ``code_ready`` high while
+the words it holds plus the word in its capture flop are fewer than
+``FIFO_DEPTH``. Every other flop of the loop can still deliver one word after
+the decision, so each FIFO has ``2P + 3`` skid entries (5 for ``P = 1``)
+beyond ``FIFO_DEPTH``, each of 33 bits (``{last, data}``). No word is lost,
+and a FIFO that receives words always reaches the grant threshold below.
 
 The round-robin arbiter serves lanes whose FIFO holds at least
 ``FIFO_DEPTH/2`` words or a last word. On a grant, the packet takes the words
@@ -565,9 +568,6 @@ listed in the interface specification, section Requests that meet.
    * - Buffer write and drain read in one cycle
      - Both proceed. A word is read no earlier than the cycle after its
        write.
-   * - A hardware event and a write of 1 to the same IRQ_STATUS bit in one
-       cycle
-     - The bit stays set, so no event is lost.
 
 Memories
 ========
@@ -771,13 +771,13 @@ from the lane's share. ``signoff/menard_lane.toml`` carries these budgets.
      - hold met inside the lane
      - none
 
-A strip output of a lane must reach the top's capture flop within 6.0 ns of
+A strip output of a lane must reach the first flop of the top within 6.0 ns of
 the lane pin, so a lane output flop plus the strip route fits in 8.5 ns. The
 longest strip route, from the south gap of lane 0 or lane 3 to the merger, is
-about 2.5 mm. Whether 6.0 ns carries it in one cycle is an estimate until the
-top is first placed. Where it does not, the top adds a pipeline flop on the
-strip, and the skid entries of the merger grow by two for each flop added in
-both directions.
+about 2.5 mm. The top has one pipeline flop in each direction on every lane's
+code path, which halves the longest segment to about 1.3 mm. Whether a
+segment fits 6.0 ns is an estimate until the top is first placed. A further
+flop in each direction would add two skid entries to the merger's FIFO.
 
 Power grid
 ----------
