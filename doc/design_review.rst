@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across the level boundary and the corners, the clock and power
+plans, and the hazards of the design itself. Each fault below was shown with a
+failing case, and the plan was fixed before the RTL was written. No
+requirement was eased.
+
+Every row names the testbench run or sign-off run that covers it. The bench
+runs are ``menard_top_tb`` (workload, litband, disk, key1, counts, single,
+registers, stop, resets) and ``menard_lane_tb`` (workload, litband, key1,
+counts, disk, hold_limit, uneven, reset). The status is "to be run" until the
+run has passed.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - Both tables shared one valid bit per context. After a key frame a zero
+       pixel in context 176 set that bit, and a later nonzero pixel in the
+       same context read a greater-than-one entry that had never been
+       written. Encoder and decoder then diverged until the next key frame.
+     - high
+     - Each table has its own 256 valid bits, set by its own write-back and
+       forwarded with its data.
+     - ``menard_lane_tb`` key1, ``menard_top_tb`` key1, with the code
+       compared to the model and decoded by the model's decoder
+     - to be run
+   * - 2
+     - A key frame started while the frame before it was still in the back
+       end. When the last pixel of frame 3 and the first pixel of key frame 4
+       shared a context, forwarding gave frame 3's estimate to the key frame.
+     - high
+     - The first pixel of a key frame waits before the context fetch until
+       the last write-back has landed, and nothing is forwarded across the
+       boundary.
+     - ``menard_lane_tb`` key1 (K = 1) and workload (K = 4),
+       ``menard_top_tb`` key1
+     - to be run
+   * - 3
+     - A beam-centre or radius write during an acquisition reached lanes
+       that were at different frames. No packet recorded where the change
+       took effect, so frames up to the next key frame could not be decoded.
+     - high
+     - Lane configuration can be written only while no acquisition is in
+       progress, and a write during one gets ERROR. Each lane decides its key
+       frames from its own count, and the header carries a key-frame flag.
+     - ``menard_top_tb`` registers (every configuration register written
+       while busy) and stop (lanes a frame apart, key flags checked)
+     - to be run
+   * - 4
+     - A reset of one domain in the middle of a crossing left the bridge out
+       of step. After a core reset during a write, the held request was
+       executed although the master had received ERROR. After an
+       ``hresetn`` pulse during a read, the first access returned the data of
+       the cut read.
+     - high
+     - Four-phase handshake. Each side ignores the other after its own reset
+       until it has seen it low, each side clears its bridge state on the
+       other reset, and the minimum reset length covers both.
+     - ``menard_top_tb`` resets (each reset alone and both, at minimum
+       length, in every cycle of a crossing, with an access in the first
+       cycle after each reset ends), ``menard_lane_tb`` reset
+     - to be run
+   * - 5
+     - ``code_ready`` is registered in the lane, so words are still in
+       flight when the FIFO lowers it. With ready meaning "not full" the
+       final word of a frame was lost at a full FIFO. With one slot kept
+       free, the FIFO stopped below full and was never granted.
+     - high
+     - The FIFO has skid entries for every word in flight and lowers
+       ``code_ready`` early. The arbiter serves a lane at a threshold that
+       the FIFO always reaches, or when it holds a last word.
+     - ``menard_top_tb`` litband (frame ends at nearly full FIFOs while the
+       buffer is full, every word and CRC checked)
+     - to be run
+   * - 6
+     - The FIFOs sat under the lane pins, 2.5 mm from the arbiter. At a frame
+       end with the merger idle, the arbiter saw counts two cycles old and
+       granted the last words twice, the second time under a correct CRC.
+     - high
+     - The FIFOs sit at the merger, fed by a registered pipeline from each
+       lane, so the arbiter reads exact counts.
+     - ``menard_top_tb`` single (one active lane, idle merger, packets
+       compared with the model)
+     - to be run
+   * - 7
+     - A lane was served only with a full FIFO and stalled while it waited.
+       A 25% frame with counts of 255 took 5,237 to 5,254 cycles in a cycle
+       model.
+     - high
+     - The arbiter serves a lane at half of ``FIFO_DEPTH`` or with its last
+       word. The throughput run reports the cycles each lane waits on
+       ``code_ready``, and ``FIFO_DEPTH`` is not set below what it needs.
+     - ``menard_top_tb`` workload (``frame_cycles`` and stall cycles per
+       lane), ``menard_lane_tb`` workload
+     - to be run
+   * - 8
+     - The merger was sized on frame averages. A 25% frame with rows 48 to
+       79 lit in all lanes at counts of 129 or more needs 1.18 to 1.25
+       buffer writes a cycle for about 2,048 cycles, and took about 5,490
+       cycles in a cycle model.
+     - high
+     - The merger writes up to two words a cycle into the two interleaved
+       buffer banks, the CRC advances by 64 bits a cycle, and the next
+       packet is prepared while the current one streams.
+     - ``menard_top_tb`` litband, against the 5,200-cycle limit
+     - to be run
+   * - 9
+     - A 25% frame gathered under the beam (a centred disk) puts 1,958
+       nonzero pixels into each middle lane, about 6,070 cycles.
+     - medium
+     - None. Columns cannot be shared between lanes under this floorplan.
+       The limit is read per lane at 25% of its own pixels, and the
+       specification states the centred figure.
+     - ``menard_top_tb`` disk and ``menard_lane_tb`` disk, reported as a
+       figure and not judged
+     - to be run
+   * - 10
+     - The kit has no SRAM Liberty at ``fast_1p32V_m40C``.
+     - note
+     - The fast corner reads the SRAMs' ``fast_1p32V_m55C`` view.
+     - fast-corner timing run of sign-off for ``menard_lane`` and
+       ``menard_top``, which lists the SRAM views it read
+     - to be run
+   * - 11
+     - A stop left the lanes on different frames, since they run
+       independently. With the centred disk, lane 1 needs about 6,070 cycles
+       a frame and lane 0 about 4,200. A stop with lane 0 in frame 11 and
+       lane 1 in frame 10 left frame 11 incomplete, and the next acquisition
+       joined columns of different exposures under valid CRCs.
+     - high
+     - On STOP every lane holds at its next frame boundary. The sequencer
+       reads the four frame counts and lets every lane finish the highest
+       frame started, and it reports the end only when every last word is
+       in the buffer.
+     - ``menard_top_tb`` stop (uneven lane loads), ``menard_lane_tb``
+       hold_limit
+     - to be run
+   * - 12
+     - A reset of one domain cleared bridge flops asynchronously that feed
+       running logic in the other domain. The write enable of a 24-bit
+       radius register could fall inside its setup window, and ``hreadyout``
+       and ``hresp`` could change at any point of the ``hclk`` cycle.
+     - high
+     - Each domain sees the other reset only through a two-flop data
+       synchronizer and clears its bridge state synchronously. The delay is
+       part of the minimum reset length.
+     - ``menard_top_tb`` resets and the crossings check of sign-off
+     - to be run
+   * - 13
+     - With ``FIFO_DEPTH`` at 8, lanes are served at 4 words, so a lit band
+       gives 6-word packets in 3 cycles and 1.5 buffer writes a cycle. The
+       excess is 1,024 words a band, twice the planned figure, and two
+       adjoining bands give about 5,500 cycles, over the limit.
+     - high
+     - Open. ``FIFO_DEPTH`` is chosen within 4 to 16 as the smallest depth
+       at which the litband run passes. The arithmetic is in the
+       specification, section Throughput.
+     - ``menard_top_tb`` litband (with the adjoining pair of frames)
+     - to be run
+
+Budgets that held
+=================
+
+The review also recomputed these budgets and found them met: the lane height
+(522 µm of 530 µm), the lane area, the pins in the south gap of a lane and on
+the west edge, the SRAM read paths (1.0 to 1.3 ns of slack at the slow corner
+with OCV), the SRAM input hold (about one delay cell an input), the output
+port slack, both coder loops (about 2 ns of slack by estimate), the top's
+share of the IR drop, scan shift at 40 ns, the access count of the
+previous-frame store, and the context index range before and after the ECO.
+These are estimates until the sign-off runs of each level confirm them.
