@@ -721,16 +721,17 @@ Lane port budgets
 -----------------
 
 Every lane port is registered inside the lane, at its pin, and every lane
-output comes straight from a flop. The lane therefore needs only a small part
-of the cycle, and the top gets the rest for the strip. The budgets below count
-from the mean clock arrival at each level's registers. The top's clock tree
-delays its strip flops to match the lanes' insertion delay, so the shares of
-the two levels add up to one period. The 0.25 ns setup uncertainty is taken
-from the lane's share. ``signoff/menard_lane.toml`` carries these budgets.
+output comes straight from a flop. The lane needs only a short path from its
+pin to the flop, so the top gets more than half of the cycle for the strip.
+The budgets below count from the mean clock arrival at each level's
+registers. The top's clock tree delays its strip flops to match the lanes'
+insertion delay, so the shares of the two levels add up to one period. The
+0.25 ns setup uncertainty is taken from the lane's share.
+``signoff/menard_lane.toml`` carries these budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 22 18 18
+   :widths: 30 8 24 19 19
 
    * - Lane ports
      - Mode
@@ -741,43 +742,54 @@ from the lane's share. ``signoff/menard_lane.toml`` carries these budgets.
      - func
      - arrive at most 4.0 ns after the clock
      - 4.5 ns from pin to flop
-     - 3.4 ns outside the top and 0.6 ns for the top's port buffer and
-       route
+     - 3.4 ns outside the top, 0.6 ns for the top's port buffer and route
    * - ``pix_ready``
      - func
      - valid 4.0 ns before the next edge
      - 4.5 ns from clock to pin
-     - 0.6 ns in the top and 3.4 ns outside
-   * - ``code_ready``, ``cfg_*``, ``ctl_*``, ``lane_id``, ``core_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``
+     - 0.6 ns in the top, 3.4 ns outside
+   * - ``code_ready``, ``cfg_*``, ``ctl_*``, ``lane_id``
      - func
-     - arrive at most 6.0 ns after the clock
-     - 2.5 ns from pin to flop
-     - 6.0 ns from the top's flop to the lane pin
-   * - ``code_data``, ``code_valid``, ``code_last``, ``sts_*``, ``scan_out``
+     - arrive at most 4.5 ns after the clock
+     - 4.0 ns from pin to flop
+     - 4.5 ns from the top's flop to the lane pin
+   * - ``code_data``, ``code_valid``, ``code_last``, ``sts_*``
      - func
-     - valid 6.0 ns before the next edge
-     - 2.5 ns from clock to pin
-     - 6.0 ns from the lane pin to the top's flop, with its setup
+     - valid 4.5 ns before the next edge
+     - 4.0 ns from clock to pin
+     - 4.5 ns from the lane pin to the top's flop, with its setup
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - func
+     - 10 ns in and out
+     - not timed as data
+     - not timed as data
    * - every port
      - shift
      - arrive at most 25 ns after the clock, valid 25 ns before the next
        edge
      - 15 ns
-     - 10 ns between the lanes' scan pins
+     - 10 ns between the scan pins of adjacent lanes
    * - every port, hold
      - both
      - earliest change 0.0 ns after the clock
      - hold met inside the lane
      - none
 
-A strip output of a lane must reach the first flop of the top within 6.0 ns of
-the lane pin, so a lane output flop plus the strip route fits in 8.5 ns. The
-longest strip route, from the south gap of lane 0 or lane 3 to the merger, is
-about 2.5 mm. The top has one pipeline flop in each direction on every lane's
-code path, which halves the longest segment to about 1.3 mm. Whether a
-segment fits 6.0 ns is an estimate until the top is first placed. A further
-flop in each direction would add two skid entries to the merger's FIFO.
+In ``func`` the reset is asynchronous and synchronized inside the lane, and
+the scan and test pins are constant, so their 10 ns is the same loose budget
+as at the top's own scan ports. In ``shift`` the scan chains run from lane to
+lane without a top flop between them. A lane's ``scan_out`` is valid 15 ns
+after the clock and the next lane's ``scan_in`` may arrive up to 25 ns after
+it, which leaves 10 ns for the route of about 1.7 mm between them.
+
+A strip output of a lane must reach the first flop of the top within 4.5 ns
+of the lane pin, so a lane output flop plus the strip route fits in 8.5 ns.
+The longest strip route, from the south gap of lane 0 or lane 3 to the
+merger, is about 2.5 mm. The top has one pipeline flop in each direction on
+every lane's code path, which halves the longest segment to about 1.3 mm.
+Whether a segment fits 4.5 ns is an estimate until the top is first placed.
+A further flop in each direction would add two skid entries to the merger's
+FIFO.
 
 Power grid
 ----------

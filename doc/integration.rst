@@ -1,0 +1,162 @@
+======================
+Menard-CMP integration
+======================
+
+Menard-CMP is delivered as one hard block, ``menard_top``, which contains four
+placed copies of the hardened lane ``menard_lane``. It fills a strip about
+6,750 x 845 µm between the column periphery to the north and the serializer
+to the south. The outline is an estimate until it is recomputed from the first
+synthesis, and the specification gives its derivation.
+
+Clocks and resets
+=================
+
+You supply two clocks and two resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Edge
+     - Requirement
+   * - ``core_clk``
+     - south, centre
+     - 117.6 MHz (8.5 ns) in functional mode, 25 MHz in scan shift
+   * - ``core_rst_n``
+     - south, centre
+     - active low, asserted asynchronously, at least 80 ns long
+   * - ``hclk``
+     - west
+     - 50 MHz (20 ns), asynchronous to ``core_clk``, 25 MHz in scan shift
+   * - ``hresetn``
+     - west
+     - active low, asserted asynchronously, at least 80 ns long
+
+Both clocks must run while either reset is asserted, because each domain
+clears its side of the register bridge on its own clock. The resets may be
+asserted alone or together. The block synchronizes both at its own pins, so
+you need no release timing for ``core_rst_n``. ``hresetn`` is released just
+after a rising ``hclk`` edge, as the AHB-Lite protocol requires. The slave
+takes no transfer at the first two rising edges after the release, so the chip
+controller must start its first transfer at the third edge or later.
+
+In functional mode, tie ``scan_en`` and ``test_mode`` to 0.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Edge
+     - Pins
+     - Budget outside the block
+   * - north
+     - ``pix_data``, ``pix_valid`` and ``pix_ready`` of each lane, above its
+       32 columns
+     - 3.4 ns in and out
+   * - south, centre
+     - ``out_data``, ``out_valid``, ``out_ready``, ``core_clk``,
+       ``core_rst_n``
+     - 3.8 ns in and out
+   * - west
+     - AHB-Lite, ``irq``, ``hclk``, ``hresetn``
+     - 10 ns in and out
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 10 ns in and out
+   * - east
+     - none
+     -
+
+The budgets assume an ``sg13g2_buf_2`` driver on data inputs, an
+``sg13g2_buf_4`` on clocks and resets, and a load of 20 fF on outputs, 50 fF
+on the AHB-Lite outputs. The north pins lie above the lane that they feed, so
+the column periphery reaches each lane without crossing the block. The
+``out_*`` pins lie between the two buffer SRAMs, centred on the serializer.
+
+Views
+=====
+
+For each level the Makefile builds these views from the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - LEF
+     - abstract of the lane (outline, pins, obstructions, TopMetal1 supply
+       pins) and of the top
+   * - Liberty
+     - timing model of the lane, one file for each corner
+       (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``)
+   * - GDS
+     - layout of the lane and of the top
+   * - netlist
+     - Verilog of each level after the final ECO, with scan
+   * - SPEF
+     - extracted parasitics of each level, for each corner
+   * - SDC
+     - constraints of each level for the modes ``func`` and ``shift``
+
+The fast-corner Liberty of the lane is built with the SRAMs' own
+``fast_1p32V_m55C`` views, since the kit has no SRAM view at
+``fast_1p32V_m40C``. Figures that rest on it are marked as such.
+
+The lane port budgets that the lane was closed against are in the
+specification, section Lane port budgets.
+
+Power
+=====
+
+The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, which run
+over the whole die and join the lanes' TopMetal1 straps below. The nominal
+supply is 1.2 V, and timing is closed from 1.08 V to 1.32 V. Connect the chip
+grid to the TopMetal2 straps. Where a chip-level TopMetal2 line wider than
+5 µm runs beside a strap of the block for more than 50 µm, keep 5 µm between
+them (TM2.bR).
+
+The static IR drop of the block is at most 3% per rail, 1.5% in the lanes and
+1.5% in the top, counted from its TopMetal2 straps. The drop of the chip grid
+up to those straps is not part of this share.
+
+Coder loop
+==========
+
+Each lane closes its two coder loops in one cycle. The probability stage
+(update, forwarding and the next bin's estimate) and the range stage (LPS
+range product, subtraction, selection and renormalization) each sit between
+the two table SRAMs, beside their pins. Their slack at the slow corner is
+*(from the sign-off timing run of menard_lane, not yet run)*.
+
+ECO
+===
+
+After sign-off, a fourth previous-frame class (count of 3 or more) is added
+as an ECO on the signed-off lane database, which takes the contexts from 144
+to 192. The outline, the pins and the macro placement of the lane stay as
+they are, and the loops stay one cycle. The ECO may change at most 3% of the
+lane's cells, and its changed-cell count is *(from the ECO run, not yet
+run)*. The top is then reassembled and signed off flat again, and every view
+above is issued again.
+
+The ports, the registers and the packet format do not change. The code words
+do, and nothing in a packet tells the two versions apart, so the decoder on
+the receiving side must use the class function of the block it reads.
+
+Not signed off yet
+==================
+
+No level has been signed off. The following items are open:
+
+* ``FIFO_DEPTH`` is not chosen yet. It comes from the litband run of the top
+  testbench.
+* The outline, the lane size and the column pitch are estimates that are
+  recomputed from the first synthesis.
+* The lane port budgets, the strip segments and the IR-drop shares are not
+  yet confirmed by a run.
+* No testbench run, timing run or layout check has passed yet.
