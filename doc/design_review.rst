@@ -9,7 +9,7 @@ plans, and the hazards of the design itself. Each fault below was shown with a
 failing case, and the plan was fixed before the RTL was written. No
 requirement was eased.
 
-Every row names the testbench run or sign-off run that covers it. The bench
+Each row names the testbench run or sign-off run that covers it. The bench
 runs are ``menard_top_tb`` (workload, litband, disk, key1, counts, single,
 registers, stop, resets) and ``menard_lane_tb`` (workload, litband, key1,
 counts, disk, hold_limit, uneven, reset). The status is "to be run" until the
@@ -34,8 +34,8 @@ Findings
        same context read a greater-than-one entry that had never been
        written. Encoder and decoder then diverged until the next key frame.
      - high
-     - Each table has its own 256 valid bits, set by its own write-back and
-       forwarded with its data.
+     - Each table has a separate set of 256 valid bits, set by its write-back
+       and forwarded with its data.
      - ``menard_lane_tb`` key1, ``menard_top_tb`` key1, with the code
        compared to the model and decoded by the model's decoder
      - to be run
@@ -57,8 +57,8 @@ Findings
      - high
      - Lane configuration can be written only while no acquisition is in
        progress, and a write during one gets ERROR. Each lane decides its key
-       frames from its own count, and the header carries a key-frame flag.
-     - ``menard_top_tb`` registers (every configuration register written
+       frames from its frame count, and the header carries a key-frame flag.
+     - ``menard_top_tb`` registers (each configuration register written
        while busy) and stop (lanes a frame apart, key flags checked)
      - to be run
    * - 4
@@ -72,7 +72,7 @@ Findings
        until it has seen it low, each side clears its bridge state on the
        other reset, and the minimum reset length covers both.
      - ``menard_top_tb`` resets (each reset alone and both, at minimum
-       length, in every cycle of a crossing, with an access in the first
+       length, in each cycle of a crossing, with an access in the first
        cycle after each reset ends), ``menard_lane_tb`` reset
      - to be run
    * - 5
@@ -81,11 +81,11 @@ Findings
        final word of a frame was lost at a full FIFO. With one slot kept
        free, the FIFO stopped below full and was never granted.
      - high
-     - The FIFO has skid entries for every word in flight and lowers
+     - The FIFO has skid entries for all words in flight and lowers
        ``code_ready`` early. The arbiter serves a lane at a threshold that
        the FIFO always reaches, or when it holds a last word.
      - ``menard_top_tb`` litband (frame ends at nearly full FIFOs while the
-       buffer is full, every word and CRC checked)
+       buffer is full, all words and CRCs checked)
      - to be run
    * - 6
      - The FIFOs sat under the lane pins, 2.5 mm from the arbiter. At a frame
@@ -124,7 +124,7 @@ Findings
        nonzero pixels into each middle lane, about 6,070 cycles.
      - medium
      - None. Columns cannot be shared between lanes under this floorplan.
-       The limit is read per lane at 25% of its own pixels, and the
+       The limit is read per lane at 25% of its pixels, and the
        specification states the centred figure.
      - ``menard_top_tb`` disk and ``menard_lane_tb`` disk, reported as a
        figure and not judged
@@ -143,9 +143,9 @@ Findings
        lane 1 in frame 10 left frame 11 incomplete, and the next acquisition
        joined columns of different exposures under valid CRCs.
      - high
-     - On STOP every lane holds at its next frame boundary. The sequencer
-       reads the four frame counts and lets every lane finish the highest
-       frame started, and it reports the end only when every last word is
+     - On STOP each lane holds at its next frame boundary. The sequencer
+       reads the four frame counts and lets all lanes finish the highest
+       frame started, and it reports the end only when all last words are
        in the buffer.
      - ``menard_top_tb`` stop (uneven lane loads), ``menard_lane_tb``
        hold_limit

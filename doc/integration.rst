@@ -34,8 +34,8 @@ You supply two clocks and two resets:
      - active low, asserted asynchronously, at least 80 ns long
 
 Both clocks must run while either reset is asserted, because each domain
-clears its side of the register bridge on its own clock. The resets may be
-asserted alone or together. The block synchronizes both at its own pins, so
+clears its side of the register bridge on its clock. The resets may be
+asserted alone or together. The block synchronizes both at its pins, so
 you need no release timing for ``core_rst_n``. ``hresetn`` is released just
 after a rising ``hclk`` edge, as the AHB-Lite protocol requires. The slave
 takes no transfer at the first two rising edges after the release, so the chip
@@ -103,7 +103,7 @@ For each level the Makefile builds these views from the routed database:
    * - SDC
      - constraints of each level for the modes ``func`` and ``shift``
 
-The fast-corner Liberty of the lane is built with the SRAMs' own
+The fast-corner Liberty of the lane is built with the SRAMs'
 ``fast_1p32V_m55C`` views, since the kit has no SRAM view at
 ``fast_1p32V_m40C``. Figures that rest on it are marked as such.
 
@@ -113,8 +113,8 @@ specification, section Lane port budgets.
 Power
 =====
 
-The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, which run
-over the whole die and join the lanes' TopMetal1 straps below. The nominal
+The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, which
+run over the whole die and join the lanes' TopMetal1 straps below. The nominal
 supply is 1.2 V, and timing is closed from 1.08 V to 1.32 V. Connect the chip
 grid to the TopMetal2 straps. Where a chip-level TopMetal2 line wider than
 5 µm runs beside a strap of the block for more than 50 µm, keep 5 µm between
@@ -141,7 +141,7 @@ as an ECO on the signed-off lane database, which takes the contexts from 144
 to 192. The outline, the pins and the macro placement of the lane stay as
 they are, and the loops stay one cycle. The ECO may change at most 3% of the
 lane's cells, and its changed-cell count is *(from the ECO run, not yet
-run)*. The top is then reassembled and signed off flat again, and every view
+run)*. The top is then reassembled and signed off flat again, and all views
 above is issued again.
 
 The ports, the registers and the packet format do not change. The code words

@@ -155,25 +155,25 @@ until the matching valid or response signal says so.
    * - ``scan_en``
      - in
      - 1
-     - both
+     - shift clocks
      - scan shift enable, 0 in functional mode
      -
    * - ``test_mode``
      - in
      - 1
      - static
-     - holds every reset inactive, 0 in functional mode
+     - holds the resets inactive, 0 in functional mode
      -
    * - ``scan_in``
      - in
      - 5
-     - both
+     - shift clocks
      - scan chain inputs, chains 0 to 3 on ``core_clk``, chain 4 on ``hclk``
      -
    * - ``scan_out``
      - out
      - 5
-     - both
+     - shift clocks
      - scan chain outputs
      - not specified
 
@@ -183,7 +183,7 @@ until the matching valid or response signal says so.
 Lane ports
 ==========
 
-Every lane input is registered at the pin, and every lane output comes from a
+Each lane input is registered at the pin, and each lane output comes from a
 flop. All ports are on ``core_clk``, apart from the scan chains in shift.
 
 .. list-table::
@@ -213,7 +213,7 @@ flop. All ports are on ``core_clk``, apart from the scan chains in shift.
    * - ``test_mode``
      - in
      - 1
-     - holds every reset inactive
+     - holds the resets inactive
      -
    * - ``scan_in``
      - in
@@ -354,28 +354,28 @@ in which the merger wrote them.
 Lane code port
 ==============
 
-``code_valid`` is not a handshake. A word is transferred at every rising edge
+``code_valid`` is not a handshake. A word is transferred at each rising edge
 where ``code_valid`` is 1, and ``code_ready`` gives credit as follows:
 
-#. The lane samples ``code_ready`` into a flop at every rising edge.
+#. The lane samples ``code_ready`` into a flop at each rising edge.
 #. ``code_valid`` is loaded with 1 only at an edge before which that flop
    holds 1.
 #. After the edge at which ``code_ready`` is first sampled as 0,
    ``code_valid`` can therefore still be 1 for exactly one more cycle. It is 0
    from the following cycle until ``code_ready`` has been sampled as 1 again.
 
-The receiver must hold room for every word that the lane can still send,
+The receiver must hold room for all words that the lane can still send,
 including the words in the flops between them (see the specification, section
-Merger). ``code_last`` is 1 on the final word of each frame, and every frame
+Merger). ``code_last`` is 1 on the final word of each frame, and each frame
 has at least one word. The words of a frame are defined in the specification,
 section Lane function and bitstream.
 
 Configuration bus
 =================
 
-A configuration write is one cycle with ``cfg_valid`` at 1. The lane applies it
-after registering it at the pin. Addresses that are not listed are ignored.
-Every lane configuration register resets to 0.
+A configuration write is one cycle with ``cfg_valid`` at 1. The lane applies
+it after registering it at the pin. Addresses that are not listed are ignored.
+All lane configuration registers reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +409,7 @@ Acquisition control
   only while the lane has no frame in progress, that is after reset or after
   the lane has sent the last word of its final frame.
 * ``ctl_hold``, ``ctl_limit_en`` and ``ctl_limit`` are levels. They are valid
-  from the cycle of ``ctl_start`` on and act at every frame boundary.
+  from the cycle of ``ctl_start`` on and act at each frame boundary.
 * At a frame boundary the lane accepts the first pixel of the next frame only
   if ``ctl_hold`` is 0 and the limit is not reached. The limit is reached when
   ``ctl_limit_en`` is 1 and the 16-bit difference
@@ -474,7 +474,7 @@ The slave checks a transfer in this order:
 Wait states
 -----------
 
-Every register lives in the ``core_clk`` domain, so a transfer that crosses
+All registers live in the ``core_clk`` domain, so a transfer that crosses
 holds ``hreadyout`` low until the bridge answers. The number of wait states is
 not fixed. It depends on the phase between the two clocks and on the return of
 the previous handshake, and while both domains run and no reset is asserted it
@@ -483,7 +483,7 @@ because the master holds the next address phase until ``hready`` is 1.
 
 A register write takes effect in the core domain before its OKAY response, so
 the next transfer sees its effect. Read data are sampled in one ``core_clk``
-cycle and held stable across the crossing, so a value is never torn.
+cycle and held stable across the crossing, so a value is not torn.
 
 Register map
 ============
@@ -561,7 +561,7 @@ writes.
      - 0x4D43_0100
      - 0x4D43_0100
 
-Every other word address from 0x000 to 0xFFC is unmapped and gets ERROR.
+All other word addresses from 0x000 to 0xFFC are unmapped and gets ERROR.
 
 CTRL
 ----
@@ -588,7 +588,7 @@ before the write, so writing 3 while idle starts an acquisition, and while
 running it stops it.
 
 START sets the frame limit from FRAME_COUNT, clears LANE_FRAMES and the
-merger's frame numbers, and starts every lane. A following read of STATUS
+merger's frame numbers, and starts the lanes. A following read of STATUS
 returns BUSY = 1.
 
 STATUS
@@ -615,7 +615,7 @@ STATUS
 FRAME_COUNT
 -----------
 
-With FRAME_COUNT at ``N`` (not 0), every lane codes frames 0 to ``N - 1``
+With FRAME_COUNT at ``N`` (not 0), each lane codes frames 0 to ``N - 1``
 and the acquisition then ends by itself. With 0, it runs until STOP. Program
 no value above 32,768. The lanes compare frame numbers by 16-bit signed
 difference (section Acquisition control), so a larger limit reads as already
@@ -636,14 +636,14 @@ To run an acquisition, you follow these steps:
 #. With STATUS.BUSY at 0, write CENTER_X, CENTER_Y, RADIUS_SQ, KEY_INTERVAL,
    FRAME_COUNT and IRQ_ENABLE.
 #. Write CTRL.START.
-#. Supply whole frames on every pixel port and take the packets from the
+#. Supply whole frames on all pixel ports and take the packets from the
    output port.
 #. Either wait for DONE, or write CTRL.STOP and then wait for DONE.
 
-After STOP, every lane goes on until it has the same number of frames as the
+After STOP, each lane goes on until it has the same number of frames as the
 lane that had started the most. Each pixel source must therefore be able to
-supply frames until its ``pix_ready`` stays 0. When DONE is set, every lane
-has coded the same frames and every packet is in the buffer or already sent.
+supply frames until its ``pix_ready`` stays 0. When DONE is set, all lanes
+have coded the same frames and all packets are in the buffer or already sent.
 A STOP before any lane has accepted a pixel ends the acquisition with no
 frames.
 
@@ -685,7 +685,7 @@ should therefore follow each lane's packets on their own.
        at 2^16
 
 The key flag follows the rule for key frames in the specification (frame 0,
-and every frame whose number is a multiple of a nonzero KEY_INTERVAL).
+and each frame whose number is a multiple of a nonzero KEY_INTERVAL).
 
 CRC
 ---
@@ -702,7 +702,7 @@ first. This is the value of Python's ``zlib.crc32`` over the bytes:
 Example
 -------
 
-After reset every configuration register is 0, so every pixel is in ring 11
+After reset all configuration registers are 0, so all pixels are in ring 11
 and, in a frame of zero counts, in context 176. Suppose you write
 FRAME_COUNT = 2, START, and send two frames of zero counts to lane 2. The
 rules of the specification code frame 0, a key frame, into 160 bits and
@@ -745,7 +745,7 @@ flops. It is a level and stays 1 until the cause is cleared or disabled.
    * - DONE
      - the sequencer returns to idle at the end of an acquisition
    * - FRAME
-     - every lane has one more complete frame in the buffer than the last time
+     - each lane has one more complete frame in the buffer than the last time
        FRAME was set, that is when frame ``f`` of all four lanes is in the
        buffer
 
@@ -792,9 +792,9 @@ an earlier one can still get ERROR.
 
 After ``hresetn`` rises, just after a rising ``hclk`` edge as the AMBA
 AHB-Lite protocol specification requires, the slave takes transfers from the
-third rising ``hclk`` edge on. A transfer presented at the first two edges is not taken,
-and ``hreadyout`` stays 1 with ``hresp`` 0. ``irq`` follows the interrupt
-state again two edges after the slave leaves reset.
+third rising ``hclk`` edge on. A transfer presented at the first two edges is
+not taken, and ``hreadyout`` stays 1 with ``hresp`` 0. ``irq`` follows the
+interrupt state again two edges after the slave leaves reset.
 
 Requests that meet
 ==================
@@ -820,15 +820,15 @@ Requests that meet
        cycle
      - The bit stays set, so no event is lost.
    * - A register read while the hardware changes the register
-     - The value of one ``core_clk`` cycle, never a mix of two.
+     - The value of one ``core_clk`` cycle, not a mix of two.
    * - A core reset during an AHB transfer
      - ERROR, unless the acknowledge has already reached the AHB side, in
        which case OKAY. A write that was done is then cleared by the reset
-       like every other register.
+       like the other registers.
    * - ``hresetn`` during an AHB transfer
      - The response is lost with the bus. The core side drops a request it
        has not yet served, so a write is done once or not at all. The first
-       transfer after the reset returns its own data, never that of the cut
+       transfer after the reset returns its own data, not that of the cut
        transfer.
    * - A core reset during pixel or output transfers
      - Transfers stop at once. The frame in progress and the words in the

@@ -6,9 +6,9 @@ Menard-CMP compresses the count frames of a 128 x 128 pixel counting detector
 without loss. It sits on the readout chip between the end-of-column logic and
 the serializer, and it is built in IHP SG13G2 for a core clock of 117.6 MHz.
 
-The pixel matrix is split into four groups of 32 columns. Each group feeds its
-own copy of the lane partition ``menard_lane``, which codes the 4,096 pixels
-of the group in every frame with a context-adaptive binary arithmetic coder.
+The pixel matrix is split into four groups of 32 columns. Each group feeds a
+copy of the lane partition ``menard_lane``, which codes the 4,096 pixels
+of the group in each frame with a context-adaptive binary arithmetic coder.
 The four lanes are placed in one row under their column groups and run
 independently of each other. The top level ``menard_top`` holds the AHB-Lite
 register file, the frame sequencer and a merger. The merger packs the four
@@ -16,7 +16,7 @@ code streams into packets protected by a CRC-32 and writes them into a
 1,024-word buffer, which drains to the serializer one 32-bit word a cycle.
 
 Pixel counts enter each lane from the north on a valid/ready port, one pixel
-a cycle. For every pixel the lane forms a context from its ring around the
+a cycle. For each pixel the lane forms a context from its ring around the
 beam centre, its left and above neighbours and the same pixel in the previous
 frame. It then codes a zero flag and, for a nonzero count, a greater-than-one
 flag and a bypass suffix. The resulting 32-bit code words leave the lane at
@@ -46,7 +46,7 @@ Levels, clocks and modes
      - ``u_lane0`` to ``u_lane3``, west to east
      - ``signoff/menard_lane.toml`` with ``designs/menard_lane.json``
 
-The lane is hardened once and placed four times. Its lane number comes from
+The lane is hardened once and placed four times. Its number comes from
 the ``lane_id`` pins, which the top ties to 0 to 3.
 
 .. list-table::
@@ -67,7 +67,7 @@ the ``lane_id`` pins, which the top ties to 0 to 3.
 
 There are two modes. In ``func`` both clocks run at their functional
 periods. In ``shift`` (scan shift at 25 MHz) ``scan_en`` and ``test_mode`` are
-1. Scan capture is timed with the functional constraints.
+both 1. Scan capture is timed with the functional constraints.
 
 Both modes use a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
 and 5% OCV derates. Setup and hold are closed at ``slow_1p08V_125C`` with
@@ -79,29 +79,30 @@ Resets
 
 There are two resets, ``core_rst_n`` for the core domain and ``hresetn`` for
 the AHB domain. Both are active low and asserted asynchronously. Each level
-releases them synchronously through its own two-flop reset synchronizer
+releases them synchronously through a two-flop reset synchronizer
 (``menard_reset_sync``) at its pin. The lanes therefore synchronize
 ``core_rst_n`` themselves, and no reset recovery path crosses the strip. Note
 that a lane and the top can leave reset one ``core_clk`` cycle apart. This is
 harmless because nothing moves until an acquisition is started. In scan shift,
-``test_mode`` holds every synchronized reset inactive.
+``test_mode`` holds the synchronized resets inactive.
 
-A reset of ``core_clk`` alone returns the lanes, the merger, the buffer, the
-register file and the sequencer to their reset state. Every register then
-reads its reset value, a running acquisition ends without a DONE interrupt,
-and the words in the buffer are discarded. The AHB side keeps running. It sees
-the core reset through a two-flop synchronizer, and while it sees it, it
-answers every transfer with ERROR and sends nothing across.
+A reset of the core domain alone (``core_rst_n``) returns the lanes, the
+merger, the buffer, the register file and the sequencer to their reset state.
+The registers then read their reset values, a running acquisition ends without
+a DONE interrupt, and the words in the buffer are discarded. The AHB side
+keeps running. It sees the core reset through a two-flop synchronizer, and
+while it sees it, it answers all transfers with ERROR and sends nothing
+across.
 
-A reset of ``hclk`` alone resets the AHB slave, the AHB side of the bridge
-and the ``irq`` synchronizer. The core domain keeps running, so the registers
-keep their values and an acquisition goes on. The core side sees ``hresetn``
-through its own two-flop synchronizer and drops a request that it has not yet
-served.
+A reset of the AHB domain alone (``hresetn``) resets the AHB slave, the AHB
+side of the bridge and the ``irq`` synchronizer. The core domain keeps
+running, so the registers keep their values and an acquisition goes on. The
+core side sees ``hresetn`` through a two-flop synchronizer and drops a request
+that it has not yet served.
 
 A transfer cut by a reset of either domain is either completed exactly once or
 answered with ERROR. It is never replayed. Each domain clears its side of the
-bridge synchronously, on its own clock, when its synchronizer shows the other
+bridge synchronously, on its clock, when its synchronizer shows the other
 reset. An asynchronous clear would be simpler, but it would change flops that
 feed running logic at any point of the clock cycle (for example the write
 enable of a 24-bit radius register inside its setup window). Both clocks must
@@ -125,18 +126,18 @@ complete is the AHB side noticing a core reset:
    after which the request line is low.
 
 This takes four ``hclk`` periods (80 ns). The request is then low before the
-core can leave reset, so the core never serves a request that the AHB side has
-abandoned. The same sequence in the other direction takes four ``core_clk``
-periods (34 ns), after which the acknowledge is low before the AHB side leaves
-reset. Each level's own flops are cleared asynchronously, and the two cycles
-that a reset synchronizer needs for the release come after the pin is
-released, so neither adds to the minimum.
+core can leave reset, so the core does not serve a request that the AHB side
+has abandoned. The same sequence in the other direction takes four
+``core_clk`` periods (34 ns), after which the acknowledge is low before the
+AHB side leaves reset. The flops of each level are cleared asynchronously, and
+the two cycles that a reset synchronizer needs for the release come after the
+pin is released, so neither adds to the minimum.
 
 Lane function and bitstream
 ===========================
 
 This section defines the code bit for bit. The Python model in ``model/``
-implements it, and every testbench compares against the model.
+implements it, and the testbenches compare against the model.
 
 Pixels and frames
 -----------------
@@ -146,9 +147,9 @@ A lane frame is 4,096 pixels in raster order of the column group. Pixel index
 The global column is ``x = 32*lane_id + c``. The lane counts accepted pixels
 itself, so the pixel port carries no frame marker.
 
-Frames are numbered from 0 at the start of an acquisition. Frame ``n`` is a key
-frame when ``n`` is 0, or when the key interval ``K`` is not 0 and ``n mod K``
-is 0. ``K`` is 16 bits wide.
+Frames are numbered from 0 at the start of an acquisition. Frame ``n`` is a
+key frame when ``n`` is 0, or when the key interval ``K`` is not 0 and ``n mod
+K`` is 0. ``K`` is 16 bits wide.
 
 Ring
 ----
@@ -158,8 +159,8 @@ values. The lane forms ``dx = 16*x - cx`` and ``dy = 16*y - cy`` (signed,
 13 bits) and ``d2 = dx*dx + dy*dy``, which fits 24 bits unsigned. The ring is
 the number of the eleven squared radii ``radius_sq[0..10]`` (24 bits unsigned
 each) for which ``d2 >= radius_sq[i]``. The ring is thus 0 to 11 for any
-programming, and ascending radii give the usual concentric rings. With every
-register at its reset value of 0, every pixel is in ring 11.
+programming, and ascending radii give the usual concentric rings. With all
+registers at their reset value of 0, all pixels are in ring 11.
 
 Context
 -------
@@ -174,13 +175,13 @@ The context of a pixel combines three values:
   from the previous-frame store. It is taken as 0 in a key frame.
 
 The previous-frame class is ``min(prev, 2)`` and the neighbour class is
-``min(3, min(left, 2) + min(above, 2))``. The context index is
+``min(3, min(left, 2) + min(above, 2))``. The context index ``ctx`` is
 ``16*ring + 4*prev_class + neighbour_class``, which is the bit field
 ``{ring[3:0], prev_class[1:0], neighbour_class[1:0]}``. The 144 contexts that
 are used all lie below index 192.
 
 The previous-frame store holds 512 words of 64 bits. The count of pixel ``p``
-is in bits ``8*(p&7)+7`` down to ``8*(p&7)`` of word ``p >> 3``. Every frame,
+is in bits ``8*(p&7)+7`` down to ``8*(p&7)`` of word ``p >> 3``. Each frame,
 key frames included, writes its counts to the store.
 
 Binarization
@@ -195,8 +196,8 @@ A pixel is coded as up to three parts:
 #. If the count is 2 or more, ``count - 2`` follows as an order-0 Exp-Golomb
    code in bypass bins, in the same cycle as ``g``. With ``v = count - 1``
    (1 to 254), this is ``v`` written MSB first in
-   ``k = 2*floor(log2(v)) + 1`` bits, that is ``k - 1`` zeros followed by the
-   binary value of ``v``.
+   ``k = 2*floor(log2(v)) + 1`` bits, that is ``(k - 1)/2`` zeros followed by
+   the binary value of ``v``.
 
 A zero pixel therefore takes one bin cycle and a nonzero pixel two.
 
@@ -249,8 +250,8 @@ Flush, padding and words
 After the last bin of pixel 4095 the coder appends ``L`` as 10 bits, then
 zero bits until the length of ``S`` is a multiple of 32. The string is split
 into 32-bit words with the first bit of ``S`` in bit 31 of the first word.
-``code_last`` marks the final word of the frame. ``S`` never overflows its
-length, and the model asserts this for every frame it codes.
+``code_last`` marks the final word of the frame. ``S`` does not overflow its
+length, and the model asserts this for each frame it codes.
 
 Because a carry can still reach a completed word, the packer holds the most
 recent complete word until no carry can reach it. The words of all ones that
@@ -261,11 +262,12 @@ Key frames and valid bits
 -------------------------
 
 Probabilities carry over from frame to frame. In a key frame the
-previous-frame class is 0 for every pixel, and both tables start from their
-initial estimate. Each table has its own array of 256 valid bits, one per context
-index, set by its own write-back and forwarded with its data. A key frame
-clears both arrays in one cycle before its first bin, so no SRAM
-initialization loop is needed (256 writes would not fit the frame budget).
+previous-frame class is 0 for all pixels, and both tables start from their
+initial estimate. Each table has a separate array of 256 valid bits, one per
+context index, set by the write-back of that table and forwarded with its
+data. A key frame clears both arrays in one cycle before its first bin, so no
+SRAM initialization loop is needed (256 writes would not fit the frame
+budget).
 
 The first pixel of a key frame waits before the context fetch until the last
 write-back of the previous frame has landed, and nothing is forwarded across
@@ -337,7 +339,7 @@ the two table SRAMs, beside their pins. The reduced 4 x 6 bit product of the
 LPS range keeps loop 2 free of a wide multiplier.
 
 The tables are written on port A and read on port B. The SRAM returns the old
-data when one address is read and written in the same cycle, so every update
+data when one address is read and written in the same cycle, so any update
 that a read issued earlier cannot have seen is forwarded into stage U. This
 includes a read and a write of one context in one cycle.
 
@@ -349,19 +351,20 @@ Throughput
 ==========
 
 At 25% occupancy a lane codes 4,096 zero flags and 1,024 greater-than-one
-flags, which is 5,120 bins. A frame at 25% occupancy of the lane's own pixels
+flags, which is 5,120 bins. A frame at 25% occupancy of the pixels of the lane
 must take at most 5,200 ``core_clk`` cycles, which leaves 80 cycles for the
 frame start, the pipeline drain, the key-frame wait and the flush. The figure
 is measured from the acceptance of a frame's first pixel to the acceptance of
-the next frame's first pixel on one lane, in steady state, with every pixel
-source valid and the serializer always ready. At 117.6 MHz, 5,200 cycles give
+the next frame's first pixel on one lane, in steady state, with all pixel
+sources valid and the serializer always ready. At 117.6 MHz, 5,200 cycles give
 22,600 frames a second.
 
-The limit applies to each lane at 25% of its own pixels. A frame whose hits
+The limit applies to each lane at 25% of its pixels. A frame whose hits
 gather under the beam loads the middle lanes more. A centred disk of 4,096
 pixels puts 1,958 nonzero pixels into each of lanes 1 and 2, which need about
 6,070 cycles a frame, while lanes 0 and 3 need about 4,200. The 6,070 cycles
-are a figure to report, not a limit. Columns cannot be shared between lanes
+are a figure to report, not a limit, and the disk runs of both testbenches
+report it. Columns cannot be shared between lanes
 under this floorplan, so the design does not balance this load.
 
 Averages do not bound the merger. A band of rows lit in all four lanes with
@@ -409,13 +412,14 @@ more, at 8 only just. Two adjoining bands, the last 32 rows of one frame and
 the first 32 rows of the next, overflow it at a depth of 8. The lanes are then
 slowed to the drain rate, and by estimate the second frame takes about 5,500
 cycles, which breaks the limit. A depth of 4 fills the merger's two writes a
-cycle and overflows the buffer even in a single band. At a
-depth of 16 the excess just equals the buffer, so the margin rests on the
-payload rate staying below 0.25 words a cycle. ``FIFO_DEPTH`` (4 to 16) is
-therefore chosen from the ``litband`` run of the top testbench, which includes
-the adjoining pair, as the smallest depth at which that run passes.
-The chosen value is FIFO_DEPTH = *(from run menard_top_tb litband, not yet
-run)*.
+cycle and overflows the buffer even in a single band. At a depth of 16 the
+excess just equals the buffer, so the margin rests on the payload rate
+staying below 0.25 words a cycle.
+
+``FIFO_DEPTH`` (4 to 16) is therefore chosen from the ``litband`` run of the
+top testbench, which includes the adjoining pair, as the smallest depth at
+which that run passes. The chosen value is *(from run menard_top_tb litband,
+not yet run)*.
 
 Frames denser than 25% slow the lanes through back-pressure, and no data is
 lost.
@@ -427,7 +431,7 @@ AHB-Lite slave and bridge
 -------------------------
 
 The AHB-Lite slave runs on ``hclk``. All registers live in the ``core_clk``
-domain, so every mapped access crosses a request/acknowledge bridge and holds
+domain, so each mapped access crosses a request/acknowledge bridge and holds
 ``hreadyout`` low until the bridge answers. The handshake is four-phase, with
 a two-flop synchronizer (``menard_sync``) in each direction. The AHB side
 raises a request only while its synchronized acknowledge is low. After its
@@ -445,7 +449,7 @@ the key interval, the beam centre, the eleven squared radii, the interrupt
 enable and status, and the lane and buffer status. Lane configuration (beam
 centre, radii and key interval) and the frame count can be written only while
 no acquisition is in progress. A write during an acquisition gets ERROR and
-changes nothing, so every lane codes a whole acquisition with one
+changes nothing, so all lanes code a whole acquisition with one
 configuration.
 
 Configuration bus
@@ -459,8 +463,8 @@ addresses that they do not use.
 Frame sequencer
 ---------------
 
-The sequencer starts and stops acquisitions, and it never stalls one lane for
-another. The lanes count their own pixels and frames.
+The sequencer starts and stops acquisitions. The lanes count their pixels
+and frames themselves, so a slow lane does not stall the others.
 
 On START, with the sequencer idle, it sends ``ctl_start`` to all lanes and
 sets the frame limit from FRAME_COUNT (no limit when it is 0). The merger's
@@ -477,11 +481,11 @@ exposures. STOP therefore works as follows:
    latency so that no value from before the hold is used, it reads the four
    ``sts_frames``.
 #. It sets the limit to the highest of the four counts, enables it and
-   releases ``ctl_hold``. Every lane then finishes the highest frame that any
+   releases ``ctl_hold``. The lanes then finish the highest frame that any
    lane has started, and all lanes end on the same source frame.
-#. The acquisition ends when every lane's last frame is complete in the
+#. The acquisition ends when the last frame of each lane is complete in the
    buffer, that is when the count of frames with their last word in the
-   buffer equals the limit for every lane.
+   buffer equals the limit for all four lanes.
 
 The sequencer then returns to idle and sets the DONE interrupt. An
 acquisition with a nonzero FRAME_COUNT ends by the same rule without a STOP.
@@ -493,31 +497,31 @@ Merger
 
 Each lane has a flop FIFO at the merger, beside the arbiter at the centre of
 the strip, fed by a registered pipeline from the lane's code pins. The
-arbiter reads the FIFOs' own counts, so no status crosses the strip and a
-grant never uses old counts.
+arbiter reads the counts of the FIFOs directly, so no status crosses the
+strip and a grant does not use old counts.
 
 A lane's ``code_valid`` is not a handshake. The lane samples ``code_ready``
 into a flop and can send one more word after it first samples it low (the
 credit rule of the interface specification). The top places ``P`` pipeline
 flops on the strip in each direction between a lane and its FIFO, and it has
-one in each direction for every lane (``P = 1``). The loop from the FIFO's
+one in each direction for each lane (``P = 1``). The loop from the FIFO's
 decision back to the FIFO then holds ``2P + 4`` flops: the top's ready flop,
 ``P`` ready stages, the lane's ready flop, the lane's output flop, ``P`` data
 stages and the top's capture flop. The FIFO keeps ``code_ready`` high while
 the words it holds plus the word in its capture flop are fewer than
-``FIFO_DEPTH``. Every other flop of the loop can still deliver one word after
+``FIFO_DEPTH``. Each other flop of the loop can still deliver one word after
 the decision, so each FIFO has ``2P + 3`` skid entries (5 for ``P = 1``)
 beyond ``FIFO_DEPTH``, each of 33 bits (``{last, data}``). No word is lost,
 and a FIFO that receives words always reaches the grant threshold below.
 
 The round-robin arbiter serves lanes whose FIFO holds at least
 ``FIFO_DEPTH/2`` words or a last word. On a grant, the packet takes the words
-from the head up to and including the first last word, or all words present
-if there is no last word. It writes a header, the payload and a CRC-32
-(IEEE 802.3 polynomial) over header and payload, and it prepares the next
-packet while the current one streams. It writes up to two words a cycle into
-the buffer, and the CRC advances by up to 64 bits a cycle to match. The
-key-frame flag of the header comes from the merger's own frame number per lane
+from the head up to and including the first last word, or all words present if
+there is no last word. It writes a header, the payload and a CRC-32 (IEEE
+802.3 polynomial) over header and payload, and it prepares the next packet
+while the current one streams. It writes up to two words a cycle into the
+buffer, and the CRC advances by up to 64 bits a cycle to match. The key-frame
+flag of the header comes from the frame number that the merger keeps per lane
 and the key interval, by the rule of the section on frames. The header and CRC
 formats are given in the interface specification.
 
@@ -528,7 +532,7 @@ The buffer is 1,024 x 32 in two 512 x 32 two-port SRAMs, with even word
 addresses in bank 0 and odd ones in bank 1. Two consecutive words are written
 in one cycle on port A, and one word is read a cycle on port B. The buffer is
 circular, and a word is counted as present only from the cycle after its
-write, so a read never meets a write of the same address. Read data are
+write, so a read does not meet a write of the same address. Read data are
 captured at the SRAM pins and pass through a skid buffer to ``out_data``.
 Words leave in the order in which they were written.
 
@@ -606,7 +610,7 @@ wrapper module (``menard_sram_prev``, ``menard_sram_table`` and
 ports are tied off. The signal pins are on Metal2 along one long edge (the
 south edge in R0), and the macros block Metal1 to Metal4.
 
-Read data arrive less than 1.6 ns before the end of an 8.5 ns cycle, so every
+Read data arrive less than 1.6 ns before the end of an 8.5 ns cycle, so each
 SRAM output goes straight into a flop beside its pin. Input hold at the slow
 corner is 0.85 ns for the address and 1.05 ns for the data, so the SRAM clock
 pins are fed about 0.5 ns ahead of the flops around them, which also helps the
@@ -647,7 +651,7 @@ specification's limits at RTL freeze.
      - 342,600 µm²
    * - Lane halos
      - 35,000 µm²
-   * - Lane area
+   * - Lane area, sum of the three rows above
      - 880,000 µm²
    * - Die, 8:1 with a 300 µm strip
      - 6,750 x 845 µm (5.7 mm²)
@@ -777,7 +781,7 @@ insertion delay, so the shares of the two levels add up to one period. The
 
 In ``func`` the reset is asynchronous and synchronized inside the lane, and
 the scan and test pins are constant, so their 10 ns is the same loose budget
-as at the top's own scan ports. In ``shift`` the scan chains run from lane to
+as at the scan ports of the top. In ``shift`` the scan chains run from lane to
 lane without a top flop between them. A lane's ``scan_out`` is valid 15 ns
 after the clock and the next lane's ``scan_in`` may arrive up to 25 ns after
 it, which leaves 10 ns for the route of about 1.7 mm between them.
@@ -786,7 +790,7 @@ A strip output of a lane must reach the first flop of the top within 4.5 ns
 of the lane pin, so a lane output flop plus the strip route fits in 8.5 ns.
 The longest strip route, from the south gap of lane 0 or lane 3 to the
 merger, is about 2.5 mm. The top has one pipeline flop in each direction on
-every lane's code path, which halves the longest segment to about 1.3 mm.
+each lane's code path, which halves the longest segment to about 1.3 mm.
 Whether a segment fits 4.5 ns is an estimate until the top is first placed.
 A further flop in each direction would add two skid entries to the merger's
 FIFO.
@@ -794,11 +798,11 @@ FIFO.
 Power grid
 ----------
 
-The lane grid has Metal1 rails, Metal5 stripes and TopMetal1 straps. The Metal5
-stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) and connect to them, and the TopMetal1 straps are the lane's supply
-pins. The top adds TopMetal2 straps over the whole die, joined to the lanes'
-TopMetal1 straps, and its own Metal5 and TopMetal1 in the strip.
+The lane grid has Metal1 rails, Metal5 stripes and TopMetal1 straps. The
+Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``) and connect to them, and the TopMetal1 straps are the lane's
+supply pins. The top adds TopMetal2 straps over the whole die, joined to the
+lanes' TopMetal1 straps, and Metal5 and TopMetal1 of its own in the strip.
 
 Any TopMetal2 line wider than 5 µm keeps 5 µm from a parallel neighbour where
 the two run side by side for more than 50 µm (the kit's rule TM2.bR). This
@@ -806,31 +810,31 @@ applies to straps and rings alike, and it is measured on the final layout.
 
 The static IR drop is at most 3% per rail over both levels, because the drops
 of the two levels add. It is shared as 1.5% in the lane and 1.5% in the top,
-and each level is checked against its own share.
+and each level is checked against its share.
 
 Clock
 -----
 
 ``core_clk`` enters at the centre of the south edge. A balanced trunk along
 the strip feeds the four lane clock pins in the south gaps of the lanes and
-the top's clusters, with the top's flops delayed to match the lanes' own
-insertion delay. Inside each level the SRAM clock pins are fed about 0.5 ns
-ahead of the flops around them. ``hclk`` enters at the west edge and stays in
-the west end of the strip.
+the clusters of the top, with the flops of the top delayed to match the
+insertion delay of the lanes. Inside each level the SRAM clock pins are fed
+about 0.5 ns ahead of the flops around them. ``hclk`` enters at the west edge
+and stays in the west end of the strip.
 
 Scan and clock gating
 =====================
 
-Every flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` cells behind
+All flops are scan flops. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``menard_clock_gate``, one per group of pipeline stages, and ``scan_en``
 opens them in ``shift`` through their test enable. Chains never mix clocks,
 and no chain ends on the first flop of a synchronizer. In ``shift``,
-``test_mode`` holds every reset inactive.
+``test_mode`` holds both resets inactive.
 
 A lane has four ``core_clk`` chains. Top chain ``i`` (0 to 3) runs from
 ``scan_in[i]`` through chain ``i`` of ``u_lane0`` to ``u_lane3`` and then
-through the top's own ``core_clk`` flops to ``scan_out[i]``. Chain 4 holds the
-``hclk`` flops.
+through the ``core_clk`` flops of the top to ``scan_out[i]``. Chain 4 holds
+the ``hclk`` flops.
 
 ECO readiness
 =============
@@ -841,29 +845,29 @@ from 144 to 192. The design is prepared for it. The store already keeps 8-bit
 counts, the context index already has two bits for the class, the tables have
 256 entries and both valid arrays cover all 256 indexes. The highest index
 becomes 191. The ECO changes only the class function from ``min(prev, 2)`` to
-``min(prev, 3)`` in stage C, outside both coder loops, which is a few dozen
-cells and well inside 3% of a lane. The outline, the pins and the macro
-placement stay as they are.
+``min(prev, 3)`` in stage C, outside both coder loops. That is a few dozen
+cells, well inside 3% of a lane (about 450 of the estimated 15,000 cells). The
+outline, the pins and the macro placement stay as they are.
 
 Design rules
 ============
 
-These rules hold for every part of the design, including those not yet built:
+These rules hold for all parts of the design, including those not yet built:
 
-* Every lane input is registered at the lane pin and every lane output comes
+* Each lane input is registered at the lane pin and each lane output comes
   from a flop. The pixel ports of the top connect straight to the lane pins.
 * Every signal that crosses the strip is registered at both ends. A pipeline
   flop added on the code path is counted in the skid entries of its FIFO, and
   one added on a control path is counted in the sequencer's wait for
   ``sts_held``.
-* Every SRAM output goes into a flop beside its pin, and the SRAM clocks are
+* Each SRAM output goes into a flop beside its pin, and the SRAM clocks are
   early. Hold buffers on SRAM inputs are allowed for in the placement density.
 * SRAMs, clock gates and synchronizers are used only through the wrappers in
-  ``rtl/``. Every crossing between the clocks uses ``menard_sync`` and is
+  ``rtl/``. Each crossing between the clocks uses ``menard_sync`` and is
   registered in its source domain.
-* Every flop has an asynchronous active-low reset from its level's
+* Each flop has an asynchronous active-low reset from its level's
   synchronized reset, unless it is pure data behind a valid bit.
-* A reset of one domain never clears the other domain asynchronously.
+* A reset of one domain does not clear the other domain asynchronously.
 * TopMetal2 straps and rings keep the TM2.bR spacing.
 * The ECO keeps the outline, the pins, the macro placement and the one-cycle
   loops.
