@@ -184,131 +184,155 @@ Lane ports
 ==========
 
 Each lane input is registered at the pin, and each lane output comes from a
-flop. All ports are on ``core_clk``, apart from the scan chains in shift.
+flop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 6 6 58 16
+   :widths: 14 6 6 12 46 16
 
    * - Port
      - Dir
      - Width
+     - Clock
      - Meaning
      - Value in reset
    * - ``core_clk``
      - in
      - 1
+     -
      - core clock
      -
    * - ``core_rst_n``
      - in
      - 1
+     - async
      - asynchronous reset, active low, synchronized inside the lane
      -
    * - ``scan_en``
      - in
      - 1
+     - shift clocks
      - scan shift enable, also the test enable of the clock gates
      -
    * - ``test_mode``
      - in
      - 1
+     - static
      - holds the resets inactive
      -
    * - ``scan_in``
      - in
      - 4
+     - shift clocks
      - scan chain inputs
      -
    * - ``scan_out``
      - out
      - 4
+     - shift clocks
      - scan chain outputs
      - 0 before scan insertion
    * - ``lane_id``
      - in
      - 2
+     - static
      - lane number, tied to 0 to 3 by the top
      -
    * - ``pix_data``
      - in
      - 8
+     - ``core_clk``
      - pixel count
      -
    * - ``pix_valid``
      - in
      - 1
+     - ``core_clk``
      - ``pix_data`` is valid
      -
    * - ``pix_ready``
      - out
      - 1
+     - ``core_clk``
      - the lane can accept a count
      - 0
    * - ``code_data``
      - out
      - 32
+     - ``core_clk``
      - code word
      - not specified
    * - ``code_valid``
      - out
      - 1
+     - ``core_clk``
      - a word is sent in this cycle
      - 0
    * - ``code_last``
      - out
      - 1
+     - ``core_clk``
      - the word is the final word of a frame
      - not specified
    * - ``code_ready``
      - in
      - 1
+     - ``core_clk``
      - the top can take more words (credit rule below)
      -
    * - ``cfg_valid``
      - in
      - 1
+     - ``core_clk``
      - one configuration write in this cycle
      -
    * - ``cfg_addr``
      - in
      - 5
+     - ``core_clk``
      - configuration register
      -
    * - ``cfg_data``
      - in
      - 24
+     - ``core_clk``
      - configuration value
      -
    * - ``ctl_start``
      - in
      - 1
+     - ``core_clk``
      - one-cycle pulse that starts an acquisition
      -
    * - ``ctl_hold``
      - in
      - 1
+     - ``core_clk``
      - level, stop at the next frame boundary
      -
    * - ``ctl_limit_en``
      - in
      - 1
+     - ``core_clk``
      - level, the frame limit is in force
      -
    * - ``ctl_limit``
      - in
      - 16
+     - ``core_clk``
      - frame limit
      -
    * - ``sts_frames``
      - out
      - 16
+     - ``core_clk``
      - frames whose first pixel was accepted since ``ctl_start``, wraps at
        2^16
      - 0
    * - ``sts_held``
      - out
      - 1
+     - ``core_clk``
      - the lane holds at a frame boundary
      - 0
 
