@@ -53,19 +53,23 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/la
 	  || { tail -30 $(LANE_DIR)/reports/3_place.log; exit 1; }
 
 # Abstract and timing views, one corner a session
-$(LANE_DIR)/menard_lane.lef: $(LANE_DIR)/3_place.odb flow/lane/abstract.tcl
+LANE_ABSTRACT_DB ?= $(LANE_DIR)/3_place.odb
+$(LANE_DIR)/menard_lane.lef: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
 	@echo "lane: abstract"
-	LANE_VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_lef.log 2>&1 \
+	LANE_VIEW=lef LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_lef.log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/reports/abstract_lef.log; exit 1; }
 
-$(LANE_DIR)/menard_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lane/abstract.tcl flow/lane/libs.tcl $(LANE_SDC)
+$(LANE_DIR)/menard_lane_%.lib: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl flow/lane/libs.tcl $(LANE_SDC)
 	@echo "lane: timing view at the $* corner"
-	LANE_VIEW=$* LANE_CORNERS=$* $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_$*.log 2>&1 \
+	LANE_VIEW=$* LANE_CORNERS=$* LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_$*.log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/reports/abstract_$*.log; exit 1; }
 
 # Placed lane against its floorplan and scan targets
 lane-check: $(LANE_DIR)/3_place.odb
 	$(LANE_OPENROAD) scripts/check_lane_floorplan.tcl
+
+# Lane flow and checks that CI runs
+lane-ci: lane-place lane-check
 
 lane-clean:
 	rm -rf $(LANE_DIR)
