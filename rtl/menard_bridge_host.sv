@@ -32,8 +32,13 @@ module menard_bridge_host (
     ANSWER
   } state_t;
 
-  state_t state;
-  logic   acknowledge_sync;
+  // Cycles that a new access waits for a core just out of reset: two core_clk and up to three hclk
+  // edges pass between the release of core_rst_n and core_alive, so the first access is not refused
+  localparam logic [2:0] PATIENCE = 3'd4;
+
+  state_t     state;
+  logic [2:0] patience;
+  logic       acknowledge_sync;
   logic   core_alive;
   logic   launch;
   logic   refuse;
@@ -58,8 +63,8 @@ module menard_bridge_host (
     .data_out (core_alive)
   );
 
-  // Refuse at once while the core is in reset, and abort a waiting request
-  assign refuse = access_valid && !core_alive && (state == IDLE || state == WAIT);
+  // Refuse while the core stays in reset, and abort a waiting request at once
+  assign refuse = access_valid && !core_alive && ((state == IDLE && patience == 3'd0) || state == WAIT);
   assign launch = state == IDLE && access_valid && core_alive && !acknowledge_sync;
 
   assign access_done = refuse || state == ANSWER;
@@ -68,10 +73,17 @@ module menard_bridge_host (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      patience <= PATIENCE;
       request <= 1'b0;
       answer_error <= 1'b0;
       access_rdata <= '0;
     end else begin
+      if (state != IDLE || !access_valid || refuse) begin
+        patience <= PATIENCE;
+      end else if (patience != 3'd0) begin
+        patience <= patience - 3'd1;
+      end
+
       case (state)
         IDLE: begin
           if (launch) begin
