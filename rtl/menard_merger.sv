@@ -301,32 +301,25 @@ module menard_merger #(
   // Run the CRC over the registered pair
   logic [31:0] crc_state;
   logic [31:0] crc_start;
+  logic [31:0] crc_data;
   logic [31:0] crc_one;
   logic [31:0] crc_two;
-  logic [31:0] crc_header;
 
-  assign crc_start = slot0_header_q ? CRC_INITIAL : crc_state;
+  // A header behind a CRC word restarts the CRC from its own slot
+  assign crc_start = (slot0_header_q || slot1_header_q) ? CRC_INITIAL : crc_state;
+  assign crc_data = slot1_header_q ? word1_q : word0_q;
 
-  menard_crc32 u_crc_pair (
+  menard_crc32 u_crc (
     .crc_in  (crc_start),
-    .data0   (word0_q),
+    .data0   (crc_data),
     .data1   (word1_q),
     .crc_one (crc_one),
     .crc_two (crc_two)
   );
 
-  // A header that follows a CRC word starts the next packet in the same cycle
-  menard_crc32 u_crc_header (
-    .crc_in  (CRC_INITIAL),
-    .data0   (word1_q),
-    .data1   (32'd0),
-    .crc_one (crc_header),
-    .crc_two ()
-  );
-
   always_ff @(posedge clk) begin
     if (slot1_header_q) begin
-      crc_state <= crc_header;
+      crc_state <= crc_one;
     end else if (pair_count_q == 2'd2) begin
       crc_state <= crc_two;
     end

@@ -31,8 +31,8 @@ module menard_sequencer #(
 
   state_t      state;
   logic [3:0]  hold_wait;
-  logic [15:0] highest_low;
-  logic [15:0] highest_high;
+  logic [1:0]  highest_lane;
+  logic [15:0] highest;
   logic [15:0] frame_mark;
   logic        all_completed;
   logic        all_advanced;
@@ -69,8 +69,8 @@ module menard_sequencer #(
       ctl_limit_en <= 1'b0;
       ctl_limit <= '0;
       hold_wait <= '0;
-      highest_low <= '0;
-      highest_high <= '0;
+      highest_lane <= '0;
+      highest <= '0;
       frame_mark <= '0;
       done_event <= 1'b0;
       frame_event <= 1'b0;
@@ -115,16 +115,21 @@ module menard_sequencer #(
             hold_wait <= hold_wait - 4'd1;
           end else if (lane_held == 4'hF) begin
             state <= HIGHEST;
-            highest_low <= later(lane_started[0], lane_started[1]);
-            highest_high <= later(lane_started[2], lane_started[3]);
+            highest_lane <= 2'd1;
+            highest <= lane_started[0];
           end
         end
 
+        // Take the highest frame count over the lanes, one lane a cycle
         HIGHEST: begin
-          state <= DRAIN;
-          ctl_limit <= later(highest_low, highest_high);
-          ctl_limit_en <= 1'b1;
-          ctl_hold <= 1'b0;
+          highest <= later(highest, lane_started[highest_lane]);
+          highest_lane <= highest_lane + 2'd1;
+          if (highest_lane == 2'd0) begin
+            state <= DRAIN;
+            ctl_limit <= highest;
+            ctl_limit_en <= 1'b1;
+            ctl_hold <= 1'b0;
+          end
         end
 
         DRAIN: begin
