@@ -255,6 +255,10 @@ proc run_checks {} {
         set problem "forks after [expr {$last eq "" ? "scan_in" : $last}] into [llength $next] flops"
         break
       }
+      if {[string match *sync*/stage1* $last] && [lindex $next 0] ne [string map {stage1 stage2} $last]} {
+        set problem "takes the synchronizer first stage $last on to [lindex $next 0], not to its second stage"
+        break
+      }
       set last [lindex $next 0]
       if {![dict exists $scan_flops $last]} {
         set problem "reaches $last, which is no scan flop"

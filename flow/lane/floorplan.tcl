@@ -103,7 +103,6 @@ place_macro -macro_name [$greater_table getName] -location [list $east_x $core_b
 # Keep cells out of the halos
 set halo 10.0
 foreach inst [list $previous_store $zero_table $greater_table] {
-  $inst setPlacementStatus FIRM
   set halo_dbu [expr {round($halo * $dbu)}]
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }

@@ -98,8 +98,9 @@ proc check_macros {stage} {
 }
 
 # Check the supply connections
-# Every supply pin of every instance must sit on VDD or VSS.
-proc check_supply {stage} {
+# Every supply pin of every instance must sit on VDD or VSS, and the grid must
+# reach it. Before placement the grid check leaves the cells out.
+proc check_supply {stage {before_placement 0}} {
   set block [ord::get_db_block]
   set open {}
   foreach inst [$block getInsts] {
@@ -116,10 +117,11 @@ proc check_supply {stage} {
   if {[llength $open]} {
     error "$stage: [llength $open] supply pins off VDD and VSS, first [lindex $open 0]"
   }
+  set scope [expr {$before_placement ? "-floorplanning" : ""}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$scope} message]} {
       error "$stage: grid check on $net failed: $message"
     }
   }
-  puts "$stage: every supply pin is on the grid"
+  puts "$stage: every supply pin is on VDD or VSS and the grid is connected"
 }

@@ -32,8 +32,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Check the grid
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
 check_macros pdn
+check_supply pdn 1
 
 write_db $lane_build/2_floorplan.odb
