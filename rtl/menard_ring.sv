@@ -44,6 +44,22 @@ module menard_ring (
   logic [23:0] r2_square_y;
   logic [24:0] distance_sq;
 
+  // Square a 12-bit offset.
+  // Each cross product x[i]*x[j] appears twice in a general multiplier, so
+  // the array keeps it once at twice the weight, which saves about a third
+  // of the cells at the same depth.
+  function automatic logic [23:0] square_of(input logic [11:0] offset);
+    logic [23:0] square;
+    square = 24'd0;
+    for (int i = 0; i < 12; i++) begin
+      square[2 * i] = offset[i];
+    end
+    for (int i = 0; i < 11; i++) begin
+      square = square + (((24'(offset) >> (i + 1)) & {24{offset[i]}}) << (2 * i + 2));
+    end
+    square_of = square;
+  endfunction
+
   // Number the pixels in raster order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,8 +125,8 @@ module menard_ring (
     r2_position <= r1_position;
     r2_count <= r1_count;
     r2_key <= r1_key;
-    r2_square_x <= r1_offset_x * r1_offset_x;
-    r2_square_y <= r1_offset_y * r1_offset_y;
+    r2_square_x <= square_of(r1_offset_x);
+    r2_square_y <= square_of(r1_offset_y);
   end
 
   // Compare the squared distance with every radius.
