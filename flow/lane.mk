@@ -29,6 +29,7 @@ $(LANE_DIR)/1_synth.v: $(LANE_RTL) $(LANE_DESIGN) flow/lane/config.mk $(LANE_SDC
 	  || { tail -40 $(LANE_DIR)/reports/synth.log; exit 1; }
 	cp $(LANE_ORFS_REPORTS)/synth_stat.txt $(LANE_DIR)/reports/synth_stat.txt
 	cp $(LANE_ORFS_RESULTS)/1_2_yosys.v $@
+	$(LANE_OPENROAD) scripts/lane_synth_report.tcl 2>&1 | grep -A100 "^unit"
 
 # Floorplan, scan flops and power grid
 $(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/1_synth.v flow/lane/floorplan.tcl flow/lane/libs.tcl $(LANE_SDC)
