@@ -139,9 +139,18 @@ module menard_lane_fifo #(
     end
   end
 
-  // Offer a packet at half depth or at a frame end
-  assign packet_last = found;
-  assign packet_length = found ? 8'(distance) + 8'd1 : 8'(count);
-  assign eligible = found || count >= COUNT_BITS'(DEPTH / 2);
+  // Offer a packet at half depth or at a frame end, a cycle late; the merger keeps off a lane for a
+  // cycle after popping it, and a late push only shortens the packet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible <= 1'b0;
+      packet_last <= 1'b0;
+      packet_length <= '0;
+    end else begin
+      eligible <= found || count >= COUNT_BITS'(DEPTH / 2);
+      packet_last <= found;
+      packet_length <= found ? 8'(distance) + 8'd1 : 8'(count);
+    end
+  end
 
 endmodule

@@ -79,6 +79,9 @@ module menard_merger #(
   logic       next_last;
   logic [31:0] next_header;
   logic [1:0] last_grant;
+  logic       next_fresh;
+  logic       cooling;
+  logic [1:0] cooling_lane;
 
   // Pick the next lane round robin
   logic [3:0] candidate;
@@ -91,6 +94,7 @@ module menard_merger #(
     for (int lane = 0; lane < 4; lane++) begin
       candidate[lane] = eligible[lane]
                         && !(current_active && current_lane == 2'(lane))
+                        && !(cooling && cooling_lane == 2'(lane))
                         && !(next_valid && next_lane == 2'(lane));
     end
 
@@ -199,8 +203,15 @@ module menard_merger #(
       next_lane <= 2'd0;
       next_length <= 8'd0;
       next_last <= 1'b0;
+      next_fresh <= 1'b0;
+      cooling <= 1'b0;
+      cooling_lane <= 2'd0;
       last_grant <= 2'd3;
     end else begin
+      next_fresh <= load_next;
+      cooling <= current_active;
+      cooling_lane <= current_lane;
+
       if (next_taken) begin
         current_active <= 1'b1;
         current_lane <= next_lane;
@@ -238,7 +249,8 @@ module menard_merger #(
     end
   end
 
-  // Count frames as their last packets are granted
+  // Count frames a cycle after their last packets are granted, which is early enough because
+  // a lane is not granted again while its packet waits or streams
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
@@ -248,7 +260,7 @@ module menard_merger #(
         if (restart) begin
           frame_number[lane] <= 16'd0;
           key_phase[lane] <= 16'd0;
-        end else if (load_next && pick == 2'(lane) && packet_last[lane]) begin
+        end else if (next_fresh && next_last && next_lane == 2'(lane)) begin
           frame_number[lane] <= frame_number[lane] + 16'd1;
           if (key_phase[lane] + 16'd1 == key_interval || frame_number[lane] == 16'hFFFF) begin
             key_phase[lane] <= 16'd0;
