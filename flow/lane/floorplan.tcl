@@ -33,8 +33,8 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # Outline
-# Rows are 3.78 um and sites 0.48 um. The core keeps one row at the north
-# and south edges and ten sites at the ends.
+# Rows are 3.78 um and sites 0.48 um. The core keeps one row free at the
+# north and south edges and ten sites at the ends, for the pins.
 set die_width 1660.32
 set die_height 529.20
 set core_left 4.80
@@ -109,17 +109,16 @@ foreach inst [list $previous_store $zero_table $greater_table] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pixel pins
-# They enter beside the north SRAM on its west side, above the ring unit.
+# They enter beside the north SRAM on its west side.
 set pin_pitch 1.92
 proc place_edge_pins {names edge start pitch} {
   global die_height
-  set y [expr {$edge eq "north" ? $die_height : 0.0}]
+  set y [expr {$edge eq "north" ? $die_height - 0.5 : 0.5}]
   set x $start
   foreach name $names {
-    place_pin -pin_name $name -layer Metal2 -location [list $x $y] -pin_size {0.26 1.0} -force_to_die_boundary
+    place_pin -pin_name $name -layer Metal2 -location [list $x $y] -pin_size {0.26 1.0}
     set x [expr {$x + $pitch}]
   }
-  return $x
 }
 proc bus {name width} {
   set bits {}
