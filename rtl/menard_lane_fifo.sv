@@ -110,32 +110,24 @@ module menard_lane_fifo #(
   assign head_data = entry_data[read_pointer];
   assign second_data = entry_data[second_pointer];
 
-  // Find the first last word at or after the head, wrapping once
-  logic [ENTRIES-1:0]      upper_last;
-  logic [ENTRIES-1:0]      search;
-  logic                    found;
-  logic [POINTER_BITS-1:0] found_pointer;
-  logic [POINTER_BITS:0]   distance;
+  // Rotate the last flags so that the head sits at bit 0, then find the first one
+  logic [2*ENTRIES-1:0] doubled_last;
+  logic [2*ENTRIES-1:0] shifted_last;
+  logic [ENTRIES-1:0]   rotated_last;
+  logic                 found;
+  logic [7:0]           found_length;
+
+  assign doubled_last = {entry_last, entry_last};
+  assign shifted_last = doubled_last >> read_pointer;
+  assign rotated_last = shifted_last[ENTRIES-1:0];
+  assign found = rotated_last != '0;
 
   always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      upper_last[index] = entry_last[index] && POINTER_BITS'(index) >= read_pointer;
-    end
-    search = (upper_last != '0) ? upper_last : entry_last;
-
-    found = 1'b0;
-    found_pointer = '0;
+    found_length = 8'd0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (search[index]) begin
-        found = 1'b1;
-        found_pointer = POINTER_BITS'(index);
+      if (rotated_last[index]) begin
+        found_length = 8'(index + 1);
       end
-    end
-
-    if (found_pointer >= read_pointer) begin
-      distance = {1'b0, found_pointer} - {1'b0, read_pointer};
-    end else begin
-      distance = {1'b0, found_pointer} + (POINTER_BITS + 1)'(ENTRIES) - {1'b0, read_pointer};
     end
   end
 
@@ -149,7 +141,7 @@ module menard_lane_fifo #(
     end else begin
       eligible <= found || count >= COUNT_BITS'(DEPTH / 2);
       packet_last <= found;
-      packet_length <= found ? 8'(distance) + 8'd1 : 8'(count);
+      packet_length <= found ? found_length : 8'(count);
     end
   end
 

@@ -274,10 +274,10 @@ module menard_merger #(
 
   // Register the pair ahead of the CRC
   logic [1:0]  pair_count_q;
-  logic        slot0_header_q;
   logic        slot1_header_q;
   logic        slot0_crc_q;
   logic        slot1_crc_q;
+  logic        crc_restart_q;
   logic [1:0]  crc_lane_q;
   logic        crc_last_q;
   logic [31:0] word0_q;
@@ -286,19 +286,19 @@ module menard_merger #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count_q <= 2'd0;
-      slot0_header_q <= 1'b0;
       slot1_header_q <= 1'b0;
       slot0_crc_q <= 1'b0;
       slot1_crc_q <= 1'b0;
+      crc_restart_q <= 1'b0;
       crc_lane_q <= 2'd0;
       crc_last_q <= 1'b0;
       occupied <= '0;
     end else begin
       pair_count_q <= pair_count;
-      slot0_header_q <= slot0_header;
       slot1_header_q <= slot1_header;
       slot0_crc_q <= slot0_crc;
       slot1_crc_q <= slot1_crc;
+      crc_restart_q <= slot0_header || slot1_header;
       crc_lane_q <= current_lane;
       crc_last_q <= current_last;
       occupied <= occupied + 11'(pair_count) - 11'(read_issued);
@@ -318,7 +318,7 @@ module menard_merger #(
   logic [31:0] crc_two;
 
   // A header behind a CRC word restarts the CRC from its own slot
-  assign crc_start = (slot0_header_q || slot1_header_q) ? CRC_INITIAL : crc_state;
+  assign crc_start = crc_restart_q ? CRC_INITIAL : crc_state;
   assign crc_data = slot1_header_q ? word1_q : word0_q;
 
   menard_crc32 u_crc (
