@@ -16,7 +16,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Global placement
-global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+# Timing-driven placement keeps the buffers it adds to long and wide nets,
+# which brought the packer's paths from about -1.0 ns to a met placement.
+global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Order each chain by location
 # Flops are split into four strips from west to east, one a chain, and each
