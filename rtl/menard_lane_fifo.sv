@@ -23,7 +23,7 @@ module menard_lane_fifo #(
   localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
-  logic [ENTRIES-1:0][31:0] entry_data;
+  wire [ENTRIES-1:0][31:0]  entry_data;
   logic [ENTRIES-1:0]       entry_last;
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;

@@ -59,7 +59,7 @@ module menard_regfile (
 
   logic [11:0]       center_x;
   logic [11:0]       center_y;
-  logic [10:0][23:0] radius_sq;
+  wire [10:0][23:0]  radius_sq;
   logic [1:0]        irq_enable;
   logic [1:0]        irq_status;
 
@@ -202,7 +202,8 @@ module menard_regfile (
   end
 
   for (genvar index = 0; index < 11; index++) begin : g_radius
-    logic radius_clk;
+    logic        radius_clk;
+    logic [23:0] value;
 
     menard_clock_gate u_gate (
       .clk         (clk),
@@ -213,11 +214,13 @@ module menard_regfile (
 
     always_ff @(posedge radius_clk or negedge rst_n) begin
       if (!rst_n) begin
-        radius_sq[index] <= '0;
+        value <= '0;
       end else begin
-        radius_sq[index] <= access_wdata[23:0];
+        value <= access_wdata[23:0];
       end
     end
+
+    assign radius_sq[index] = value;
   end
 
   // Send lane configuration writes on the bus a cycle later
