@@ -32,8 +32,8 @@ module menard_bridge_host (
     ANSWER
   } state_t;
 
-  // Cycles that a new access waits for a core just out of reset: two core_clk and up to three hclk
-  // edges pass between the release of core_rst_n and core_alive, so the first access is not refused
+  // Let a new access wait four cycles for a core that has just left reset. Two core_clk and up to three
+  // hclk edges pass between the release of core_rst_n and core_alive.
   localparam logic [2:0] PATIENCE = 3'd4;
 
   state_t     state;

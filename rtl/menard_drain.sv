@@ -12,7 +12,7 @@ module menard_drain (
   input  logic        out_ready
 );
 
-  // Words issued but not yet sent: four cycles of read latency plus one to keep a word a cycle
+  // Allow four cycles of read latency plus one, so that a word can leave every cycle
   localparam int CREDITS = 5;
   localparam int QUEUE_ENTRIES = CREDITS - 1;
 

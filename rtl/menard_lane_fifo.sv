@@ -102,7 +102,7 @@ module menard_lane_fifo #(
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop_count);
 
-      // Pops are left out, which only lowers ready early
+      // Leave pops out of the ready decision, which can only lower ready early
       code_ready <= ({1'b0, count} + (COUNT_BITS + 1)'(push)) < (COUNT_BITS + 1)'(DEPTH);
     end
   end
@@ -131,8 +131,8 @@ module menard_lane_fifo #(
     end
   end
 
-  // Offer a packet at half depth or at a frame end, a cycle late; the merger keeps off a lane for a
-  // cycle after popping it, and a late push only shortens the packet
+  // Offer a packet at half depth or at a frame end. The offer is a cycle late, which is safe because the
+  // merger keeps off a lane for a cycle after popping it and a late push only shortens the packet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= 1'b0;

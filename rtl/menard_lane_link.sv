@@ -38,7 +38,7 @@ module menard_lane_link #(
   input  logic        sts_held
 );
 
-  // Toward the lane: mid-strip stages only, since the sources are flops at the center
+  // Pass toward the lane through mid-strip stages only, since the sources are flops at the center
   wire [STAGES:0]       down_code_ready;
   wire [STAGES:0]       down_cfg_valid;
   wire [STAGES:0][4:0]  down_cfg_addr;
@@ -48,7 +48,7 @@ module menard_lane_link #(
   wire [STAGES:0]       down_ctl_limit_en;
   wire [STAGES:0][15:0] down_ctl_limit;
 
-  // Toward the center: mid-strip stages plus the register at the center
+  // Pass toward the center through the mid-strip stages and a register at the center
   wire [STAGES+1:0]       up_code_valid;
   wire [STAGES+1:0]       up_code_last;
   wire [STAGES+1:0][31:0] up_code_data;

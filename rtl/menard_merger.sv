@@ -239,7 +239,7 @@ module menard_merger #(
     end
   end
 
-  // Header words are data behind the valid flags
+  // Load header words
   always_ff @(posedge clk) begin
     if (next_taken) begin
       current_header <= next_header;

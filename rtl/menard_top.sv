@@ -41,12 +41,12 @@ module menard_top #(
   // Mid-strip stages each way between a lane and the center
   localparam int LINK_STAGES = 1;
 
-  // Skid entries cover the words a lane can send that the FIFO's ready decision did not count:
-  // one a cycle while the low ready passes the center flop, the mid stages and the lane's code_ready
-  // flop, and the words then on the way back in the lane's output flop and the mid stages
+  // Size the skid for words that the FIFO's ready decision has not counted. A lane sends one a cycle
+  // while a low ready passes the center flop, the mid stages and its code_ready flop, and more are
+  // then on the way back in its output flop and the mid stages.
   localparam int SKID = 2 * LINK_STAGES + 3;
 
-  // Round trip from ctl_hold to a fresh sts_held, plus a cycle
+  // Wait out the round trip from ctl_hold to a fresh sts_held, plus a cycle
   localparam int HOLD_WAIT = 2 * LINK_STAGES + 4;
 
   // Synchronize resets
