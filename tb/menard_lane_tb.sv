@@ -343,25 +343,25 @@ module menard_lane_tb;
         address = 13;
       end
       if (address >= 0) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
         cfg_valid <= 1'b1;
         cfg_addr <= 5'(address);
         cfg_data <= config_words[i][23:0];
-        @(posedge core_clk);
+        @(negedge core_clk);
         cfg_valid <= 1'b0;
-        repeat (next_random() % 3) @(posedge core_clk);
+        repeat (next_random() % 3) @(negedge core_clk);
       end
     end
   endtask
 
   task automatic write_garbage_config();
     for (int address = 0; address < 14; address++) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       cfg_valid <= 1'b1;
       cfg_addr <= 5'(address);
       cfg_data <= 24'(next_random());
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     cfg_valid <= 1'b0;
   endtask
 
@@ -371,11 +371,11 @@ module menard_lane_tb;
     word_index = 0;
     frames_out = 0;
     expect_silence = 1'b0;
-    @(posedge core_clk);
+    @(negedge core_clk);
     ctl_limit_en <= limit_en;
     ctl_limit <= 16'(limit);
     ctl_start <= 1'b1;
-    @(posedge core_clk);
+    @(negedge core_clk);
     ctl_start <= 1'b0;
     status_check_on = 1'b1;
   endtask
@@ -559,6 +559,11 @@ module menard_lane_tb;
       "reset": begin
         case_name = "workload";
         lane = 0;
+        random_ready = 1'b1;
+      end
+      "carry": begin
+        case_name = "carry";
+        lane = 2;
         random_ready = 1'b1;
       end
       default: fail({"unknown test ", test_name});

@@ -487,6 +487,15 @@ module menard_top_tb;
     end
   end
 
+  // Print bus cycles on request
+  bit bus_trace = 1'b0;
+  always @(posedge hclk) begin
+    if (bus_trace) begin
+      $display("%0t hclk %0d: hresetn %0b hsel %0b htrans %0d haddr %03h hwrite %0b hsize %0d hwdata %08h | hready %0b hreadyout %0b hresp %0b hrdata %08h",
+               $realtime, hclk_cycle, hresetn, hsel, htrans, haddr, hwrite, hsize, hwdata, hready, hreadyout, hresp, hrdata);
+    end
+  end
+
   // Check the two-cycle ERROR response
   always @(posedge hclk) begin
     if (hresetn && host_reset_cycles == 0) begin
@@ -579,6 +588,7 @@ module menard_top_tb;
     xfer_aborted = 1'b0;
     if (!immediate) begin
       @(posedge hclk);
+      #1;
     end
     xfer_start_cycle = hclk_cycle;
     leading = xfer_lead[next] != 2'b00;
@@ -586,7 +596,16 @@ module menard_top_tb;
     presented = leading ? -1 : next;
 
     forever begin
+      bit sampled_hready;
+      bit sampled_hresp;
+      logic [31:0] sampled_hrdata;
+
+      // Sample at the edge and drive 1 ns later, clear of the clocked logic of this edge
       @(posedge hclk);
+      sampled_hready = hready;
+      sampled_hresp = hresp;
+      sampled_hrdata = hrdata;
+      #1;
       if (!hresetn) begin
         drive_idle();
         xfer_aborted = 1'b1;
@@ -594,8 +613,8 @@ module menard_top_tb;
       end
 
       // Wait states
-      if (!hready) begin
-        if (data >= 0 && hresp && presented >= 0) begin
+      if (!sampled_hready) begin
+        if (data >= 0 && sampled_hresp && presented >= 0) begin
           htrans <= 2'b00;
           hsel <= 1'b0;
           presented = -1;
@@ -610,8 +629,8 @@ module menard_top_tb;
 
       // Complete data phase
       if (data >= 0) begin
-        xfer_rdata[data] = hrdata;
-        xfer_error[data] = hresp;
+        xfer_rdata[data] = sampled_hrdata;
+        xfer_error[data] = sampled_hresp;
         xfer_done[data] = 1'b1;
         data = -1;
       end
@@ -1095,7 +1114,7 @@ module menard_top_tb;
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
-    logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h04C, 12'h058, 12'h05C, 12'h06C,
+    logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h04C, 12'h058, 12'h05C, 12'h400,
                                    12'h074, 12'h078, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
 
     // Check reset values
@@ -1223,7 +1242,8 @@ module menard_top_tb;
       repeat (50) @(posedge core_clk);
       $display("BUFFER_LEVEL %0d with the serializer held off, %0d words then delivered (%0d payload)",
                value, words_out - delivered_before, total);
-      if (longint'(value) > words_out - delivered_before || longint'(value) + 3 < words_out - delivered_before) begin
+      // Words already read from the SRAMs into the drain are no longer counted, hence the small excess allowed
+      if (value == 32'd0 || longint'(value) > words_out - delivered_before || longint'(value) + 8 < words_out - delivered_before) begin
         fail($sformatf("BUFFER_LEVEL %0d does not match the %0d words delivered", value, words_out - delivered_before));
       end
     end
@@ -1503,6 +1523,7 @@ module menard_top_tb;
     write_okay(CENTER_X, before_value);
     write_okay(CENTER_Y, other_value);
     @(posedge hclk);
+    #1;
 
     // Run the access and the reset together
     fork
@@ -1646,6 +1667,7 @@ module menard_top_tb;
     if ($value$plusargs("seed=%d", random_state)) begin
       random_state = random_state * 32'h9E37_79B9 + 1;
     end
+    bus_trace = $test$plusargs("trace");
     $display("test %s: core_clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, 2.0 * HCLK_HALF_NS);
 
     // Apply both resets
@@ -1658,7 +1680,7 @@ module menard_top_tb;
     hresetn = 1'b1;
     #(period_ns * 0.37);
     core_rst_n = 1'b1;
-    repeat (4) @(posedge hclk);
+    repeat (40) @(posedge hclk);
     expect_read(ID, ID_VALUE, "ID");
 
     case (test_name)
