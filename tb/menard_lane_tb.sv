@@ -100,7 +100,7 @@ module menard_lane_tb;
   int ready_low_left = 0;
   int hold_high_cycles = 0;
   int hold_low_cycles = 0;
-  bit done = 1'b0;
+  bit lane_started = 1'b0;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -135,8 +135,9 @@ module menard_lane_tb;
   end
 
   // Reset behaviour at the ports
-  a_reset_outputs: assert property (@(posedge core_clk) (!core_rst_n && reset_cycles >= 1) |-> (!pix_ready && !code_valid))
-    else fail("pix_ready or code_valid high during reset");
+  a_reset_outputs: assert property (@(posedge core_clk) (!core_rst_n && reset_cycles >= 1)
+                                    |-> (!pix_ready && !code_valid && sts_frames == 16'd0 && !sts_held))
+    else fail("pix_ready, code_valid, sts_frames or sts_held not 0 during reset");
 
   function automatic logic [7:0] pixel_at(input longint index);
     if (index < longint'(frame_count) * FRAME_PIXELS) begin
@@ -148,6 +149,9 @@ module menard_lane_tb;
   // Drive pixel source
   always @(posedge core_clk) begin
     if (pix_valid && pix_ready && !restart_request) begin
+      if (!lane_started) begin
+        fail("pixel accepted before ctl_start");
+      end
       if (accepted % FRAME_PIXELS == 0) begin
         if (frames_started < MAX_FRAMES + 8) begin
           frame_start[frames_started] = cycle;
@@ -375,6 +379,7 @@ module menard_lane_tb;
     ctl_limit_en <= limit_en;
     ctl_limit <= 16'(limit);
     ctl_start <= 1'b1;
+    lane_started = 1'b1;
     @(negedge core_clk);
     ctl_start <= 1'b0;
     status_check_on = 1'b1;
@@ -384,6 +389,7 @@ module menard_lane_tb;
     #(period_ns * real'(next_random() % 100) / 100.0);
     core_rst_n = 1'b0;
     @(negedge core_clk);
+    lane_started = 1'b0;
     status_check_on = 1'b0;
     ignore_words = 1'b0;
     restart_request = 1'b1;
@@ -435,10 +441,13 @@ module menard_lane_tb;
     // Hold off with a limit of zero
     configure_lane();
     start_lane(1'b1, 0);
-    source_on = 1'b1;
-    offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
     expect_steady(300, 0, "limit 0");
     $display("limit 0: no pixel accepted");
+
+    // Check the signed 16-bit compare with a limit above 32,768
+    ctl_limit <= 16'h8001;
+    expect_steady(300, 0, "limit 8001h");
+    $display("limit 8001h: reached at frame 0, no pixel accepted");
 
     // Hold at the first boundary
     ctl_limit_en <= 1'b0;
@@ -485,8 +494,6 @@ module menard_lane_tb;
 
     configure_lane();
     start_lane(1'b1, frame_count);
-    source_on = 1'b1;
-    offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
 
     // Overwrite configuration in mid-frame
     target = FRAME_PIXELS + 600 + next_random() % 2800;
@@ -496,14 +503,13 @@ module menard_lane_tb;
 
     // Reset in mid-frame
     $display("reset at pixel %0d of frame 1, %0d words seen", accepted % FRAME_PIXELS, word_index);
-    ctl_limit_en <= 1'b1;
-    ctl_limit <= 16'd0;
+    ctl_limit_en <= 1'b0;
     reset_lane(12);
 
     // Check quiet lane after reset
     expect_silence = 1'b1;
     expect_steady(100, 0, "after reset");
-    $display("after reset: no pixel accepted, no code word");
+    $display("after reset: no pixel accepted before ctl_start, no code word");
 
     // Restart with only the nonzero registers written, so the rest must come from reset
     configure_lane(1'b1);
@@ -550,7 +556,7 @@ module menard_lane_tb;
         case_name = "workload";
         lane = 2;
       end
-      "lane3_uneven": begin
+      "uneven": begin
         case_name = "uneven";
         lane = 3;
         gap_percent = 20;
@@ -573,13 +579,15 @@ module menard_lane_tb;
              test_name, period_ns, lane, gap_percent, random_ready);
     load_case();
 
-    // Apply reset
+    // Apply reset with the source already offering pixels
+    offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
+    source_on = 1'b1;
     #2;
     core_rst_n = 1'b0;
     repeat (12) @(posedge core_clk);
     #(period_ns / 3.0);
     core_rst_n = 1'b1;
-    repeat (4) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
 
     // Run test
     case (test_name)
@@ -588,8 +596,6 @@ module menard_lane_tb;
       default: begin
         configure_lane();
         start_lane(1'b1, frame_count);
-        source_on = 1'b1;
-        offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
         wait_frames_done();
       end
     endcase
