@@ -25,6 +25,7 @@ module menard_packer (
   // Bits of the frame not yet in a complete word, left aligned
   logic [31:0] pending;
   logic [4:0]  pending_count;
+  logic        pending_ones;
 
   // Last complete word and the all-ones words after it
   logic [31:0] held;
@@ -60,6 +61,10 @@ module menard_packer (
   logic [31:0] pending_fill;
   logic [32:0] pending_sum;
   logic        carry_out;
+  logic [31:0] pending_carried;
+  logic [31:0] held_increment;
+  logic        may_push;
+  logic [31:0] next_mask;
   logic [63:0] inserted;
   logic [31:0] upper;
   logic [5:0]  total;
@@ -131,19 +136,22 @@ module menard_packer (
   // Add the carry to the pending bits
   assign pending_mask = ~(32'hFFFF_FFFF >> pending_count);
   assign pending_fill = pending | ~pending_mask;
-  assign pending_sum = {1'b0, pending_fill} + {32'd0, head_bits[32]};
-  assign carry_out = pending_sum[32];
+  assign pending_sum = {1'b0, pending_fill} + 33'd1;
+  assign carry_out = head_bits[32] && pending_ones;
+  assign pending_carried = (head_bits[32] ? pending_sum[31:0] : pending) & pending_mask;
 
   // Place the new bits after the pending ones
   assign inserted = {head_bits[31:0], 32'd0} >> pending_count;
-  assign upper = (pending_sum[31:0] & pending_mask) | inserted[63:32];
+  assign upper = pending_carried | inserted[63:32];
   assign total = 6'(pending_count) + 6'(head_length);
   assign complete = total[5];
   assign all_ones = &upper;
   assign next_pending = complete ? inserted[31:0] : upper;
 
-  // Resolve the carry into complete words
-  assign held_plus = held + 32'(carry_out);
+  // Resolve the carry into complete words. A word takes at most one carry, because the coder's
+  // intervals are nested, so the held word can leave as soon as a later word is not all ones.
+  assign held_increment = held + 32'd1;
+  assign held_plus = carry_out ? held_increment : held;
   assign ripple = carry_out && ones != 13'd0;
   assign emit_complete = complete && held_valid && !all_ones;
 
@@ -175,16 +183,22 @@ module menard_packer (
     end
   end
 
-  // Step when the word queue can take the step's word
+  // Step unless the word queue may be needed and is taken
   assign close_busy = close_word_valid || close_tail_valid;
   assign word_room = word_count != 2'd2 || pop_word;
-  assign pop_chunk = head_valid && !(step_push && (close_busy || !word_room)) && !(head_end && close_busy);
+  assign may_push = complete || head_bits[32];
+  assign pop_chunk = head_valid && !(may_push && (close_busy || !word_room)) && !(head_end && close_busy);
+
+  // Keep a flag for pending bits all ones, so that a carry out of them is known early
+  assign next_mask = ~(32'hFFFF_FFFF >> total[4:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_count <= 5'd0;
+      pending_ones <= 1'b1;
     end else if (pop_chunk) begin
       pending_count <= head_end ? 5'd0 : total[4:0];
+      pending_ones <= head_end || &(next_pending | ~next_mask);
     end
   end
 
