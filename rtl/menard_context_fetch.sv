@@ -63,7 +63,7 @@ module menard_context_fetch (
   logic       entry_known;
   logic       slot_suffix;
 
-  logic [1:0][15:0][15:0] known;
+  logic [511:0] known;
   // Entries use the low 24 bits of each table word
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] zero_data;
@@ -176,12 +176,12 @@ module menard_context_fetch (
         end
       end
 
-      assign known[table_index][row] = row_bits;
+      assign known[256 * table_index + 16 * row +: 16] = row_bits;
     end
   end
 
   // Look up the valid bit with the read
-  assign entry_known = known[slot_phase][slot_ctx[7:4]][slot_ctx[3:0]] && !key_clear;
+  assign entry_known = known[{slot_phase, slot_ctx}] && !key_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -59,7 +59,7 @@ module menard_packer (
 
   logic [31:0] pending_mask;
   logic [31:0] pending_fill;
-  logic [32:0] pending_sum;
+  logic [31:0] pending_sum;
   logic        carry_out;
   logic [31:0] pending_carried;
   logic [31:0] held_increment;
@@ -136,9 +136,9 @@ module menard_packer (
   // Add the carry to the pending bits
   assign pending_mask = ~(32'hFFFF_FFFF >> pending_count);
   assign pending_fill = pending | ~pending_mask;
-  assign pending_sum = {1'b0, pending_fill} + 33'd1;
+  assign pending_sum = pending_fill + 32'd1;
   assign carry_out = head_bits[32] && pending_ones;
-  assign pending_carried = (head_bits[32] ? pending_sum[31:0] : pending) & pending_mask;
+  assign pending_carried = (head_bits[32] ? pending_sum : pending) & pending_mask;
 
   // Place the new bits after the pending ones
   assign inserted = {head_bits[31:0], 32'd0} >> pending_count;

@@ -70,19 +70,10 @@ module menard_prob_stage (
   end
 
   // Select the older candidates ahead of the fresh update
-  always_comb begin
-    if (match_recent[0]) begin
-      stored_entry = recent_entry[0];
-    end else if (match_recent[1]) begin
-      stored_entry = recent_entry[1];
-    end else if (match_recent[2]) begin
-      stored_entry = recent_entry[2];
-    end else if (fetched_entry_valid) begin
-      stored_entry = fetched_entry;
-    end else begin
-      stored_entry = INITIAL_ENTRY;
-    end
-  end
+  assign stored_entry = match_recent[0] ? recent_entry[0] :
+                        match_recent[1] ? recent_entry[1] :
+                        match_recent[2] ? recent_entry[2] :
+                        fetched_entry_valid ? fetched_entry : INITIAL_ENTRY;
 
   assign chosen_entry = match_update ? next_entry : stored_entry;
 
