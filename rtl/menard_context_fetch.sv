@@ -78,7 +78,7 @@ module menard_context_fetch (
   assign slot_nonzero = slot_count != 8'd0;
   assign slot_done = slot_phase || !slot_nonzero;
 
-  // A key frame reads its first bin only after the previous frame's last update has been written
+  // Hold the first bin of a key frame until the last update of the frame before has been written
   assign key_wait = slot_valid && slot_first && slot_key && !slot_phase && (read_valid || fetched_valid || update_busy);
 
   assign issue = advance && slot_valid && !key_wait;
@@ -165,7 +165,7 @@ module menard_context_fetch (
         .gated_clk   (row_clk)
       );
 
-      // Clear wins over a late write of the previous frame in the same cycle
+      // Let a clear win over a late write of the previous frame in the same cycle
       always_ff @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
           row_bits <= '0;

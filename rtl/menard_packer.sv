@@ -39,7 +39,7 @@ module menard_packer (
   logic [31:0] close_tail;
   logic        close_tail_valid;
 
-  // Word queue, slot 0 is the head; each entry is a word and a run of fill words
+  // Word queue of a first word and a run of fill words per entry, slot 0 is the head
   logic [1:0]       word_count;
   logic [1:0][31:0] word_data;
   logic [1:0][12:0] word_run;
@@ -130,7 +130,7 @@ module menard_packer (
     end
   end
 
-  // The coder may move only while the queue has room for the chunk in flight
+  // Stall the coder early enough that the queue always has room for the chunk in flight
   assign advance = !stall;
 
   // Add the carry to the pending bits

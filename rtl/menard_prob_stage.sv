@@ -40,7 +40,7 @@ module menard_prob_stage (
   logic [9:0]  update_fast;
   logic [13:0] update_slow;
 
-  // Recent updates, newest first; entry 0 is also the write-back
+  // Recent updates, newest first
   logic [2:0]       recent_valid;
   logic [2:0]       recent_table;
   logic [2:0][7:0]  recent_ctx;
@@ -111,7 +111,7 @@ module menard_prob_stage (
 
   assign update_busy = update_valid;
 
-  // Shift the recent updates; a key frame forgets them all
+  // Shift the recent updates, and forget them all at a key frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid <= '0;
@@ -130,7 +130,7 @@ module menard_prob_stage (
     end
   end
 
-  // Write each update back exactly once, in the cycle after it leaves U
+  // Write the newest update back once, in the cycle after it leaves U
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_write <= 1'b0;
