@@ -109,7 +109,11 @@ module menard_lane_tb;
     return random_state;
   endfunction
 
+  // The calling process runs on to its next wait after $finish, so the verdict is also kept in a flag
+  bit failed = 1'b0;
+
   task automatic fail(input string message);
+    failed = 1'b1;
     $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
     $finish;
   endtask
@@ -607,7 +611,9 @@ module menard_lane_tb;
       report_frame_cycles("disk_frame_cycles");
     end
     $display("%0d frames, %0d code words checked in %0d cycles", frames_out, word_index, cycle);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

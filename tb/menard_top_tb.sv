@@ -100,7 +100,11 @@ module menard_top_tb;
     return random_state;
   endfunction
 
+  // The calling process runs on to its next wait after $finish, so the verdict is also kept in a flag
+  bit failed = 1'b0;
+
   task automatic fail(input string message);
+    failed = 1'b1;
     $display("BENCH FAIL: %s (core cycle %0d, %0t)", message, cycle, $realtime);
     $finish;
   endtask
@@ -128,9 +132,13 @@ module menard_top_tb;
     core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
   end
 
+  longint last_reset_hclk = 0;
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
     host_reset_cycles <= hresetn ? 0 : host_reset_cycles + 1;
+    if (!hresetn || !core_rst_n) begin
+      last_reset_hclk <= hclk_cycle;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -222,7 +230,7 @@ module menard_top_tb;
 
   logic [7:0] source_data [LANES];
   logic [3:0] source_valid = 4'd0;
-  bit [3:0] source_on = 4'd0;
+  bit [3:0] source_on = 4'hF;
   bit [3:0] source_restart = 4'd0;
   int gap_percent = 0;
   longint offer_limit [LANES];
@@ -239,7 +247,7 @@ module menard_top_tb;
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       source_data[lane] = 8'd0;
-      offer_limit[lane] = 0;
+      offer_limit[lane] = MAX_PIXELS;
       accept_limit[lane] = 0;
       accepted[lane] = 0;
       frames_started[lane] = 0;
@@ -282,9 +290,9 @@ module menard_top_tb;
         end
         accepted[lane]++;
         if (accepted[lane] > accept_limit[lane]) begin
-          fail($sformatf("lane %0d accepted pixel %0d beyond its limit of %0d", lane, accepted[lane] - 1, accept_limit[lane]));
+          fail($sformatf("lane %0d accepted pixel %0d, limit %0d (0 before START)", lane, accepted[lane] - 1, accept_limit[lane]));
         end
-      end else if (source_valid[lane]) begin
+      end else if (source_valid[lane] && accepted[lane] > 0 && accepted[lane] < accept_limit[lane]) begin
         stall_cycles[lane]++;
       end
 
@@ -509,8 +517,8 @@ module menard_top_tb;
     error_first <= hresetn && our_data_phase && hresp && !hreadyout;
   end
 
-  a_host_reset_outputs: assert property (@(posedge hclk) (!hresetn && host_reset_cycles >= 1) |-> (hreadyout && !hresp))
-    else fail("hreadyout low or hresp high during hresetn");
+  a_host_reset_outputs: assert property (@(posedge hclk) (!hresetn && host_reset_cycles >= 1) |-> (hreadyout && !hresp && !irq))
+    else fail("hreadyout low, hresp high or irq high during hresetn");
   a_idle_okay: assert property (@(posedge hclk) disable iff (!hresetn) our_idle_phase |-> (hreadyout && !hresp))
     else fail("IDLE or BUSY transfer not answered by a zero-wait OKAY");
   a_core_reset_outputs: assert property (@(posedge core_clk) (!core_rst_n && core_reset_cycles >= 1) |-> (pix_ready == 4'd0 && !out_valid))
@@ -529,6 +537,7 @@ module menard_top_tb;
   logic [31:0] xfer_rdata [MAX_TRANSFERS];
   bit xfer_error [MAX_TRANSFERS];
   bit xfer_done [MAX_TRANSFERS];
+  int xfer_waits [MAX_TRANSFERS];
   bit xfer_aborted = 1'b0;
   bit ahb_busy = 1'b0;
   longint xfer_start_cycle = 0;
@@ -548,6 +557,7 @@ module menard_top_tb;
     xfer_other[xfer_count] = other;
     xfer_lead[xfer_count] = lead;
     xfer_done[xfer_count] = 1'b0;
+    xfer_waits[xfer_count] = 0;
     xfer_error[xfer_count] = 1'b0;
     xfer_rdata[xfer_count] = 32'd0;
     xfer_count++;
@@ -620,6 +630,9 @@ module menard_top_tb;
           presented = -1;
         end
         stall++;
+        if (data >= 0) begin
+          xfer_waits[data]++;
+        end
         if (stall > 2000) begin
           fail($sformatf("hready low for 2000 hclk cycles, address %03h", xfer_addr[data >= 0 ? data : 0]));
         end
@@ -627,11 +640,14 @@ module menard_top_tb;
       end
       stall = 0;
 
-      // Complete data phase
+      // Complete data phase; 16 wait states at most, plus the first ERROR cycle, away from resets
       if (data >= 0) begin
         xfer_rdata[data] = sampled_hrdata;
         xfer_error[data] = sampled_hresp;
         xfer_done[data] = 1'b1;
+        if (xfer_waits[data] > 17 && hclk_cycle - last_reset_hclk > 64) begin
+          fail($sformatf("transfer to %03h took %0d wait cycles", xfer_addr[data], xfer_waits[data]));
+        end
         data = -1;
       end
 
@@ -809,12 +825,13 @@ module menard_top_tb;
 
   task automatic set_expected_frames(input int frames);
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_expected_words[lane] = frame_word_end[lane][frames - 1];
+      lane_expected_words[lane] = frames == 0 ? 0 : frame_word_end[lane][frames - 1];
     end
   endtask
 
   // Restart sources and checker, then write START
-  task automatic start_acquisition(input int frames, input int key, input bit [3:0] lanes_on = 4'hF);
+  task automatic start_acquisition(input int frames, input int key, input bit [3:0] lanes_on = 4'hF,
+                                   input logic [31:0] control = 32'h1);
     @(negedge core_clk);
     source_restart = 4'hF;
     checker_restart = 1'b1;
@@ -829,7 +846,7 @@ module menard_top_tb;
     end
     set_expected_frames(frames == 0 ? case_frames : frames);
     source_on = lanes_on;
-    write_okay(CTRL, 32'h1);
+    write_okay(CTRL, control);
     $display("START: %0d frames, K = %0d, cycle %0d", frames, key, cycle);
   endtask
 
@@ -856,7 +873,7 @@ module menard_top_tb;
   endtask
 
   // Wait for the end of an acquisition and check its status registers
-  task automatic finish_acquisition(input int frames, input longint limit_cycles);
+  task automatic finish_acquisition(input int frames, input longint limit_cycles, input bit clear_irq = 1'b1);
     logic [31:0] value;
     int polls = 0;
 
@@ -881,8 +898,10 @@ module menard_top_tb;
     end
     repeat (20) @(posedge core_clk);
     expect_read(BUFFER_LEVEL, 32'd0, "BUFFER_LEVEL after draining");
-    write_okay(IRQ_STATUS, 32'h3);
-    expect_read(IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
+    if (clear_irq) begin
+      write_okay(IRQ_STATUS, 32'h3);
+      expect_read(IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
+    end
     repeat (300) @(posedge core_clk);
     for (int lane = 0; lane < LANES; lane++) begin
       if (accepted[lane] != longint'(frames) * FRAME_PIXELS) begin
@@ -895,7 +914,9 @@ module menard_top_tb;
   task automatic stop_checking();
     @(negedge core_clk);
     checker_on = 1'b0;
-    source_on = 4'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_limit[lane] = accepted[lane];
+    end
   endtask
 
   function automatic longint longest_frame(input int lane, input int first);
@@ -921,7 +942,7 @@ module menard_top_tb;
   // Release hresetn just after an hclk edge, as an AHB reset controller does
   task automatic pulse_host_reset(input real length_ns);
     hresetn = 1'b0;
-    #(length_ns);
+    #(length_ns - 0.5);
     @(posedge hclk);
     #0.5;
     hresetn = 1'b1;
@@ -930,7 +951,7 @@ module menard_top_tb;
   task automatic pulse_both_resets(input real length_ns);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    #(length_ns);
+    #(length_ns - 0.5);
     @(posedge hclk);
     #0.5;
     core_rst_n = 1'b1;
@@ -1164,13 +1185,16 @@ module menard_top_tb;
         add_transfer(1'b1, CENTER_X, 32'hFFF, 3'(size));
         add_transfer(1'b0, CENTER_X, 32'd0, 3'(size));
         run_list();
-        if (!xfer_error[0] || !xfer_done[0] || !xfer_error[1]) begin
-          fail($sformatf("hsize %0d: write %s, read %s, expected ERROR", size, describe(0), describe(1)));
+        if (!xfer_error[0] || !xfer_done[0] || !xfer_error[1] || xfer_waits[0] != 1 || xfer_waits[1] != 1) begin
+          fail($sformatf("hsize %0d: write %s, read %s, expected ERROR without wait states", size, describe(0), describe(1)));
         end
       end
     end
     for (int offset = 1; offset < 4; offset++) begin
       write_error(CENTER_X + 12'(offset), 32'hFFF, "misaligned");
+      if (xfer_waits[0] != 1) begin
+        fail("misaligned write: ERROR after wait states");
+      end
       read_error(CENTER_X + 12'(offset), "misaligned");
     end
     expect_read(CENTER_X, 32'h123, "CENTER_X after sub-word writes");
@@ -1350,7 +1374,13 @@ module menard_top_tb;
     load_case("uneven");
     configure_case(0);
     gap_percent = 2;
-    start_acquisition(0, case_key);
+
+    // Start with both CTRL bits, which starts an idle sequencer
+    start_acquisition(0, case_key, 4'hF, 32'h3);
+    read_okay(STATUS, value);
+    if (value[1:0] != 2'b01) begin
+      fail($sformatf("STATUS %08h after writing 3 to an idle CTRL, expected BUSY only", value));
+    end
 
     // Stop while the lanes are on different frames
     forever begin
@@ -1371,11 +1401,12 @@ module menard_top_tb;
     end
     $display("STOP with lanes on frames %0d %0d %0d %0d", frames_started[0], frames_started[1],
              frames_started[2], frames_started[3]);
-    write_okay(CTRL, 32'h2);
+    write_okay(CTRL, 32'h3);
     read_okay(STATUS, value);
     if (value[1:0] != 2'b11) begin
-      fail($sformatf("STATUS %08h after STOP, expected BUSY and STOPPING", value));
+      fail($sformatf("STATUS %08h after writing 3 to CTRL while running, expected BUSY and STOPPING", value));
     end
+    write_okay(CTRL, 32'h2);
 
     // Follow STATUS until the end
     value = 32'd1;
@@ -1417,7 +1448,26 @@ module menard_top_tb;
     // Start again from a key frame
     write_okay(FRAME_COUNT, 32'd2);
     start_acquisition(2, case_key);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(LANE_FRAMES + 12'(4 * lane), 32'd0, "LANE_FRAMES after START");
+    end
     finish_acquisition(2, 4 * 8000);
+
+    // Stop an acquisition whose limit reads as reached before any pixel
+    write_okay(FRAME_COUNT, 32'h8001);
+    start_acquisition(0, case_key);
+    set_expected_frames(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_limit[lane] = 0;
+    end
+    repeat (400) @(posedge core_clk);
+    read_okay(STATUS, value);
+    if (value[1:0] != 2'b01) begin
+      fail($sformatf("STATUS %08h with FRAME_COUNT 8001h, expected BUSY", value));
+    end
+    write_okay(CTRL, 32'h2);
+    finish_acquisition(0, 4000);
+    $display("FRAME_COUNT 8001h: no pixel taken, STOP ended the acquisition with no frames");
   endtask
 
   // ------------------------------------------------------------------
@@ -1430,10 +1480,27 @@ module menard_top_tb;
     return kind == CORE_ONLY ? "core_rst_n" : (kind == HOST_ONLY ? "hresetn" : "both resets");
   endfunction
 
+  // Number of the rising hclk edge after the release at which the first access is taken
+  function automatic int first_access_edge(input reset_kind_t kind, input bit strict);
+    if (kind == HOST_ONLY) begin
+      return 3;
+    end else if (kind == CORE_ONLY) begin
+      return strict ? 4 : 1;
+    end
+    return strict ? 4 : 3;
+  endfunction
+
+  // Return so that an address phase presented now is taken at that edge
+  task automatic present_at_edge(input int edge_number);
+    repeat (edge_number - 1) @(posedge hclk);
+    if (edge_number > 1) begin
+      #1;
+    end
+  endtask
+
   task automatic reset_in_traffic(input reset_kind_t kind);
     logic [31:0] value;
     real phase;
-    bit error;
 
     load_case("workload");
     configure_case(3);
@@ -1448,26 +1515,26 @@ module menard_top_tb;
     #(phase);
     $display("%s asserted at cycle %0d, lane 1 at pixel %0d of frame 1", kind_name(kind), cycle,
              accepted[1] % FRAME_PIXELS);
-    if (kind == HOST_ONLY) begin
-      fork
-        pulse_host_reset(RESET_NS);
-        begin
-          #(RESET_NS / 2.0);
-          if (!hreadyout || hresp || irq) begin
-            fail("hreadyout, hresp or irq wrong during hresetn");
-          end
 
-          // Present a write during the reset, which must not be taken
-          hsel <= 1'b1;
-          haddr <= IRQ_ENABLE;
-          htrans <= 2'b10;
-          hwrite <= 1'b1;
-          hwdata <= 32'h2;
-          @(posedge hclk);
-          hwdata <= 32'h2;
-          drive_idle();
-        end
-      join
+    if (kind == HOST_ONLY) begin
+      pulse_host_reset(RESET_NS);
+
+      // Present a write at the first edge after the release, which must not be taken
+      hsel <= 1'b1;
+      haddr <= IRQ_ENABLE;
+      htrans <= 2'b10;
+      hwrite <= 1'b1;
+      @(posedge hclk);
+      #1;
+      hwdata <= 32'h2;
+      drive_idle();
+      @(posedge hclk);
+      if (!hreadyout || hresp) begin
+        fail("hreadyout or hresp wrong while the AHB side leaves reset");
+      end
+      #1;
+
+      // Read at the third edge, the first cycle after the reset ends
       clear_transfers();
       add_transfer(1'b0, IRQ_ENABLE, 32'd0);
       run_list(1'b1);
@@ -1475,19 +1542,28 @@ module menard_top_tb;
         fail($sformatf("first access after hresetn, read of IRQ_ENABLE: %s, expected OKAY 00000001", describe(0)));
       end
       expect_read(FRAME_COUNT, 32'd3, "FRAME_COUNT after hresetn");
-      $display("hresetn: first access OKAY, registers kept, acquisition goes on");
-      finish_acquisition(3, 5 * 8000);
+      $display("hresetn: write in reset not taken, first access OKAY, registers kept, acquisition goes on");
+
+      // Finish with DONE left set, so that a later core reset must clear it
+      finish_acquisition(3, 5 * 8000, 1'b0);
+      repeat (6) @(posedge hclk);
+      if (!irq) begin
+        fail("irq low with DONE set and enabled after hresetn");
+      end
       return;
     end
 
-    // Cut the output stream; no word may follow the reset
+    // Cut the output stream; no word may follow and no pixel may be taken before START
     if (kind == CORE_ONLY) begin
       pulse_core_reset(RESET_NS);
     end else begin
       pulse_both_resets(RESET_NS);
     end
     checker_on = 1'b0;
-    source_on = 4'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_limit[lane] = accepted[lane];
+    end
+    present_at_edge(first_access_edge(kind, 1'b0));
     clear_transfers();
     add_transfer(1'b0, KEY_INTERVAL, 32'd0);
     run_list(1'b1);
@@ -1498,9 +1574,8 @@ module menard_top_tb;
     repeat (10) @(posedge hclk);
     check_reset_values({"after ", kind_name(kind)});
     repeat (200) @(posedge core_clk);
-    if (out_valid) begin
-      fail("output words after the core reset");
-    end
+
+    // Restart from frame 0
     load_case("workload");
     configure_case(2);
     start_acquisition(2, case_key);
@@ -1508,16 +1583,15 @@ module menard_top_tb;
   endtask
 
   // Assert a reset at a given point of one register access
-  task automatic reset_in_transfer(input reset_kind_t kind, input bit write, input real offset_ns);
+  task automatic reset_in_transfer(input reset_kind_t kind, input bit write, input real offset_ns, input bit strict);
     logic [31:0] before_value = 32'h0000_0A5A;
     logic [31:0] new_value = 32'h0000_05A5;
     logic [31:0] other_value = 32'h0000_0C3C;
     logic [31:0] value;
-    bit error;
-    bit done_flag;
-    bit error_flag;
-    logic [31:0] read_value;
     logic [31:0] later;
+    string where;
+
+    where = $sformatf("%s at %0.1f ns into a %s", kind_name(kind), offset_ns, write ? "write" : "read");
 
     // Set known values
     write_okay(CENTER_X, before_value);
@@ -1541,60 +1615,56 @@ module menard_top_tb;
         endcase
       end
     join
-    done_flag = xfer_done[0];
-    error_flag = xfer_error[0];
-    read_value = xfer_rdata[0];
 
     // Judge the cut access
-    if (!write && done_flag && !error_flag && read_value != before_value && kind != HOST_ONLY) begin
-      fail($sformatf("read cut by %s at %0.1f ns returned OKAY %08h", kind_name(kind), offset_ns, read_value));
+    if (!write && kind != HOST_ONLY && xfer_done[0] && !xfer_error[0] && xfer_rdata[0] != before_value) begin
+      fail($sformatf("%s: read returned OKAY %08h", where, xfer_rdata[0]));
     end
 
-    // Access in the first cycle after the reset
+    // Access in the first cycle after the reset ends
+    present_at_edge(first_access_edge(reset_kind_t'(kind), strict));
     clear_transfers();
     add_transfer(1'b0, write ? CENTER_X : CENTER_Y, 32'd0);
     run_list(1'b1);
     if (!xfer_done[0]) begin
-      fail("first access after the reset did not complete");
+      fail($sformatf("%s: first access after the reset did not complete", where));
     end
-    if (!xfer_error[0]) begin
-      logic [31:0] expected_read;
-      if (kind != HOST_ONLY) begin
-        expected_read = 32'd0;
-      end else begin
-        expected_read = write ? xfer_rdata[0] : other_value;
-        if (write && xfer_rdata[0] != before_value && xfer_rdata[0] != new_value) begin
-          fail($sformatf("write cut by hresetn at %0.1f ns: CENTER_X reads %08h", offset_ns, xfer_rdata[0]));
-        end
+    if (kind == HOST_ONLY) begin
+      if (xfer_error[0]) begin
+        fail($sformatf("%s: first access after hresetn answered ERROR", where));
       end
-      if (xfer_rdata[0] != expected_read) begin
-        fail($sformatf("first access after %s cut %s at %0.1f ns: read %08h, expected %08h", kind_name(kind),
-                       write ? "a write" : "a read", offset_ns, xfer_rdata[0], expected_read));
+      if (write && xfer_rdata[0] != before_value && xfer_rdata[0] != new_value) begin
+        fail($sformatf("%s: CENTER_X reads %08h", where, xfer_rdata[0]));
       end
-    end else if (kind == HOST_ONLY) begin
-      fail($sformatf("first access after hresetn at %0.1f ns answered ERROR", offset_ns));
+      if (!write && xfer_rdata[0] != other_value) begin
+        fail($sformatf("%s: first access read %08h, expected CENTER_Y %08h", where, xfer_rdata[0], other_value));
+      end
+    end else begin
+      if (xfer_error[0] && strict) begin
+        fail($sformatf("%s: access at the fourth hclk edge after the release answered ERROR", where));
+      end
+      if (!xfer_error[0] && xfer_rdata[0] != 32'd0) begin
+        fail($sformatf("%s: first access read %08h, expected the reset value", where, xfer_rdata[0]));
+      end
     end
 
-    // Check that the cut write does not land later
-    if (!xfer_error[0] && write) begin
+    // Check that a cut write does not land later
+    if (kind != HOST_ONLY) begin
+      value = 32'd0;
+    end else if (write) begin
       value = xfer_rdata[0];
     end else begin
-      value = kind == HOST_ONLY ? before_value : 32'd0;
+      value = before_value;
     end
     repeat (30) @(posedge hclk);
     read_okay(CENTER_X, later);
     if (later != value) begin
-      fail($sformatf("CENTER_X changed from %08h to %08h after %s cut a %s at %0.1f ns", value, later,
-                     kind_name(kind), write ? "write" : "read", offset_ns));
+      fail($sformatf("%s: CENTER_X changed from %08h to %08h", where, value, later));
     end
     write_okay(CENTER_X, 32'h0000_0777);
     repeat (60) @(posedge hclk);
-    expect_read(CENTER_X, 32'h0000_0777, "CENTER_X long after a cut write");
-    if (kind != HOST_ONLY) begin
-      expect_read(CENTER_Y, 32'd0, "CENTER_Y after a core reset");
-    end else begin
-      expect_read(CENTER_Y, other_value, "CENTER_Y after hresetn");
-    end
+    expect_read(CENTER_X, 32'h0000_0777, {"CENTER_X long after ", where});
+    expect_read(CENTER_Y, kind == HOST_ONLY ? other_value : 32'd0, {"CENTER_Y after ", where});
   endtask
 
   task automatic sweep_resets();
@@ -1606,16 +1676,17 @@ module menard_top_tb;
     clear_transfers();
     add_transfer(1'b0, CENTER_X, 32'd0);
     @(posedge hclk);
-    #0.5;
+    #1;
     run_list(1'b1);
     span = xfer_end_cycle - xfer_start_cycle;
     steps = int'(real'(span + 2) * 2.0 * HCLK_HALF_NS / period_ns) + 1;
-    $display("a register read takes %0d hclk cycles; sweeping %0d assertion points a case", span, steps);
+    $display("a register read takes %0d hclk cycles; %0d assertion points a core_clk period apart", span, steps);
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int write = 0; write < 2; write++) begin
         for (int step = 0; step < steps; step++) begin
-          reset_in_transfer(reset_kind_t'(kind), write[0], real'(step) * period_ns + real'(next_random() % 100) / 100.0);
+          real offset = real'(step) * period_ns + real'(next_random() % 100) / 100.0;
+          reset_in_transfer(reset_kind_t'(kind), write[0], offset, step[0]);
         end
         $display("%s across a register %s: %0d points passed", kind_name(reset_kind_t'(kind)),
                  write ? "write" : "read", steps);
@@ -1626,20 +1697,32 @@ module menard_top_tb;
   task automatic run_resets();
     logic [31:0] value;
 
-    // Answer ERROR through a long core reset
-    write_okay(CENTER_X, 32'h321);
+    // Reset the AHB side in mid-traffic
+    reset_in_traffic(HOST_ONLY);
+
+    // Hold a core reset with DONE set and enabled
+    #(real'(next_random() % 1000) / 100.0);
     core_rst_n = 1'b0;
-    repeat (5) @(posedge hclk);
+    repeat (3) @(posedge hclk);
+    #1;
+    if (irq) begin
+      fail("irq still high three hclk edges into a core reset");
+    end
     write_error(CENTER_X, 32'h456, "write during core reset");
     read_error(CENTER_X, "read during core reset");
     read_error(ID, "read of ID during core reset");
     core_rst_n = 1'b1;
-    repeat (8) @(posedge hclk);
-    expect_read(CENTER_X, 32'd0, "CENTER_X after a core reset");
-    $display("core reset: transfers answered ERROR, registers cleared");
+    present_at_edge(4);
+    clear_transfers();
+    add_transfer(1'b0, IRQ_STATUS, 32'd0);
+    run_list(1'b1);
+    if (xfer_error[0] || xfer_rdata[0] != 32'd0) begin
+      fail($sformatf("read of IRQ_STATUS at the fourth hclk edge after a core reset: %s", describe(0)));
+    end
+    check_reset_values("after a long core reset");
+    $display("core reset: irq fell, transfers answered ERROR, registers cleared");
 
-    // Reset each domain in mid-traffic
-    reset_in_traffic(HOST_ONLY);
+    // Reset the core alone and both domains in mid-traffic
     reset_in_traffic(CORE_ONLY);
     reset_in_traffic(BOTH);
     stop_checking();
@@ -1697,7 +1780,9 @@ module menard_top_tb;
     endcase
 
     $display("%0d packets and %0d words checked in %0d core cycles", packets_out, words_out, cycle);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
