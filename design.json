@@ -77,13 +77,22 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=litband",
+      "+test=disk",
+      "+test=key1",
+      "+test=counts",
+      "+test=single",
+      "+test=registers",
+      "+test=stop",
+      "+test=resets"
     ]
   },
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "menard_lane"
   ],
   "flow": {
     "config": "flow/top/config.mk",

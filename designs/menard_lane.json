@@ -51,7 +51,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=litband",
+      "+test=key1",
+      "+test=counts",
+      "+test=disk",
+      "+test=hold_limit",
+      "+test=uneven",
+      "+test=reset",
+      "+test=carry"
     ]
   },
   "macros": [
