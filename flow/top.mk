@@ -1,0 +1,86 @@
+# Top level stages
+
+TOP_DIR := $(BUILD)/menard_top
+TOP_ORFS := $(TOP_DIR)/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/menard_top/base
+TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/ihp-sg13g2/menard_top/base
+TOP_CONFIG := $(CURDIR)/flow/top/config.mk
+TOP_DESIGN ?= design.json
+TOP_LANE_DESIGN ?= designs/menard_lane.json
+TOP_RTL = $(shell python3 scripts/top_rtl_files.py $(TOP_DESIGN) $(TOP_LANE_DESIGN))
+TOP_SDC := constraints/menard_top.sdc
+TOP_THREADS := 4
+
+# Lane views: the lane's own abstract once it is built, else provisional ones
+TOP_PROVISIONAL := $(TOP_DIR)/provisional
+TOP_LANE_VIEWS ?= $(firstword $(patsubst %/menard_lane.lef,%,$(wildcard $(BUILD)/menard_lane/views/menard_lane.lef $(BUILD)/menard_lane/menard_lane.lef)) $(TOP_PROVISIONAL))
+TOP_LANE_LEF := $(TOP_LANE_VIEWS)/menard_lane.lef
+TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/menard_lane_slow.lib
+TOP_LANE_FAST_LIB := $(TOP_LANE_VIEWS)/menard_lane_fast.lib
+TOP_LANE_TYP_LIB := $(wildcard $(TOP_LANE_VIEWS)/menard_lane_typ.lib)
+
+TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(TOP_LANE_LEF) \
+  TOP_LANE_SLOW_LIB=$(TOP_LANE_SLOW_LIB) TOP_LANE_FAST_LIB=$(TOP_LANE_FAST_LIB)
+TOP_OPENROAD = env $(TOP_ENV) openroad -threads $(TOP_THREADS) -exit -no_init
+TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_DIR)/reports/run_times.txt
+
+.PHONY: top-synth top-floorplan top-place top-check top-views top-clean
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-views: $(TOP_LANE_LEF)
+
+# Provisional lane views
+$(TOP_PROVISIONAL)/menard_lane.lef $(TOP_PROVISIONAL)/menard_lane_slow.lib $(TOP_PROVISIONAL)/menard_lane_fast.lib $(TOP_PROVISIONAL)/menard_lane_typ.lib &: scripts/top_lane_views.py
+	python3 scripts/top_lane_views.py --out $(TOP_PROVISIONAL)
+
+# Record which lane views the top was built with, so that a switch rebuilds it
+$(TOP_DIR)/lane_views.txt: FORCE
+	@mkdir -p $(TOP_DIR)/reports
+	@echo "$(abspath $(TOP_LANE_VIEWS))" | cmp -s - $@ || echo "$(abspath $(TOP_LANE_VIEWS))" > $@
+
+FORCE:
+
+# Synthesis
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_DESIGN) scripts/top_rtl_files.py flow/top/config.mk $(TOP_SDC) $(TOP_DIR)/lane_views.txt $(TOP_LANE_LEF) $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
+	@mkdir -p $(TOP_DIR)/reports
+	@echo "top: synthesis with the lane views in $(TOP_LANE_VIEWS)"
+	rm -rf $(TOP_ORFS)
+	$(TOP_TIME) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  TOP_DESIGN_JSON=$(abspath $(TOP_DESIGN)) TOP_LANE_DESIGN_JSON=$(abspath $(TOP_LANE_DESIGN)) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	  LANE_SLOW_LIB=$(abspath $(TOP_LANE_SLOW_LIB)) LANE_FAST_LIB=$(abspath $(TOP_LANE_FAST_LIB)) \
+	  LANE_TYP_LIB=$(abspath $(TOP_LANE_TYP_LIB)) \
+	  NUM_CORES=$(TOP_THREADS) $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v > $(TOP_DIR)/reports/1_synth.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/reports/1_synth.log; exit 1; }
+	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_DIR)/reports/synth_stat.txt
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, scan flops and power grid
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl flow/top/libs.tcl $(TOP_SDC)
+	@echo "top: floorplan"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_DIR)/reports/2_1_floorplan.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/2_1_floorplan.log; exit 1; }
+
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/top/scan.tcl flow/top/libs.tcl
+	@echo "top: scan flops"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_DIR)/reports/2_2_scan.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/2_2_scan.log; exit 1; }
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_2_scan.odb flow/top/pdn.tcl flow/top/libs.tcl
+	@echo "top: power grid"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_DIR)/reports/2_3_pdn.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/2_3_pdn.log; exit 1; }
+
+# Placement and scan stitching
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/libs.tcl $(TOP_SDC)
+	@echo "top: placement"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_DIR)/reports/3_place.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/3_place.log; exit 1; }
+
+# Placed top against its floorplan and scan targets
+top-check: $(TOP_DIR)/3_place.odb
+	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl $(TOP_DIR)/3_place.odb
+
+top-clean:
+	rm -rf $(TOP_DIR)
