@@ -1,0 +1,119 @@
+# Top placement
+
+source flow/top/libs.tcl
+read_db $build/2_floorplan.odb
+read_sdc $::env(TOP_SDC)
+
+# Wire parasitics
+# The platform leaves the top metals out, and TopMetal1 carries signals here.
+source $platform/setRC.tcl
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
+set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.0E-05
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Keep the bus side at the west end
+# Left to itself the placer drew the bus slave, bridge and register file
+# 1.8 mm in from their pins, toward the merger. A region at the west end of the
+# strip holds them; other cells may still use it. The merger gets no region:
+# the placer takes a region's bounding box and counts no fixed macro in it, so
+# a region around the banks piled 8,600 cells onto them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strip_top [expr {[$core yMin] + [ord::microns_to_dbu 302.4]}]
+set region [odb::dbRegion_create $block bus]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + [ord::microns_to_dbu 450]}] $strip_top
+set bus [odb::dbGroup_create $region bus]
+foreach inst [$block getInsts] {
+  foreach pattern {u_ahb_slave/* u_bridge_host/* u_bridge_core/* u_regfile/* u_host_reset_sync/* u_irq_sync/*} {
+    if {[string match $pattern [$inst getName]]} {
+      $bus addInst $inst
+      break
+    }
+  }
+}
+puts "place: bus region holds [llength [$bus getInsts]] cells"
+
+# Spread the cells once, to give the chains their order
+global_placement -density 0.70 -skip_io
+puts "place: first global placement done"
+
+# Stitch the scan chains by location
+source flow/top/chains.tcl
+
+# Place again with the chains and timing
+global_placement -density 0.70 -skip_io -timing_driven -incremental
+puts "place: global placement done"
+
+# Buffer ports
+estimate_parasitics -placement
+buffer_ports
+
+# Take the buffers off the pixel ports again
+# Rows exist only in the strip, 530 um south of these pins, so a port buffer
+# would add two long wires to a feedthrough that has 0.35 ns between the port
+# budget and the lane's.
+set pixel_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pixel_buffers [get_cells [$inst getName]]
+    }
+  }
+}
+if {[llength $pixel_buffers] != 40} {
+  error "place: found [llength $pixel_buffers] pixel port buffers, not 40"
+}
+remove_buffers {*}$pixel_buffers
+
+# Repair slew, capacitance, fanout and long wires
+repair_design
+puts "place: design repaired"
+
+# Legalize
+# Port and repair buffers join no region, and the legalizer keeps non-members
+# out of one, so a buffer that landed in the bus region, or beside it at the
+# west pins, joins it first.
+proc adopt_new_cells {} {
+  global block bus
+  set box [lindex [[$bus getRegion] getBoundaries] 0]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMax] && $y < [$box yMax]} {
+      $bus addInst $inst
+      incr adopted
+    }
+  }
+  puts "place: $adopted new cells joined the bus region"
+}
+adopt_new_cells
+detailed_placement
+puts "place: legalized"
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+adopt_new_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: setup repaired"
+
+# Reports
+estimate_parasitics -placement
+set report $build/reports/3_place_timing.txt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts "place: [exec grep -m2 -E {^(tns|wns)} $report]"
+
+write_db $build/3_place.odb
+puts "place: wrote $build/3_place.odb"
