@@ -33,10 +33,12 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # Outline
-# Rows are 3.78 um and sites 0.48 um. The core keeps one row free at the
-# north and south edges and ten sites at the ends, for the pins.
-set die_width 1660.32
-set die_height 529.20
+# The core gives the scan netlist 52% of the area outside macros and halos,
+# with four lanes and the 315 um top strip making an 8:1 die. Rows are 3.78 um
+# and sites 0.48 um, and the core keeps one row free at the north and south
+# edges and ten sites at the ends, for the pins.
+set die_width 1643.04
+set die_height 521.64
 set core_left 4.80
 set core_bottom 3.78
 set core_right [expr {$die_width - 4.80}]
@@ -110,7 +112,6 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pixel pins
 # They enter beside the north SRAM on its west side.
-set pin_pitch 1.92
 proc place_edge_pins {names edge start pitch} {
   global die_height
   set y [expr {$edge eq "north" ? $die_height - 0.5 : 0.5}]
@@ -128,8 +129,8 @@ proc bus {name width} {
   return $bits
 }
 set pixel_pins [concat [bus pix_data 8] pix_valid pix_ready]
-set pixel_start [expr {$store_x - $halo - 2.4 - $pin_pitch * [llength $pixel_pins]}]
-place_edge_pins $pixel_pins north [expr {0.48 * round($pixel_start / 0.48)}] $pin_pitch
+set pixel_start [expr {$store_x - $halo - 2.4 - 1.92 * [llength $pixel_pins]}]
+place_edge_pins $pixel_pins north [expr {0.48 * round($pixel_start / 0.48)}] 1.92
 
 # South pins
 # Control enters at the west of the gap, beside the configuration registers,
@@ -143,6 +144,7 @@ set south_pins [concat \
   code_ready code_valid code_last [bus code_data 32]]
 set gap_left [expr {$core_left + $table_width}]
 set gap_right $east_x
+set pin_pitch 1.44
 set south_span [expr {$pin_pitch * ([llength $south_pins] - 1)}]
 set south_start [expr {0.48 * round(($gap_left + $gap_right - $south_span) / 2 / 0.48)}]
 if {$south_start < $gap_left + $halo || $south_start + $south_span > $gap_right - $halo} {
