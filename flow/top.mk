@@ -24,7 +24,7 @@ TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(TOP_LANE_LEF) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -threads $(TOP_THREADS) -exit -no_init
 TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_DIR)/reports/run_times.txt
 
-.PHONY: top-synth top-floorplan top-place top-check top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-check top-check-fault top-views top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -80,7 +80,17 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/top/place.tcl flow/top/c
 
 # Placed top against its floorplan and scan targets
 top-check: $(TOP_DIR)/3_place.odb
-	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl $(TOP_DIR)/3_place.odb
+	TOP_CHECK_DB=$(TOP_DIR)/3_place.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl
+
+# The same check on a copy with a turned bank, a cut chain and a wide TopMetal2 line must fail
+top-check-fault: $(TOP_DIR)/3_place.odb
+	TOP_CHECK_DB=$(TOP_DIR)/3_place.odb TOP_FAULT_DB=$(TOP_DIR)/check_fault.odb $(TOP_OPENROAD) scripts/top_check_fault.tcl
+	@if TOP_CHECK_DB=$(TOP_DIR)/check_fault.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_DIR)/reports/check_fault.log 2>&1; then \
+	  echo "top-check-fault: the check passed a faulty layout"; exit 1; fi
+	@grep -q "FAIL  buffer banks" $(TOP_DIR)/reports/check_fault.log && grep -q "FAIL  chains" $(TOP_DIR)/reports/check_fault.log \
+	  && grep -q "FAIL  .*TM2.bR" $(TOP_DIR)/reports/check_fault.log \
+	  || { echo "top-check-fault: the check missed a planted fault"; cat $(TOP_DIR)/reports/check_fault.log; exit 1; }
+	@echo "top-check-fault: the check failed on each planted fault, as it must"
 
 top-clean:
 	rm -rf $(TOP_DIR)
