@@ -103,12 +103,9 @@ set east_x [expr {0.48 * floor(($core_right - $table_width) / 0.48)}]
 place_macro -macro_name [$greater_table getName] -location [list $east_x $core_bottom] -orientation MX
 
 # Keep cells out of the halos
-set halo 10.0
-foreach inst [list $previous_store $zero_table $greater_table] {
-  set halo_dbu [expr {round($halo * $dbu)}]
-  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-}
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# The halos themselves are recorded after the power grid, since pdngen drops
+# the core vias on the first rail beside an instance halo.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pixel pins
 # They enter beside the north SRAM on its west side.
@@ -129,7 +126,7 @@ proc bus {name width} {
   return $bits
 }
 set pixel_pins [concat [bus pix_data 8] pix_valid pix_ready]
-set pixel_start [expr {$store_x - $halo - 2.4 - 1.92 * [llength $pixel_pins]}]
+set pixel_start [expr {$store_x - $macro_halo - 2.4 - 1.92 * [llength $pixel_pins]}]
 place_edge_pins $pixel_pins north [expr {0.48 * round($pixel_start / 0.48)}] 1.92
 
 # South pins
@@ -147,7 +144,7 @@ set gap_right $east_x
 set pin_pitch 1.44
 set south_span [expr {$pin_pitch * ([llength $south_pins] - 1)}]
 set south_start [expr {0.48 * round(($gap_left + $gap_right - $south_span) / 2 / 0.48)}]
-if {$south_start < $gap_left + $halo || $south_start + $south_span > $gap_right - $halo} {
+if {$south_start < $gap_left + $macro_halo || $south_start + $south_span > $gap_right - $macro_halo} {
   error "floorplan: south pins do not fit between the context tables"
 }
 place_edge_pins $south_pins south $south_start $pin_pitch

@@ -3,6 +3,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set lane_srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+# Keep-out around the SRAMs, for the floorplan and the grid
+set macro_halo 10.0
+
 set lane_build build/menard_lane
 if {[info exists ::env(LANE_BUILD)]} {
   set lane_build $::env(LANE_BUILD)

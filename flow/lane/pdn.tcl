@@ -31,6 +31,15 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Record the halos
+set block [ord::get_db_block]
+set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  }
+}
+
 # Check the grid
 check_macros pdn
 check_supply pdn 1
