@@ -987,38 +987,43 @@ module menard_top_tb;
   endtask
 
   bit poll_finished = 1'b0;
+  int highest_level = 0;
+
+  // Poll as a host would while the frames stream
+  task automatic poll_host(input int interval);
+    logic [31:0] value;
+    poll_finished = 1'b0;
+    highest_level = 0;
+    while (!poll_finished) begin
+      repeat (interval) @(posedge hclk);
+      if (poll_finished) begin
+        break;
+      end
+      read_okay(STATUS, value);
+      read_okay(BUFFER_LEVEL, value);
+      if (value > 32'd1024) begin
+        fail($sformatf("BUFFER_LEVEL %0d above 1,024", value));
+      end
+      if (int'(value) > highest_level) begin
+        highest_level = int'(value);
+      end
+      if (irq) begin
+        read_okay(IRQ_STATUS, value);
+        if (value[1]) begin
+          write_okay(IRQ_STATUS, 32'h2);
+        end
+      end
+    end
+  endtask
 
   task automatic run_workload();
-
     load_case("workload");
     configure_case();
     write_okay(IRQ_ENABLE, 32'h3);
     start_acquisition(case_frames, case_key);
-
-    // Poll as a host would while the frames stream
     fork
-      begin
-        logic [31:0] value;
-        while (!poll_finished) begin
-          repeat (100) @(posedge hclk);
-          if (poll_finished) begin
-            break;
-          end
-          read_okay(STATUS, value);
-          read_okay(BUFFER_LEVEL, value);
-          if (value > 32'd1024) begin
-            fail($sformatf("BUFFER_LEVEL %0d above 1,024", value));
-          end
-          if (irq) begin
-            read_okay(IRQ_STATUS, value);
-            if (value[1]) begin
-              write_okay(IRQ_STATUS, 32'h2);
-            end
-          end
-        end
-      end
+      poll_host(100);
     join_none
-
     wait_words_out(longint'(case_frames + 2) * 8000);
     poll_finished = 1'b1;
     finish_acquisition(case_frames, 4000);
@@ -1086,8 +1091,25 @@ module menard_top_tb;
     long_stall_period = 7000;
     long_stall_length = 2600;
     start_acquisition(case_frames, case_key);
-    finish_acquisition(case_frames, longint'(case_frames + 2) * 20000);
+    fork
+      poll_host(40);
+    join_none
+    wait_words_out(longint'(case_frames + 2) * 20000);
+    poll_finished = 1'b1;
+    finish_acquisition(case_frames, 4000);
     $display("%0d packets, serializer stalled at positions 0 to 9 of %0d packets", packets_out, phase_sweep);
+
+    // Make sure that the long stalls filled the buffer and pushed back on the lanes
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d stall cycles beyond the nonzero counts", lane, stall_cycles[lane] - nonzero_pixels[lane]);
+      if (stall_cycles[lane] - nonzero_pixels[lane] < 1000) begin
+        fail($sformatf("lane %0d was hardly stalled, so the FIFOs never filled", lane));
+      end
+    end
+    $display("highest BUFFER_LEVEL read: %0d", highest_level);
+    if (highest_level < 1000) begin
+      fail($sformatf("BUFFER_LEVEL reached only %0d during the long stalls", highest_level));
+    end
   endtask
 
   task automatic run_single();
