@@ -8,8 +8,9 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Shift state
+# Hold scan enable and test mode on, as the tester does through every shift cycle
 set_case_analysis 1 [get_ports scan_en]
+# Test mode holds every reset inactive for the whole of shift
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
