@@ -141,9 +141,7 @@ module menard_top_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Case data
-  // ------------------------------------------------------------------
 
   logic [43:0] config_words [MAX_CONFIG];
   logic [8:0] pixel_file [MAX_PIXELS];
@@ -224,9 +222,7 @@ module menard_top_tb;
              frame_word_end[2][case_frames - 1], frame_word_end[3][case_frames - 1]);
   endtask
 
-  // ------------------------------------------------------------------
   // Pixel sources
-  // ------------------------------------------------------------------
 
   logic [7:0] source_data [LANES];
   logic [3:0] source_valid = 4'd0;
@@ -309,9 +305,7 @@ module menard_top_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Serializer side and packet checker
-  // ------------------------------------------------------------------
 
   typedef enum int {READY_ALWAYS, READY_PHASES, READY_HELD_LOW} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -468,9 +462,7 @@ module menard_top_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // AHB-Lite master and bus
-  // ------------------------------------------------------------------
 
   logic our_data_phase = 1'b0;
   logic our_idle_phase = 1'b0;
@@ -753,9 +745,7 @@ module menard_top_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Registers
-  // ------------------------------------------------------------------
 
   localparam int REGISTERS = 26;
 
@@ -806,9 +796,7 @@ module menard_top_tb;
     $display("%s: every register reads its reset value", what);
   endtask
 
-  // ------------------------------------------------------------------
   // Acquisition helpers
-  // ------------------------------------------------------------------
 
   int acq_frames = 0;
 
@@ -929,9 +917,7 @@ module menard_top_tb;
     return longest;
   endfunction
 
-  // ------------------------------------------------------------------
   // Resets
-  // ------------------------------------------------------------------
 
   task automatic pulse_core_reset(input real length_ns);
     core_rst_n = 1'b0;
@@ -958,9 +944,7 @@ module menard_top_tb;
     hresetn = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   task automatic report_throughput(input string figure, input bit stalls);
     longint longest = 0;
@@ -1492,9 +1476,7 @@ module menard_top_tb;
     $display("FRAME_COUNT 8001h: no pixel taken, STOP ended the acquisition with no frames");
   endtask
 
-  // ------------------------------------------------------------------
   // Reset runs
-  // ------------------------------------------------------------------
 
   typedef enum int {CORE_ONLY, HOST_ONLY, BOTH} reset_kind_t;
 
@@ -1753,9 +1735,7 @@ module menard_top_tb;
     sweep_resets();
   endtask
 
-  // ------------------------------------------------------------------
   // Main sequence
-  // ------------------------------------------------------------------
 
   // Stop a hung run
   longint watchdog_cycles = 400000;
