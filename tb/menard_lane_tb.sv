@@ -367,7 +367,7 @@ module menard_lane_tb;
       @(negedge core_clk);
       cfg_valid <= 1'b1;
       cfg_addr <= 5'(address);
-      cfg_data <= 24'(next_random());
+      cfg_data <= address == 13 ? 24'd1 : 24'(next_random());
     end
     @(negedge core_clk);
     cfg_valid <= 1'b0;
@@ -566,9 +566,10 @@ module menard_lane_tb;
         gap_percent = 20;
         random_ready = 1'b1;
       end
+      // The disk case has K = 0, and the overwritten K of 1 must not survive the reset
       "reset": begin
-        case_name = "workload";
-        lane = 0;
+        case_name = "disk";
+        lane = 2;
         random_ready = 1'b1;
       end
       "carry": begin
