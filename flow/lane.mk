@@ -9,9 +9,10 @@ LANE_DESIGN ?= designs/menard_lane.json
 LANE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN))
 LANE_SDC := constraints/menard_lane.sdc
 LANE_THREADS ?= 4
+SIGNOFF ?= signoff
 LANE_OPENROAD = LANE_BUILD=$(LANE_DIR) LANE_THREADS=$(LANE_THREADS) openroad -threads $(LANE_THREADS) -exit -no_init
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-early lane-ci lane-clean
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
@@ -69,8 +70,12 @@ $(LANE_DIR)/menard_lane_%.lib: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl flow/l
 lane-check: $(LANE_DIR)/3_place.odb
 	$(LANE_OPENROAD) scripts/check_lane_floorplan.tcl
 
+# Lane constraints against the placed lane
+lane-early: $(LANE_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/menard_lane.toml --early $(LANE_DIR)/3_place.odb --out $(BUILD)/signoff/menard_lane.early
+
 # Lane flow and checks that CI runs
-lane-ci: lane-place lane-check
+lane-ci: lane-place lane-check lane-early
 
 lane-clean:
 	rm -rf $(LANE_DIR)

@@ -28,7 +28,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
-# The area script maps for delay and gave faster logic on this kit than the speed script.
+# ABC's area script maps for delay, and gives faster logic on IHP than its speed script.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8500
 # The floorplan stage strips the buffers that ABC adds, and cell counts leave them out.

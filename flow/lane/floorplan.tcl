@@ -103,6 +103,7 @@ set east_x [expr {0.48 * floor(($core_right - $table_width) / 0.48)}]
 place_macro -macro_name [$greater_table getName] -location [list $east_x $core_bottom] -orientation MX
 
 # Keep cells out of the halos
+# IHP has no tap or endcap cells, so the rows are only cut around the SRAMs.
 # The halos themselves are recorded after the power grid, since pdngen drops
 # the core vias on the first rail beside an instance halo.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

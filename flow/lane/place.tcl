@@ -16,8 +16,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Global placement
-# Timing-driven placement keeps the buffers it adds to long and wide nets,
-# which brought the packer's paths from about -1.0 ns to a met placement.
+# Timing-driven placement keeps the buffers it adds to long and wide nets.
+# Without it the placed lane missed setup by about 1 ns.
 global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Order each chain by location
