@@ -179,19 +179,45 @@ foreach bterm [$block getBTerms] {
 }
 verdict $layers_ok "signal pins at or below TopMetal1, supply pins on TopMetal2"
 set blocked_ok 1
+set clearance [ord::microns_to_dbu 2.0]
 foreach inst $lanes {
   set box [$inst getBBox]
-  set covered 0
+  lassign [$inst getLocation] origin_x origin_y
+  set spans {}
   foreach obstruction [$block getObstructions] {
     set shape [$obstruction getBBox]
-    if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
-    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] == [$box yMin] && [$shape yMax] == [$box yMax]} {
-      incr covered [$shape getDX]
+    if {[[$shape getTechLayer] getName] eq "TopMetal1" && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+      lappend spans [list [$shape xMin] [$shape xMax]]
     }
   }
-  if {$covered < 0.8 * [$box getDX]} { set blocked_ok 0 }
+  foreach shape [[$inst getMaster] getObstructions] {
+    if {[[$shape getTechLayer] getName] eq "TopMetal1" && [$shape yMin] == 0 && [$shape yMax] == [[$inst getMaster] getHeight]} {
+      lappend spans [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_x + [$shape xMax]}]]
+    }
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        lappend spans [list [expr {$origin_x + [$shape xMin] - $clearance}] [expr {$origin_x + [$shape xMax] + $clearance}]]
+      }
+    }
+  }
+  set reach [$box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {$reach >= [$box xMax]} break
+    if {$left > $reach} {
+      set blocked_ok 0
+      puts [format "check_top_floorplan: TopMetal1 free over %s from %.2f to %.2f um" [$inst getName] [um $reach] [um $left]]
+      break
+    }
+    set reach [expr {max($reach, $right)}]
+  }
+  if {$reach < [$box xMax]} { set blocked_ok 0 }
 }
-verdict $blocked_ok "TopMetal1 blocked over each lane between its supply straps"
+verdict $blocked_ok "no free TopMetal1 over a lane beyond 2 um around its supply straps"
 
 # TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs beside them for over 50 um (TM2.bR)
 set straps {}
