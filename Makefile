@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help model cases bench bench-lane bench-top mutants early ci signoff clean
+.PHONY: help model cases bench bench-lane bench-top mutants coverage ci ci-function ci-top-early signoff clean
 
 help:
 	@echo "make ci        checks that CI runs (bench, mutants, early constraints, lane placement)"
@@ -37,8 +37,27 @@ mutants:
 	$(SIGNOFF) run signoff/menard_lane.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-lane
 	$(SIGNOFF) run signoff/menard_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants-top
 
--include flow/lane.mk
--include flow/top.mk
+coverage:
+	$(SIGNOFF) run signoff/menard_lane.toml --only coverage --out $(BUILD)/signoff/coverage-lane
+	$(SIGNOFF) run signoff/menard_top.toml --only coverage --out $(BUILD)/signoff/coverage-top
+
+include flow/lane.mk
+include flow/top.mk
+
+# Continuous integration
+ci:
+	$(MAKE) model
+	$(MAKE) ci-function
+	$(MAKE) lane-ci lane-abstract
+	$(MAKE) ci-top-early
+	@echo "ci: every check passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/menard_lane.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-lane
+	$(SIGNOFF) run signoff/menard_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-top
+
+ci-top-early: $(BUILD)/menard_top/1_synth.v
+	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/1_synth.v --out $(BUILD)/signoff/menard_top.early
 
 clean:
 	rm -rf $(BUILD)/*
