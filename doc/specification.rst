@@ -156,7 +156,9 @@ Ring
 
 The beam centre ``(cx, cy)`` is given in 1/16 pixel as two 12-bit unsigned
 values. The lane forms ``dx = 16*x - cx`` and ``dy = 16*y - cy`` (signed,
-13 bits) and ``d2 = dx*dx + dy*dy``, which fits 24 bits unsigned. The ring is
+13 bits) and ``d2 = dx*dx + dy*dy`` as a 25-bit unsigned value. A centre far
+outside the matrix (``cx = cy = 4095``) gives up to 33,538,050, so ``d2`` is
+never cut to 24 bits. The ring is
 the number of the eleven squared radii ``radius_sq[0..10]`` (24 bits unsigned
 each) for which ``d2 >= radius_sq[i]``. The ring is thus 0 to 11 for any
 programming, and ascending radii give the usual concentric rings. With all
