@@ -12,8 +12,9 @@ requirement was eased.
 Each row names the testbench run or sign-off run that covers it. The bench
 runs are ``menard_top_tb`` (workload, litband, disk, key1, counts, single,
 registers, stop, resets) and ``menard_lane_tb`` (workload, litband, key1,
-counts, disk, hold_limit, uneven, reset). The status is "to be run" until the
-run has passed.
+counts, disk, hold_limit, uneven, reset, carry). The status is "to be run"
+until the run has passed. The bench results are recorded in the run record
+*Testbench runs* under ``runs/``.
 
 Findings
 ========
@@ -38,7 +39,7 @@ Findings
        and forwarded with its data.
      - ``menard_lane_tb`` key1, ``menard_top_tb`` key1, with the code
        compared to the model and decoded by the model's decoder
-     - to be run
+     - passed
    * - 2
      - A key frame started while the frame before it was still in the back
        end. When the last pixel of frame 3 and the first pixel of key frame 4
@@ -49,7 +50,7 @@ Findings
        boundary.
      - ``menard_lane_tb`` key1 (K = 1) and workload (K = 4),
        ``menard_top_tb`` key1
-     - to be run
+     - passed
    * - 3
      - A beam-centre or radius write during an acquisition reached lanes
        that were at different frames. No packet recorded where the change
@@ -60,7 +61,7 @@ Findings
        frames from its frame count, and the header carries a key-frame flag.
      - ``menard_top_tb`` registers (each configuration register written
        while busy) and stop (lanes a frame apart, key flags checked)
-     - to be run
+     - passed
    * - 4
      - A reset of one domain in the middle of a crossing left the bridge out
        of step. After a core reset during a write, the held request was
@@ -74,7 +75,7 @@ Findings
      - ``menard_top_tb`` resets (each reset alone and both, at minimum
        length, in each cycle of a crossing, with an access in the first
        cycle after each reset ends), ``menard_lane_tb`` reset
-     - to be run
+     - passed
    * - 5
      - ``code_ready`` is registered in the lane, so words are still in
        flight when the FIFO lowers it. With ready meaning "not full" the
@@ -86,7 +87,7 @@ Findings
        the FIFO always reaches, or when it holds a last word.
      - ``menard_top_tb`` litband (frame ends at nearly full FIFOs while the
        buffer is full, all words and CRCs checked)
-     - to be run
+     - passed
    * - 6
      - The FIFOs sat under the lane pins, 2.5 mm from the arbiter. At a frame
        end with the merger idle, the arbiter saw counts two cycles old and
@@ -96,7 +97,7 @@ Findings
        lane, so the arbiter reads exact counts.
      - ``menard_top_tb`` single (one active lane, idle merger, packets
        compared with the model)
-     - to be run
+     - passed
    * - 7
      - A lane was served only with a full FIFO and stalled while it waited.
        A 25% frame with counts of 255 took 5,237 to 5,254 cycles in a cycle
@@ -107,7 +108,7 @@ Findings
        ``code_ready``, and ``FIFO_DEPTH`` is not set below what it needs.
      - ``menard_top_tb`` workload (``frame_cycles`` and stall cycles per
        lane), ``menard_lane_tb`` workload
-     - to be run
+     - passed
    * - 8
      - The merger was sized on frame averages. A 25% frame with rows 48 to
        79 lit in all lanes at counts of 129 or more needs 1.18 to 1.25
@@ -118,7 +119,7 @@ Findings
        buffer banks, the CRC advances by 64 bits a cycle, and the next
        packet is prepared while the current one streams.
      - ``menard_top_tb`` litband, against the 5,200-cycle limit
-     - to be run
+     - passed
    * - 9
      - A 25% frame gathered under the beam (a centred disk) puts 1,958
        nonzero pixels into each middle lane, about 6,070 cycles.
@@ -128,7 +129,7 @@ Findings
        specification states the centred figure.
      - ``menard_top_tb`` disk and ``menard_lane_tb`` disk, reported as a
        figure and not judged
-     - to be run
+     - passed
    * - 10
      - The kit has no SRAM Liberty at ``fast_1p32V_m40C``.
      - note
@@ -149,7 +150,7 @@ Findings
        in the buffer.
      - ``menard_top_tb`` stop (uneven lane loads), ``menard_lane_tb``
        hold_limit
-     - to be run
+     - passed
    * - 12
      - A reset of one domain cleared bridge flops asynchronously that feed
        running logic in the other domain. The write enable of a 24-bit
@@ -160,18 +161,18 @@ Findings
        synchronizer and clears its bridge state synchronously. The delay is
        part of the minimum reset length.
      - ``menard_top_tb`` resets and the crossings check of sign-off
-     - to be run
+     - bench passed, crossings to be run
    * - 13
      - With ``FIFO_DEPTH`` at 8, lanes are served at 4 words, so a lit band
        gives 6-word packets in 3 cycles and 1.5 buffer writes a cycle. The
        excess is 1,024 words a band, twice the planned figure, and two
        adjoining bands give about 5,500 cycles, over the limit.
      - high
-     - Open. ``FIFO_DEPTH`` is chosen within 4 to 16 as the smallest depth
-       at which the litband run passes. The arithmetic is in the
-       specification, section Throughput.
+     - ``FIFO_DEPTH`` is 12, the smallest even depth at which the litband
+       run passes (5,141 cycles, against 5,269 at 10 and 5,442 at 8). The
+       arithmetic is in the specification, section Throughput.
      - ``menard_top_tb`` litband (with the adjoining pair of frames)
-     - to be run
+     - passed
 
 Budgets that held
 =================

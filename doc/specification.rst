@@ -420,8 +420,11 @@ staying below 0.25 words a cycle.
 
 ``FIFO_DEPTH`` (4 to 16) is therefore chosen from the ``litband`` run of the
 top testbench, which includes the adjoining pair, as the smallest depth at
-which that run passes. The chosen value is *(from run menard_top_tb litband,
-not yet run)*.
+which that run passes. It is 12. The run took 5,442 cycles for the second
+frame of the adjoining pair at a depth of 8, 5,269 at 10 and 5,141 at 12.
+The buffer does fill at 12 (1,365 excess words), but the stall is shared by
+the two frames of the pair and both stay under the limit. The run record
+*Merger FIFO depth* under ``runs/`` has the figures.
 
 Frames denser than 25% slow the lanes through back-pressure, and no data is
 lost.
