@@ -72,7 +72,7 @@ foreach inst $lanes {
 
 # Place the buffer banks against the south edge, mirrored so their pins face north
 set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-set bank_gap 120.0
+set bank_gap 200.0
 set centre [expr {$die_width / 2}]
 set west_x [expr {0.48 * round(($centre - $bank_gap / 2 - $bank_width) / 0.48)}]
 set east_x [expr {0.48 * round(($centre + $bank_gap / 2) / 0.48)}]

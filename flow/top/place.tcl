@@ -11,28 +11,47 @@ set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
 set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.0E-05
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Keep the bus side at the west end
+# Hold the bus side at the west end and the drain between the banks
 # Left to itself the placer drew the bus slave, bridge and register file
-# 1.8 mm in from their pins, toward the merger. A region at the west end of the
-# strip holds them; other cells may still use it. The merger gets no region:
+# 1.8 mm in from their pins, toward the merger, and the register file's buffer
+# level then drew the drain 2.7 mm west of out_ready. Each group is held in a
+# region of the strip; other cells may still use it. The merger gets no region:
 # the placer takes a region's bounding box and counts no fixed macro in it, so
 # a region around the banks piled 8,600 cells onto them.
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set strip_top [expr {[$core yMin] + [ord::microns_to_dbu 302.4]}]
-set region [odb::dbRegion_create $block bus]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + [ord::microns_to_dbu 450]}] $strip_top
-set bus [odb::dbGroup_create $region bus]
-foreach inst [$block getInsts] {
-  foreach pattern {u_ahb_slave/* u_bridge_host/* u_bridge_core/* u_regfile/* u_host_reset_sync/* u_irq_sync/*} {
-    if {[string match $pattern [$inst getName]]} {
-      $bus addInst $inst
-      break
+
+proc hold {name x_min x_max patterns} {
+  global block core strip_top
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min [$core yMin] $x_max $strip_top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
     }
   }
+  puts [format "place: %s region from %.1f to %.1f um holds %d cells" $name \
+    [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $x_max] [llength [$group getInsts]]]
 }
-puts "place: bus region holds [llength [$bus getInsts]] cells"
+
+hold bus [$core xMin] [expr {[$core xMin] + [ord::microns_to_dbu 450]}] \
+  {u_ahb_slave/* u_bridge_host/* u_bridge_core/* u_regfile/* u_host_reset_sync/* u_irq_sync/*}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} { lappend banks [$inst getBBox] }
+}
+set halo [ord::microns_to_dbu 5.0]
+set gap_west [expr {min([[lindex $banks 0] xMax], [[lindex $banks 1] xMax]) + $halo}]
+set gap_east [expr {max([[lindex $banks 0] xMin], [[lindex $banks 1] xMin]) - $halo}]
+hold drain $gap_west $gap_east {u_drain/*}
 
 # Spread the cells once, to give the chains their order
 global_placement -density 0.70 -skip_io
@@ -74,21 +93,25 @@ puts "place: design repaired"
 
 # Legalize
 # Port and repair buffers join no region, and the legalizer keeps non-members
-# out of one, so a buffer that landed in the bus region, or beside it at the
-# west pins, joins it first.
+# out of one, so a buffer that landed in a region, or beside it at the pins on
+# the die edge it faces, joins it first.
 proc adopt_new_cells {} {
-  global block bus
-  set box [lindex [[$bus getRegion] getBoundaries] 0]
+  global block die core
   set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x < [$box xMax] && $y < [$box yMax]} {
-      $bus addInst $inst
-      incr adopted
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set x_min [expr {[$box xMin] == [$core xMin] ? [$die xMin] : [$box xMin]}]
+    set y_min [expr {[$box yMin] == [$core yMin] ? [$die yMin] : [$box yMin]}]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x_min && $x < [$box xMax] && $y >= $y_min && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+      }
     }
   }
-  puts "place: $adopted new cells joined the bus region"
+  puts "place: $adopted new cells joined a region"
 }
 adopt_new_cells
 detailed_placement
