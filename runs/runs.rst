@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner with
+0.25 ns setup uncertainty and 5% derates; before the clock tree the clocks are
+ideal and the parasitics are placement estimates, and hold is only recorded.
+The record named in the last column has the report lines, cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - A
+     - lane
+     - placement (packer before its carry rework)
+     - -1.03
+     - -138.7
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - lane_placement.rst
+   * - 1
+     - lane
+     - placement, plan outline 1,660.32 x 529.20 um
+     - 0 (+0.92 worst slack)
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - 878,650 die
+     - lane_placement.rst
+   * - 2
+     - lane
+     - placement, derived outline 1,643.04 x 521.64 um
+     - 0 (+0.84)
+     - 0
+     - -0.63 (before the tree)
+     - 0 (global-route trial)
+     - not run
+     - 857,076 die, 255,348 cells
+     - lane_placement.rst
+   * - 3
+     - lane
+     - placement, halos recorded after the grid
+     - 0 (+0.84)
+     - 0
+     - -0.63 (before the tree)
+     - 0 (global-route trial)
+     - not run
+     - 857,076 die, 255,348 cells
+     - lane_placement.rst
+   * - FIFO
+     - top
+     - RTL bench, FIFO_DEPTH 8 to 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fifo_depth.rst

@@ -1,0 +1,81 @@
+# Menard-CMP
+
+Menard-CMP is the lossless frame compressor of a 128 x 128 pixel counting-detector
+readout chip, built on IHP SG13G2 at 117.6 MHz. Four copies of one hardened lane
+partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
+context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
+AHB-Lite register file, the frame sequencer and a merger that packs the four code
+streams into CRC-protected packets in a 1,024-word buffer, which drains to the
+serializer. The design has 14 SRAMs. It is not signed off yet (see below).
+
+![Placed lane](runs/lane_placed.png)
+
+*The lane `menard_lane` after placement (run record `runs/lane_placement.rst`,
+run 3): the previous-frame SRAM at the north edge, the two context tables in the
+south corners, logic between them.*
+
+## Targets and results
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | `menard_top_tb` workload |
+| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | `menard_top_tb` litband, FIFO_DEPTH 12 |
+| Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | `menard_top_tb` disk |
+| Lossless on every test frame | exact | every case decodes | `make model` |
+| Lane size | about 15,000 cells | 13,281 after synthesis, 16,135 placed | `runs/lane_placement.rst` run 3 |
+| Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
+| Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | +0.05 ns worst slack | `runs/top_placement.rst` |
+| Line and branch coverage | 90% | lane 100% / 99.6%, top 98.5% / 96.6% | `make coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | passed at both levels | `make mutants` |
+| Sign-off at every corner and mode | SIGNOFF PASS | not run yet | |
+
+Every figure above comes from the runs recorded in `runs/`. Timing at placement
+uses ideal clocks and placement parasitics. The lane's own static IR-drop estimate
+at placement is 0.13% on VDD (`runs/lane_placement.rst`), which the sign-off run has
+not confirmed yet.
+
+## Closed and open
+
+Closed: the specification (`doc/`), the reference model and its cases, the RTL of
+both levels, both testbenches with every run passing, mutants and coverage, the
+constraints of both modes, and both levels placed on their floorplans with setup
+met at the slow corner.
+
+Open: clock trees, routing and GDS of both levels, the whole sign-off run, flat
+timing across the levels, the project's own sign-off scripts on final layouts, RTL
+freeze and the ECO. `signoff/pending` lists every sign-off item that is known to
+miss.
+
+## Using the repository
+
+You need the tools installed on the build machine: OpenROAD with
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus
+Verilog, KLayout, Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
+command, which is the project's sign-off and is required.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-check, lock, design, bench and mutants of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off (about 13 minutes) |
+| `make model` | reference model self-check, then its failure demonstration on corrupted streams |
+| `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
+| `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
+| `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
+
+`.ci/run` installs what is missing and calls `make ci`. Build results go to
+`build/`, which is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the lane and top testbenches and the test plan |
+| `model/` | the bit-exact reference model, decoder and case generator |
+| `tests/cases/` | test inputs and expected code words written by the model |
+| `constraints/` | SDC of both levels by mode (`func`, `shift`) |
+| `flow/` | synthesis settings and the floorplan, scan, power grid and placement stages of each level |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table and run records |
