@@ -64,6 +64,13 @@ source flow/top/chains.tcl
 global_placement -density 0.70 -skip_io -timing_driven -incremental
 puts "place: global placement done"
 
+# Give each constant input its own tie cell beside it
+# Synthesis leaves one tie cell a module, whose net then crosses the strip, and
+# repair_design buffers no tie net: the banks' tied-off pins (0.38 ns slew
+# limit) and the reset pins of flops without a reset broke the slew limits.
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
 # Buffer ports
 estimate_parasitics -placement
 buffer_ports
@@ -117,9 +124,10 @@ adopt_new_cells
 detailed_placement
 puts "place: legalized"
 
-# Repair setup
+# Repair setup, then the slew that its buffering left on long nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+repair_design
 adopt_new_cells
 detailed_placement
 optimize_mirroring
@@ -133,7 +141,8 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -format end >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 puts "place: [exec grep -m2 -E {^(tns|wns)} $report]"
