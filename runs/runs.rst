@@ -69,3 +69,53 @@ The record named in the last column has the report lines, cause and fix.
      - n/a
      - n/a
      - fifo_depth.rst
+   * - T1
+     - top
+     - first placement
+     - -3.41
+     - -251.10
+     - not recorded
+     - not run
+     - not run
+     - n/a
+     - top_placement.rst
+   * - T2
+     - top
+     - placement, density 0.70
+     - -0.34
+     - -12.85
+     - not recorded
+     - not run
+     - not run
+     - n/a
+     - top_placement.rst
+   * - T5
+     - top
+     - placement, no pixel port buffers, FIFO_DEPTH 12
+     - +0.007
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - 21,748 cells
+     - top_placement.rst
+   * - T7
+     - top
+     - placement, lane views, drain region
+     - +0.050
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - 21,649 cells
+     - top_placement.rst
+   * - T8
+     - top
+     - placement, tie cells at constant inputs
+     - +0.049
+     - 0
+     - -0.66 (before the tree)
+     - not run
+     - not run
+     - 25,336 cells, 474,525
+     - top_placement.rst

@@ -1,0 +1,83 @@
+Top placement runs
+==================
+
+These runs took the top from synthesis through placement with the stages in
+``flow/top``, the four lanes as hard macros. Timing is at the slow corner with
+ideal clocks, placement parasitics, 5% derates, 0.25 ns setup uncertainty,
+scan flops and clock gates. Cell counts are the top's own standard cells,
+without lanes and buffer banks.
+
+Merger path and placement density
+---------------------------------
+
+The first placement (provisional lane views, ``FIFO_DEPTH`` 8, global
+placement density 0.60, no regions) missed setup by 40% of the period::
+
+   WNS -3.41 ns, TNS -251.10 ns
+   FIFO read pointer -> u_merger/next_header, 26 gate levels and about 50 rebuffer cells
+
+The merger then finds a frame's first last word by rotating the flags to the
+FIFO head and registers each FIFO's packet offer, so the search and the
+round-robin pick no longer share a cycle. Density 0.70 gave -0.34 ns.
+
+Regions
+-------
+
+A region around the merger beside the banks failed legalization
+(``DPL-0017``, 8,593 cells on the banks), because global placement takes a
+region's bounding box and counts no fixed macro inside it. Only regions that
+are clear of macros are used: the bus side at the west end and, later, the
+drain in the 200 um gap between the banks. Without the drain region the
+register file's buffer-level read drew the drain 2.7 mm west of
+``out_ready``::
+
+   out_ready -> u_drain/pending, 7 levels, -0.33 ns
+
+Pixel ports
+-----------
+
+``buffer_ports`` put a buffer on every pixel port. Rows exist only in the
+strip, so the legalizer moved them 530 um south of their pins, and every
+``pix_data`` and ``pix_valid`` path missed the 0.35 ns left between the top's
+3.4 ns budget and the lane's 4.0 ns. The pixel ports now go straight to the
+lane pins with no buffer. Sign-off's electrical check asks for a buffer at
+each port that switches, so this stays listed until rows above the lanes get
+their own supply.
+
+Tie cells
+---------
+
+The placed top still had 656 slew violations on tie nets that crossed the
+strip, which ``repair_design`` does not buffer. Each constant input now gets
+its own tie cell (3,712 in all).
+
+Results
+-------
+
+===  ==============================================  =========  =========  ======  ================
+Run  Change                                          WNS (ns)   TNS (ns)   Util    Cells (buffers)
+===  ==============================================  =========  =========  ======  ================
+1    first placement                                 -3.41      -251.10    n/a     n/a
+2    density 0.70                                    -0.34      -12.85     n/a     n/a
+3    merger and bus regions                          failed legalization
+4    bus region only                                 -0.40      -13.32     n/a     n/a
+5    no pixel port buffers, FIFO_DEPTH 12            +0.007     0.00       25.9%   21,748 (4,218)
+6    the lane's own placed views                     -0.33      -0.68      n/a     n/a
+7    drain region, 200 um bank gap                   +0.050     0.00       26.1%   21,649 (4,119)
+8    a tie cell at each constant input               +0.049     0.00       27.7%   25,336 (4,122)
+===  ==============================================  =========  =========  ======  ================
+
+Run 8 has no slew, capacitance or fanout violation. Its hold, -0.66 ns with
+ideal clocks, is all on the banks' ``A_DIN`` pins (0.96 ns input hold at the
+slow corner) and waits for the early bank clocks and hold repair of the
+clock-tree stage. ``make top-check`` passes 17 of 17 items, and
+``signoff run --early`` on the placed database passes lock, constrained,
+exceptions and sdc. Synthesis at ``FIFO_DEPTH`` 12 gave 19,053 top cells,
+17,530 without buffers, with 4,333 flops and 88 clock gates.
+
+Floorplan figures: die 6,681.60 x 846.72 um, core 6,661.44 x 824.04 um, strip
+302.40 um high, lanes 1,643.04 x 521.64 um in R0 at x = 10.08, 1,682.88,
+3,355.68 and 5,028.48 um, channels 29.76 um, banks in MX on the core's south
+edge with a 200 um gap centred on the die. FIFOs 2 and 3 were placed at
+x = 5,096 and 4,768 um, away from the centre (3,341 um); the plan's FIFOs at
+the centre are not achieved, because the merger cannot have a region.
