@@ -23,6 +23,8 @@ south corners, logic between them.*
 | Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | `menard_top_tb` disk |
 | Lossless on every test frame | exact | every case decodes | `make model` |
 | Lane size | about 15,000 cells | 13,281 after synthesis, 16,135 placed | `runs/lane_placement.rst` run 3 |
+| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,053 after synthesis (17,530 without buffers) | `runs/top_placement.rst` |
+| All cells | about 72,000 | 72,177 after synthesis (4 x 13,281 + 19,053) | both records |
 | Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | +0.05 ns worst slack | `runs/top_placement.rst` |
