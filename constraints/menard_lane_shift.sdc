@@ -29,12 +29,22 @@ set_load 0.020 [all_outputs]
 
 set outside [at_mean_arrival core_clk]
 
-# Every port
-set timed_inputs [get_ports {pix_data[*] pix_valid code_ready cfg_* ctl_* lane_id[*] scan_in[*]}]
+# Functional ports
+set timed_inputs [get_ports {pix_data[*] pix_valid code_ready cfg_* ctl_* lane_id[*]}]
+set timed_outputs [get_ports {pix_ready code_data[*] code_valid code_last sts_frames[*] sts_held}]
 set_input_delay {*}$outside -max 10.0 $timed_inputs
 set_input_delay {*}$outside -min 0.0 $timed_inputs
-set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -max 10.0 $timed_outputs
+set_output_delay {*}$outside -min 0.0 $timed_outputs
+
+# Scan chain ports
+# At the top, each lane's scan_out drives the next lane's scan_in directly, so
+# both sides take 25 ns of the outside time and the lane keeps 15 ns inside on
+# each end, which sums to one 40 ns shift cycle across the link.
+set_input_delay {*}$outside -max 25.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 25.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
 set_input_delay {*}$outside -max 0.0 [get_ports core_rst_n]
