@@ -1,5 +1,6 @@
 # Menard-CMP test cases
 
+import copy
 import random
 from dataclasses import dataclass
 from pathlib import Path
@@ -260,6 +261,87 @@ def carry_case():
     return Case("carry", config, 2, lanes)
 
 
+def grid_off_config():
+    # Put the beam centre off the pixel grid on both axes and each radius on the distance of a pixel,
+    # so that odd squares meet the comparison exactly
+    center_x, center_y = 1023, 1017
+    owners = [0] * LANES
+    radii = []
+    for index in range(RADIUS_COUNT):
+        target = 80 * (index + 1)
+        best = []
+        for lane in range(LANES):
+            distances = []
+            for pixel in range(FRAME_PIXELS):
+                dx = 16 * (COLUMNS * lane + pixel % COLUMNS) - center_x
+                dy = 16 * (pixel // COLUMNS) - center_y
+                distances.append((abs((dx * dx + dy * dy) ** 0.5 - target), dx * dx + dy * dy))
+            miss, square = min(distances)
+            if miss <= 16:
+                best.append((owners[lane], lane, square))
+        _, lane, square = min(best)
+        owners[lane] += 1
+        radii.append(square)
+    return LaneConfig(center_x, center_y, radii, 0)
+
+
+def touches_boundary(coder):
+    # The interval still reaches the carry point, so every bit written since is a pending one
+    return coder.low + coder.range >= 1 << 10
+
+
+def boundary_count(encoder, pixel):
+    context = encoder.context(pixel)
+    for count in range(256):
+        trial = trial_pixel(encoder, context, count)
+        if touches_boundary(trial) and not trial.carries:
+            return count
+    return None
+
+
+def frame_end_run(coder):
+    # Count the all-ones words that the packer still holds at the flush, which must stay in the tail word
+    if coder.length % 32 > 21:
+        return 0
+    words = (coder.code >> (coder.length % 32)) if coder.length % 32 else coder.code
+    run = 0
+    for index in range(coder.length // 32):
+        if (words >> (32 * index)) & 0xFFFFFFFF != 0xFFFFFFFF:
+            break
+        run += 1
+    return run
+
+
+def flushed_frame(encoder, rng, run_words):
+    # Steer from a start pixel to the frame end, moving the start until the run at the flush fits
+    for start in range(2048, 3584, 7):
+        trial = copy.deepcopy(encoder)
+        trial.begin_frame()
+        draw = random.Random(rng.random())
+        for pixel in range(FRAME_PIXELS):
+            count = boundary_count(trial, pixel) if pixel >= start else None
+            if count is None:
+                count = skewed_count(draw) if draw.random() < 0.25 else 0
+            trial.encode_pixel(pixel, count)
+        if run_words[0] <= frame_end_run(trial.coder) <= run_words[1]:
+            return trial.counts
+    raise CaseError(f"no frame ends in a run of {run_words[0]} to {run_words[1]} all-ones words")
+
+
+def flush_case():
+    rng = random.Random(4109)
+    config = grid_off_config()
+    lanes = []
+    for lane in range(LANES):
+        encoder = LaneEncoder(config, lane)
+        frames = []
+        for _ in range(3):
+            frames.append(flushed_frame(encoder, rng, (70, 127)))
+            encoder.encode_frame(frames[-1])
+        lanes.append(frames)
+    return Case("flush", config, 3, lanes)
+
+
 PURPOSES = {
     "workload": "25% occupancy in every lane with counts skewed towards 1 to 3, for throughput and activity.",
     "litband": "Rows 48 to 79 lit in all lanes, then a pair of frames lit at the end and the start, for buffer bursts.",
@@ -269,6 +351,8 @@ PURPOSES = {
     "single": "Hits in lane 2 only, the other lanes all zero.",
     "uneven": "Lane 1 at 50%, lane 0 almost empty and lanes 2 and 3 at 10%, for the stop test.",
     "carry": "Pixels steered so that carries run through one to three complete all-ones words.",
+    "flush": "Pixels steered so that every frame ends on 70 to 127 pending all-ones words, with the beam "
+             "centre off the pixel grid and each radius on the distance of a pixel.",
 }
 
 CASES = {
@@ -280,6 +364,7 @@ CASES = {
     "single": single_case,
     "uneven": uneven_case,
     "carry": carry_case,
+    "flush": flush_case,
 }
 
 
