@@ -278,6 +278,10 @@ module menard_lane_tb;
     string directory = {"tests/cases/", case_name, "/"};
     string path;
     int last_count = 0;
+    config_count = 0;
+    frame_count = 0;
+    key_interval = 0;
+    expect_count = 0;
 
     // Fill sentinels
     for (int i = 0; i < MAX_CONFIG; i++) begin
@@ -389,6 +393,17 @@ module menard_lane_tb;
     status_check_on = 1'b1;
   endtask
 
+  // The synchronizer releases the lane at the second edge after the pin rises, so a
+  // ctl_start sampled at that edge still meets a lane in reset and must be lost.
+  task automatic start_at_release();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    ctl_start <= 1'b1;
+    @(negedge core_clk);
+    ctl_start <= 1'b0;
+    $display("ctl_start pulsed into the release edge of the reset, cycle %0d", cycle);
+  endtask
+
   task automatic reset_lane(input int cycles);
     #(period_ns * real'(next_random() % 100) / 100.0);
     core_rst_n = 1'b0;
@@ -400,6 +415,7 @@ module menard_lane_tb;
     repeat (cycles) @(posedge core_clk);
     #(period_ns * real'(next_random() % 100) / 100.0);
     core_rst_n = 1'b1;
+    start_at_release();
   endtask
 
   task automatic wait_frames_done();
@@ -521,6 +537,21 @@ module menard_lane_tb;
     wait_frames_done();
   endtask
 
+  // Follow the carry case with frames that end on a long pending run of all-ones words
+  task automatic run_carry();
+    configure_lane();
+    start_lane(1'b1, frame_count);
+    wait_frames_done();
+    $display("carry: %0d frames, %0d code words checked", frames_out, word_index);
+
+    case_name = "flush";
+    load_case();
+    offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
+    configure_lane();
+    start_lane(1'b1, frame_count);
+    wait_frames_done();
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -592,12 +623,14 @@ module menard_lane_tb;
     repeat (12) @(posedge core_clk);
     #(period_ns / 3.0);
     core_rst_n = 1'b1;
-    repeat (40) @(posedge core_clk);
+    start_at_release();
+    expect_steady(40, 0, "ctl_start at the release edge");
 
     // Run test
     case (test_name)
       "hold_limit": run_hold_limit();
       "reset": run_reset();
+      "carry": run_carry();
       default: begin
         configure_lane();
         start_lane(1'b1, frame_count);
