@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# Flat timing across both levels
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+SDC = {"func": "constraints/menard_top.sdc", "shift": "constraints/menard_top_shift.sdc"}
+CORNERS = ["slow", "fast"]
+
+
+class FlatError(Exception):
+    pass
+
+
+def say(message):
+    print(f"so_flat: {message}", flush=True)
+
+
+def openroad(script, environment, log, timeout):
+    if shutil.which("openroad") is None:
+        raise FlatError("openroad is not installed")
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", script], env=dict(os.environ, **environment),
+                                    stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise FlatError(f"{script} timed out after {timeout} s, log {log}")
+    if result.returncode != 0:
+        raise FlatError(f"{script} failed, log {log}: {tail(log)}")
+
+
+def tail(log, lines=3):
+    with open(log) as output:
+        return " | ".join(output.read().splitlines()[-lines:])
+
+
+# Netlists and parasitics of both levels
+def prepare(arguments, work):
+    inputs = {}
+    if arguments.source == "signoff":
+        for level in ("top", "lane"):
+            folder = os.path.join(arguments.signoff_dir, f"menard_{level}")
+            inputs[f"{level}_netlist"] = os.path.join(folder, "layout", "final.v")
+            for corner in CORNERS:
+                inputs[f"{level}_spef_{corner}"] = os.path.join(folder, "parasitics", f"{corner}.spef")
+        missing = [path for path in inputs.values() if not os.path.exists(path)]
+        if missing:
+            raise FlatError("sign-off outputs missing: " + " ".join(missing))
+        say(f"reading sign-off's netlists and extracted parasitics under {arguments.signoff_dir}")
+        return inputs
+
+    if arguments.source == "files":
+        for level in ("top", "lane"):
+            inputs[f"{level}_netlist"] = getattr(arguments, f"{level}_netlist")
+            for corner in CORNERS:
+                inputs[f"{level}_spef_{corner}"] = getattr(arguments, f"{level}_spef").replace("{corner}", corner)
+        missing = [path for path in inputs.values() if not path or not os.path.exists(path)]
+        if missing:
+            raise FlatError("inputs missing: " + " ".join(map(str, missing)))
+        return inputs
+
+    for level in ("top", "lane"):
+        database = getattr(arguments, f"{level}_db")
+        if not database or not os.path.exists(database):
+            raise FlatError(f"{level} database {database} is missing")
+        netlist = os.path.join(work, f"menard_{level}.v")
+        say(f"writing the {level} netlist from {database}")
+        openroad("scripts/so_netlist.tcl", {"SO_DB": database, "SO_NETLIST": netlist}, os.path.join(work, f"netlist_{level}.log"),
+                 arguments.timeout)
+        inputs[f"{level}_netlist"] = netlist
+
+        # Extract once, or estimate for a trial on a placed database
+        spef = os.path.join(work, f"menard_{level}.spef")
+        method = "estimate" if arguments.trial else "extract"
+        environment = {"SO_DB": database, "SO_SPEF": spef, "SO_PARASITICS": method}
+        if level == "top" and arguments.trial:
+            environment["SO_LANE_LIB"] = arguments.lane_lib or ""
+        say(f"{method.replace('ate', 'ating')} the {level} parasitics")
+        openroad("scripts/so_spef.tcl", environment, os.path.join(work, f"spef_{level}.log"), arguments.timeout)
+        for corner in CORNERS:
+            inputs[f"{level}_spef_{corner}"] = spef
+    return inputs
+
+
+def session(arguments, work, inputs, corner, mode):
+    reports = os.path.join(work, f"{mode}_{corner}")
+    os.makedirs(reports, exist_ok=True)
+    environment = {
+        "SO_CORNER": corner,
+        "SO_MODE": mode,
+        "SO_SDC": SDC[mode],
+        "SO_TOP_NETLIST": inputs["top_netlist"],
+        "SO_LANE_NETLIST": inputs["lane_netlist"],
+        "SO_TOP_SPEF": inputs[f"top_spef_{corner}"],
+        "SO_LANE_SPEF": inputs[f"lane_spef_{corner}"],
+        "SO_TREE": "0" if arguments.trial else "1",
+        "SO_REPORTS": reports,
+    }
+    log = os.path.join(reports, "session.log")
+    started = time.time()
+    if shutil.which("sta") is None:
+        raise FlatError("sta is not installed")
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(["sta", "-no_splash", "-exit", "scripts/so_flat.tcl"], env=dict(os.environ, **environment),
+                                    stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise FlatError(f"{mode} {corner}: sta timed out after {arguments.timeout} s, log {log}")
+    with open(log) as output:
+        text = output.read()
+    match = re.search(r"RESULT corner (\S+) mode (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) unannotated (\d+)", text)
+    if result.returncode != 0 or not match:
+        raise FlatError(f"{mode} {corner}: sta ended without a result (exit {result.returncode}), log {log}: {tail(log)}")
+    errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
+    if errors:
+        raise FlatError(f"{mode} {corner}: {errors[0]} (log {log})")
+    warnings = len([line for line in text.splitlines() if line.startswith("Warning")])
+    figures = {
+        "setup": float(match.group(3)), "setup_tns": float(match.group(4)),
+        "hold": float(match.group(5)), "hold_tns": float(match.group(6)),
+        "unannotated": int(match.group(7)), "warnings": warnings, "seconds": time.time() - started, "log": log,
+    }
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time both levels flat, with the lanes' own netlist and parasitics")
+    parser.add_argument("--source", choices=["signoff", "odb", "files"], default="signoff")
+    parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--top-db")
+    parser.add_argument("--lane-db")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--lane-netlist")
+    parser.add_argument("--top-spef", help="with --source files; {corner} stands for slow or fast")
+    parser.add_argument("--lane-spef", help="with --source files; {corner} stands for slow or fast")
+    parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--modes", default="func,shift")
+    parser.add_argument("--lane-lib", help="lane timing view, for estimating the top's parasitics in a trial")
+    parser.add_argument("--trial", action="store_true", help="placed databases: estimated parasitics, ideal clocks")
+    parser.add_argument("--work", default="build/so/flat")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+    if arguments.trial and arguments.source == "signoff":
+        raise FlatError("a trial reads placed databases or their files, not sign-off's outputs")
+    started = time.time()
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    if arguments.trial:
+        say("TRIAL on placed databases: parasitics estimated from placement, clocks ideal; not a sign-off figure")
+
+    inputs = prepare(arguments, work)
+
+    # One session a corner and mode
+    sessions = [(corner, mode) for mode in arguments.modes.split(",") for corner in arguments.corners.split(",")]
+    unknown = [f"{mode} {corner}" for corner, mode in sessions if mode not in SDC or corner not in CORNERS]
+    if unknown:
+        raise FlatError(f"unknown corner or mode: {', '.join(unknown)}")
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = {pool.submit(session, arguments, work, inputs, corner, mode): (corner, mode) for corner, mode in sessions}
+        for future in concurrent.futures.as_completed(futures):
+            corner, mode = futures[future]
+            results[(corner, mode)] = future.result()
+            figures = results[(corner, mode)]
+            say(f"{mode} {corner} done in {figures['seconds']:.0f} s")
+
+    # Table
+    failed = []
+    say(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} {'unannotated':>11}")
+    for corner, mode in sessions:
+        figures = results[(corner, mode)]
+        say(f"{mode:6} {corner:6} {figures['setup']:10.3f} {figures['setup_tns']:10.3f} {figures['hold']:9.3f} "
+            f"{figures['hold_tns']:9.3f} {figures['unannotated']:11d}")
+        if figures["setup"] < 0:
+            failed.append(f"setup {figures['setup']:.3f} ns in {mode} at {corner}")
+        if figures["hold"] < 0:
+            failed.append(f"hold {figures['hold']:.3f} ns in {mode} at {corner}")
+        if figures["unannotated"]:
+            failed.append(f"{figures['unannotated']} unannotated drivers in {mode} at {corner}")
+    say(f"reports under {work} ({time.time() - started:.0f} s)")
+    if failed:
+        raise FlatError("; ".join(failed))
+    return arguments.trial
+
+
+if __name__ == "__main__":
+    try:
+        trial = main()
+    except FlatError as error:
+        say(f"FAIL {error}")
+        sys.exit(1)
+    print("so_flat: PASS" + (" (trial on placed databases, not a sign-off figure)" if trial else ""), flush=True)
