@@ -53,6 +53,14 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
 name = ["core_clk", "core_rst_n"]
 driver = "sg13g2_buf_4"
 load_ff = 20
