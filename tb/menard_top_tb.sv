@@ -800,11 +800,14 @@ module menard_top_tb;
 
   int acq_frames = 0;
 
-  task automatic configure_case(input int frames_override = -1);
+  task automatic configure_case(input int frames_override = -1, input bit skip_zero = 1'b0);
     for (int i = 0; i < config_count; i++) begin
       logic [31:0] value = config_words[i][31:0];
       if (config_words[i][43:32] == FRAME_COUNT && frames_override >= 0) begin
         value = 32'(frames_override);
+      end
+      if (skip_zero && value == 32'd0) begin
+        continue;
       end
       write_okay(config_words[i][43:32], value);
     end
@@ -897,6 +900,24 @@ module menard_top_tb;
       end
     end
     $display("acquisition of %0d frames complete: %0d packets, %0d words, cycle %0d", frames, packets_out, words_out, cycle);
+  endtask
+
+  // Poll STATUS while frames arrive; once BUSY reads 0, every lane must have all its frames in the buffer
+  task automatic follow_busy(input int frames, input longint limit_cycles);
+    logic [31:0] value;
+    longint begin_cycle = cycle;
+    value = 32'd1;
+    while (value[0]) begin
+      repeat (20) @(posedge hclk);
+      read_okay(STATUS, value);
+      if (cycle - begin_cycle > limit_cycles) begin
+        fail("STATUS.BUSY did not clear");
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(LANE_FRAMES + 12'(4 * lane), 32'(frames), "LANE_FRAMES once BUSY reads 0");
+    end
+    $display("BUSY cleared at cycle %0d with every lane's frames in the buffer", cycle);
   endtask
 
   task automatic stop_checking();
@@ -1065,6 +1086,12 @@ module menard_top_tb;
     configure_case();
     start_acquisition(case_frames, case_key);
     finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
+
+    // Flush long pending runs of all-ones words at every frame end
+    load_case("flush");
+    configure_case();
+    start_acquisition(case_frames, case_key);
+    finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
   endtask
 
   task automatic run_counts();
@@ -1125,8 +1152,18 @@ module menard_top_tb;
     end
     $display("lane 2 alone: %0d frames checked, no interrupt", case_frames);
 
-    // Let the other lanes finish
-    source_on = 4'hF;
+    // Release lanes 3, 1 and 0 in turn, so that each finishes well after the one before
+    fork
+      begin
+        source_on[3] = 1'b1;
+        repeat (2000) @(posedge core_clk);
+        source_on[1] = 1'b1;
+        repeat (2000) @(posedge core_clk);
+        source_on[0] = 1'b1;
+        $display("lanes 3, 1 and 0 released 2,000 cycles apart, lane 0 at cycle %0d", cycle);
+      end
+      follow_busy(case_frames, longint'(case_frames + 4) * 8000);
+    join
     finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
   endtask
 
@@ -1437,6 +1474,7 @@ module menard_top_tb;
       if (frames_started[lane] != highest) begin
         fail($sformatf("lane %0d started %0d frames, another lane %0d", lane, frames_started[lane], highest));
       end
+      expect_read(LANE_FRAMES + 12'(4 * lane), 32'(highest), "LANE_FRAMES once BUSY reads 0 after STOP");
     end
     if (highest < ahead || highest > ahead + 1) begin
       fail($sformatf("acquisition stopped after %0d frames, %0d were started at STOP", highest, ahead));
@@ -1506,7 +1544,8 @@ module menard_top_tb;
     logic [31:0] value;
     real phase;
 
-    load_case("workload");
+    // Leave K = 1 as the last lane write before a core reset, which must not survive it
+    load_case(kind == HOST_ONLY ? "workload" : "key1");
     configure_case(3);
     write_okay(IRQ_ENABLE, 32'h1);
     start_acquisition(3, case_key);
@@ -1579,9 +1618,9 @@ module menard_top_tb;
     check_reset_values({"after ", kind_name(kind)});
     repeat (200) @(posedge core_clk);
 
-    // Restart from frame 0
-    load_case("workload");
-    configure_case(2);
+    // Restart from frame 0 with only the nonzero registers written, so that K = 0 comes from reset
+    load_case("disk");
+    configure_case(2, 1'b1);
     start_acquisition(2, case_key);
     finish_acquisition(2, 4 * 8000);
   endtask
