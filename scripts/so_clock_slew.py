@@ -64,6 +64,12 @@ def main():
         raise SlewError(f"{arguments.db} is missing")
     if shutil.which("openroad") is None:
         raise SlewError("openroad is not installed")
+    if arguments.level == "top" and not arguments.macro_lib:
+        raise SlewError("the top needs the lane's timing views (--macro-lib)")
+    for corner in arguments.corners.split(","):
+        for pattern in (arguments.macro_lib, arguments.spef):
+            if pattern and not os.path.exists(pattern.replace("{corner}", corner)):
+                raise SlewError(f"{pattern.replace('{corner}', corner)} is missing")
     modes = dict(SDC[arguments.level])
     for entry in arguments.sdc or []:
         mode, path = entry.split("=", 1)

@@ -140,3 +140,30 @@ set hold_tns [sta::total_negative_slack_cmd min]
 set ns [expr {1e9}]
 puts [format "so_flat: RESULT corner %s mode %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f unannotated %d" \
   $corner $mode [expr {$setup * $ns}] [expr {$setup_tns * $ns}] [expr {$hold * $ns}] [expr {$hold_tns * $ns}] $unannotated]
+
+# Clock arrival at the flops of each level
+# Written only for a built tree, for the figures of both levels together.
+if {$::env(SO_TREE)} {
+  set latency [open $reports/clock.txt w]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if {![string match sg13g2_*df* [[[$pin instance] cell] name]]} continue
+      set level [expr {[regexp {^u_lane[0-9]+/} [get_full_name $pin]] ? "lanes" : "top"}]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || ![string is double $arrival]} {
+        puts "so_flat: no clock arrival at [get_full_name $pin]"
+        exit 1
+      }
+      dict lappend arrivals $level $arrival
+      dict lappend arrivals all $arrival
+    }
+    dict for {level values} $arrivals {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $latency [format "LATENCY %s %s %d %.4f %.4f %.4f" [get_full_name $clock] $level [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  close $latency
+  puts "so_flat: clock arrivals written to $reports/clock.txt"
+}
