@@ -10,6 +10,7 @@ module menard_lane_tb;
   localparam int MAX_WORDS = 1 << 17;
   localparam int MAX_CONFIG = 64;
   localparam int STATUS_LAG = 6;
+  localparam int FRAME_LIMIT = 5200;
 
   // Clock and reset
   real period_ns = 8.5;
@@ -101,6 +102,7 @@ module menard_lane_tb;
   int hold_high_cycles = 0;
   int hold_low_cycles = 0;
   bit lane_started = 1'b0;
+  longint longest_frame_cycles = 0;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -445,6 +447,7 @@ module menard_lane_tb;
         longest = span;
       end
     end
+    longest_frame_cycles = longest;
     $display("FIGURE %s %0d", figure, longest);
   endtask
 
@@ -641,6 +644,9 @@ module menard_lane_tb;
     // Report figures
     if (test_name == "workload") begin
       report_frame_cycles("frame_cycles");
+      if (longest_frame_cycles > FRAME_LIMIT) begin
+        fail($sformatf("a frame at 25%% occupancy took %0d cycles, limit %0d", longest_frame_cycles, FRAME_LIMIT));
+      end
     end else if (test_name == "disk") begin
       report_frame_cycles("disk_frame_cycles");
     end
