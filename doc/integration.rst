@@ -151,12 +151,17 @@ the receiving side must use the class function of the block it reads.
 Not signed off yet
 ==================
 
-No level has been signed off. The following items are open:
+No level has been signed off. The README's table gives the measured figures
+with their runs, and ``signoff/pending`` lists each sign-off item that is
+known to miss. In short:
 
-* ``FIFO_DEPTH`` is not chosen yet. It comes from the litband run of the top
-  testbench.
-* The outline, the lane size and the column pitch are estimates that are
-  recomputed from the first synthesis.
-* The lane port budgets, the strip segments and the IR-drop shares are not
-  yet confirmed by a run.
-* No testbench run, timing run or layout check has passed yet.
+* Both levels are placed on their floorplans with setup met at the slow
+  corner. Clock trees, routing, GDS and the whole sign-off run are in
+  progress, so the hand-off views are not final yet.
+* ``FIFO_DEPTH`` is 12, the smallest even depth at which the lit-band run
+  keeps every frame under 5,200 cycles. The top is therefore larger than the
+  planned 12,000 cells (19,053 after synthesis).
+* The pixel ports of the top have no buffer, because the strip's rows lie
+  530 um south of the pixel pins and a buffer there breaks the pixel budget.
+* A ``FRAME_COUNT`` above 32,768 reads as already reached (signed 16-bit
+  compare), so program at most 32,768 frames per acquisition.
