@@ -121,6 +121,11 @@ def session(arguments, work, inputs, corner, mode):
     if errors:
         raise FlatError(f"{mode} {corner}: {errors[0]} (log {log})")
     warnings = len([line for line in text.splitlines() if line.startswith("Warning")])
+    unannotated = [line for line in text.splitlines() if line.startswith("so_flat: unannotated driver")]
+    for line in unannotated[:10]:
+        print(f"so_flat: {mode} {corner}: {line[len('so_flat: '):]}", flush=True)
+    if len(unannotated) > 10:
+        say(f"{mode} {corner}: {len(unannotated) - 10} more unannotated drivers in {log}")
     figures = {
         "setup": float(match.group(3)), "setup_tns": float(match.group(4)),
         "hold": float(match.group(5)), "hold_tns": float(match.group(6)),

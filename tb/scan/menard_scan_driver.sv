@@ -27,8 +27,10 @@ module menard_scan_driver #(
   endfunction
 
   initial begin
+    int longest;
+
     // Read the chain lengths
-    int longest = 0;
+    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
         $display("SCAN error: no +length%0d", chain);
@@ -58,14 +60,21 @@ module menard_scan_driver #(
     end
 
     // Judge each chain at its traced length, else find the delay it has
+    // A pattern that also matches one cycle early or late proves nothing, so
+    // that counts as a failure too.
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int errors = mismatches(chain, length[chain]);
-      if (errors == 0) begin
+      int errors;
+      int found;
+      errors = mismatches(chain, length[chain]);
+      if (errors == 0 && (mismatches(chain, length[chain] - 1) == 0 || mismatches(chain, length[chain] + 1) == 0)) begin
+        failed++;
+        $display("SCAN chain %0d FAIL: the pattern also matches one cycle off %0d, so it cannot tell the length", chain, length[chain]);
+      end else if (errors == 0) begin
         $display("SCAN chain %0d ok: %0d bits came out intact after %0d cycles, its length",
                  chain, cycles - length[chain], length[chain]);
       end else begin
-        int found = -1;
+        found = -1;
         for (int delay = 0; delay <= cycles - MARGIN; delay++) begin
           if (mismatches(chain, delay) == 0) begin
             found = delay;
