@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import shutil
@@ -47,11 +48,17 @@ def prepare(arguments, work):
         for level in ("top", "lane"):
             folder = os.path.join(arguments.signoff_dir, f"menard_{level}")
             inputs[f"{level}_netlist"] = os.path.join(folder, "layout", "final.v")
+            if not os.path.exists(inputs[f"{level}_netlist"]):
+                raise FlatError(f"sign-off output {inputs[f'{level}_netlist']} is missing")
+
+            # Take the one SPEF whose name holds the corner
+            spefs = sorted(glob.glob(os.path.join(folder, "parasitics", "*.spef")))
             for corner in CORNERS:
-                inputs[f"{level}_spef_{corner}"] = os.path.join(folder, "parasitics", f"{corner}.spef")
-        missing = [path for path in inputs.values() if not os.path.exists(path)]
-        if missing:
-            raise FlatError("sign-off outputs missing: " + " ".join(missing))
+                found = [path for path in spefs if corner in os.path.basename(path)]
+                if len(found) != 1:
+                    raise FlatError(f"{len(found)} SPEF files for the {corner} corner in {folder}/parasitics: "
+                                    + (" ".join(map(os.path.basename, spefs)) or "none"))
+                inputs[f"{level}_spef_{corner}"] = found[0]
         say(f"reading sign-off's netlists and extracted parasitics under {arguments.signoff_dir}")
         return inputs
 

@@ -1,0 +1,366 @@
+=====================
+Own sign-off scripts
+=====================
+
+The ``signoff`` command judges each level of Menard-CMP on its own. A few
+targets of the specification lie outside it: the scan chains are never
+shifted, no simulation starts from an unknown state, the lanes are timed at
+the top only through their timing views, and some floorplan, power and
+layout figures are not measured. The scripts in ``scripts/so_*`` cover these.
+``make signoff`` runs them after the command, and the design is signed off
+only when they pass as well.
+
+Each script prints its progress, ends with a ``PASS`` or ``FAIL`` line, and
+exits non-zero on failure. A script that cannot run fails: a missing tool,
+file or report section, an unreadable line, a crash or a time-out is never a
+pass.
+
+Running the scripts
+===================
+
+``flow/signoff.mk`` holds one target for each script. By default they read
+the final databases (``build/menard_lane/6_final.odb``,
+``build/menard_top/6_final.odb``, ``build/menard_top/6_final.gds``) and the
+outputs of ``signoff`` under ``build/signoff/``. Make variables point them
+elsewhere, for example at the placed databases:
+
+.. code-block:: sh
+
+   make so-scan SO_LANE_DB=build/menard_lane/3_place.odb SO_TOP_DB=build/menard_top/3_place.odb
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Runs
+   * - ``so-scripts``
+     - every target below except ``so-faults``, each to its own verdict, then
+       one verdict for all
+   * - ``so-scan``
+     - ``so_scan.py`` on the lane, then on the top with the lane inside it
+   * - ``so-fourstate``
+     - ``so_fourstate.py`` on the RTL of ``design.json``
+   * - ``so-flat``
+     - ``so_flat.py`` on the outputs of ``signoff`` (``SO_FLAT_SOURCE=odb``
+       extracts its own from the final databases)
+   * - ``so-flat-trial``
+     - ``so_flat.py`` on the placed databases, with estimated parasitics and
+       ideal clocks. Its figures are no sign-off figures.
+   * - ``so-clock-slew``
+     - ``so_clock_slew.py`` on the lane and on the top
+   * - ``so-tm2``
+     - ``so_tm2.py`` on the top GDS
+   * - ``so-figures``
+     - ``so_figures.py``. It reads the clock arrivals that ``so-flat`` writes,
+       so run it after ``so-flat``.
+   * - ``so-faults``
+     - every script on a bad input (see `Failure demonstrations`_). It passes
+       only if each one fails as expected.
+
+Output goes to ``build/so/``. Runs use at most four threads.
+
+Scan shift
+==========
+
+``so_scan.py`` shifts a random pattern through every chain of a netlist and
+checks that it leaves the chain intact after exactly as many cycles as the
+chain has flops.
+
+The chain order is read from the database. ``so_netlist.tcl`` writes the
+netlist of a given ``.odb`` (or you give a netlist, such as sign-off's
+``layout/final.v``), and the script follows each chain from ``scan_in[i]``
+through the scan inputs (``SCD``), buffers and delay cells to
+``scan_out[i]``. At the top it enters each lane at ``scan_in[i]``, takes the
+lane's own chain ``i`` and goes on from the lane's ``scan_out[i]``. The
+trace fails on a break, a fork, a net with two drivers, a chain that passes
+the lanes out of order, a flop clocked from another clock than the chain's,
+and a flop that is on no chain, on two, or has no scan twin.
+
+The netlist is then simulated with Verilator. Cell models are written by
+Yosys from the typical Liberty file. That file describes ``sg13g2_slgcp_1``
+by a state table, which Yosys skips, so the clock gate has its own model in
+``tb/scan/sg13g2_slgcp_1.v``. The SRAMs are empty shells, since a shift never
+reads them. Flops start from random values, ``scan_en``, ``test_mode`` and
+both resets are held at 1, and both clocks run at 25 MHz. For the top, the
+lane netlist is instantiated four times under the top netlist.
+
+The script passes when every chain gives the pattern back after its traced
+length and the pattern would not match one cycle earlier or later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Chains
+   * - Lane
+     - four ``core_clk`` chains, ``scan_in[3:0]`` to ``scan_out[3:0]``
+   * - Top
+     - chains 0 to 3 through the top's ``core_clk`` flops, then chain ``i`` of
+       ``u_lane0`` to ``u_lane3``; chain 4 through the ``hclk`` flops
+
+Four-state reset
+================
+
+``so_fourstate.py`` simulates the RTL of ``menard_top`` in Icarus
+(``iverilog -g2012``) with the kit's SRAM models (``FUNCTIONAL``) and its
+clock gate model. The bench ``tb/fourstate/menard_fourstate_tb.sv`` starts
+from an unknown state, holds ``core_rst_n`` and ``hresetn`` low for the
+specification's minimum of 80 ns, and releases them. It then keeps the
+inputs idle for 200 ``core_clk`` cycles, reads ID, writes and reads back
+FRAME_COUNT, reads STATUS and IRQ_STATUS, and idles again.
+
+From the release on, the bench samples these outputs at every rising edge of
+their clock and names each one that is X or Z:
+
+* ``pix_ready``, ``out_valid`` and ``scan_out`` (``core_clk``);
+* ``hreadyout``, ``hresp`` and ``irq`` (``hclk``);
+* ``code_valid``, ``code_last``, ``pix_ready`` and ``sts_held`` of each lane.
+
+The script passes when no sample is unknown, every transfer is answered
+within 200 ``hclk`` cycles, ID reads 0x4D43_0100 and FRAME_COUNT reads back
+what was written.
+
+Flat timing
+===========
+
+``so_flat.py`` times both levels together in OpenSTA. Each session reads one
+corner's Liberty files (the SRAMs' ``fast_1p32V_m55C`` view at the fast
+corner), the lane netlist and the top netlist, links ``menard_top`` with the
+four lane instances, and reads the top SPEF and the lane SPEF once for each
+instance (``read_spef -path u_laneN``). It then reads the mode's SDC of the
+top, with ``SIGNOFF_MODE`` set as sign-off sets it, propagates the clocks
+and reads the parasitics again, because the loads that the SDC sets count
+only from then on. Note that this OpenSTA adds the wire capacitance of a
+second reading to the first when the two follow each other without a timing
+update. The script updates timing between them and compares the wire
+capacitance of 400 nets across the second reading.
+
+There are four sessions: ``func`` and ``shift`` at the slow and the fast
+corner. The script passes when setup and hold slack are positive in each,
+and every driver of a loaded net has parasitics. With a clock tree, each
+session also writes the clock arrival at every flop of each level
+(``clock.txt``), which ``so_figures.py`` reads.
+
+The inputs are, in order of preference:
+
+#. sign-off's ``build/signoff/NAME/layout/final.v`` of both levels, and the
+   one SPEF under ``parasitics/`` whose name holds the corner. These paths
+   follow the command's help and had not yet been seen in a run;
+#. netlists written from the final databases, with parasitics extracted by
+   ``extract_parasitics`` with the platform's ``IHP_rcx_patterns.rules``
+   (one nominal set, read at both corners);
+#. for a trial, netlists of the placed databases with parasitics estimated
+   from placement, and ideal clocks.
+
+Clock tree slew
+===============
+
+``so_clock_slew.py`` applies where an SDC of the level sets
+``set_max_transition -clock_path``. For each corner (slow, typical, fast)
+and mode it reads the database, walks every clock from its port through
+buffers, inverters and clock gates to the flops, latches and macros, and
+reads the slew at every pin on the way. Parasitics are sign-off's SPEF when
+given, else extracted from the routing, else estimated from placement.
+
+A database without a tree fails with ``no clock tree``: that is the case when
+a clock net has more than 16 loads (the tree builder keeps them within the
+kit's fanout limit of 8) or the clock passes no cell. With a tree and no
+clock-path limit in any SDC of the level, the script reports that there is
+nothing to judge and exits 0. Otherwise it passes when no pin is above the
+limit of its clock. At the top, the lanes' clock pins are sinks, and each
+lane's own tree is judged in the lane run.
+
+TopMetal2 spacing
+=================
+
+``so_tm2.py`` applies the kit's TM2.bR to the top GDS with KLayout. It must
+run with ``$PYTHON_EXE``, which has the ``klayout`` module. TopMetal2 and the
+inductor marker are taken from the kit's ``sg13g2.lyp`` (134/0 and 27/0). The
+parts of TopMetal2 wider than 5 µm, outside inductors, are found by sizing
+down and up by 2.5 µm. Any TopMetal2 edge closer than 5 µm to such a part
+over a projected run of more than 50 µm is a violation. The script also
+reads a DEF with its LEFs and the platform's ``sg13g2.map``, for a check
+before the GDS exists. It passes when there is TopMetal2 and no violation.
+
+Figures
+=======
+
+``so_figures.py`` prints one table and fails where a target is missed or a
+figure cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Source
+     - Target
+   * - Lane utilization at the floorplan
+     - ``2_floorplan.odb`` of the lane: standard-cell area after scan over
+       the core less macros and their halos (fill and decap left out)
+     - 51 to 53%
+   * - Lane utilization as built
+     - the lane database
+     - reported
+   * - Channels between lanes
+     - the top database, between neighbouring lane outlines
+     - above 0 and at most 30 µm
+   * - SRAMs
+     - the top's own plus four times the lane's
+     - exactly 14
+   * - Cells of the lane, the top and in all
+     - both databases, without fill and decap
+     - reported against about 15,000, 12,000 and 72,000
+   * - Insertion delay and skew of both levels
+     - ``clock.txt`` of the flat ``func`` run at the slow corner
+     - reported
+   * - IR drop of each level and of both
+     - ``ir_drop_pct`` (and ``ir_drop_pct_NET`` where given) in sign-off's
+       ``report.json`` of each level
+     - at most 1.5% each and 3% together
+
+Failure demonstrations
+======================
+
+``make so-faults`` runs ``scripts/so_faults.sh``. It writes each bad input
+under ``build/so/faults/`` from the placed databases or from a copy of the
+design, never from the design files themselves, and requires the script to
+fail with the message given below. Two good inputs must pass, so that the
+checks are seen to separate good from bad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Script
+     - Bad input
+     - Expected failure
+   * - ``so_scan.py``
+     - lane netlist with one clock gate's ``GATE`` and ``SCE`` tied low
+     - ``chains [3] did not shift intact``
+   * - ``so_scan.py``
+     - lane netlist with one flop's ``SCD`` tied low
+     - ``chain 1 breaks after`` the flop before it
+   * - ``so_fourstate.py``
+     - copy of the drain without the reset of its queue count
+     - ``unknown: out_valid``
+   * - ``so_flat.py``
+     - lane SPEF without the first net that has two or more loads
+     - that net named as unannotated, in each lane
+   * - ``so_clock_slew.py``
+     - the placed lane, which has no tree
+     - ``no clock tree``
+   * - ``so_clock_slew.py``
+     - the placed lane with a scratch tree (``so_fault_tree.tcl``) and SDC
+       copies with a clock-path limit of 0.05 ns; with 1.0 ns it must pass
+     - ``pins over the limit``
+   * - ``so_tm2.py``
+     - ``so_tm2_sample.py``: six pairs of lines, two of them 4 and 4.5 µm
+       beside a wide line over 100 and 80 µm; with both moved clear it must
+       pass
+     - ``2 TM2.bR violations``
+   * - ``so_figures.py``
+     - the top with ``u_lane3`` moved 20 µm east, and sign-off reports with
+       drops of 1.2% (lane) and 1.9% (top)
+     - ``missed: channel u_lane2 to u_lane3`` and the top and total drop
+
+What has been run
+=================
+
+No routed database and no sign-off run of a layout existed when the scripts
+were written. They were run on the placed databases
+(``build/menard_lane/3_place.odb`` and ``build/menard_top/3_place.odb``) in
+the build area at commit 8530f69, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Script
+     - Result on the placed databases
+     - Time
+   * - ``so_scan.py``, lane
+     - PASS: chains of 545, 545, 546 and 545 flops, 2,181 in all
+     - 22 s
+   * - ``so_scan.py``, top
+     - FAIL: ``scan_out[0]`` has two drivers in the written netlist (see
+       below). With that net renamed by hand, all five chains shift intact
+       (3,238, 3,237, 3,241, 3,238 and 103 flops, 13,057 with the lanes).
+     - 3 s, 69 s
+   * - ``so_fourstate.py``
+     - FAIL: Icarus cannot elaborate ``menard_ahb_slave.sv`` (lines 50 and
+       58, an enum assigned from a conditional of two enum constants). With
+       those two lines cast to ``state_t`` in a scratch copy it passes: 719
+       samples, none unknown, every transfer OKAY after 6 wait cycles.
+     - 1 s
+   * - ``so_flat.py``, trial
+     - FAIL (see below)
+     - 147 s
+   * - ``so_clock_slew.py``
+     - FAIL: no clock tree. No SDC sets a clock-path limit yet.
+     - 4 s
+   * - ``so_tm2.py``, on the DEF of the placed top
+     - PASS: 41 TopMetal2 straps, each 4 µm wide, so none is wide enough
+       for the rule
+     - 1 s
+   * - ``so_figures.py``
+     - FAIL: the flat clock arrivals and the IR drops do not exist yet
+     - 2 s
+
+Flat trial (estimated parasitics, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Unannotated drivers
+   * - func
+     - slow
+     - -3.785
+     - -0.657
+     - 2
+   * - func
+     - fast
+     - -2.733
+     - -0.267
+     - 2
+   * - shift
+     - slow
+     - 24.726
+     - -0.657
+     - 2
+   * - shift
+     - fast
+     - 26.968
+     - -0.267
+     - 2
+
+The four failing setup paths in ``func`` run from ``scan_in[0]`` to
+``scan_in[3]`` into the first scan input of each chain: with
+``SIGNOFF_MODE`` set, the top SDC keeps their 10 ns input delay against the
+8.5 ns period, and OpenSTA does not turn the check off for ``scan_en = 0``.
+The hold misses are SRAM inputs before any hold repair. The two unannotated
+drivers are those of ``scan_out[0]``.
+
+Figures of the same databases: lane utilization 51.8% at the floorplan and
+54.5% placed, channels of 29.76 µm, 14 SRAMs, 16,135 lane cells, 21,649 top
+cells and 86,189 in all.
+
+Known problems found
+====================
+
+* The top netlist that OpenROAD writes from the placed database drives
+  ``scan_out[0]`` from a tie cell as well as from the last lane. The chain
+  stitching frees the port from the tie net but leaves that net named
+  ``scan_out[0]``, where it still feeds ``lane_id`` of three lanes, and
+  ``write_verilog`` then names both the same. The scan and flat scripts fail
+  on it, and any check that reads the written netlist will see the short.
+* The specification states that top chain ``i`` runs through the lanes
+  first and then the top's flops. The flow and the top floorplan check put
+  the top's flops first. The scan script follows the database and requires
+  the lanes in order after the top's flops.
