@@ -309,6 +309,31 @@ the build area at commit 8530f69, as follows.
      - FAIL: the flat clock arrivals and the IR drops do not exist yet
      - 2 s
 
+A routed lane (``build/menard_lane/6_final.odb``) appeared later in the
+same checkout, and two scripts were run on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Script
+     - Result on the routed lane
+     - Time
+   * - ``so_scan.py``, lane
+     - PASS: the same four chains of 545, 545, 546 and 545 flops shift intact
+       through the built clock tree
+     - 21 s
+   * - ``so_clock_slew.py``, lane
+     - N/A: a tree of 796 cells, no clock net above 8 loads, and no
+       clock-path limit in the lane's SDCs. With a limit of 0.5 ns added to
+       scratch copies of both SDCs, as a measurement only, the worst clock
+       slew was 0.120 ns (slow), 0.082 ns (typical) and 0.057 ns (fast) over
+       3,716 pins, with parasitics extracted from the routing.
+     - 5 s, 45 s
+
+Lane utilization of the routed lane is 60.2%, and it has 17,070 cells
+(fill and decap left out).
+
 Flat trial (estimated parasitics, ideal clocks):
 
 .. list-table::
