@@ -77,8 +77,14 @@ set_output_delay {*}$ahb_outside -min 0.0 [concat $ahb_outputs $ahb_scan_output]
 # Scan ports switch only in test, where the shift constraints time them at
 # 40 ns, so this mode keeps only their hold checks.
 set_false_path -setup -to [concat $core_scan_outputs $ahb_scan_output]
+
+# Scan data reaches only the scan input of the first flop of each chain, which
+# the scan enable deselects in this mode, so its setup check is cut here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# The flow also leaves the scan controls free, so their setup is cut there too
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -setup -from [concat $core_scan_inputs $ahb_scan_input]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Resets are asserted asynchronously and released through a synchronizer at each

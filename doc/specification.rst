@@ -837,8 +837,8 @@ and no chain ends on the first flop of a synchronizer. In ``shift``,
 ``test_mode`` holds both resets inactive.
 
 A lane has four ``core_clk`` chains. Top chain ``i`` (0 to 3) runs from
-``scan_in[i]`` through chain ``i`` of ``u_lane0`` to ``u_lane3`` and then
-through the ``core_clk`` flops of the top to ``scan_out[i]``. Chain 4 holds
+``scan_in[i]`` through the ``core_clk`` flops of the top and then through
+chain ``i`` of ``u_lane0`` to ``u_lane3`` to ``scan_out[i]``. Chain 4 holds
 the ``hclk`` flops.
 
 ECO readiness

@@ -47,7 +47,7 @@ module menard_ahb_slave (
       case (state)
         READY, ERROR_SECOND: begin
           if (take) begin
-            state <= word_access ? WAIT : ERROR_FIRST;
+            state <= state_t'(word_access ? WAIT : ERROR_FIRST);
           end else begin
             state <= READY;
           end
@@ -55,7 +55,7 @@ module menard_ahb_slave (
 
         WAIT: begin
           if (access_done) begin
-            state <= access_error ? ERROR_FIRST : READY;
+            state <= state_t'(access_error ? ERROR_FIRST : READY);
           end
         end
 
