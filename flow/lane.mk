@@ -10,14 +10,22 @@ LANE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 LANE_SDC := constraints/menard_lane.sdc
 LANE_THREADS ?= 4
 SIGNOFF ?= signoff
-LANE_OPENROAD = LANE_BUILD=$(LANE_DIR) LANE_THREADS=$(LANE_THREADS) openroad -threads $(LANE_THREADS) -exit -no_init
+LANE_OPENROAD = env LANE_BUILD=$(LANE_DIR) LANE_THREADS=$(LANE_THREADS) openroad -threads $(LANE_THREADS) -exit -no_init
+LANE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LANE_DIR)/reports/run_times.txt
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-check lane-early lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-check lane-early lane-ci lane-clean
 
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
-lane-abstract: $(LANE_DIR)/menard_lane.lef $(LANE_DIR)/menard_lane_slow.lib $(LANE_DIR)/menard_lane_fast.lib
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
+lane-abstract: $(foreach view,menard_lane.lef menard_lane_slow.lib menard_lane_typ.lib menard_lane_fast.lib,$(LANE_VIEWS)/$(view) $(LANE_DIR)/$(view))
 
 # Synthesis
 $(LANE_DIR)/1_synth.v: $(LANE_RTL) $(LANE_DESIGN) flow/lane/config.mk $(LANE_SDC)
@@ -54,17 +62,65 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/la
 	$(LANE_OPENROAD) flow/lane/place.tcl > $(LANE_DIR)/reports/3_place.log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/reports/3_place.log; exit 1; }
 
+# Clock tree
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/lane/libs.tcl $(LANE_SDC)
+	@echo "lane: clock tree"
+	$(LANE_TIME) $(LANE_OPENROAD) flow/lane/cts.tcl > $(LANE_DIR)/reports/4_cts.log 2>&1 \
+	  || { tail -30 $(LANE_DIR)/reports/4_cts.log; exit 1; }
+
+# Global and detailed routing
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/libs.tcl $(LANE_SDC)
+	@echo "lane: routing"
+	$(LANE_TIME) $(LANE_OPENROAD) flow/lane/route.tcl > $(LANE_DIR)/reports/5_route.log 2>&1 \
+	  || { tail -30 $(LANE_DIR)/reports/5_route.log; exit 1; }
+
+# Fill, final checks, database, DEF and netlist
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb flow/lane/finish.tcl flow/lane/libs.tcl $(LANE_SDC)
+	@echo "lane: finishing"
+	$(LANE_TIME) $(LANE_OPENROAD) flow/lane/finish.tcl > $(LANE_DIR)/reports/6_final.log 2>&1 \
+	  || { tail -30 $(LANE_DIR)/reports/6_final.log; exit 1; }
+
+# KLayout technology for streaming
+# KLayout finds the LEF files relative to the DEF's folder, so this copy lives
+# beside 6_final.def.
+$(LANE_DIR)/klayout.lyt: $(LANE_PLATFORM)/sg13g2.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach sram,$(LANE_SRAMS),$(LANE_SRAM_DIR)/lef/$(sram).lef) \
+	  --reference-dir $(abspath $(LANE_DIR)) --map-files $(LANE_PLATFORM)/sg13g2.map
+
+# Stream the GDS
+# The SRAMs' GDS leaves some bit-cell views empty on purpose.
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def $(LANE_DIR)/klayout.lyt
+	@echo "lane: GDS"
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(LANE_TIME) klayout -zz -rd design_name=menard_lane -rd in_def=$(LANE_DIR)/6_final.def \
+	  -rd in_files="$(LANE_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(LANE_SRAM_DIR)/gds/$(sram).gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE_DIR)/klayout.lyt -rd layer_map=$(LANE_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/reports/6_gds.log 2>&1 \
+	  || { tail -30 $(LANE_DIR)/reports/6_gds.log; exit 1; }
+
+# Layout picture
+$(LANE_DIR)/lane.png: $(LANE_DIR)/6_final.gds scripts/layout_png.py
+	$(PYTHON) scripts/layout_png.py $< $@ 1600
+
 # Abstract and timing views, one corner a session
-LANE_ABSTRACT_DB ?= $(LANE_DIR)/3_place.odb
-$(LANE_DIR)/menard_lane.lef: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
+LANE_ABSTRACT_DB ?= $(LANE_DIR)/6_final.odb
+$(LANE_VIEWS)/menard_lane.lef: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
 	@echo "lane: abstract"
-	LANE_VIEW=lef LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_lef.log 2>&1 \
+	@mkdir -p $(LANE_VIEWS)
+	LANE_VIEW=lef LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_TIME) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_lef.log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/reports/abstract_lef.log; exit 1; }
 
-$(LANE_DIR)/menard_lane_%.lib: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl flow/lane/libs.tcl $(LANE_SDC)
+$(LANE_VIEWS)/menard_lane_%.lib: $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl flow/lane/libs.tcl $(LANE_SDC)
 	@echo "lane: timing view at the $* corner"
-	LANE_VIEW=$* LANE_CORNERS=$* LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_$*.log 2>&1 \
+	@mkdir -p $(LANE_VIEWS)
+	LANE_VIEW=$* LANE_CORNERS=$* LANE_ABSTRACT_DB=$(LANE_ABSTRACT_DB) $(LANE_TIME) $(LANE_OPENROAD) flow/lane/abstract.tcl > $(LANE_DIR)/reports/abstract_$*.log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/reports/abstract_$*.log; exit 1; }
+
+# Keep the views at their earlier paths too
+$(LANE_DIR)/menard_lane%: $(LANE_VIEWS)/menard_lane%
+	ln -sf views/$(@F) $@
 
 # Placed lane against its floorplan and scan targets
 lane-check: $(LANE_DIR)/3_place.odb
