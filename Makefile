@@ -43,6 +43,7 @@ coverage:
 
 include flow/lane.mk
 include flow/top.mk
+include flow/signoff.mk
 
 # Continuous integration
 ci:
