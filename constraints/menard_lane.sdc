@@ -70,6 +70,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The scan ports switch only in test, and their shift cycles of 40 ns are timed
 # by the shift constraints, so this mode keeps only their hold checks.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# Sign-off holds scan_en and test_mode by case analysis in this mode, so only
+# the flow, which leaves them free, needs their setup exception.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
