@@ -9,7 +9,7 @@ TOP_DESIGN ?= design.json
 TOP_LANE_DESIGN ?= designs/menard_lane.json
 TOP_RTL = $(shell python3 scripts/top_rtl_files.py $(TOP_DESIGN) $(TOP_LANE_DESIGN))
 TOP_SDC := constraints/menard_top.sdc
-TOP_THREADS := 4
+TOP_THREADS := 6
 
 # Lane views: the lane's own abstract once it is built, else provisional ones
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
@@ -24,11 +24,15 @@ TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(TOP_LANE_LEF) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -threads $(TOP_THREADS) -exit -no_init
 TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_DIR)/reports/run_times.txt
 
-.PHONY: top-synth top-floorplan top-place top-check top-check-fault top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-png top-check top-check-fault top-views top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top-png: $(TOP_DIR)/top.png
 top-views: $(TOP_LANE_LEF)
 
 # Provisional lane views
@@ -77,6 +81,52 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/top/place.tcl flow/top/c
 	@echo "top: placement"
 	$(TOP_TIME) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_DIR)/reports/3_place.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/reports/3_place.log; exit 1; }
+
+# Clock tree, early bank clocks, setup and hold repair
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/libs.tcl $(TOP_SDC)
+	@echo "top: clock tree"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/reports/4_cts.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/4_cts.log; exit 1; }
+
+# Global and detailed routing
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl flow/top/libs.tcl $(TOP_SDC)
+	@echo "top: routing"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_DIR)/reports/5_route.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/5_route.log; exit 1; }
+
+# Fill, final checks, database, DEF and netlist
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC)
+	@echo "top: finishing"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/finish.tcl > $(TOP_DIR)/reports/6_final.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/6_final.log; exit 1; }
+
+# KLayout technology for streaming
+# KLayout finds the LEF files relative to the DEF's folder, so this copy lives
+# beside 6_final.def.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_BUFFER_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_LANE_GDS := $(BUILD)/menard_lane/6_final.gds
+$(TOP_DIR)/klayout.lyt: $(TOP_PLATFORM)/sg13g2.lyt $(TOP_DIR)/lane_views.txt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt --output $@ \
+	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(TOP_SRAM_DIR)/lef/$(TOP_BUFFER_SRAM).lef $(abspath $(TOP_LANE_LEF)) \
+	  --reference-dir $(abspath $(TOP_DIR)) --map-files $(TOP_PLATFORM)/sg13g2.map
+
+# Stream the GDS with the lanes' and banks' own layouts merged
+# The SRAMs' GDS leaves some bit-cell views empty on purpose.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(TOP_LANE_GDS)
+	@echo "top: GDS with $(TOP_LANE_GDS)"
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	$(TOP_TIME) klayout -zz -rd design_name=menard_top -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_SRAM_DIR)/gds/$(TOP_BUFFER_SRAM).gds $(TOP_LANE_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/reports/6_gds.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/6_gds.log; exit 1; }
+
+# Layout picture
+$(TOP_DIR)/top.png: $(TOP_DIR)/6_final.gds scripts/layout_png.py
+	$(PYTHON) scripts/layout_png.py $< $@ 2400
 
 # Placed top against its floorplan and scan targets
 top-check: $(TOP_DIR)/3_place.odb

@@ -14,3 +14,89 @@ read_liberty -corner slow $::env(TOP_LANE_SLOW_LIB)
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_views/lib/${buffer_sram}_fast_1p32V_m55C.lib
 read_liberty -corner fast $::env(TOP_LANE_FAST_LIB)
+
+# Cells the repairs leave alone
+proc set_top_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+}
+
+# Wire parasitics
+# The platform leaves the top metals out, and TopMetal1 carries signals here.
+proc set_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
+  set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.0E-05
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+}
+
+# Timing figures of a stage
+proc report_stage {stage} {
+  global build
+  set report $build/reports/${stage}_timing.txt
+  report_tns > $report
+  report_wns >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -sort_by_slack -group_path_count 30 -format end >> $report
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -path_delay min -sort_by_slack -group_path_count 30 -format end >> $report
+  report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts [format "%s: setup %.3f ns, TNS %.2f ns, hold %.3f ns" $stage \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# Lane clock insertion delay at a corner
+# The view gives the earliest and latest of the lane's own flops behind its
+# clock pin; the midway point stands for them all unless the latest is asked.
+proc lane_insertion_delay {corner {which middle}} {
+  set file [open $::env([dict get {slow TOP_LANE_SLOW_LIB fast TOP_LANE_FAST_LIB} $corner])]
+  set text [read $file]
+  close $file
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {%s\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $type]
+    if {![regexp $pattern $text -> delay]} {
+      error "no $type in the lane's $corner view"
+    }
+    lappend delays $delay
+  }
+  if {$which eq "latest"} {
+    return [expr {[lindex $delays 1] * 1e-9}]
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2 * 1e-9}]
+}
+
+# Clock arrivals at the top flops, the lanes and the buffer banks
+# A lane's own flops sit behind its clock pin by its insertion delay.
+proc report_clock_arrivals {stage} {
+  global build
+  lassign [::clock_arrival::measure core_clk] name registers means
+  set report [open $build/reports/${stage}_clock.txt w]
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $registers { lappend times [dict get $corners $corner] }
+    set line [format "%s: %s top flops %.3f to %.3f ns, mean %.3f ns, %d flops" $stage $corner \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+      [expr {[dict get $means $corner] * 1e9}] [llength $times]]
+    puts $line
+    puts $report $line
+    foreach pin [concat [get_pins u_lane*/core_clk] [get_pins u_buffer/*/u_sram/?_CLK]] {
+      set name [get_full_name $pin]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+      if {[string match u_lane* $name]} {
+        set line [format "%s: %s %s %.3f ns, lane flops %.3f ns" $stage $corner $name [expr {$arrival * 1e9}] \
+          [expr {($arrival + [lane_insertion_delay $corner]) * 1e9}]]
+      } else {
+        set line [format "%s: %s %s %.3f ns, %.3f ns ahead of the mean" $stage $corner $name [expr {$arrival * 1e9}] \
+          [expr {([dict get $means $corner] - $arrival) * 1e9}]]
+      }
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}

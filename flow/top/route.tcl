@@ -1,0 +1,126 @@
+# Top routing
+
+source flow/top/libs.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_wire_parasitics
+set_top_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Protect the lanes' edges
+# The lane abstract carries no antenna area, so the router and check_antennas
+# see neither the gates behind a lane input nor the long top wires that reach
+# them. Each lane input driven from the strip gets a diode beside its pin, and
+# each gate that a lane output drives gets one beside it. Clock pins are left
+# out, since their nets are a few microns long.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [expr {round(3.78 * $dbu)}]
+set input_diodes 0
+set load_diodes 0
+proc add_diode {name net x y} {
+  global block diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "menard_lane"} continue
+  foreach term [$lane getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      add_diode lane_input_diode_$input_diodes $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {[[$lane getBBox] yMin] - $row_height}]
+      incr input_diodes
+    } elseif {[$term isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode lane_load_diode_$load_diodes $net $x $y
+        incr load_diodes
+      }
+    }
+  }
+}
+puts "route: $input_diodes diodes at lane inputs, $load_diodes at gates the lanes drive"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global route on the full layers
+# Over the banks only 80 um of the strip is free of their Metal1 to Metal4,
+# and every lane stream passes there. With 0.65, 0.5 and 0.15 taken off
+# Metal2, Metal3 and the layers above, the global route overflowed by 17,104
+# there, and by 7,132 with 0.3 and 0.1. With none, a few dozen stay at the
+# west bank's edge after 50 rounds, so the route goes on with them after 20
+# and leaves them to the detailed router.
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# Repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Judge the global route
+# Detailed routing takes most of the run, so a top that misses setup here by
+# more than 0.1 ns stops before it. Hold misses left on the pixel ports, which
+# no repair may touch, go on to sign-off.
+estimate_parasitics -global_routing
+report_clock_arrivals 5_1_grt
+report_stage 5_1_grt
+set overflow 0
+if {[file exists $build/reports/5_1_congestion_repair.rpt]} {
+  set report [open $build/reports/5_1_congestion_repair.rpt]
+  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+    incr overflow $count
+  }
+  close $report
+}
+puts "route: global route overflow $overflow"
+write_db $build/5_1_grt.odb
+set setup_slack [sta::worst_slack_cmd max]
+if {$setup_slack < -0.1e-9} {
+  error "route: timing at global route is not close enough to route"
+}
+
+# Detailed route
+file delete -force $build/reports/5_2_route_drc.rpt
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
+
+# Repair antennas left by the router
+set antenna_nets [check_antennas -report_file $build/reports/5_2_antenna.rpt]
+if {$antenna_nets} {
+  puts "route: $antenna_nets nets break antenna rules, repairing"
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_placement
+  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
+  set antenna_nets [check_antennas -report_file $build/reports/5_2_antenna.rpt]
+}
+
+# Count router violations
+set violations 0
+if {[file exists $build/reports/5_2_route_drc.rpt]} {
+  set report [open $build/reports/5_2_route_drc.rpt]
+  set violations [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
+  close $report
+}
+puts "route: $violations router violations, $antenna_nets antenna nets"
+write_db $build/5_route.odb
+puts "route: wrote $build/5_route.odb"
+if {$violations || $antenna_nets} {
+  error "route: the routed top is not clean"
+}
