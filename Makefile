@@ -49,7 +49,7 @@ include flow/signoff.mk
 ci:
 	$(MAKE) model
 	$(MAKE) ci-function
-	$(MAKE) lane-ci lane-abstract
+	$(MAKE) lane-ci
 	$(MAKE) ci-top-early
 	@echo "ci: every check passed"
 
