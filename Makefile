@@ -60,5 +60,15 @@ ci-function:
 ci-top-early: $(BUILD)/menard_top/1_synth.v
 	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/1_synth.v --out $(BUILD)/signoff/menard_top.early
 
+# Every level to GDS, then the whole sign-off and the project's own scripts
+signoff:
+	$(MAKE) lane-final lane-abstract
+	$(MAKE) top-final
+	status=0; \
+	$(SIGNOFF) run signoff/menard_lane.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/menard_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) so-scripts || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
