@@ -92,7 +92,7 @@ if {$antenna_nets} {
 }
 
 # Write the database, DEF and netlist
-# Both go out before extraction, which drops the router's patches.
+# All three go out before extraction, which drops the router's patches.
 write_db $lane_build/6_final.odb
 write_def $lane_build/6_final.def
 write_verilog -remove_cells $fill_cells $lane_build/6_final.v
