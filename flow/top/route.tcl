@@ -72,6 +72,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 estimate_parasitics -global_routing
 
 # Repair antennas
+# The estimator loses the global routes here, so the judgement below keeps
+# the parasitics read before it.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
@@ -79,7 +81,6 @@ check_placement -verbose
 # Detailed routing takes most of the run, so a top that misses setup here by
 # more than 0.1 ns stops before it. Hold misses left on the pixel ports, which
 # no repair may touch, go on to sign-off.
-estimate_parasitics -global_routing
 report_clock_arrivals 5_1_grt
 report_stage 5_1_grt
 set overflow 0
