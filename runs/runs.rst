@@ -119,3 +119,23 @@ The record named in the last column has the report lines, cause and fix.
      - not run
      - 25,336 cells, 474,525
      - top_placement.rst
+   * - L4
+     - lane
+     - lane, routed, first whole sign-off
+     - 0 (+0.81)
+     - 0
+     - -0.03 (flow)
+     - 0
+     - 0 (drc), 0 router
+     - 624,855 die area incl. SRAMs
+     - lane_routing.rst
+   * - L5
+     - lane
+     - lane, final database, timing and decks again
+     - 0 (+0.366 sign-off)
+     - 0
+     - -0.0107 (sign-off, fast)
+     - 0
+     - 0 (drc), 0 router
+     - 282,219 cells
+     - lane_routing.rst
