@@ -35,10 +35,12 @@ foreach term $early_pins {
 puts "cts: [llength $early_pins] lane and bank clock pins taken off core_clk"
 
 # Build the trees
-# The Liberty fanout limit of 8 holds on clock nets too.
+# The Liberty fanout limit of 8 holds on clock nets too. The root nets get no
+# wide rule, since the strip above the west bank is the tightest place to
+# route and several of them pass there.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -apply_ndr none
 report_cts
 detailed_placement
 

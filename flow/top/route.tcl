@@ -55,20 +55,30 @@ check_placement -verbose
 # Over the banks only 80 um of the strip is free of their Metal1 to Metal4,
 # and every lane stream passes there. With 0.65, 0.5 and 0.15 taken off
 # Metal2, Metal3 and the layers above, the global route overflowed by 17,104
-# there, and by 7,132 with 0.3 and 0.1. With none, a few dozen stay at the
-# west bank's edge after 50 rounds, so the route goes on with them after 20
-# and leaves them to the detailed router.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+# there, and by 7,132 with 0.3 and 0.1. With none it came out clean.
+proc route_globally {report} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report -verbose
+  set output [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $output -> overflow]} {
+    error "route: no congestion report from global_route"
+  }
+  return $overflow
+}
+set overflow [route_globally $build/reports/5_1_congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, then route again
+# The incremental route after repair ended congested above the west bank
+# (GRT-0116), where a full route of the same cells comes out clean.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+set overflow [route_globally $build/reports/5_1_congestion_repair.rpt]
 estimate_parasitics -global_routing
 
 # Repair antennas
@@ -78,23 +88,15 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Judge the global route
-# Detailed routing takes most of the run, so a top that misses setup here by
-# more than 0.1 ns stops before it. Hold misses left on the pixel ports, which
-# no repair may touch, go on to sign-off.
+# Detailed routing takes most of the run, so a top that overflows here, or
+# misses setup by more than 0.1 ns, stops before it. Hold misses left on the
+# pixel ports, which no repair may touch, go on to sign-off.
 report_clock_arrivals 5_1_grt
 report_stage 5_1_grt
-set overflow 0
-if {[file exists $build/reports/5_1_congestion_repair.rpt]} {
-  set report [open $build/reports/5_1_congestion_repair.rpt]
-  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-    incr overflow $count
-  }
-  close $report
-}
 puts "route: global route overflow $overflow"
 write_db $build/5_1_grt.odb
 set setup_slack [sta::worst_slack_cmd max]
-if {$setup_slack < -0.1e-9} {
+if {$setup_slack < -0.1e-9 || $overflow} {
   error "route: timing at global route is not close enough to route"
 }
 
