@@ -8,11 +8,11 @@ AHB-Lite register file, the frame sequencer and a merger that packs the four cod
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
 serializer. The design has 14 SRAMs. It is not signed off yet (see below).
 
-![Placed lane](runs/lane_placed.png)
+![Routed lane](runs/lane_routed.png)
 
-*The lane `menard_lane` after placement (run record `runs/lane_placement.rst`,
-run 3): the previous-frame SRAM at the north edge, the two context tables in the
-south corners, logic between them.*
+*The lane `menard_lane` routed to GDS (run record `runs/lane_routing.rst`, run 5):
+the previous-frame SRAM at the north edge, the two context tables in the south
+corners, the coder between them above the south pins.*
 
 ## Targets and results
 
@@ -30,12 +30,15 @@ south corners, logic between them.*
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | +0.05 ns worst slack | `runs/top_placement.rst` |
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 98.5% / 96.6% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels | `make mutants` |
-| Sign-off at every corner and mode | SIGNOFF PASS | not run yet | |
+| Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 5 |
+| Lane sign-off, slow-corner setup | 0 or better | +0.366 ns | `runs/lane_routing.rst` run 5 |
+| Lane sign-off, hold | 0 or better | -0.0107 ns on one SRAM write-data pin (open) | `runs/lane_routing.rst` run 5 |
+| Lane static IR drop | at most 1.5% | 0.031% | `runs/lane_routing.rst` run 5 |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane: two items open; top: not routed | `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
-uses ideal clocks and placement parasitics. The lane's own static IR-drop estimate
-at placement is 0.13% on VDD (`runs/lane_placement.rst`), which the sign-off run has
-not confirmed yet.
+uses ideal clocks and placement parasitics; the lane's sign-off figures use
+parasitics extracted from its routed layout and the kit's SRAM Liberty.
 
 ## Closed and open
 
@@ -44,10 +47,15 @@ both levels, both testbenches with every run passing, mutants and coverage, the
 constraints of both modes, and both levels placed on their floorplans with setup
 met at the slow corner.
 
-Open: clock trees, routing and GDS of both levels, the whole sign-off run, flat
-timing across the levels, the project's own sign-off scripts on final layouts, RTL
-freeze and the ECO. `signoff/pending` lists every sign-off item that is known to
-miss.
+The lane has a clock tree, is routed to GDS and has been through the whole
+sign-off: 23 checks passed in the first whole run, and on the final database
+only a 10 ps hold miss and one SRAM output over its load limit remain.
+
+Open: the top's clock tree, routing and GDS (it stops at global route), the
+whole sign-off of the top, flat timing across the levels, the project's own
+sign-off scripts on final layouts (`doc/signoff_scripts.rst`), RTL freeze and the
+ECO. The stages are rebuilt by file date, not by content. `signoff/pending` lists
+every sign-off item that is known to miss. The design is not signed off.
 
 ## Using the repository
 
