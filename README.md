@@ -71,6 +71,9 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF) |
+| `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own scripts (hours) |
+| `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
 
 `.ci/run` installs what is missing and calls `make ci`. Build results go to
 `build/`, which is never committed.
