@@ -139,3 +139,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 (drc), 0 router
      - 282,219 cells
      - lane_routing.rst
+   * - T12a
+     - top
+     - top, clock tree
+     - +0.020
+     - 0
+     - -0.382
+     - n/a
+     - not run
+     - not recorded
+     - top_routing.rst
+   * - T12b
+     - top
+     - top, global route after repair
+     - -1.147
+     - -17.83
+     - -0.306
+     - 0
+     - not run
+     - not recorded
+     - top_routing.rst
