@@ -51,7 +51,9 @@ The lane has a clock tree, is routed to GDS and has been through the whole
 sign-off: 23 checks passed in the first whole run, and on the final database
 only a 10 ps hold miss and one SRAM output over its load limit remain.
 
-Open: the top's clock tree, routing and GDS (it stops at global route), the
+Open: the top's routing and GDS (its clock tree is built, and its global route is
+clean but misses setup by 1.147 ns on the sequencer's highest-frame compare,
+`runs/top_routing.rst`), the
 whole sign-off of the top, flat timing across the levels, the project's own
 sign-off scripts on final layouts (`doc/signoff_scripts.rst`), RTL freeze and the
 ECO. The stages are rebuilt by file date, not by content. `signoff/pending` lists
