@@ -72,3 +72,23 @@ IR drop 0.031% (limit 1.5%), cell area 282,219 um2, utilization 74.4%. The
 RTL, netlist and constraint checks were not repeated on the final database;
 they passed in run 4, and only 13 buffers, 2 diodes and the ``scan_in``
 exception changed since. Density rules were not checked.
+
+Hold and load repair on the routed lane (run 6)
+-----------------------------------------------
+
+The finishing stage now repairs the routed lane with 50% load margin instead
+of 30%, and repairs hold with a 0.1 ns margin, before rerouting the changed
+nets. Run on run 5's routed database in a scratch build folder with the same
+script, it found 120 hold endpoints inside the margin and inserted 117 hold
+and 40 load buffers, rerouted 753 nets with no router or antenna violation,
+and ended at 627,242 um2 (75% utilization). The timing checks on that
+database::
+
+   PASS  parasitics   3 of 3 items passed
+   figures: period_ns=8.5 setup_slack_ns=0.44165 hold_slack_ns=0.048567
+
+Both open items of run 5 are gone: setup +0.442 ns and hold +0.049 ns at the
+worst corner, and no pin over its capacitance or slew limit. The only
+failures that run printed were the pending rows of run 5, which no longer
+match anything and were removed. DRC and LVS were not run again on this
+database.

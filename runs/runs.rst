@@ -159,3 +159,13 @@ The record named in the last column has the report lines, cause and fix.
      - not run
      - not recorded
      - top_routing.rst
+   * - L6
+     - lane
+     - final database, hold and load repair with margin
+     - 0 (+0.442 sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 router; drc not run again
+     - 627,242 die area incl. SRAMs
+     - lane_routing.rst

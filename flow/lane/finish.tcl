@@ -18,10 +18,11 @@ proc placement_state {block} {
 }
 set placed [placement_state $block]
 
-# Repair slew and load with margin
-# The estimates of global routing let three SRAM pins through (B_DOUT over
-# its 64 fF and A_ADDR over its slew limit once extracted), so the routed
-# lane is repaired again with margins and only the changed nets are rerouted.
+# Repair slew, load and hold with margin
+# The estimates of global routing let SRAM pins through (B_DOUT over its
+# 64 fF and A_ADDR over its slew limit once extracted, and 10 ps of hold on a
+# table's write data), so the routed lane is repaired again with margins and
+# only the changed nets are rerouted.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -29,7 +30,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 30
+repair_design -slew_margin 20 -cap_margin 50
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 
 # Reroute the changed nets
