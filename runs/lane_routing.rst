@@ -90,5 +90,8 @@ database::
 Both open items of run 5 are gone: setup +0.442 ns and hold +0.049 ns at the
 worst corner, and no pin over its capacitance or slew limit. The only
 failures that run printed were the pending rows of run 5, which no longer
-match anything and were removed. DRC and LVS were not run again on this
-database.
+match anything and were removed. The layout checks on the same database
+(placement, antenna, grid, clocks, power, routing, ir) all pass, with power
+19.91 mW and cell area 284,610 um2. The scratch build streamed no GDS, so DRC
+and LVS were not run again on this database, and no whole sign-off run has
+been made on it.

@@ -31,10 +31,10 @@ corners, the coder between them above the south pins.*
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 98.5% / 96.6% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels | `make mutants` |
 | Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 5 |
-| Lane sign-off, slow-corner setup | 0 or better | +0.366 ns | `runs/lane_routing.rst` run 5 |
-| Lane sign-off, hold | 0 or better | -0.0107 ns on one SRAM write-data pin (open) | `runs/lane_routing.rst` run 5 |
-| Lane static IR drop | at most 1.5% | 0.031% | `runs/lane_routing.rst` run 5 |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane: two items open; top: not routed | `signoff/pending` |
+| Lane sign-off, setup | 0 or better | +0.442 ns | `runs/lane_routing.rst` run 6 |
+| Lane sign-off, hold | 0 or better | +0.049 ns | `runs/lane_routing.rst` run 6 |
+| Lane static IR drop | at most 1.5% | 0.031% (run 5), ir passes in run 6 | `runs/lane_routing.rst` |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane: checks passed piecewise, no whole run on the final database yet; top: not routed | `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics; the lane's sign-off figures use
@@ -48,8 +48,10 @@ constraints of both modes, and both levels placed on their floorplans with setup
 met at the slow corner.
 
 The lane has a clock tree, is routed to GDS and has been through the whole
-sign-off: 23 checks passed in the first whole run, and on the final database
-only a 10 ps hold miss and one SRAM output over its load limit remain.
+sign-off: 23 checks passed in the first whole run. Its two last misses (10 ps of
+hold and one SRAM output over its load limit) were repaired in the finishing
+stage (run 6), after which slack, electrical, parasitics and every layout check
+pass; DRC, LVS and a whole run on that database have not been run yet.
 
 Open: the top's routing and GDS (its clock tree is built, and its global route is
 clean but misses setup by 1.147 ns on the sequencer's highest-frame compare,
