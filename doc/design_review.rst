@@ -136,7 +136,7 @@ Findings
      - The fast corner reads the SRAMs' ``fast_1p32V_m55C`` view.
      - fast-corner timing run of sign-off for ``menard_lane`` and
        ``menard_top``, which lists the SRAM views it read
-     - to be run
+     - lane passed (sign-off corners and timing), top to be run
    * - 11
      - A stop left the lanes on different frames, since they run
        independently. With the centred disk, lane 1 needs about 6,070 cycles
@@ -161,7 +161,7 @@ Findings
        synchronizer and clears its bridge state synchronously. The delay is
        part of the minimum reset length.
      - ``menard_top_tb`` resets and the crossings check of sign-off
-     - bench passed, crossings to be run
+     - bench passed, lane crossings passed, top crossings to be run
    * - 13
      - With ``FIFO_DEPTH`` at 8, lanes are served at 4 words, so a lit band
        gives 6-word packets in 3 cycles and 1.5 buffer writes a cycle. The
