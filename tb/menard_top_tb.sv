@@ -796,7 +796,7 @@ module menard_top_tb;
     $display("%s: every register reads its reset value", what);
   endtask
 
-  // Acquisition helpers
+  // Acquisition tasks
 
   int acq_frames = 0;
 
