@@ -9,7 +9,7 @@ TOP_DESIGN ?= design.json
 TOP_LANE_DESIGN ?= designs/menard_lane.json
 TOP_RTL = $(shell python3 scripts/top_rtl_files.py $(TOP_DESIGN) $(TOP_LANE_DESIGN))
 TOP_SDC := constraints/menard_top.sdc
-TOP_THREADS := 6
+TOP_THREADS := 5
 
 # Lane views: the lane's own abstract once it is built, else provisional ones
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
@@ -122,7 +122,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt
 
 # Detailed routing
 # Most of the top's run time is here, so it gets more threads.
-TOP_ROUTE_THREADS := 14
+TOP_ROUTE_THREADS := 10
 $(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 

@@ -54,9 +54,13 @@ set gap_east [expr {max([[lindex $banks 0] xMin], [[lindex $banks 1] xMin]) - $h
 hold drain $gap_west $gap_east {u_drain/*}
 
 # Place with timing and routability
-# A second, incremental placement after the chains would be skipped by the
-# placer once every cell is placed, so there is none.
-global_placement -density 0.70 -skip_io -timing_driven -routability_driven
+# At a density of 0.70 the merger's FIFOs and CRC packed to 70% on both sides
+# of the banks, and the detailed router was left with over 1,300 shorts and
+# spacing faults there after seven rounds. The strip is a third full on
+# average, so 0.55 costs little wire. A second, incremental placement after
+# the chains would be skipped by the placer once every cell is placed, so
+# there is none.
+global_placement -density 0.55 -skip_io -timing_driven -routability_driven
 puts "place: global placement done"
 
 # Stitch the scan chains by location

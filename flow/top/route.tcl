@@ -51,11 +51,12 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Global route on the full layers
-# Over the banks only 80 um of the strip is free of their Metal1 to Metal4,
-# and every lane stream passes there. With 0.65, 0.5 and 0.15 taken off
-# Metal2, Metal3 and the layers above, the global route overflowed by 17,104
-# there, and by 7,132 with 0.3 and 0.1. With none it came out clean.
+# Global route with half of Metal2
+# Metal2 is the pin layer, and with every layer at full capacity the global
+# route filled it while Metal4 carried 3%. Holding back half of it moves
+# vertical wiring up and leaves the scarce horizontal layers over the banks
+# alone, where 0.5 on Metal3 and 0.15 above overflowed by thousands.
+set_global_routing_layer_adjustment Metal2 0.5
 proc route_globally {report} {
   utl::teeStringBegin
   global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report -verbose
