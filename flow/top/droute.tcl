@@ -8,12 +8,11 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # Detailed route
-# The first full run fell from 42,446 violations to 1,351 in seven
-# optimization rounds of about nine minutes each and was still falling by
-# under 10% a round. The router is therefore stopped after ten rounds, and
-# writes its markers every second round so that the hot spots can be read.
+# The router is capped at twenty rounds, and writes its markers every second
+# round so that the hot spots can be read. The first top, at a placement
+# density of 0.70 on full layers, still had 1,351 violations after seven.
 file delete -force $build/reports/5_2_route_drc.rpt
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 10 -drc_report_iter_step 2 \
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 2 \
   -save_guide_updates -verbose 1
 
 # Repair antennas left by the router
