@@ -87,7 +87,8 @@
       "+test=stop",
       "+test=resets",
       "+test=rings",
-      "+test=arbiter"
+      "+test=arbiter",
+      "+test=stop_lead"
     ]
   },
   "macros": [

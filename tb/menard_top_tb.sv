@@ -1640,6 +1640,112 @@ module menard_top_tb;
     $display("FRAME_COUNT 8001h: no pixel taken, STOP ended the acquisition with no frames");
   endtask
 
+  // Hold every lane inside a given frame, stop, then let the leading lane and the rest finish
+  task automatic stop_inside_frames(input int started [LANES], input int lead);
+    logic [31:0] value;
+    int highest = 0;
+    bit held_seen = 1'b0;
+    longint begin_cycle;
+    longint limit_cycles;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      highest = started[lane] > highest ? started[lane] : highest;
+    end
+    limit_cycles = longint'(highest + 1) * 8000;
+
+    // Start with the sources off, then feed each lane up to pixel 1,000 of its last frame
+    start_acquisition(0, case_key, 4'h0);
+    set_expected_frames(highest);
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_limit[lane] = longint'(started[lane] - 1) * FRAME_PIXELS + 1000;
+      accept_limit[lane] = longint'(highest) * FRAME_PIXELS;
+    end
+    source_on = 4'hF;
+    begin_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (accepted[lane] != offer_limit[lane]) begin
+        @(posedge core_clk);
+        if (cycle - begin_cycle > limit_cycles) begin
+          fail($sformatf("lane %0d took %0d of %0d pixels", lane, accepted[lane], offer_limit[lane]));
+        end
+      end
+    end
+    repeat (100) @(posedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (frames_started[lane] != started[lane]) begin
+        fail($sformatf("lane %0d started %0d frames before STOP, expected %0d", lane, frames_started[lane],
+                       started[lane]));
+      end
+    end
+    $display("STOP with lanes inside frames %0d %0d %0d %0d, lane %0d ahead, cycle %0d", started[0] - 1,
+             started[1] - 1, started[2] - 1, started[3] - 1, lead, cycle);
+    write_okay(CTRL, 32'h2);
+
+    // No lane can hold while its frame is partly accepted
+    repeat (100) @(posedge core_clk);
+    expect_read(STATUS, 32'h3, "STATUS after STOP with every lane inside a frame");
+
+    // Finish the frame of the leading lane alone, which then holds
+    offer_limit[lead] = longint'(case_frames) * FRAME_PIXELS;
+    begin_cycle = cycle;
+    while (accepted[lead] != longint'(started[lead]) * FRAME_PIXELS) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 8000) begin
+        fail($sformatf("lane %0d did not finish frame %0d", lead, started[lead] - 1));
+      end
+    end
+    repeat (100) @(posedge core_clk);
+    expect_read(STATUS, 32'h3 | (32'h4 << lead), "STATUS with only the leading lane at a frame boundary");
+    $display("lane %0d held after frame %0d, cycle %0d", lead, started[lead] - 1, cycle);
+
+    // Release the others, which must go on to the frame of the leading lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_limit[lane] = longint'(case_frames) * FRAME_PIXELS;
+    end
+    begin_cycle = cycle;
+    value = 32'd1;
+    while (value[0]) begin
+      repeat (30) @(posedge hclk);
+      read_okay(STATUS, value);
+      if (value[5:2] != 4'd0) begin
+        held_seen = 1'b1;
+      end
+      if (value[0] && !value[1]) begin
+        fail($sformatf("STATUS %08h: STOPPING cleared before BUSY", value));
+      end
+      if (cycle - begin_cycle > limit_cycles) begin
+        fail($sformatf("stopped acquisition did not end within %0d cycles, lanes on frames %0d %0d %0d %0d",
+                       limit_cycles, frames_started[0], frames_started[1], frames_started[2], frames_started[3]));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (frames_started[lane] != highest) begin
+        fail($sformatf("lane %0d started %0d frames after STOP, expected %0d", lane, frames_started[lane], highest));
+      end
+      expect_read(LANE_FRAMES + 12'(4 * lane), 32'(highest), "LANE_FRAMES once BUSY reads 0 after STOP");
+    end
+    if (!held_seen) begin
+      $display("note: no STATUS poll after the release caught a lane held");
+    end
+    finish_acquisition(highest, 20000);
+    $display("STOP ended every lane after frame %0d, the last frame of lane %0d", highest - 1, lead);
+  endtask
+
+  task automatic run_stop_lead();
+    load_case("uneven");
+    configure_case(0);
+    gap_percent = 2;
+
+    // Lane 1 ahead of lanes 2, 3 and 0
+    stop_inside_frames('{1, 3, 2, 1}, 1);
+
+    // Lane 2 ahead by one frame
+    stop_inside_frames('{1, 1, 2, 1}, 2);
+
+    // Lane 3 ahead, lane 0 one frame behind it
+    stop_inside_frames('{2, 1, 1, 3}, 3);
+  endtask
+
   // Reset runs
 
   typedef enum int {CORE_ONLY, HOST_ONLY, BOTH} reset_kind_t;
@@ -1945,6 +2051,7 @@ module menard_top_tb;
       "resets": run_resets();
       "rings": run_rings();
       "arbiter": run_arbiter();
+      "stop_lead": run_stop_lead();
       default: fail({"unknown test ", test_name});
     endcase
 
