@@ -11,7 +11,7 @@ requirement was eased.
 
 Each row names the testbench run or sign-off run that covers it. The bench
 runs are ``menard_top_tb`` (workload, litband, disk, key1, counts, single,
-registers, stop, resets) and ``menard_lane_tb`` (workload, litband, key1,
+registers, stop, stop_lead, resets, rings, arbiter) and ``menard_lane_tb`` (workload, litband, key1,
 counts, disk, hold_limit, uneven, reset, carry). The status is "to be run"
 until the run has passed. The bench results are recorded in the run record
 *Testbench runs* under ``runs/``.
@@ -148,7 +148,8 @@ Findings
        reads the four frame counts and lets all lanes finish the highest
        frame started, and it reports the end only when all last words are
        in the buffer.
-     - ``menard_top_tb`` stop (uneven lane loads), ``menard_lane_tb``
+     - ``menard_top_tb`` stop (uneven lane loads, lane 0 ahead) and
+       stop_lead (lanes 1, 2 and 3 ahead in turn), ``menard_lane_tb``
        hold_limit
      - passed
    * - 12
