@@ -21,7 +21,9 @@ set placed [placement_state $block]
 # Repair slew, load, setup and hold on the routed top
 # The global route's estimates differ from the routed wires, so the routed top
 # is repaired again with margins and only the changed nets are rerouted. The
-# pixel nets stay untouched, as in the earlier stages.
+# pixel nets stay untouched, as in the earlier stages. The global route holds
+# back half of Metal2 as in the routing stage.
+set_global_routing_layer_adjustment Metal2 0.5
 global_route
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -51,9 +53,12 @@ puts "final: [dict size $changed_nets] nets rerouted after repair"
 global_route -end_incremental
 
 # Route the changed nets
+# Legalizing the repair and diode cells moves their neighbours, and the
+# router's first pass then reads thousands of violations. Its later rounds
+# on stubborn tiles clear the last ones, so it gets twenty rounds.
 proc route_changes {report} {
   file delete -force $report
-  detailed_route -output_drc $report -droute_end_iter 5 -save_guide_updates -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 20 -save_guide_updates -verbose 1
   set violations 0
   if {[file exists $report]} {
     set file [open $report]
