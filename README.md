@@ -28,7 +28,7 @@ corners, the coder between them above the south pins.*
 | Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | +0.05 ns worst slack | `runs/top_placement.rst` |
-| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 98.7% | `make coverage`, run in CI |
+| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | `make coverage`, run in CI |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels; top `--seed 2` draw 27 of 30, 17 of 20 | `make mutants`, `tb/README.rst` |
 | Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
