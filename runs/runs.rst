@@ -199,3 +199,33 @@ The record named in the last column has the report lines, cause and fix.
      - not run
      - 19,171 cells after synthesis
      - top_routing.rst
+   * - T15a
+     - top
+     - global route after repair, placement density 0.55, full layers
+     - -0.246
+     - -0.72
+     - -0.056
+     - 0
+     - not run
+     - 19,171 cells after synthesis
+     - top_routing.rst
+   * - T15b
+     - top
+     - global route after repair, placement density 0.45, full layers
+     - -0.202
+     - -0.79
+     - -0.017
+     - 0
+     - not run
+     - 19,171 cells after synthesis
+     - top_routing.rst
+   * - T15c
+     - top
+     - detailed route, placement density 0.55, half of Metal2 held back in the global route (timing at global route)
+     - -0.012
+     - -0.03
+     - -0.123
+     - 0
+     - 0 router violations after round 11, 57 antenna nets then repaired
+     - 19,171 cells after synthesis
+     - top_routing.rst

@@ -157,6 +157,64 @@ The counts halve, but the rounds take as long, and the run was not taken
 further. The Metal2 relief is the next run's starting point once its setup
 is held.
 
+Spread placement and Metal2 relief
+----------------------------------
+
+The markers of the first detailed route sat where the placer had packed the
+merger's FIFOs and CRC to its density target of 0.70, on both sides of the
+banks (x = 2,000 to 2,500 um and 4,250 to 5,250 um), while the strip as a
+whole is about a third full and 1.5 mm of it west of the merger held under
+15%. The placement density was lowered to 0.55, and the global route again
+holds back half of Metal2. Three runs from the same floorplan, five threads
+each:
+
+==========================================  ========  ========  ========
+Run                                         T15a      T15b      T15c
+==========================================  ========  ========  ========
+placement density                           0.55      0.45      0.55
+Metal2 held back in the global route        none      none      half
+setup after placement (ns)                  -0.051    -0.834    -0.051
+setup after the clock tree (ns)             -0.133    -1.609    -0.133
+global route before repair (ns)             -0.522    -0.639    -0.526
+global route after repair (ns)              -0.246    -0.202    -0.012
+TNS after repair (ns)                       -0.72     -0.79     -0.03
+hold after repair (ns)                      -0.056    -0.017    -0.123
+overflow                                    0         0         0
+==========================================  ========  ========  ========
+
+At 0.45 the placer stretched the merger's paths (-0.834 ns at placement),
+so 0.55 was kept. With Metal2 relieved, the repair closed setup to within
+12 ps, and the global route with its repair took 106 s against 420 to 790 s
+before. The hold misses left are on FIFO 2's entry flops (fast corner,
+-0.12 ns), which the finishing stage repairs with its 0.08 ns margin.
+
+Run T15c then went through detailed routing at ten threads
+(``flow/top/droute.tcl``, capped at twenty rounds):
+
+=====================  ==========  ==========  ==========
+Round                  T14         T15c        T15c time
+=====================  ==========  ==========  ==========
+first pass             42,446      24,871      5.5 min
+1                      22,450      8,647       4.5 min
+2                      21,174      8,202       4.9 min
+3                      3,469       671         3.0 min
+4                      2,049       328         1.7 min
+5                      1,647       217         2.0 min
+6                      1,460       186         6.9 min
+7                      1,351       89          1.2 min
+8 (guide tiles)        not run     89          8.9 min
+9 (stubborn tiles)     not run     6           20.7 min
+10 (guide tiles)       not run     6           0 min
+11 (stubborn tiles)    not run     0           2.3 min
+=====================  ==========  ==========  ==========
+
+The last markers (round 8) were all in FIFO 1's cells at the west bank's
+north-west corner (x = 2,500 to 2,650 um, y = 200 to 300 um), Metal2 shorts
+and spacing between neighbouring pins, which the stubborn-tile rounds
+cleared. The router finished with 0 violations in 62 minutes. A first check
+found 57 nets over the antenna ratio, which the stage repaired and routed
+again.
+
 Where the top stands
 --------------------
 
