@@ -122,7 +122,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt
 
 # Detailed routing
 # Most of the top's run time is here, so it gets more threads.
-TOP_ROUTE_THREADS := 10
+TOP_ROUTE_THREADS := 9
 $(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 

@@ -15,15 +15,13 @@ file delete -force $build/reports/5_2_route_drc.rpt
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 2 \
   -save_guide_updates -verbose 1
 
-# Repair antennas left by the router
+# Check antennas left by the router
+# Repairing them here was tried twice, with and without the placed cells
+# locked. Each reroute of the long nets that break the rule came down to 82
+# to 92 violations and then hung in one single-threaded worker of the
+# router's guide-tile round (100 minutes, and 15 when stopped), so the nets
+# go on unrepaired and sign-off's antenna check judges them.
 set antenna_nets [check_antennas -report_file $build/reports/5_2_antenna.rpt]
-if {$antenna_nets} {
-  puts "route: $antenna_nets nets break antenna rules, repairing"
-  repair_antennas sg13g2_antennanp -iterations 5
-  detailed_placement
-  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 5 -save_guide_updates -verbose 1
-  set antenna_nets [check_antennas -report_file $build/reports/5_2_antenna.rpt]
-}
 
 # Count router violations
 set violations 0

@@ -19,18 +19,34 @@ proc placement_state {block} {
 set placed [placement_state $block]
 
 # Repair slew, load, setup and hold on the routed top
-# The global route's estimates differ from the routed wires, so the routed top
-# is repaired again with margins and only the changed nets are rerouted. The
-# pixel nets stay untouched, as in the earlier stages. The global route holds
-# back half of Metal2 as in the routing stage.
+# Run T16 read hold -0.516 ns at the buffer bank's data pins from the routed
+# wires, where the global route's estimate had given -0.12 ns, so the repair
+# works on parasitics extracted from the routed top. Only the changed nets
+# are rerouted, and the pixel nets stay untouched, as in the earlier stages.
+# The global route holds back half of Metal2 as in the routing stage.
 set_global_routing_layer_adjustment Metal2 0.5
 global_route
 global_route -start_incremental
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 repair_design -slew_margin 20 -cap_margin 50
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
+
+# Legalize the new and resized cells alone
+# Moving their neighbours would break routed wires that nothing else reroutes.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Reroute the changed nets
 set changed_nets {}
@@ -53,33 +69,26 @@ puts "final: [dict size $changed_nets] nets rerouted after repair"
 global_route -end_incremental
 
 # Route the changed nets
-# Legalizing the repair and diode cells moves their neighbours, and the
-# router's first pass then reads thousands of violations. Its later rounds
-# on stubborn tiles clear the last ones, so it gets twenty rounds.
-proc route_changes {report} {
-  file delete -force $report
-  detailed_route -output_drc $report -droute_end_iter 20 -save_guide_updates -verbose 1
-  set violations 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set violations [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
-    close $file
-  }
-  puts "final: $violations router violations after repair"
-  set summary [open $::build/reports/6_route_violations.txt w]
-  puts $summary "router violations $violations"
-  close $summary
+# The router's first pass reads a few thousand violations around the new
+# cells, and its later rounds on stubborn tiles clear the last ones, so it
+# gets twenty rounds.
+set report $build/reports/6_route_drc.rpt
+file delete -force $report
+detailed_route -output_drc $report -droute_end_iter 20 -save_guide_updates -verbose 1
+set violations 0
+if {[file exists $report]} {
+  set file [open $report]
+  set violations [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
+  close $file
 }
-route_changes $build/reports/6_route_drc.rpt
+puts "final: $violations router violations after repair"
+set summary [open $build/reports/6_route_violations.txt w]
+puts $summary "router violations $violations"
+close $summary
 
-# Repair antennas on the rerouted nets
-# A round can leave a net that its own reroute broke, so up to three are run.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "final: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_placement
-  route_changes $build/reports/6_route_drc.rpt
-}
+# Antennas
+# The diodes are not added here, since the reroute of the long nets that
+# break the rule hangs the router (flow/top/droute.tcl).
 
 # Fill the rows
 # Only plain fill cells go in, since the kit's decap cells break Metal1
