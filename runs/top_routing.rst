@@ -211,9 +211,84 @@ first pass             42,446      24,871      5.5 min
 The last markers (round 8) were all in FIFO 1's cells at the west bank's
 north-west corner (x = 2,500 to 2,650 um, y = 200 to 300 um), Metal2 shorts
 and spacing between neighbouring pins, which the stubborn-tile rounds
-cleared. The router finished with 0 violations in 62 minutes. A first check
-found 57 nets over the antenna ratio, which the stage repaired and routed
-again.
+cleared. The router finished with 0 violations in 62 minutes.
+
+Antennas after detailed routing
+-------------------------------
+
+The routed top has 57 nets over the antenna ratio, 86 pins in all, every one
+on a long Metal3 run above the limit of 200 (ratios of 201 to 423). The
+global route's own repair (151 jumpers and 76 diodes) had left none by its
+estimate, and a ratio margin of 50 in place of 30 gave a bit-identical
+database. Two repairs on the routed top were tried:
+
+=====================================  =================  ==================
+Repair of the 57 nets                  run T15c           run T17
+=====================================  =================  ==================
+diodes, then legalization              all cells free     placed cells locked
+new cells                              not counted        109
+reroute, first pass                    5,757              1,528
+reroute, last optimization round       92 (round 4)       82 (round 2)
+guide-tile round                       hung 100 min       hung, stopped at 15
+=====================================  =================  ==================
+
+In both runs the guide-tile round put the long nets of the remaining
+violations (for example ``net5763``, from x = 3,132 to 3,763 um, and
+``u_buffer/capture_data[63]``) into one worker, which ran on a single thread
+and grew to 9.6 GB. The routing stage therefore stops after the first
+detailed route and its antenna check (run T16, the same global route with 9
+threads, which repeated T15c's counts to 0), and the antenna nets stay open
+for sign-off's antenna check.
+
+Run T16 timed with parasitics extracted from its routed wires (before the
+finishing stage): setup +0.774 ns, TNS 0, hold -0.516 ns at
+``u_buffer/g_bank[1].u_sram/u_sram/A_DIN[11]`` and the bank's other data pins,
+where the global route's estimate had given -0.12 ns, and
+``clkbuf_0_hclk`` drives 16 loads against the fanout limit of 8. The
+finishing stage now repairs on extracted parasitics and legalizes only its
+new and resized cells.
+
+Finishing without a timing repair
+---------------------------------
+
+The finishing stage was meant to repair the routed top on extracted
+parasitics and reroute the changed nets. Four attempts on run T16's routed
+database, all through ``make top-final``:
+
+===========================================  ==========================================
+Attempt                                      Outcome
+===========================================  ==========================================
+full global route, incremental route,        ``repair_timing -hold`` stalled on the bank
+repair on extracted parasitics               pins (1 buffer, WNS -0.516 ns), and the
+                                             incremental route ended congested (GRT-0116)
+the same with a delay cell before each       93 delay cells, again 1 hold buffer; the
+bank input that misses hold                  detailed router stopped (DRT-1010)
+repair first, no global route before it      ``insert_buffer`` crashed in the global
+                                             router's net callback (signal 11)
+hold repair first, then the incremental      95 delay cells and 270 hold buffers (hold
+route of the 719 changed nets                +0.081 ns in a trial session); the detailed
+                                             router stopped (DRT-1010)
+===========================================  ==========================================
+
+The router's error named nets with a pin off the track grid (``scan_out[2]``,
+lane pins on the lanes' south edge at y = 313.74 um, bank pins at
+y = 231 um), for example::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(750.72, 313.74)
+   end=(751.2, 313.32), layer Metal2 on net lane_cfg_addr\[0\]
+
+None of the changed nets held a wire after the incremental route, and the
+global route warned GRT-0304 for hundreds of nets while it restored them from
+the guides that the detailed router had saved, so the diagonal segments most
+likely come from that restore. This was not traced further. The finishing stage now
+fills, checks and writes the routed top as it is, and the hold misses are
+left for sign-off and a later ECO round that routes its new nets without the
+global router.
+
+The finished top (run T16, ``make top-final top-png``) streamed to GDS with
+the lanes' and banks' layouts:
+
+.. image:: top_routed.png
 
 Where the top stands
 --------------------
