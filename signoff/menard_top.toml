@@ -34,11 +34,41 @@ gds = "build/menard_lane/6_final.gds"
 lib = { slow = "build/menard_lane/views/menard_lane_slow.lib", typical = "build/menard_lane/views/menard_lane_typ.lib", fast = "build/menard_lane/views/menard_lane_fast.lib" }
 
 # Resets and asynchronous inputs
+# Each lane synchronizes the raw core reset at its own pin, and the lane's
+# own sign-off checks that chain.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane0.core_rst_n", "u_lane1.core_rst_n", "u_lane2.core_rst_n", "u_lane3.core_rst_n"]
+reason = "reset pin of a hardened lane, synchronized inside the lane"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized at each level's own pin"
+
+# Bus bridge between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge", "u_bridge_host.request", "u_regfile.irq"]
+reason = "four-phase request and acknowledge of the bridge, and the interrupt, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_host_reset_sync.stage2"]
+reason = "either domain's reset clears the other side of the bridge through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_host.request_write", "u_bridge_host.request_wdata", "u_bridge_host.request_addr", "u_bridge_core.response_error", "u_bridge_core.response_rdata"]
+reason = "request and response words are held while the handshake is up and captured on the synchronized request or acknowledge"
+
+# Unused bus inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] is decoded"
 
 # Scan
 [[inserted]]

@@ -6,13 +6,15 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. The lane is signed off, the top is not yet (see below).
+serializer. The design has 14 SRAMs. The lane is signed off. The top is routed to GDS but not signed off (see below).
 
-![Routed lane](runs/lane_routed.png)
+![Routed top](runs/top_routed.png)
 
-*The signed-off lane `menard_lane` (run record `runs/lane_routing.rst`, run 7):
-the previous-frame SRAM at the north edge, the two context tables in the south
-corners, the coder between them above the south pins.*
+*The routed top `menard_top` (run T16 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
+the four lanes in a row along the north edge, each with its previous-frame SRAM
+at the top and its two context tables at the bottom, and the strip along the
+south edge with the two buffer banks at the centre and the bus logic at the west
+end.*
 
 ## Targets and results
 
