@@ -229,3 +229,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations after round 11, 57 antenna nets then repaired
      - 19,171 cells after synthesis
      - top_routing.rst
+   * - T16
+     - top
+     - GDS and whole sign-off, detailed route of T15c's global route at 9 threads, no repair after routing
+     - -1.597 (sign-off)
+     - -126.6 (sign-off)
+     - -0.147 (sign-off)
+     - 0
+     - 0 router violations, 57 antenna nets, LVS clean, drc DRC_RESULT
+     - 5.657 mm2 die
+     - top_routing.rst

@@ -293,23 +293,49 @@ the lanes' and banks' layouts:
 Where the top stands
 --------------------
 
-The committed flow reaches a global route with no overflow and -0.201 ns of
-setup (run T14). Its detailed route runs ten rounds and, judging by the counts above,
-would end with about a thousand violations, which the finishing stage passes
-on to GDS for sign-off's checks to judge. That end was not reached in this
-run: the top has no routed database, GDS, whole sign-off on a final database
-or flat timing yet. The next steps are, in order: relieve Metal2 in the global
-route while keeping setup (the repair before the full reroute must see the
-routes that the reroute produces), detailed routing to zero violations, then
-the finishing stage, GDS and the whole sign-off.
+Run T16 is the first top through every stage to GDS. The whole sign-off
+(``signoff run signoff/menard_top.toml -j 12``) on it gave::
 
-The whole sign-off of the top on the frozen RTL, without a final database::
+   SIGNOFF_VERDICT
 
-   SIGNOFF OPEN menard_top (not signed off): 7 passed; open: gatesim, equiv,
-   rtl, structure, crossings, placement, macros, grid, routing, antenna,
-   power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-   constrained, exceptions, levels, record
+==============================  ==========  ===================================
+Check                           Result      Figure
+==============================  ==========  ===================================
+lock, design, size, bench,      pass
+coverage, mutants, goals
+gatesim, placement, macros,     pass        LVS clean with the lane and banks
+grid, routing, power, ir, lvs,              as black boxes, static IR within
+parasitics, corners, sdc,                   its share
+constrained, exceptions
+structure, crossings            pass        after the bridge's crossings, the
+                                            lanes' reset pins and htrans[0]
+                                            were listed (``--only`` rerun)
+antenna                         open        57 nets, ratios up to 423
+electrical                      open        59 slew, 34 capacitance, 1 fanout
+slack                           open        setup -1.597 ns, hold -0.147 ns,
+                                            recovery -0.209 ns
+clocks                          open        port skew 0.676 ns, clock slew
+                                            305 ps at typical
+equiv, rtl                      open        4 rewired lane 0 scan inputs
+drc                             DRC_ROW
+==============================  ==========  ===================================
 
-lock, design, size, bench (15 runs), coverage, mutants and goals pass. Every
-open item is a pending row, and every one of them fails for want of the final
-database, netlist or GDS.
+Flat timing across both levels (``make so-flat``, both netlists with the
+parasitics that sign-off extracted) gives the same worst setup path as the
+top's own sign-off:
+
+======  ======  ==========  ==========  ========  ========
+Mode    Corner  Setup WNS   Setup TNS   Hold WNS  Hold TNS
+======  ======  ==========  ==========  ========  ========
+func    slow    -1.597      -129.067    -0.141    -0.860
+func    fast    +3.044      0           -0.039    -0.141
+shift   slow    +26.043     0           -0.146    -0.904
+shift   fast    +28.314     0           -0.042    -0.156
+======  ======  ==========  ==========  ========  ========
+
+The scan shift simulation passes through all five top chains (13,122 flops)
+and the lane's four, and TopMetal2 keeps its TM2.bR spacing on the final
+GDS. The open timing and electrical items come from the missing repair
+after routing, and the next step is an ECO stage on the routed database
+that adds the bank delay cells and hold buffers and routes their nets
+without the global router.

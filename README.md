@@ -36,7 +36,10 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: not yet routed to GDS | `runs/signoff.csv`, `signoff/pending` |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, LVS clean, 57 antenna nets | `runs/top_routing.rst` run T16 |
+| Top sign-off, setup and hold | 0 or better | setup -1.597 ns, hold -0.147 ns (no repair after routing) | `runs/top_routing.rst` run T16 |
+| Flat timing across both levels | 0 or better | setup -1.597 ns, hold -0.146 ns (shift, slow) | `make so-flat`, run T16 |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics; the lane's sign-off figures use
@@ -60,10 +63,14 @@ The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
 gives SIGNOFF PASS on its final database, with its figures in
 `runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
 
-Open: the top's detailed routing, GDS and whole sign-off (`runs/top_routing.rst`),
-flat timing across the levels and the project's own sign-off scripts on the
-final layouts (`doc/signoff_scripts.rst`), and the ECO. `signoff/pending` lists
-every sign-off item that is known to miss. The top is not signed off.
+The top `menard_top` reaches GDS (run T16): detailed routing ends with 0
+violations, LVS is clean, and placement, grid, routing, power, IR drop, gate-level
+simulation and the constraint checks pass. It is not signed off. The routed top
+has no timing repair yet (setup -1.597 ns, hold -0.147 ns at the slow corner),
+57 nets break the antenna rule, and slew, capacitance, port skew and clock slew
+miss their limits. Flat timing across both levels gives the same figures. Every
+open item is listed with its figure in `signoff/pending`, and the record is
+`runs/top_routing.rst`. The ECO has not been started.
 
 ## Using the repository
 
