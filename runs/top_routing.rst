@@ -277,13 +277,15 @@ y = 231 um), for example::
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(750.72, 313.74)
    end=(751.2, 313.32), layer Metal2 on net lane_cfg_addr\[0\]
 
-None of the changed nets held a wire after the incremental route, and the
-global route warned GRT-0304 for hundreds of nets while it restored them from
-the guides that the detailed router had saved, so the diagonal segments most
-likely come from that restore. This was not traced further. The finishing stage now
-fills, checks and writes the routed top as it is, and the hold misses are
-left for sign-off and a later ECO round that routes its new nets without the
-global router.
+None of the changed nets held a wire after the incremental route. A fifth
+trial left the global router out altogether, with the new nets unrouted, and
+the detailed router stopped with the same errors on the same nets. A
+detailed route of the same database without extraction in the session
+(run T17) read these wires without complaint, so it is the extraction in the
+same session that rewrites the router's patches at pins off the track grid
+into diagonal segments. The finishing stage of run T16 therefore filled,
+checked and wrote the routed top as it was, and its hold misses went to
+sign-off.
 
 The finished top (run T16, ``make top-final top-png``) streamed to GDS with
 the lanes' and banks' layouts:

@@ -12,10 +12,9 @@ set block [ord::get_db_block]
 # The routed top is not repaired here. Run T16 read setup +0.774 ns and hold
 # -0.516 ns at the buffer bank's inputs from extracted parasitics. Delay cells
 # at those pins and repair_timing -hold closed hold to +0.081 ns in a trial,
-# but the incremental global route of the 719 changed nets, with or without a
-# full route first, left diagonal guide segments at pins off the track grid
-# (lane edges, ports, bank pins), and the detailed router stopped on them
-# (DRT-1010). The hold misses go on to sign-off.
+# but with the extraction in the same session the detailed router stopped on
+# diagonal wires at pins off the track grid (DRT-1010). The hold misses go
+# on to sign-off.
 
 # Antennas
 # The diodes are not added here, since the reroute of the long nets that
