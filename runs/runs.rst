@@ -236,6 +236,16 @@ The record named in the last column has the report lines, cause and fix.
      - -126.6 (sign-off)
      - -0.147 (sign-off)
      - 0
-     - 0 router violations, 57 antenna nets, LVS clean, drc DRC_RESULT
+     - 0 router violations, 57 antenna nets, LVS clean, drc stopped unfinished after 60 min for run T18
+     - 5.657 mm2 die
+     - top_routing.rst
+   * - T18
+     - top
+     - GDS and whole sign-off, T16's routed top repaired on its extracted parasitics and rerouted incrementally
+     - SETUP18
+     - TNS18
+     - HOLD18
+     - 0
+     - 0 router violations, 71 antenna nets, DRC18
      - 5.657 mm2 die
      - top_routing.rst

@@ -287,18 +287,49 @@ into diagonal segments. The finishing stage of run T16 therefore filled,
 checked and wrote the routed top as it was, and its hold misses went to
 sign-off.
 
-The finished top (run T16, ``make top-final top-png``) streamed to GDS with
-the lanes' and banks' layouts:
+Repair on extracted parasitics (run T18)
+-----------------------------------------
+
+The finishing stage now takes the parasitics from a session of its own
+(``flow/top/extract.tcl`` writes ``5_route.spef``), reads them with
+``read_spef`` per corner, and then puts delay cells before the bank inputs
+that miss hold, repairs hold, slew, capacitance and setup, legalizes only
+the new and resized cells, and reroutes the changed nets incrementally.
+The first run of it stopped after the router's fourth round::
+
+   Error: u_merger/u_crc/net6225 1 pin not visited #guides = 23
+   [ERROR DRT-0206] checkConnectivity error.
+
+The setup repair had swapped pins on 37 cells, which changes neither their
+master nor their place, so their nets kept the old wires. With
+``-skip_pin_swap`` the stage ran through:
+
+=====================================  ==============================
+Step of the finishing stage (T18)      Result
+=====================================  ==============================
+delay cells at bank inputs             4
+hold repair                            108 buffers, -0.121 to +0.080 ns
+slew and capacitance repair            185 buffers, 258 nets
+setup repair                           108 cells resized, -0.942 to
+                                       +0.052 ns
+nets rerouted                          851
+detailed route                         4,155 to 0 violations
+antenna nets after the reroute         71
+stage report (SPEF per corner)         setup +0.064 ns, hold -0.200 ns
+                                       at three bank 1 data pins
+=====================================  ==============================
+
+The finished top streamed to GDS with the lanes' and banks' layouts
+(``make top-final top-png``):
 
 .. image:: top_routed.png
 
-Where the top stands
---------------------
+Sign-off of run T16
+-------------------
 
-Run T16 is the first top through every stage to GDS. The whole sign-off
-(``signoff run signoff/menard_top.toml -j 12``) on it gave::
-
-   SIGNOFF_VERDICT
+Run T16 was the first top through every stage to GDS. The whole sign-off
+(``signoff run signoff/menard_top.toml -j 12``) on it, stopped after its
+drc check had run 60 minutes so that run T18 could be judged, gave:
 
 ==============================  ==========  ===================================
 Check                           Result      Figure
@@ -319,12 +350,12 @@ slack                           open        setup -1.597 ns, hold -0.147 ns,
 clocks                          open        port skew 0.676 ns, clock slew
                                             305 ps at typical
 equiv, rtl                      open        4 rewired lane 0 scan inputs
-drc                             DRC_ROW
+drc                             not ended   stopped after 60 minutes
 ==============================  ==========  ===================================
 
-Flat timing across both levels (``make so-flat``, both netlists with the
-parasitics that sign-off extracted) gives the same worst setup path as the
-top's own sign-off:
+Flat timing across both levels on run T16 (``make so-flat``, both netlists
+with the parasitics that sign-off extracted) gave the same worst setup path
+as the top's own sign-off:
 
 ======  ======  ==========  ==========  ========  ========
 Mode    Corner  Setup WNS   Setup TNS   Hold WNS  Hold TNS
@@ -335,9 +366,8 @@ shift   slow    +26.043     0           -0.146    -0.904
 shift   fast    +28.314     0           -0.042    -0.156
 ======  ======  ==========  ==========  ========  ========
 
-The scan shift simulation passes through all five top chains (13,122 flops)
-and the lane's four, and TopMetal2 keeps its TM2.bR spacing on the final
-GDS. The open timing and electrical items come from the missing repair
-after routing, and the next step is an ECO stage on the routed database
-that adds the bank delay cells and hold buffers and routes their nets
-without the global router.
+On run T16 the scan shift simulation passed through all five top chains
+(13,122 flops) and the lane's four, and TopMetal2 kept its TM2.bR spacing on
+the final GDS. The open timing and electrical items came from the missing
+repair after routing, which run T18 adds.
+
