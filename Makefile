@@ -70,8 +70,10 @@ ci-function:
 	$(SIGNOFF) run signoff/menard_lane.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-lane
 	$(SIGNOFF) run signoff/menard_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-top
 
-ci-top-early: $(BUILD)/menard_top/1_synth.v
-	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/1_synth.v --out $(BUILD)/signoff/menard_top.early
+# The top's scan outputs are tied low until placement stitches the chains, so
+# the early run reads the placed top, where the scan port exceptions match.
+ci-top-early: $(BUILD)/menard_top/3_place.odb
+	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/3_place.odb --out $(BUILD)/signoff/menard_top.early
 
 # Every level to GDS, then the whole sign-off and the project's own scripts
 signoff:
