@@ -131,18 +131,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/5_route
 	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl > $(TOP_DIR)/reports/5_route.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/reports/5_route.log; exit 1; }
 
-# Parasitics of the routed top, in a session of their own
-$(TOP_STAMPS)/5_3_extract: $(TOP_DIR)/5_route.odb flow/top/extract.tcl flow/top/libs.tcl FORCE
-	+@$(TOP_STAMP)
-
-$(TOP_DIR)/5_route.spef: $(TOP_STAMPS)/5_3_extract
-	@echo "top: extraction of the routed top"
-	$(TOP_TIME) $(TOP_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/reports/5_3_extract.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/reports/5_3_extract.log; exit 1; }
-
 # Repair, fill, final checks, database, DEF and netlist
 # The repairs reroute their nets, so this stage gets the router's threads.
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final
