@@ -241,11 +241,11 @@ The record named in the last column has the report lines, cause and fix.
      - top_routing.rst
    * - T18
      - top
-     - GDS and whole sign-off, T16's routed top repaired on its extracted parasitics and rerouted incrementally
-     - SETUP18
-     - TNS18
-     - HOLD18
+     - GDS, T16's routed top repaired on its extracted parasitics and rerouted incrementally; sign-off stopped at the parasitics check
+     - not kept
+     - not kept
+     - not kept
      - 0
-     - 0 router violations, 71 antenna nets, DRC18
+     - 0 router violations, but 297 new nets left without wires
      - 5.657 mm2 die
      - top_routing.rst

@@ -287,15 +287,15 @@ into diagonal segments. The finishing stage of run T16 therefore filled,
 checked and wrote the routed top as it was, and its hold misses went to
 sign-off.
 
-Repair on extracted parasitics (run T18)
------------------------------------------
+Repair on extracted parasitics (runs T18 and T19)
+--------------------------------------------------
 
-The finishing stage now takes the parasitics from a session of its own
-(``flow/top/extract.tcl`` writes ``5_route.spef``), reads them with
-``read_spef`` per corner, and then puts delay cells before the bank inputs
-that miss hold, repairs hold, slew, capacitance and setup, legalizes only
-the new and resized cells, and reroutes the changed nets incrementally.
-The first run of it stopped after the router's fourth round::
+Run T18 was a finishing stage that took the parasitics from a session of its
+own (an extraction script wrote ``5_route.spef``), read them with
+``read_spef`` per corner, and then put delay cells before the bank inputs
+that missed hold, repaired hold, slew, capacitance and setup, legalized only
+the new and resized cells, and rerouted the changed nets incrementally.
+Its first run stopped after the router's fourth round::
 
    Error: u_merger/u_crc/net6225 1 pin not visited #guides = 23
    [ERROR DRT-0206] checkConnectivity error.
@@ -319,13 +319,35 @@ stage report (SPEF per corner)         setup +0.064 ns, hold -0.200 ns
                                        at three bank 1 data pins
 =====================================  ==============================
 
-The finished top streamed to GDS with the lanes' and banks' layouts
-(``make top-final top-png``):
+The router's 0 violations hid an open: sign-off's parasitics check found
+297 of 28,294 loaded nets without parasitics, at every corner::
+
+   fail slow_1p08V_125C: 297 of 28294 loaded nets have no or partial
+   parasitics (unrouted or open?): u_buffer/g_bank\[1\].u_sram/bank_hold_net_08715, ...
+
+In the database, 85 of the 111 nets named after the new delay and hold cells
+had no wire at all. The incremental global route had been started after the
+repairs, when the new nets already existed, and most likely gave guides only
+to the nets that it restored from the routed database, so the detailed
+router never saw the others.
+The sign-off of run T18 was stopped there. Its other figures (setup
+-0.475 ns, hold -0.175 ns at four bank 1 data pins, fanout of
+``clkbuf_0_hclk`` 16 against 8, 71 antenna nets) count the unrouted nets
+as ideal and are not kept, and the committed finishing stage stays the one
+of run T16, without a repair.
+
+Run T19 started the incremental global route before the repairs, so that
+the new nets are routed too (hold repair again 108 buffers). Its detailed
+route fell from 1,335 violations to 203 in eleven rounds of about six
+minutes, slower than T18's, and had not finished when this record was
+written. The picture below is run T16's finished top (``make top-final
+top-png``):
+
 
 .. image:: top_routed.png
 
-Sign-off of run T16
--------------------
+Where the top stands: sign-off of run T16
+-----------------------------------------
 
 Run T16 was the first top through every stage to GDS. The whole sign-off
 (``signoff run signoff/menard_top.toml -j 12``) on it, stopped after its
@@ -369,5 +391,5 @@ shift   fast    +28.314     0           -0.042    -0.156
 On run T16 the scan shift simulation passed through all five top chains
 (13,122 flops) and the lane's four, and TopMetal2 kept its TM2.bR spacing on
 the final GDS. The open timing and electrical items came from the missing
-repair after routing, which run T18 adds.
+repair after routing, which runs T18 and T19 set out to add.
 

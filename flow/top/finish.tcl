@@ -9,12 +9,13 @@ set_top_dont_use
 set block [ord::get_db_block]
 
 # Timing repair
-# The routed top is not repaired here. Run T16 read setup +0.774 ns and hold
-# -0.516 ns at the buffer bank's inputs from extracted parasitics. Delay cells
-# at those pins and repair_timing -hold closed hold to +0.081 ns in a trial,
-# but with the extraction in the same session the detailed router stopped on
-# diagonal wires at pins off the track grid (DRT-1010). The hold misses go
-# on to sign-off.
+# The routed top is not repaired here. Two trials repaired it on extracted
+# parasitics (delay cells at the bank inputs, hold, slew and setup repair)
+# and rerouted the changed nets. With the extraction in the same session the
+# detailed router stopped on diagonal wires at pins off the track grid
+# (DRT-1010). With it in a session of its own, the incremental global route,
+# started after the repairs, left 297 new nets without guides, and they
+# stayed unrouted. The misses go on to sign-off.
 
 # Antennas
 # The diodes are not added here, since the reroute of the long nets that
