@@ -72,6 +72,14 @@ miss their limits. Flat timing across both levels gives the same figures. Every
 open item is listed with its figure in `signoff/pending`, and the record is
 `runs/top_routing.rst`. The ECO has not been started.
 
+Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
+`scan_in` pins from the top's last scan flops, where the synthesized netlist
+feeds them from the `scan_in` ports, and the sign-off configuration can list
+rewired ports but not a hardened block's pins, so `equiv` and `rtl` report 4
+differing lane inputs. The scan shift simulation through every chain of the final
+netlists (`make so-scan`) and the gate-level bench runs on the final top stand
+in for them.
+
 ## Using the repository
 
 You need the tools installed on the build machine: OpenROAD with
