@@ -338,9 +338,13 @@ of run T16, without a repair.
 
 Run T19 started the incremental global route before the repairs, so that
 the new nets are routed too (hold repair again 108 buffers). Its detailed
-route fell from 1,335 violations to 203 in eleven rounds of about six
-minutes, slower than T18's, and had not finished when this record was
-written. The picture below is run T16's finished top (``make top-final
+route did not converge in 18 rounds of about six minutes each and was stopped::
+
+   6,638, 1,513, 1,335, 637, 574, 520, 492, 430, 391, 325, 203, 171, 153, 132,
+   116, 114, 97, 245
+
+T18 went from 4,155 to 0 in seven rounds, but it routed only the nets that had
+wires before. Where T19's last markers lay was not read. The picture below is run T16's finished top (``make top-final
 top-png``):
 
 
