@@ -50,21 +50,67 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # Collect the core_clk tree nets
+# Only nets reached from the clock port through buffers count: a net behind a
+# clock gate carries a gated clock, and nothing else may be hung on it.
 proc slow_arrival {pin} {
   return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
 }
-sta::worst_slack_cmd max
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  set pin [sta::find_pin "[$inst getName]/X"]
-  if {![sta::is_clock $pin]} continue
-  if {![dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]} continue
-  lassign [$inst getLocation] x y
-  lappend tree_nets [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [slow_arrival $pin]]
+proc collect_tree_nets {} {
+  global block dbu tree_nets
+  sta::worst_slack_cmd max
+  set tree_nets {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      # The buffers added here feed one pin each, and a buffer hung on its
+      # own branch would close a loop
+      if {[regexp {^(early_clock_|port_clock_)} [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      lappend queue $output
+      lassign [$inst getLocation] x y
+      lappend tree_nets [list $output [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [slow_arrival [sta::find_pin "[$inst getName]/X"]]]
+    }
+  }
 }
+
+proc mean_arrival {flops} {
+  set sum 0
+  foreach inst $flops { set sum [expr {$sum + [slow_arrival [sta::find_pin "[$inst getName]/CLK"]]}] }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# Drop clock buffers left driving nothing, back up the tree
+proc drop_idle_clock_buffers {} {
+  global block
+  set dropped 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} continue
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr dropped
+      set again 1
+    }
+  }
+  return $dropped
+}
+collect_tree_nets
 puts "cts: [llength $tree_nets] core_clk tree nets"
 
 # Find the tree net nearest a target arrival that has a free load
@@ -118,6 +164,7 @@ set bank_lead 0.5e-9
 set lane_lead [lane_insertion_delay slow latest]
 set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set early {}
+set lanes_fed {}
 set index 0
 foreach term $early_pins {
   set inst [$term getInst]
@@ -152,6 +199,8 @@ foreach term $early_pins {
     set goal [expr {$neighbours - $lane_lead}]
     lassign [pick_net $pin_x $pin_y 1e6 [expr {$goal - 0.15e-9}] 1] net arrival net_x net_y
     set steps [expr {int(floor((abs($net_x - $pin_x) + abs($buffer_y - $net_y)) / $repeater_spacing))}]
+    set feed $net
+    set first {}
     for {set step 1} {$step <= $steps} {incr step} {
       set along [expr {$step * $repeater_spacing}]
       set run [expr {abs($pin_x - $net_x)}]
@@ -163,9 +212,12 @@ foreach term $early_pins {
         set y [expr {$net_y + ($buffer_y > $net_y ? $along - $run : $run - $along)}]
       }
       set repeater [add_clock_buffer sg13g2_buf_16 early_clock_repeater_${index}_$step $x $y $net]
+      if {$first eq {}} { set first $repeater }
       set net [[$repeater findITerm X] getNet]
     }
     set buffer [add_clock_buffer sg13g2_buf_8 early_clock_buffer_$index $pin_x $buffer_y $net]
+    if {$first eq {}} { set first $buffer }
+    dict set lanes_fed $name [list $first $arrival $goal $net_x $net_y]
     puts [format "cts: %s fed through %d repeaters, goal %.3f ns against %d flops" $name $steps \
       [expr {$goal * 1e9}] [llength $nearby]]
   }
@@ -174,6 +226,17 @@ foreach term $early_pins {
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+# A lane's feed is chosen again in the same way, near the first, once its
+# repeaters' delay is measured.
+dict for {name entry} $lanes_fed {
+  lassign $entry first arrival goal net_x net_y
+  set delay [expr {[slow_arrival [sta::find_pin $name]] - [slow_arrival [sta::find_pin "[$first getName]/A"]]}]
+  lassign [pick_net $net_x $net_y 400 [expr {$goal - $delay}]] net arrival
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $net
+  puts [format "cts: %s on %s at %.3f ns, repeaters %.3f ns, goal %.3f ns" $name [$net getName] \
+    [expr {$arrival * 1e9}] [expr {$delay * 1e9}] [expr {$goal * 1e9}]]
+}
 dict for {name entry} $early {
   lassign $entry buffer net arrival goal pin_x pin_y flops
   set delay [expr {[slow_arrival [sta::find_pin $name]] - $arrival}]
@@ -187,6 +250,211 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals 4_cts_tree
+
+# Give the port registers a tree of their own at the mean arrival
+# Sign-off holds the registers on port paths to within 0.5 ns of the mean
+# clock arrival, from which the port budgets count. All 171 lie in the drain
+# between the banks, where the tree came late: in the routed top of run T16
+# they reached 0.68 ns after the mean, and with the fitted wire capacitance
+# 0.4 to 0.9 ns after it. They are taken off the tree and given a small one of
+# their own (four columns, eight registers a leaf), whose root is hung on the
+# tree so that they arrive at the mean of all top flops.
+proc port_registers {} {
+  global block
+  set found {}
+  # Forward from out_ready through logic to the registers it loads
+  set queue [list [[$block findBTerm out_ready] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        dict set found $inst 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+  }
+  # Back from the data outputs through logic to the registers that drive them
+  set queue {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^out_data\[|^out_valid$} [$term getName]] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        dict set found $inst 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+proc centroid {insts} {
+  global dbu
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {$x / [llength $insts] / double($dbu)}] [expr {$y / [llength $insts] / double($dbu)}]]
+}
+set ports {}
+foreach inst [port_registers] {
+  lassign [$inst getLocation] x y
+  lappend ports [list $x $y $inst]
+}
+set ports [lsort -integer -index 0 $ports]
+set port_count [llength $ports]
+lassign [centroid [lmap entry $ports {lindex $entry 2}]] root_x root_y
+set root [add_clock_buffer sg13g2_buf_16 port_clock_root $root_x $root_y [[$block findBTerm core_clk] getNet]]
+set root_net [[$root findITerm X] getNet]
+set columns 4
+set leaf_index 0
+for {set column 0} {$column < $columns} {incr column} {
+  set part [lrange $ports [expr {$column * $port_count / $columns}] [expr {($column + 1) * $port_count / $columns - 1}]]
+  set part [lsort -integer -index 1 $part]
+  lassign [centroid [lmap entry $part {lindex $entry 2}]] x y
+  set column_buffer [add_clock_buffer sg13g2_buf_16 port_clock_column_$column $x $y $root_net]
+  set column_net [[$column_buffer findITerm X] getNet]
+  for {set first 0} {$first < [llength $part]} {incr first 8} {
+    set insts [lmap entry [lrange $part $first [expr {$first + 7}]] {lindex $entry 2}]
+    lassign [centroid $insts] x y
+    set leaf [add_clock_buffer sg13g2_buf_8 port_clock_leaf_$leaf_index $x $y $column_net]
+    foreach inst $insts {
+      set term [$inst findITerm CLK]
+      $term disconnect
+      $term connect [[$leaf findITerm X] getNet]
+    }
+    incr leaf_index
+  }
+}
+puts "cts: $port_count port registers on their own tree: 1 root, $columns columns, $leaf_index leaves"
+puts "cts: [drop_idle_clock_buffers] idle clock buffers dropped"
+detailed_placement
+estimate_parasitics -placement
+collect_tree_nets
+# The root hangs at the mean less the small tree's own delay, measured once
+# from a temporary feed and once more on its place
+set port_insts [lmap entry $ports {lindex $entry 2}]
+set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set flop_mean 0
+set others 0
+dict for {pin corners} $registers {
+  if {[sta::sta_to_db_inst [$pin instance]] in $port_insts} continue
+  set flop_mean [expr {$flop_mean + [dict get $corners slow]}]
+  incr others
+}
+set flop_mean [expr {$flop_mean / $others}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set tree_delay [expr {[mean_arrival $port_insts] - [slow_arrival [sta::find_pin "[$root getName]/A"]]}]
+  lassign [pick_net $root_x $root_y 600 [expr {$flop_mean - $tree_delay}]] net arrival
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $net
+  estimate_parasitics -placement
+  puts [format "cts: port tree on %s at %.3f ns, its own delay %.3f ns, mean of the other flops %.3f ns" \
+    [$net getName] [expr {$arrival * 1e9}] [expr {$tree_delay * 1e9}] [expr {$flop_mean * 1e9}]]
+}
+puts "cts: [drop_idle_clock_buffers] idle clock buffers dropped"
+sta::worst_slack_cmd max
+set worst 0
+foreach inst $port_insts {
+  set worst [expr {max($worst, abs([slow_arrival [sta::find_pin "[$inst getName]/CLK"]] - $flop_mean))}]
+}
+puts [format "cts: port registers within %.3f ns of the mean %.3f ns" [expr {$worst * 1e9}] [expr {$flop_mean * 1e9}]]
+
+# Split clock nets over the fanout limit
+# Liberty's limit of 8 holds on clock nets, and the tree builder gave the hclk
+# root 16 loads (run T16). Such a net's loads are split by place into groups
+# of eight, each behind a buffer of its own.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] || [$term isClocked]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $x $y $term]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set group_count [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $group_count - 1) / $group_count}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $part { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
+    set name "[$inst getName]_split_$group"
+    set buffer [add_clock_buffer sg13g2_buf_8 $name [expr {$x / [llength $part] / double($dbu)}] \
+      [expr {$y / [llength $part] / double($dbu)}] $net]
+    foreach load $part {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect [[$buffer findITerm X] getNet]
+    }
+  }
+  puts "cts: [$net getName] had [llength $loads] loads, now $group_count buffers"
+}
+detailed_placement
+
+# Size the clock buffers for the edge at their sinks
+# Sign-off allows 150 ps of slew at each clock pin at the typical corner, and
+# the routed top of run T16 had up to 305 ps behind its leaf buffers (buf_4
+# with eight flops). The slow corner's edges are about 1.4 times the typical
+# ones there, so a buffer whose sinks see more than 0.18 ns at the slow corner
+# is taken a size up, until none is or the largest is reached.
+set clock_slew_limit 0.18e-9
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch $sizes $master]
+    if {$size < 0 || $size == [llength $sizes] - 1} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0
+    foreach term [$net getITerms] {
+      if {$term eq [$inst findITerm X]} continue
+      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst * 1e-9 > $clock_slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "cts: pass $pass took $resized clock buffers a size up"
+  if {!$resized} break
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals 4_cts_balanced
 
 # Keep repairs off the pixel nets
 # Rows exist only in the strip, 530 um south of these pins, and hold repair

@@ -21,12 +21,34 @@ proc set_top_dont_use {} {
 }
 
 # Wire parasitics
-# The platform leaves the top metals out, and TopMetal1 carries signals here.
+# The platform's layer capacitances come from other designs, and on the routed
+# top of run T16 they fell short of the extraction: a least-squares fit of each
+# net's extracted capacitance to its routed length per layer (13,639 signal
+# nets of 20 um or more, median misfit 11%) gave 0.152, 0.206, 0.167 and
+# 0.207 fF/um on Metal2 to Metal5, where the platform has 0.169, 0.183, 0.166
+# and 0.086. Metal5 runs between the grid's straps here. The clock nets fitted
+# 0.148, 0.205, 0.189 and 0.169 fF/um. The global route had thus read setup
+# -0.01 ns where the extraction read -0.97 ns, and a net the global route
+# gave 88 fF carried 207 fF. Each layer takes the larger of the two fits, and
+# the per-micron figures for placement are the fits' length-weighted means
+# (0.194 fF/um for signals, 0.190 for clocks). Sign-off times the slow corner
+# with 1.12 times the extracted capacitance and the fast corner with 0.88
+# times, and so does the estimate here. TopMetal1 carries too few nets to fit
+# and keeps its rule-deck figure; resistance stays the platform's.
 proc set_wire_parasitics {} {
   global platform
   source $platform/setRC.tcl
-  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
-  set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.0E-05
+  set capacitance {Metal2 1.52E-04 Metal3 2.06E-04 Metal4 1.89E-04 Metal5 2.07E-04 TopMetal1 1.11E-04 TopMetal2 9.0E-05}
+  set resistance {Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04 TopMetal1 1.28E-05 TopMetal2 7.25E-06}
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10 -corner $corner
+    dict for {layer cap} $capacitance {
+      set_layer_rc -layer $layer -resistance [dict get $resistance $layer] \
+        -capacitance [expr {$cap * $scale}] -corner $corner
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.94E-04 * $scale}] -corner $corner
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.90E-04 * $scale}] -corner $corner
+  }
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 
@@ -84,9 +106,23 @@ proc report_clock_arrivals {stage} {
       [expr {[dict get $means $corner] * 1e9}] [llength $times]]
     puts $line
     puts $report $line
+    # Profile along the strip, every 400 um
+    set bins {}
+    dict for {pin corners} $registers {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      dict lappend bins [expr {int($x / [ord::microns_to_dbu 400])}] [dict get $corners $corner]
+    }
+    foreach bin [lsort -integer [dict keys $bins]] {
+      set times [dict get $bins $bin]
+      puts $report [format "  %s x %4d to %4d um: %4d flops, %.3f to %.3f ns, mean %.3f ns" $corner \
+        [expr {$bin * 400}] [expr {$bin * 400 + 400}] [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
+        [expr {[tcl::mathfunc::max {*}$times] * 1e9}] [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]]
+    }
     foreach pin [concat [get_pins u_lane*/core_clk] [get_pins u_buffer/*/u_sram/?_CLK]] {
       set name [get_full_name $pin]
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals core_clk]} continue
+      set arrival [dict get $arrivals core_clk $corner]
       if {[string match u_lane* $name]} {
         set line [format "%s: %s %s %.3f ns, lane flops %.3f ns" $stage $corner $name [expr {$arrival * 1e9}] \
           [expr {($arrival + [lane_insertion_delay $corner]) * 1e9}]]

@@ -4,12 +4,7 @@ source flow/top/libs.tcl
 read_db $build/2_floorplan.odb
 read_sdc $::env(TOP_SDC)
 
-# Wire parasitics
-# The platform leaves the top metals out, and TopMetal1 carries signals here.
-source $platform/setRC.tcl
-set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
-set_layer_rc -layer TopMetal2 -resistance 7.25E-06 -capacitance 9.0E-05
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_wire_parasitics
 
 # Hold the bus side at the west end and the drain between the banks
 # Left to itself the placer drew the bus slave, bridge and register file

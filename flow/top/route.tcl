@@ -77,9 +77,13 @@ if {$overflow} {
 # Repair on global-route parasitics, then route again
 # The incremental route after repair ended congested above the west bank
 # (GRT-0116), where a full route of the same cells comes out clean.
+# The estimate now uses the layer capacitances fitted to run T16's extraction
+# (flow/top/libs.tcl). The margins cover the detailed router's detours: in
+# run T16 the routed top's worst slew and load were 37% and 34% over the
+# limits where the global route's estimate had shown none.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion
