@@ -151,6 +151,96 @@ proc add_clock_buffer {master name x y input} {
   return $buffer
 }
 
+# Split clock nets over the fanout limit
+# Liberty's limit of 8 holds on clock nets, and the tree builder gave the hclk
+# root 16 loads (run T16). Such a net's loads are split by place into groups
+# of eight, each behind a buffer of its own.
+set clock_splits 0
+proc split_clock_loads {inst count} {
+  global dbu
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $x $y $term]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {([llength $loads] + $count - 1) / $count}]
+  for {set group 0} {$group < $count} {incr group} {
+    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $part]} continue
+    set x 0
+    set y 0
+    foreach load $part { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
+    set name "clock_split_[incr ::clock_splits]"
+    set buffer [add_clock_buffer sg13g2_buf_8 $name [expr {$x / [llength $part] / double($dbu)}] \
+      [expr {$y / [llength $part] / double($dbu)}] $net]
+    foreach load $part {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect [[$buffer findITerm X] getNet]
+    }
+  }
+  return [llength $loads]
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads <= 8} continue
+  set count [expr {($loads + 7) / 8}]
+  split_clock_loads $inst $count
+  puts "cts: [$net getName] had $loads loads, now $count buffers"
+}
+detailed_placement
+
+# Size the clock buffers for the edge at their sinks
+# Sign-off allows 150 ps of slew at each clock pin at the typical corner, and
+# the routed top of run T16 had up to 305 ps behind its leaf buffers (buf_4
+# with eight flops). The slow corner's edges are about 1.4 times the typical
+# ones there, so a buffer whose sinks see more than 0.18 ns at the slow corner
+# is taken a size up, until none is or the largest is reached. This comes
+# before the lanes, banks and port registers are hung on the tree, since it
+# moves arrivals, and once more after them. Splitting the loads of the
+# largest buffers as well, in a trial of run T20, added levels and spread the
+# top flops from 3.5 to 5.4 ns.
+proc size_clock_buffers {} {
+  global block
+  set limit 0.18e-9
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set worst 0
+      foreach term [$net getITerms] {
+        if {$term eq [$inst findITerm X]} continue
+        set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst * 1e-9 > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr resized
+      }
+    }
+    puts "cts: pass $pass took $resized clock buffers a size up"
+    if {!$resized} break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+size_clock_buffers
+report_clock_arrivals 4_cts_sized
+collect_tree_nets
+
 # Hang the lane and bank clock pins on the tree
 # Each pin gets its own buffer beside it. A bank's buffer is fed from the tree
 # net within 400 um whose arrival leads the flops within 300 um of the bank pin
@@ -383,75 +473,7 @@ foreach inst $port_insts {
 }
 puts [format "cts: port registers within %.3f ns of the mean %.3f ns" [expr {$worst * 1e9}] [expr {$flop_mean * 1e9}]]
 
-# Split clock nets over the fanout limit
-# Liberty's limit of 8 holds on clock nets, and the tree builder gave the hclk
-# root 16 loads (run T16). Such a net's loads are split by place into groups
-# of eight, each behind a buffer of its own.
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] || [$term isClocked]} {
-      lassign [[$term getInst] getLocation] x y
-      lappend loads [list $x $y $term]
-    }
-  }
-  if {[llength $loads] <= 8} continue
-  set loads [lsort -integer -index 0 $loads]
-  set group_count [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $group_count - 1) / $group_count}]
-  for {set group 0} {$group < $group_count} {incr group} {
-    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    foreach load $part { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
-    set name "[$inst getName]_split_$group"
-    set buffer [add_clock_buffer sg13g2_buf_8 $name [expr {$x / [llength $part] / double($dbu)}] \
-      [expr {$y / [llength $part] / double($dbu)}] $net]
-    foreach load $part {
-      set term [lindex $load 2]
-      $term disconnect
-      $term connect [[$buffer findITerm X] getNet]
-    }
-  }
-  puts "cts: [$net getName] had [llength $loads] loads, now $group_count buffers"
-}
-detailed_placement
-
-# Size the clock buffers for the edge at their sinks
-# Sign-off allows 150 ps of slew at each clock pin at the typical corner, and
-# the routed top of run T16 had up to 305 ps behind its leaf buffers (buf_4
-# with eight flops). The slow corner's edges are about 1.4 times the typical
-# ones there, so a buffer whose sinks see more than 0.18 ns at the slow corner
-# is taken a size up, until none is or the largest is reached.
-set clock_slew_limit 0.18e-9
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set size [lsearch $sizes $master]
-    if {$size < 0 || $size == [llength $sizes] - 1} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set worst 0
-    foreach term [$net getITerms] {
-      if {$term eq [$inst findITerm X]} continue
-      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-      if {$pin eq ""} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst * 1e-9 > $clock_slew_limit} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-      incr resized
-    }
-  }
-  puts "cts: pass $pass took $resized clock buffers a size up"
-  if {!$resized} break
-}
+size_clock_buffers
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals 4_cts_balanced

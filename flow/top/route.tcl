@@ -89,6 +89,24 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 set overflow [route_globally $build/reports/5_1_congestion_repair.rpt]
 estimate_parasitics -global_routing
+report_stage 5_1_grt_first_repair
+
+# Repair once more on the final global route
+# The full route after the repair moves wires, and in run T20 it left setup
+# -0.197 ns and hold -0.090 ns (scan data pins of the links). A second repair
+# here, with an incremental route, met both (+0.03 and +0.05 ns in a trial).
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set output [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $output -> second_overflow]} {
+  error "route: no congestion report from the incremental global route"
+}
+set overflow [expr {$overflow + $second_overflow}]
+estimate_parasitics -global_routing
 
 # Repair antennas
 # The estimator loses the global routes here, so the judgement below keeps
