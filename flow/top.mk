@@ -120,16 +120,35 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt
 	$(TOP_TIME) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_DIR)/reports/5_1_grt.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/reports/5_1_grt.log; exit 1; }
 
-# Detailed routing
-# Most of the top's run time is here, so it gets more threads.
+# Detailed routing, twice
+# The first route finds the gate pins that break the antenna rule, diodes go
+# beside them on the global-route database, and the second route, from that
+# database, gives the routed top. Most of the top's run time is here, so it
+# gets more threads.
 TOP_ROUTE_THREADS := 9
-$(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/5_route_first: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$(TOP_DIR)/5_route_first.odb: $(TOP_STAMPS)/5_route_first
+	@echo "top: first detailed routing"
+	$(TOP_TIME) env $(TOP_ENV) TOP_ROUTE_PASS=first openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl \
+	  > $(TOP_DIR)/reports/5_route_first.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_route_first.log; exit 1; }
+
+$(TOP_STAMPS)/5_1_grt_diodes: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route_first.odb flow/top/diodes.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+	+@$(TOP_STAMP)
+
+$(TOP_DIR)/5_1_grt_diodes.odb: $(TOP_STAMPS)/5_1_grt_diodes
+	@echo "top: antenna diodes from the first route"
+	$(TOP_TIME) $(TOP_OPENROAD) flow/top/diodes.tcl > $(TOP_DIR)/reports/5_1_grt_diodes.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/5_1_grt_diodes.log; exit 1; }
+
+$(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt_diodes.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/5_route
 	@echo "top: detailed routing"
-	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl > $(TOP_DIR)/reports/5_route.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/reports/5_route.log; exit 1; }
+	$(TOP_TIME) env $(TOP_ENV) TOP_ROUTE_PASS=second openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl \
+	  > $(TOP_DIR)/reports/5_route.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_route.log; exit 1; }
 
 # Repair, fill, final checks, database, DEF and netlist
 # The repairs reroute their nets, so this stage gets the router's threads.
