@@ -249,3 +249,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, but 297 new nets left without wires
      - 5.657 mm2 die
      - top_routing.rst
+   * - T20
+     - top
+     - global route after a second repair; wire capacitance fitted to T16's extraction, port registers on a tree of their own, clock buffers sized
+     - +0.045
+     - 0
+     - +0.052
+     - 0
+     - first detailed route 0 router violations, 63 antenna nets
+     - 4.28 mm2 design area (lanes and banks included)
+     - top_routing.rst
+   * - T20a
+     - top
+     - GDS and whole sign-off of T20's first detailed route (no diodes from the second route)
+     - -0.109 (sign-off)
+     - -0.386 (sign-off)
+     - -0.233 (sign-off)
+     - 0
+     - 0 router violations, 63 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst

@@ -397,3 +397,138 @@ On run T16 the scan shift simulation passed through all five top chains
 the final GDS. The open timing and electrical items came from the missing
 repair after routing, which runs T18 and T19 set out to add.
 
+
+Run T20: wire capacitance fitted to the extraction, a tree for the port registers, two routes
+---------------------------------------------------------------------------------------------
+
+Run T16's global route read setup -0.012 ns and its extraction -0.97 ns
+(sign-off -1.597 ns). The worst path ended on a bank data flop whose driver,
+``u_buffer/_558_`` (``sg13g2_o21ai_1``), carried 88 fF in the global route's
+estimate and 207 fF extracted; its edge at the flop was 0.86 ns and 1.99 ns.
+``scripts/fit_layer_caps.py`` fitted each net's extracted capacitance in run
+T16's ``6_final.spef`` to its routed length per layer in ``6_final.def``:
+
+==========  ==========================  ===============  ==============
+Layer       Platform figure (fF/um)     Signal nets fit  Clock nets fit
+==========  ==========================  ===============  ==============
+Metal2      0.169                       0.152            0.148
+Metal3      0.183                       0.206            0.205
+Metal4      0.166                       0.167            0.189
+Metal5      0.086                       0.207            0.169
+==========  ==========================  ===============  ==============
+
+(13,639 signal nets and 1,342 clock nets of 20 um or more, median misfit 11%
+and 9%; too few nets run on TopMetal1 to fit it.) Metal5 runs between the
+grid's straps at the top. ``set_wire_parasitics`` now takes the larger fit
+per layer and the fits' length-weighted means for placement (0.194 and
+0.190 fF/um), scaled by 1.12 at the slow corner and 0.88 at the fast one,
+as sign-off scales the extraction. Every top stage from placement on reads
+them.
+
+With the new figures the tree as built spread the top flops from 3.43 to
+4.71 ns (slow corner, on T20's placement), and the drain's 171 port
+registers, all within 142 by 257 um between the banks, came 0.4 to 0.9 ns
+after the mean. Three steps were added to the clock-tree stage:
+
+* the tree nets that may feed a hung pin are now only those reached from
+  ``core_clk`` through buffers, never a net behind a clock gate;
+* clock nets over eight loads are split by place (the ``hclk`` root had 16),
+  and each clock buffer whose sinks see more than 0.18 ns at the slow corner
+  is taken a size up (50, then 13 buffers), before the lanes and banks are
+  hung, since sizing moves arrivals;
+* the port registers get a tree of their own (a root, four columns, 24
+  leaves of up to eight), whose root is hung where the registers' mean comes
+  nearest the mean of the other top flops.
+
+Two trials were dropped: balancing each clock gate's branch by hanging the
+gate on a chosen net, with up to three buffers in series, did not narrow the
+spread (3.33 to 4.74 ns), and splitting the loads of buffers already at the
+largest size, to meet a 0.15 ns limit, added levels and spread the top flops
+from 3.51 to 5.45 ns.
+
+The full global route after the repair moved wires and left setup
+-0.197 ns and hold -0.090 ns (the links' scan data pins), so a second repair
+follows on the final global route, with an incremental route:
+
+========================================  =========  =========  ==========  ========
+Step (run T20)                            WNS (ns)   TNS (ns)   Hold (ns)   Overflow
+========================================  =========  =========  ==========  ========
+placement                                 -0.025     -0.06      -0.655      n/a
+clock tree                                +0.001     0          +0.040      n/a
+global route, before repair               -0.422     -13.31     -0.113      0
+global route, after repair and reroute    -0.197     -0.24      -0.090      0
+global route, after the second repair     +0.045     0          +0.052      0
+========================================  =========  =========  ==========  ========
+
+After the tree the top flops arrive from 3.33 to 4.18 ns at the slow corner
+and the port registers within 0.35 ns of the mean; at global route the top
+flops arrive from 3.23 to 4.04 ns.
+
+Antennas are now handled by routing twice. The global route's antenna check
+does not foresee the detailed router's wiring: for run T16's 57 nets over the
+ratio, the global route's worst ratio against the limit was 0.008 to 0.99,
+and below 0.1 for 39 of them, so no margin there would have caught them. A third
+repair on the routed T16 top, as an ECO round (``repair_antennas``, 109
+diodes on the 57 nets, other cells locked, the nets' wires destroyed,
+incremental global route, detailed route), went 1,528, 91, 82 violations and
+then hung in the router's third round like the two before, and was stopped
+after 15 minutes. The flow now routes the top once to find the gate pins over
+the ratio (``5_route_first.odb``), puts a diode beside each of them on the
+global-route database (``flow/top/diodes.tcl``; 63 pins on T16's report) and
+routes again from there.
+
+The first detailed route of run T20 (9 threads, as ``make`` runs it) went
+26,711, 9,253, 9,143, 1,396, 664, 315, 206, 169, 97, 40, 7, 7, 7 to 0
+violations. One worker of its tenth round ran alone for about 35 minutes
+before the round ended; this looked like the hangs of the repair reroutes
+(one of which was stopped after 100 minutes), and a second route at 10 threads
+was started beside it and then stopped when the first went on. The first
+route left 63 nets over the antenna ratio, at 67 gate pins.
+
+Run T20a: the first route finished and signed off
+-------------------------------------------------
+
+Run T20a is T20's first route (``5_route_first.odb``) taken through the
+finishing stage and the GDS stream in a folder of its own, and signed off
+whole with a copy of ``signoff/menard_top.toml`` whose ``[files]`` name it
+(``signoff run ... -j 6``). It has no diodes from the second route. The
+finishing stage's own report, with parasitics extracted in its session, read
+setup +0.288 ns and hold -0.237 ns.
+
+==============================  ==========  =========================================
+Check (run T20a)                Result      Figure
+==============================  ==========  =========================================
+lock, design, size, structure,  pass
+placement, grid, bench,
+parasitics, corners, crossings,
+constrained, sdc, exceptions,
+coverage, power, gatesim,
+macros, routing, ir
+slack                           open        setup -0.109 ns (6 endpoints, FIFO read
+                                            pointer to ``u_merger/word1_q``), hold
+                                            -0.233 ns (3 endpoints, worst a scan hop
+                                            into ``u_drain/queue_data[72]``)
+clocks                          open        clock slew 182 ps against 150 at the
+                                            typical corner on 1 of 4,398 pins
+                                            (``u_merger/word1_q[2]``); port skew
+                                            passes
+electrical                      open        1 pin over capacitance (310.7 fF against
+                                            300, ``u_sequencer/started_q[58]``); 40
+                                            pixel ports reach the lanes with no
+                                            buffer between
+antenna                         open        63 nets, ratios up to 396
+equiv                           open        the same 4 rewired lane 0 scan inputs
+==============================  ==========  =========================================
+
+Against run T16 this is setup -1.597 to -0.109 ns (229 to 6 endpoints),
+hold -0.147 to -0.233 ns (12 to 3 endpoints), slew misses 59 to 0,
+capacitance misses 34 to 1, fanout misses 1 to 0, port skew 0.676 ns to a
+pass, and clock slew misses 95 to 1 pin.
+
+The pixel ports' buffers: sign-off's electrical check wants a buffer or pad
+at each port that switches. The 40 pixel ports sit on the north edge over
+the lanes, and the nets run straight into the lanes' pins; the top has rows
+only in the strip, 530 um to the south, where a buffer once made hold repair
+string each pixel net down through its lane. Where these buffers should go
+(inside the lane at its pins, or rows at the top's north edge) is a floorplan
+question that is open.
