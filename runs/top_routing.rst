@@ -344,8 +344,8 @@ route did not converge in 18 rounds of about six minutes each and was stopped::
    116, 114, 97, 245
 
 T18 went from 4,155 to 0 in seven rounds, but it routed only the nets that had
-wires before. Where T19's last markers lay was not read. The picture below is run T16's finished top (``make top-final
-top-png``):
+wires before. Where T19's last markers lay was not read. The picture below is run T20a's finished top (``scripts/layout_png.py`` on its GDS;
+run T20a is recorded further down):
 
 
 .. image:: top_routed.png

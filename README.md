@@ -10,7 +10,7 @@ serializer. The design has 14 SRAMs. The lane is signed off. The top is routed t
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` (run T16 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
+*The routed top `menard_top` (run T20a in `runs/top_routing.rst`), 6.68 x 0.85 mm:
 the four lanes in a row along the north edge, each with its previous-frame SRAM
 at the top and its two context tables at the bottom, and the strip along the
 south edge with the two buffer banks at the centre and the bus logic at the west
@@ -36,9 +36,9 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, LVS clean, 57 antenna nets | `runs/top_routing.rst` run T16 |
-| Top sign-off, setup and hold | 0 or better | setup -1.597 ns, hold -0.147 ns (no repair after routing) | `runs/top_routing.rst` run T16 |
-| Flat timing across both levels | 0 or better | setup -1.597 ns, hold -0.146 ns (shift, slow) | `make so-flat`, run T16 |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 63 antenna nets; LVS LVS_T20A | `runs/top_routing.rst` run T20a |
+| Top sign-off, setup and hold | 0 or better | setup -0.109 ns (6 endpoints), hold -0.233 ns (3 endpoints) | `runs/top_routing.rst` run T20a |
+| Flat timing across both levels | 0 or better | setup -0.109 ns, hold -0.236 ns (shift, slow) | `make so-flat`, run T20a |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
@@ -63,14 +63,19 @@ The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
 gives SIGNOFF PASS on its final database, with its figures in
 `runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
 
-The top `menard_top` reaches GDS (run T16): detailed routing ends with 0
-violations, LVS is clean, and placement, grid, routing, power, IR drop, gate-level
-simulation and the constraint checks pass. It is not signed off. The routed top
-has no timing repair yet (setup -1.597 ns, hold -0.147 ns at the slow corner),
-57 nets break the antenna rule, and slew, capacitance, port skew and clock slew
-miss their limits. Flat timing across both levels gives the same figures. Every
-open item is listed with its figure in `signoff/pending`, and the record is
-`runs/top_routing.rst`. The ECO has not been started.
+The top `menard_top` reaches GDS. Its latest whole sign-off is run T20a
+(`runs/top_routing.rst`): the global route now estimates wires with layer
+capacitances fitted to an earlier extraction, the drain's port registers have a
+clock tree of their own, and the global route is repaired twice. Detailed
+routing ends with 0 violations, and structure, placement, grid, routing,
+parasitics, crossings, power, IR drop, gate-level simulation, the constraint
+checks and port skew pass. It is not signed off: setup misses by 0.109 ns at 6
+endpoints and hold by 0.233 ns at 3, one clock pin has 182 ps of slew against
+150, one pin is 3.6% over its load, 40 pixel ports reach the lanes with no buffer
+between, and 63 nets break the antenna rule. The flow now routes the top twice,
+the second time with diodes at the gate pins that the first route left over the
+antenna ratio (STATUS_SECOND). Every open item is listed with its figure in
+`signoff/pending`. The ECO has not been started.
 
 Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
 `scan_in` pins from the top's last scan flops, where the synthesized netlist
@@ -78,7 +83,7 @@ feeds them from the `scan_in` ports, and the sign-off configuration can list
 rewired ports but not a hardened block's pins, so `equiv` and `rtl` report 4
 differing lane inputs. The scan shift simulation through every chain of the final
 netlists (`make so-scan`) and the gate-level bench runs on the final top stand
-in for them.
+in for them. Both checks were run again on run T20a and report the same 4 pins.
 
 ## Using the repository
 
