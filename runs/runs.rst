@@ -269,3 +269,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 63 antenna nets
      - 5.657 mm2 die
      - top_routing.rst
+   * - T20 (second route)
+     - top
+     - GDS; second detailed route with 67 diodes at the first route's antenna pins; sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - -0.179 (sign-off)
+     - -0.593 (sign-off)
+     - -0.243 (sign-off)
+     - 0
+     - 0 router violations, 48 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst

@@ -217,7 +217,9 @@ Antennas after detailed routing
 -------------------------------
 
 The routed top has 57 nets over the antenna ratio, 86 pins in all, every one
-on a long Metal3 run above the limit of 200 (ratios of 201 to 423). The
+on a long Metal3 run above the limit of 200 (cumulative ratios of 202 to 735;
+an earlier edition of this record gave 423, read from the first lines of the
+report only). The
 global route's own repair (151 jumpers and 76 diodes) had left none by its
 estimate, and a ratio margin of 50 in place of 30 gave a bit-identical
 database. Two repairs on the routed top were tried:
@@ -369,7 +371,7 @@ constrained, exceptions
 structure, crossings            pass        after the bridge's crossings, the
                                             lanes' reset pins and htrans[0]
                                             were listed (``--only`` rerun)
-antenna                         open        57 nets, ratios up to 423
+antenna                         open        57 nets, ratios up to 735
 electrical                      open        59 slew, 34 capacitance, 1 fanout
 slack                           open        setup -1.597 ns, hold -0.147 ns,
                                             recovery -0.209 ns
@@ -516,7 +518,7 @@ electrical                      open        1 pin over capacitance (310.7 fF aga
                                             300, ``u_sequencer/started_q[58]``); 40
                                             pixel ports reach the lanes with no
                                             buffer between
-antenna                         open        63 nets, ratios up to 396
+antenna                         open        63 nets, ratios up to 1,176
 equiv                           open        the same 4 rewired lane 0 scan inputs
 ==============================  ==========  =========================================
 
@@ -532,3 +534,37 @@ only in the strip, 530 um to the south, where a buffer once made hold repair
 string each pixel net down through its lane. Where these buffers should go
 (inside the lane at its pins, or rows at the top's north edge) is a floorplan
 question that is open.
+
+Run T20: the second route
+-------------------------
+
+``flow/top/diodes.tcl`` put 67 diodes beside the 67 gate pins of the first
+route's report, legalized them with every other cell locked, and routed
+their nets incrementally (0 overflow; every net kept its guides). Its own
+timing line (setup +1.030 ns, hold -0.455 ns) is not a figure of the design:
+in that session only the rerouted nets had global routes to estimate from.
+The second detailed route went 27,127, 9,845, 9,241, 1,562, ... 178, 132, 107,
+59, 14, 14 to 0 violations in about 73 minutes, and left 48 nets over the
+antenna ratio. Only 6 of them were among the first route's 63; the other 42
+are nets that the second route wired differently. The finishing stage read
+setup +0.265 ns and hold -0.250 ns. Sign-off on it (``signoff run
+signoff/menard_top.toml --only antenna,parasitics,slack,electrical,clocks,routing``):
+
+==============  ======  ====================================================
+Check           Result  Figure
+==============  ======  ====================================================
+parasitics      pass
+routing         pass
+antenna         open    48 nets (cumulative ratios up to 1,102)
+slack           open    setup -0.179 ns (7 endpoints, ``u_merger/word1_q`` to
+                        the bank write data), hold -0.240 ns (4 endpoints at
+                        slow, 9 at fast; the same scan hop into
+                        ``u_drain/queue_data[72]``)
+clocks          open    clock slew 176 ps on 1 pin (``u_merger/word1_q[2]``)
+electrical      open    1 pin 315.2 fF against 300, the 40 pixel ports
+==============  ======  ====================================================
+
+Routing twice therefore took the antenna nets from 63 to 48 and changed the
+rest little. The few timing and electrical misses that remain are the work
+of a small repair on the routed top, which now has a handful of endpoints to
+fix rather than hundreds.

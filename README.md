@@ -36,8 +36,8 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 63 antenna nets; LVS LVS_T20A | `runs/top_routing.rst` run T20a |
-| Top sign-off, setup and hold | 0 or better | setup -0.109 ns (6 endpoints), hold -0.233 ns (3 endpoints) | `runs/top_routing.rst` run T20a |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 48 antenna nets (run T20); LVS clean on run T16; run T20a's LVS had not ended when this was written | `runs/top_routing.rst` runs T20, T20a |
+| Top sign-off, setup and hold | 0 or better | setup -0.179 ns (7 endpoints), hold -0.243 ns (4 endpoints) in run T20; -0.109 and -0.233 ns in run T20a | `runs/top_routing.rst` runs T20, T20a |
 | Flat timing across both levels | 0 or better | setup -0.109 ns, hold -0.236 ns (shift, slow) | `make so-flat`, run T20a |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
@@ -63,18 +63,19 @@ The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
 gives SIGNOFF PASS on its final database, with its figures in
 `runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
 
-The top `menard_top` reaches GDS. Its latest whole sign-off is run T20a
-(`runs/top_routing.rst`): the global route now estimates wires with layer
-capacitances fitted to an earlier extraction, the drain's port registers have a
-clock tree of their own, and the global route is repaired twice. Detailed
-routing ends with 0 violations, and structure, placement, grid, routing,
-parasitics, crossings, power, IR drop, gate-level simulation, the constraint
-checks and port skew pass. It is not signed off: setup misses by 0.109 ns at 6
-endpoints and hold by 0.233 ns at 3, one clock pin has 182 ps of slew against
-150, one pin is 3.6% over its load, 40 pixel ports reach the lanes with no buffer
-between, and 63 nets break the antenna rule. The flow now routes the top twice,
-the second time with diodes at the gate pins that the first route left over the
-antenna ratio (STATUS_SECOND). Every open item is listed with its figure in
+The top `menard_top` reaches GDS. The global route now estimates wires with
+layer capacitances fitted to an earlier extraction, the drain's port registers
+have a clock tree of their own, the global route is repaired twice, and the top
+is routed twice, the second time with diodes at the gate pins that the first
+route left over the antenna ratio (run T20 in `runs/top_routing.rst`). Run
+T20a, the first route finished on its own, had a whole sign-off: structure,
+placement, grid, routing, parasitics, crossings, power, IR drop, gate-level
+simulation, mutants, the constraint checks and port skew pass. The top is not
+signed off. On the second route (run T20), setup misses by 0.179 ns at 7
+endpoints and hold by 0.243 ns at 4, with no repair after routing; one clock pin
+has 176 ps of slew against 150 and one pin is 5% over its load; 40 pixel ports
+reach the lanes with no buffer between; and 48 nets break the antenna rule
+(63 after the first route). Every open item is listed with its figure in
 `signoff/pending`. The ECO has not been started.
 
 Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
@@ -94,12 +95,12 @@ command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top through placement with its early sign-off (about 18 minutes) |
+| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top through placement with its early sign-off (about 18 minutes alone, 22 beside a detailed route) |
 | `make model` | reference model self-check, then its failure demonstration on corrupted streams |
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF) |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the top is routed twice, the second time with diodes at the first route's antenna breaks |
 | `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own scripts (hours) |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
 
