@@ -493,19 +493,22 @@ Run T20a: the first route finished and signed off
 Run T20a is T20's first route (``5_route_first.odb``) taken through the
 finishing stage and the GDS stream in a folder of its own, and signed off
 whole with a copy of ``signoff/menard_top.toml`` whose ``[files]`` name it
-(``signoff run ... -j 6``). It has no diodes from the second route. The
+(``signoff run ... -j 6``, 6,022 s, SIGNOFF FAIL with 24 checks passed). It
+has no diodes from the second route. Its ``record`` check failed only
+because ``runs/signoff.csv`` has no row under the copy's name. The
 finishing stage's own report, with parasitics extracted in its session, read
 setup +0.288 ns and hold -0.237 ns.
 
 ==============================  ==========  =========================================
 Check (run T20a)                Result      Figure
 ==============================  ==========  =========================================
-lock, design, size, structure,  pass
-placement, grid, bench,
-parasitics, corners, crossings,
-constrained, sdc, exceptions,
+lock, design, size, structure,  pass        LVS clean (lane and banks as black
+placement, grid, bench,                     boxes); drc passed, its run took 100
+parasitics, corners, crossings,             minutes (density not checked, lane
+constrained, sdc, exceptions,               and banks as black boxes)
 coverage, power, gatesim,
-macros, routing, ir
+macros, routing, ir, mutants,
+lvs, drc, levels, goals
 slack                           open        setup -0.109 ns (6 endpoints, FIFO read
                                             pointer to ``u_merger/word1_q``), hold
                                             -0.233 ns (3 endpoints, worst a scan hop
@@ -521,6 +524,25 @@ electrical                      open        1 pin over capacitance (310.7 fF aga
 antenna                         open        63 nets, ratios up to 1,176
 equiv                           open        the same 4 rewired lane 0 scan inputs
 ==============================  ==========  =========================================
+
+The project's own scripts on run T20a (``make so-scan so-tm2 so-clock-slew
+so-flat so-figures`` with ``SO_TOP_DB``, ``SO_TOP_GDS`` and ``SO_SIGNOFF``
+pointed at it): the scan shift passed through all five top chains (13,122
+flops) and the lane's four, TopMetal2 kept its TM2.bR spacing, clock-tree slew
+is N/A (no clock-path limit in the SDC), and the figures passed (IR drop 0.09%
+at the top and 0.13% over both levels, 14 SRAMs, lane channels 29.76 um,
+core_clk insertion 2.92 to 3.99 ns over both levels; 28,786 top cells after
+layout against the estimate of about 12,000). Flat timing across both levels
+failed with the same paths as the top's sign-off:
+
+======  ======  ==========  ==========  ========  ========
+Mode    Corner  Setup WNS   Setup TNS   Hold WNS  Hold TNS
+======  ======  ==========  ==========  ========  ========
+func    slow    -0.109      -0.386      -0.233    -0.358
+func    fast    +3.027      0           -0.160    -0.470
+shift   slow    +25.968     0           -0.236    -0.365
+shift   fast    +28.225     0           -0.163    -0.509
+======  ======  ==========  ==========  ========  ========
 
 Against run T16 this is setup -1.597 to -0.109 ns (229 to 6 endpoints),
 hold -0.147 to -0.233 ns (12 to 3 endpoints), slew misses 59 to 0,
@@ -563,6 +585,9 @@ slack           open    setup -0.179 ns (7 endpoints, ``u_merger/word1_q`` to
 clocks          open    clock slew 176 ps on 1 pin (``u_merger/word1_q[2]``)
 electrical      open    1 pin 315.2 fF against 300, the 40 pixel ports
 ==============  ======  ====================================================
+
+LVS and drc were not run on the second route's GDS in this session; on run
+T20a's, which differs by the 67 diodes and the rerouting, both passed.
 
 Routing twice therefore took the antenna nets from 63 to 48 and changed the
 rest little. The few timing and electrical misses that remain are the work

@@ -36,7 +36,7 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 48 antenna nets (run T20); LVS clean on run T16; run T20a's LVS had not ended when this was written | `runs/top_routing.rst` runs T20, T20a |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 48 antenna nets (run T20); LVS clean and drc passed on run T20a | `runs/top_routing.rst` runs T20, T20a |
 | Top sign-off, setup and hold | 0 or better | setup -0.179 ns (7 endpoints), hold -0.243 ns (4 endpoints) in run T20; -0.109 and -0.233 ns in run T20a | `runs/top_routing.rst` runs T20, T20a |
 | Flat timing across both levels | 0 or better | setup -0.109 ns, hold -0.236 ns (shift, slow) | `make so-flat`, run T20a |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
@@ -70,7 +70,7 @@ is routed twice, the second time with diodes at the gate pins that the first
 route left over the antenna ratio (run T20 in `runs/top_routing.rst`). Run
 T20a, the first route finished on its own, had a whole sign-off: structure,
 placement, grid, routing, parasitics, crossings, power, IR drop, gate-level
-simulation, mutants, the constraint checks and port skew pass. The top is not
+simulation, mutants, the constraint checks, port skew, LVS and DRC pass. The top is not
 signed off. On the second route (run T20), setup misses by 0.179 ns at 7
 endpoints and hold by 0.243 ns at 4, with no repair after routing; one clock pin
 has 176 ps of slew against 150 and one pin is 5% over its load; 40 pixel ports
