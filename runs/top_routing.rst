@@ -502,13 +502,14 @@ setup +0.288 ns and hold -0.237 ns.
 ==============================  ==========  =========================================
 Check (run T20a)                Result      Figure
 ==============================  ==========  =========================================
-lock, design, size, structure,  pass        LVS clean (lane and banks as black
-placement, grid, bench,                     boxes); drc passed, its run took 100
-parasitics, corners, crossings,             minutes (density not checked, lane
-constrained, sdc, exceptions,               and banks as black boxes)
-coverage, power, gatesim,
-macros, routing, ir, mutants,
-lvs, drc, levels, goals
+lock, design, size,             pass        LVS clean (lane and banks as black
+structure, placement, grid,                 boxes); drc passed, its run took 100
+bench, parasitics, corners,                 minutes (density not checked, lane
+crossings, constrained, sdc,                and banks as black boxes)
+exceptions, coverage, power,
+gatesim, macros, routing, ir,
+mutants, lvs, drc, levels,
+goals
 slack                           open        setup -0.109 ns (6 endpoints, FIFO read
                                             pointer to ``u_merger/word1_q``), hold
                                             -0.233 ns (3 endpoints, worst a scan hop
