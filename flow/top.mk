@@ -120,39 +120,45 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt
 	$(TOP_TIME) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_DIR)/reports/5_1_grt.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/reports/5_1_grt.log; exit 1; }
 
-# Detailed routing, twice
-# The first route finds the gate pins that break the antenna rule, diodes go
-# beside them on the global-route database, and the second route, from that
-# database, gives the routed top. Most of the top's run time is here, so it
-# gets more threads.
+# Detailed routing
+# Most of the top's run time is here, so it gets more threads.
 TOP_ROUTE_THREADS := 9
-$(TOP_STAMPS)/5_route_first: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
-	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
-
-$(TOP_DIR)/5_route_first.odb: $(TOP_STAMPS)/5_route_first
-	@echo "top: first detailed routing"
-	$(TOP_TIME) env $(TOP_ENV) TOP_ROUTE_PASS=first openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl \
-	  > $(TOP_DIR)/reports/5_route_first.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_route_first.log; exit 1; }
-
-$(TOP_STAMPS)/5_1_grt_diodes: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route_first.odb flow/top/diodes.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
-	+@$(TOP_STAMP)
-
-$(TOP_DIR)/5_1_grt_diodes.odb: $(TOP_STAMPS)/5_1_grt_diodes
-	@echo "top: antenna diodes from the first route"
-	$(TOP_TIME) $(TOP_OPENROAD) flow/top/diodes.tcl > $(TOP_DIR)/reports/5_1_grt_diodes.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/reports/5_1_grt_diodes.log; exit 1; }
-
-$(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt_diodes.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/5_route: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/5_route
 	@echo "top: detailed routing"
-	$(TOP_TIME) env $(TOP_ENV) TOP_ROUTE_PASS=second openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl \
+	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/droute.tcl \
 	  > $(TOP_DIR)/reports/5_route.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_route.log; exit 1; }
 
-# Repair, fill, final checks, database, DEF and netlist
-# The repairs reroute their nets, so this stage gets the router's threads.
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+# Repair of the routed top, twice, as ECO rounds
+# Each round extracts the top, scaled for the corners, and repairs it on
+# those parasitics: diodes, slew, load, setup and hold. The repairs see the
+# nets that they change without wires, so the second round, on a fresh
+# extraction, mends what the first one's rerouting left.
+define top_repair_round
+$$(TOP_STAMPS)/$(2)_extract: $$(TOP_DIR)/$(1).odb flow/top/extract.tcl flow/top/libs.tcl $$(TOP_LANE_TIMING) FORCE
+	+@$$(TOP_STAMP)
+
+$$(TOP_DIR)/$(1).spef $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef &: $$(TOP_STAMPS)/$(2)_extract
+	@echo "top: extraction of $(1)"
+	$$(TOP_TIME) env TOP_EXTRACT_STEM=$(1) $$(TOP_OPENROAD) flow/top/extract.tcl > $$(TOP_DIR)/reports/$(2)_extract.log 2>&1 \
+	  || { tail -30 $$(TOP_DIR)/reports/$(2)_extract.log; exit 1; }
+
+$$(TOP_STAMPS)/$(3): $$(TOP_DIR)/$(1).odb $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef \
+  flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$(TOP_LANE_TIMING) FORCE
+	+@$$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
+	@echo "top: repair of $(1)"
+	$$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init \
+	  flow/top/repair.tcl > $$(TOP_DIR)/reports/$(3).log 2>&1 || { tail -30 $$(TOP_DIR)/reports/$(3).log; exit 1; }
+endef
+$(eval $(call top_repair_round,5_route,5_2,5_3_repair))
+$(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair))
+
+# Fill, final checks, database, DEF and netlist
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final

@@ -1,25 +1,12 @@
 # Top finishing
 
 source flow/top/libs.tcl
-read_db $build/5_route.odb
+read_db $build/5_5_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_wire_parasitics
 set_top_dont_use
 set block [ord::get_db_block]
-
-# Timing repair
-# The routed top is not repaired here. Two trials repaired it on extracted
-# parasitics (delay cells at the bank inputs, hold, slew and setup repair)
-# and rerouted the changed nets. With the extraction in the same session the
-# detailed router stopped on diagonal wires at pins off the track grid
-# (DRT-1010). With it in a session of its own, the incremental global route,
-# started after the repairs, left 297 new nets without guides, and they
-# stayed unrouted. The misses go on to sign-off.
-
-# Antennas
-# The diodes are not added here, since the reroute of the long nets that
-# break the rule hangs the router (flow/top/droute.tcl).
 
 # Fill the rows
 # Only plain fill cells go in, since the kit's decap cells break Metal1

@@ -91,6 +91,16 @@ foreach row [$block getRows] {
 cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 20
 puts "floorplan: [llength [$block getRows]] rows in the strip"
 
+# Clear the banks' pin edges
+# In run T20 the router's last rounds spent half an hour on shorts within
+# 60 um of the banks' north edges, where their pins face the merger. A
+# placement blockage keeps the first 15 um free of cells.
+set bank_clearance [ord::microns_to_dbu 15.0]
+foreach inst $banks {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $bank_clearance}]
+}
+
 # Pixel pins above their lane pins
 proc pin_centre_x {inst pin} {
   set box [[$inst findITerm $pin] getBBox]

@@ -55,7 +55,11 @@ hold drain $gap_west $gap_east {u_drain/*}
 # average, so 0.55 costs little wire. A second, incremental placement after
 # the chains would be skipped by the placer once every cell is placed, so
 # there is none.
-global_placement -density 0.55 -skip_io -timing_driven -routability_driven
+# Each cell gets a site of padding on each side here: in run T20 the router's
+# last rounds were spent on Metal2 shorts between the merger's cells, just
+# above the banks. The legalizer keeps no padding, since repair removes cells
+# that a padding list would still name.
+global_placement -density 0.55 -pad_left 1 -pad_right 1 -skip_io -timing_driven -routability_driven
 puts "place: global placement done"
 
 # Stitch the scan chains by location

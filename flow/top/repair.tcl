@@ -1,0 +1,200 @@
+# Top repair of the routed database
+
+source flow/top/libs.tcl
+set input $::env(TOP_REPAIR_INPUT)
+set output $::env(TOP_REPAIR_OUTPUT)
+read_db $build/$input.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_wire_parasitics
+set_top_dont_use
+set block [ord::get_db_block]
+
+# Read the extracted parasitics
+# The nets of new and resized cells fall back to a wire-load model
+# (EST-0027): with a placement or global-route estimate beside the extracted
+# parasitics, the repairs stop after the incremental global route has begun
+# (EST-0104). Recovery and removal are timed, as at sign-off.
+sta::set_recovery_removal_checks_enabled 1
+read_spef -corner slow $build/${input}_slow.spef
+read_spef -corner fast $build/${input}_fast.spef
+report_stage ${output}_before
+
+# Gate pins over the antenna ratio
+proc antenna_pins {report_file} {
+  check_antennas -report_file $report_file
+  set file [open $report_file]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set pin {}
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line]} {
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+    } elseif {$pin ne {} && [string match *VIOLATED* $line]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Put a diode beside each such pin
+# A diode leaves its net's wires in place: the router only joins it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_index 0
+proc add_diodes {pins} {
+  global block diode_master diode_index output
+  set diodes {}
+  foreach pin $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      error "repair: cannot split pin name $pin"
+    }
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+    if {$inst eq "NULL"} {
+      error "repair: no instance $inst_name in the routed database"
+    }
+    set term [$inst findITerm $term_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "repair: no connected pin $term_name on $inst_name"
+    }
+    set diode [odb::dbInst_create $block $diode_master ${output}_diode_$diode_index]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$term getNet]
+    lappend diodes $diode
+    incr diode_index
+  }
+  global_connect
+  return $diodes
+}
+
+set pins [antenna_pins $build/reports/${output}_antenna_before.rpt]
+puts "repair: [llength $pins] gate pins over the antenna ratio"
+
+# Record each net's pins and each cell's place and master
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc cell_signature {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_signature $inst]
+}
+
+global_route -start_incremental
+
+add_diodes $pins
+puts "repair: $diode_index diodes"
+
+# Repair slew, load, setup and hold on the extracted parasitics
+# The margins cover the new nets, which the repairs see without wires: a
+# trial on run T20 with 5% left a fanout buffer at 350 fF against 300.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.02
+
+# Legalize new and changed cells only
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Unroute every net whose pins changed or moved
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_signature $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "repair: [dict size $changed_cells] cells added or changed, $unrouted nets unrouted"
+
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  error "repair: no congestion report from the incremental global route"
+}
+puts "repair: incremental global route overflow $overflow"
+
+# Route the changed nets
+set drc_report $build/reports/${output}_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 2 -verbose 1
+
+# Diodes for the nets that the reroute broke
+# Rerouted nets can break the rule again. Each round puts diodes at them,
+# locks every other cell and routes again, at most three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [antenna_pins $build/reports/${output}_antenna_round$round.rpt]
+  puts "repair: round $round, [llength $pins] gate pins over the antenna ratio"
+  if {![llength $pins]} break
+  global_route -start_incremental
+  set diodes [add_diodes $pins]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $build/reports/${output}_antenna.rpt]
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
+  close $report
+}
+puts "repair: $violations router violations, $antenna_nets antenna nets"
+set summary [open $build/reports/${output}_violations.txt w]
+puts $summary "router violations $violations"
+puts $summary "antenna nets $antenna_nets"
+close $summary
+write_db $build/$output.odb
+puts "repair: wrote $build/$output.odb"
