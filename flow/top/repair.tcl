@@ -59,7 +59,7 @@ proc add_diodes {pins} {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       error "repair: no connected pin $term_name on $inst_name"
     }
-    set diode [odb::dbInst_create $block $diode_master ${output}_diode_$diode_index]
+    set diode [odb::dbInst_create $block $diode_master routed_diode_${output}_$diode_index]
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
