@@ -157,9 +157,10 @@ ones the top is built on. The top is not signed off. The README's table gives
 the measured figures with their runs, and ``signoff/pending`` lists each
 sign-off item that is known to miss. In short:
 
-* The top is placed, has its clock tree and a global route with no overflow.
-  Its detailed routing still leaves router violations (``runs/top_routing.rst``),
-  so its GDS and sign-off are first-pass results.
+* The top is routed with no router violation and no antenna net, after one
+  repair round on its extracted parasitics. A few endpoints still miss setup
+  and hold by up to 0.15 ns (``runs/top_routing.rst``, run T21), so its GDS
+  and sign-off are first-pass results.
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
   0.4 ns after the top's flops and the pixel nets pass no rows. A top that
@@ -170,5 +171,6 @@ sign-off item that is known to miss. In short:
   planned 12,000 cells (19,171 after synthesis).
 * The pixel ports of the top have no buffer, because the strip's rows lie
   530 um south of the pixel pins and a buffer there breaks the pixel budget.
+  Rows above the lanes were tried, and the power grid could not reach them.
 * A ``FRAME_COUNT`` above 32,768 reads as already reached (signed 16-bit
   compare), so program at most 32,768 frames per acquisition.

@@ -279,3 +279,33 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 48 antenna nets
      - 5.657 mm2 die
      - top_routing.rst
+   * - T20 (repair trial)
+     - top
+     - GDS; one repair round on the second route's nominal extraction (diodes, slew, load, setup, hold), incremental reroute; sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - -0.216 (sign-off)
+     - not kept
+     - 0 (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst
+   * - T21
+     - top
+     - GDS; 15 um clear above the banks, padded global placement, one detailed route, one repair round on the scaled extraction; sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - -0.146 (sign-off)
+     - -0.339 (sign-off)
+     - -0.047 (sign-off, fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst
+   * - T21b
+     - top
+     - GDS; T21 with a second repair round on a fresh extraction (the flow's two rounds); sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - -0.131 (sign-off)
+     - -0.252 (sign-off)
+     - +0.020 (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst

@@ -594,3 +594,161 @@ Routing twice therefore took the antenna nets from 63 to 48 and changed the
 rest little. The few timing and electrical misses that remain are the work
 of a small repair on the routed top, which now has a handful of endpoints to
 fix rather than hundreds.
+
+Repair rounds on the routed top (trials on run T20)
+---------------------------------------------------
+
+Earlier repairs on the routed top failed for two reasons: the extraction in
+the same session as the router (DRT-1010), and an incremental global route
+started after the repairs, which gave the new nets no guides. A round in
+``flow/top/repair.tcl`` now reads the routed database with parasitics
+extracted in a stage of their own (``flow/top/extract.tcl``), starts the
+incremental global route first, puts a diode beside each gate pin over the
+antenna ratio, repairs slew, load, setup and hold, legalizes the new and
+changed cells with every other cell locked, destroys the wires of each net
+whose pins changed or moved, ends the incremental route and runs the
+detailed router on the whole top.
+
+Three trials ran on T20's second route (``build/t20``, its own copy of the
+sign-off configuration, ``--only antenna,routing,parasitics,slack,electrical,clocks``):
+
+=========================================  ===========  ===========  =========  ===========  ============
+Trial                                      Antenna      Setup (ns)   Hold (ns)  Load (pins)  Clock checks
+=========================================  ===========  ===========  =========  ===========  ============
+T20 second route, no repair                48 nets      -0.179 (7)   -0.243     1            slew 1 pin
+round on the nominal extraction            0            -0.216 (18)  pass       4            slew 1 pin
+round on the scaled extraction, with       11 nets      -0.074 (4)   -0.114     4            port skew
+clock buffers resized and moved                                      (45)                    0.516 ns
+=========================================  ===========  ===========  =========  ===========  ============
+
+The first trial's router went 1,049, 178, 184, 36, 24, 23, 23, 8, 8, 6, 6 to
+0 violations in 11.5 minutes, and every antenna net was gone. Its setup
+repair found nothing to do, since its session read setup +0.265 ns where
+sign-off reads -0.179 ns: sign-off times the slow corner with 1.12 times the
+extracted capacitance and the fast corner with 0.88 times (the ``*C_UNIT``
+line of its SPEF files). The extraction stage now writes the two scaled
+copies, and the session that reads them gives -0.179 and -0.240 ns, as
+sign-off does.
+
+The second trial also took each clock buffer whose sinks saw over 0.18 ns of
+slew at slow a size up, or halfway toward its sinks when it was already the
+largest (8 and 8). That met the clock slew limit but moved the port
+registers' arrivals (port skew 0.516 ns against 0.5) and left 45 hold misses
+at fast, so the clock edits were taken out. The rerouted nets broke the
+antenna rule on 11 nets, so a round now adds diodes and routes again, up to
+three times, while nets that only gain a diode keep their wires.
+
+Two more findings shaped the round:
+
+* With a placement or global-route estimate loaded beside the extracted
+  parasitics, the repairs stopped with EST-0104 once the incremental global
+  route had begun. The nets that the repairs change are therefore seen
+  without wires (EST-0027), and the slew and load margins are 20%.
+* A 16x leaf buffer stood 780 um from its only flop
+  (``clknet_leaf_171_core_clk_regs``), the cause of the one clock slew miss.
+
+Run T21: a clear bank edge, a padded placement, one route and a repair round
+----------------------------------------------------------------------------
+
+Run T20's detailed routes spent their last rounds on shorts within 60 um of
+the banks' north edges, where the bank pins face the merger (``-10`` and
+``-12`` marker files: 40 of 45 markers between x = 2,950 and 3,950 um and
+y = 230 and 300 um, Metal2 shorts between merger cells and Metal4 signals
+against the banks' supply pins). Run T21 changes the placement for that and
+replaces the second detailed route by repair rounds:
+
+* a placement blockage over the first 15 um above each bank;
+* one site of padding on each side of every cell in global placement;
+* one detailed route, then the repair round described above.
+
+========================================  =========  =========  ==========  ========
+Step (run T21)                            WNS (ns)   TNS (ns)   Hold (ns)   Overflow
+========================================  =========  =========  ==========  ========
+placement                                 -0.866     -26.76     -0.566      n/a
+clock tree                                -0.831     -4.05      +0.011      n/a
+global route, before repair               -0.500     -14.73     -0.570      0
+global route, after repair and reroute    -0.038     -0.04      +0.005      0
+global route, after the second repair     +0.015     0          +0.050      0
+routed, scaled extraction                 -0.512     -3.88      -0.253      n/a
+========================================  =========  =========  ==========  ========
+
+The detailed route (9 threads) went 22,708, 7,067, 6,808, 577, 71, 31, 26,
+15, 15, ... 1, 1 to 0 violations in 62.5 minutes (T20's routes took 103 and
+70). Its last markers still lie at the banks' pin edge, inside the banks'
+outline (Metal4 and Metal5 signals against the supply pins and stripes). It
+left 71 nets over the antenna ratio.
+
+The repair round (31.7 minutes) put 73 diodes, inserted 31 buffers and
+resized 3 cells for slew and load, resized 10 cells and swapped pins on 16
+for setup, and inserted 9 hold buffers; it unrouted 105 nets. The router
+went 2,705, 330, 251, 19, 4, 4 to 0, and the antenna rounds found 11, 1 and
+then 0 gate pins over the ratio. Sign-off on the result
+(``--only antenna,routing,parasitics,slack,electrical,clocks``):
+
+==============  ======  ====================================================
+Check           Result  Figure
+==============  ======  ====================================================
+antenna         pass    0 nets (lane inputs not checked: no gate area in
+                        the abstract)
+routing         pass
+parasitics      pass
+clocks          pass    clock slew and port skew
+slack           open    setup -0.146 ns (5 endpoints, ``u_merger/word1_q``
+                        to the bank write data), hold -0.047 ns at fast (2
+                        scan data pins)
+electrical      open    1 pin 302.6 fF against 300 (a buffer of the repair),
+                        the 40 pixel ports
+==============  ======  ====================================================
+
+Rows above the lanes for the pixel port buffers
+-----------------------------------------------
+
+The 11.34 um between the lanes and the north edge could hold two rows for
+the pixel port buffers, with the die unchanged. The power grid did not
+build over them: pdngen stopped with PDN-0179 and a channel on TopMetal1 for
+VSS across the whole band. In the present grid the TopMetal1 straps end at
+their last via to a TopMetal2 strap (the channel pairs at y = 821 and 801 um),
+below the band. These variants all failed the same way: one or two rows,
+the core to 1 um above the rails or to the die edge, narrow TopMetal2 straps
+along the band's rails (2 um, by net), a Metal1 to TopMetal2 connection,
+``-skip_trim``, no halo on the lanes' grid, and no TopMetal1 obstructions
+over the lanes. Moving the die-wide TopMetal2 straps down by 2 or 6 um, so
+that a strap of each net lies at or above the band's rails, moved the
+missing channel from one net to the other but never cleared both. The
+floorplan is unchanged, and the 40 ports stay open.
+
+Run T21b: a second repair round
+-------------------------------
+
+The first round repairs the nets that it changes without their wires, and
+its own report had setup at +0.035 ns where sign-off then read -0.146 ns. A
+second round on a fresh extraction of T21's repaired top
+(``TOP_REPAIR_INPUT=5_3_repair``, 8 threads, 15 minutes, run by hand in
+``build/t21b`` with the committed scripts) read -0.146 and -0.046 ns, as
+sign-off had. It inserted 5 buffers for load and slew, resized 3 cells and
+swapped pins on 8 for setup, and inserted 7 hold buffers (15 cells, 34 nets
+rerouted). The router went 337, 35, 32 to 0, and the antenna round 69, 2 to 0
+(2 gate pins, then none). ``make`` now runs both rounds. The round named
+its two diodes ``5_5_repair_diode_0`` and ``_1``, and the netlist written
+with them stopped sign-off's Yosys (a name may not start with a digit); the
+two cells were renamed in the database to the names that the corrected
+script gives (``routed_diode_5_5_repair_0`` and ``_1``) and the finishing
+stage and the GDS stream were run again.
+
+==============  ==============================  ===============================
+Check           Run T21 (one round)             Run T21b (two rounds)
+==============  ==============================  ===============================
+antenna         pass                            pass
+routing         pass                            pass
+clocks          pass                            pass
+setup           -0.146 ns, 5 endpoints          -0.131 ns, 3 endpoints
+hold            -0.047 ns at fast, 2 endpoints  pass (+0.020 ns)
+capacitance     1 pin, 302.6 fF                 pass
+port buffers    40 pixel ports                  40 pixel ports
+==============  ==============================  ===============================
+
+The three setup misses end at the bank write data registers. The worst
+starts at ``u_merger/crc_restart_q`` and crosses the CRC
+(``u_merger/u_crc/_2223_``, an ``sg13g2_xnor2_1`` with 76.5 fF and 1.0 ns of
+slew at slow), and the repair could not rebuffer that driver on the routed
+top (RSZ-0075, ``makeBufferedNet failed``); the kit has no larger XNOR.

@@ -100,7 +100,7 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the top is routed twice, the second time with diodes at the first route's antenna breaks |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in one ECO round (diodes, slew, load, setup, hold, clock slew) |
 | `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own scripts (hours) |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
 
