@@ -291,7 +291,7 @@ The record named in the last column has the report lines, cause and fix.
      - top_routing.rst
    * - T21
      - top
-     - GDS; 15 um clear above the banks, padded global placement, one detailed route, one repair round on the scaled extraction; sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - GDS and whole sign-off (SIGNOFF OPEN, 26 checks passed, LVS clean, drc passed); 15 um clear above the banks, padded global placement, one detailed route, one repair round on the scaled extraction
      - -0.146 (sign-off)
      - -0.339 (sign-off)
      - -0.047 (sign-off, fast)

@@ -700,6 +700,13 @@ electrical      open    1 pin 302.6 fF against 300 (a buffer of the repair),
                         the 40 pixel ports
 ==============  ======  ====================================================
 
+The whole sign-off of run T21 (``signoff run signoff/menard_top.toml -j 6``,
+97 minutes, most of them in drc at 5,818 s) ended SIGNOFF OPEN: 26
+checks passed, among them LVS (clean), drc, crossings, IR drop, gate-level
+simulation, mutants, port skew and clock slew; open were slack and
+electrical (above), ``equiv`` and ``rtl`` (the 4 rewired ``u_lane0``
+scan pins, as on run T20a) and ``record``.
+
 Rows above the lanes for the pixel port buffers
 -----------------------------------------------
 

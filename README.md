@@ -10,7 +10,7 @@ serializer. The design has 14 SRAMs. The lane is signed off. The top is routed t
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` (run T20a in `runs/top_routing.rst`), 6.68 x 0.85 mm:
+*The routed top `menard_top` (run T21b in `runs/top_routing.rst`), 6.68 x 0.85 mm:
 the four lanes in a row along the north edge, each with its previous-frame SRAM
 at the top and its two context tables at the bottom, and the strip along the
 south edge with the two buffer banks at the centre and the bus logic at the west
@@ -36,9 +36,9 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 48 antenna nets (run T20); LVS clean and drc passed on run T20a | `runs/top_routing.rst` runs T20, T20a |
-| Top sign-off, setup and hold | 0 or better | setup -0.179 ns (7 endpoints), hold -0.243 ns (4 endpoints) in run T20; -0.109 and -0.233 ns in run T20a | `runs/top_routing.rst` runs T20, T20a |
-| Flat timing across both levels | 0 or better | setup -0.109 ns, hold -0.236 ns (shift, slow) | `make so-flat`, run T20a |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets (runs T21, T21b); LVS clean on run T21 | `runs/top_routing.rst` runs T21, T21b |
+| Top sign-off, setup and hold | 0 or better | setup -0.131 ns (3 endpoints), hold +0.020 ns in run T21b; -0.146 and -0.047 ns in run T21 | `runs/top_routing.rst` runs T21, T21b |
+| Flat timing across both levels | 0 or better | setup -0.131 ns, hold -0.017 ns (shift, fast) | `make so-flat`, run T21b |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
@@ -63,20 +63,21 @@ The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
 gives SIGNOFF PASS on its final database, with its figures in
 `runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
 
-The top `menard_top` reaches GDS. The global route now estimates wires with
-layer capacitances fitted to an earlier extraction, the drain's port registers
-have a clock tree of their own, the global route is repaired twice, and the top
-is routed twice, the second time with diodes at the gate pins that the first
-route left over the antenna ratio (run T20 in `runs/top_routing.rst`). Run
-T20a, the first route finished on its own, had a whole sign-off: structure,
-placement, grid, routing, parasitics, crossings, power, IR drop, gate-level
-simulation, mutants, the constraint checks, port skew, LVS and DRC pass. The top is not
-signed off. On the second route (run T20), setup misses by 0.179 ns at 7
-endpoints and hold by 0.243 ns at 4, with no repair after routing; one clock pin
-has 176 ps of slew against 150 and one pin is 5% over its load; 40 pixel ports
-reach the lanes with no buffer between; and 48 nets break the antenna rule
-(63 after the first route). Every open item is listed with its figure in
-`signoff/pending`. The ECO has not been started.
+The top `menard_top` reaches GDS. It is routed once and then repaired in two
+ECO rounds, each on parasitics extracted from its routed wires and scaled for
+the slow and fast corners as sign-off scales them: diodes at the gate pins over
+the antenna ratio, slew, load, setup and hold repair, and an incremental
+reroute (`flow/top/repair.tcl`, runs T21 and T21b in `runs/top_routing.rst`).
+The routed top has no router violation and no antenna net, and sign-off's
+antenna, routing, parasitics and clock checks (clock slew and port skew) pass.
+The top is not signed off. After the two rounds (run T21b), setup misses by
+0.131 ns at 3 endpoints, paths from the merger's CRC to the bank write data,
+and 40 pixel ports reach the lanes with no buffer between: the top has rows
+only in the strip, and rows above the lanes stopped the power grid. Run T21,
+with one round, had a whole sign-off run (`signoff run ... -j 6`, 97
+minutes): SIGNOFF OPEN, with 26 checks passed, LVS and drc among them, and
+only the pending items open. Every open item is
+listed with its figure in `signoff/pending`. The ECO has not been started.
 
 Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
 `scan_in` pins from the top's last scan flops, where the synthesized netlist
@@ -84,7 +85,7 @@ feeds them from the `scan_in` ports, and the sign-off configuration can list
 rewired ports but not a hardened block's pins, so `equiv` and `rtl` report 4
 differing lane inputs. The scan shift simulation through every chain of the final
 netlists (`make so-scan`) and the gate-level bench runs on the final top stand
-in for them. Both checks were run again on run T20a and report the same 4 pins.
+in for them. Both checks were run again on run T21 and report the same 4 pins.
 
 ## Using the repository
 
