@@ -301,7 +301,7 @@ The record named in the last column has the report lines, cause and fix.
      - top_routing.rst
    * - T21b
      - top
-     - GDS; T21 with a second repair round on a fresh extraction (the flow's two rounds); sign-off of antenna, parasitics, slack, electrical, clocks and routing
+     - GDS and whole sign-off (26 checks passed, LVS clean, drc passed; only the pending items failed); T21 with a second repair round on a fresh extraction (the flow's two rounds)
      - -0.131 (sign-off)
      - -0.252 (sign-off)
      - +0.020 (sign-off)

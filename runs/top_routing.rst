@@ -754,6 +754,18 @@ capacitance     1 pin, 302.6 fF                 pass
 port buffers    40 pixel ports                  40 pixel ports
 ==============  ==============================  ===============================
 
+The whole sign-off of run T21b (its own copy of the configuration, ``-j 5``,
+98 minutes) passed the same 26 checks as run T21, LVS (clean) and drc
+among them. What failed is what ``signoff/pending`` lists for the top (the
+copy's name is not covered by its rows): slack (setup only), electrical (the
+pixel ports only), ``equiv`` and ``rtl`` (the 4 rewired lane scan pins) and
+``record``. The project's scripts on it: ``so-scan`` and ``so-tm2`` pass,
+``so-figures`` passes (IR drop 0.15% at the top, 0.18% across both levels;
+29,519 top cells after layout, 98,531 in all), ``so-clock-slew`` is N/A,
+and ``so-flat`` fails on setup -0.131 ns (func, slow) and hold -0.016 and
+-0.017 ns at fast, from lane 3's ``code_data`` outputs into the top's link
+registers, which the top's sign-off on the lane's timing views passes.
+
 The three setup misses end at the bank write data registers. The worst
 starts at ``u_merger/crc_restart_q`` and crosses the CRC
 (``u_merger/u_crc/_2223_``, an ``sg13g2_xnor2_1`` with 76.5 fF and 1.0 ns of

@@ -36,7 +36,7 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets (runs T21, T21b); LVS clean on run T21 | `runs/top_routing.rst` runs T21, T21b |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets, LVS clean, drc passed (runs T21, T21b) | `runs/top_routing.rst` runs T21, T21b |
 | Top sign-off, setup and hold | 0 or better | setup -0.131 ns (3 endpoints), hold +0.020 ns in run T21b; -0.146 and -0.047 ns in run T21 | `runs/top_routing.rst` runs T21, T21b |
 | Flat timing across both levels | 0 or better | setup -0.131 ns, hold -0.017 ns (shift, fast) | `make so-flat`, run T21b |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
@@ -76,7 +76,7 @@ and 40 pixel ports reach the lanes with no buffer between: the top has rows
 only in the strip, and rows above the lanes stopped the power grid. Run T21,
 with one round, had a whole sign-off run (`signoff run ... -j 6`, 97
 minutes): SIGNOFF OPEN, with 26 checks passed, LVS and drc among them, and
-only the pending items open. Every open item is
+only the pending items open; run T21b's whole run passed the same 26. Every open item is
 listed with its figure in `signoff/pending`. The ECO has not been started.
 
 Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
