@@ -96,7 +96,7 @@ command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top through placement with its early sign-off (about 18 minutes alone, 22 beside a detailed route) |
+| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top through placement with its early sign-off (about 23 minutes alone, 30 beside two sign-off runs) |
 | `make model` | reference model self-check, then its failure demonstration on corrupted streams |
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
