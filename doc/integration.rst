@@ -169,8 +169,8 @@ sign-off item that is known to miss. In short:
 * ``FIFO_DEPTH`` is 12, the smallest even depth at which the lit-band run
   keeps every frame under 5,200 cycles. The top is therefore larger than the
   planned 12,000 cells (19,171 after synthesis).
-* The pixel ports of the top have no buffer, because the strip's rows lie
-  530 um south of the pixel pins and a buffer there breaks the pixel budget.
-  Rows above the lanes were tried, and the power grid could not reach them.
+* Each pixel port of the top has one buffer in the two rows between the
+  lanes and the north edge, fixed under its pin. The repairs leave these
+  buffers and their nets alone.
 * A ``FRAME_COUNT`` above 32,768 reads as already reached (signed 16-bit
   compare), so program at most 32,768 frames per acquisition.

@@ -713,6 +713,12 @@ register file are at the west end. Every signal that crosses the strip is
 registered at both ends, and the configuration and control lines carry
 pipeline flops along the strip where one cycle does not reach a lane.
 
+The 11.34 µm between the lanes and the north edge hold two rows of the top.
+Each pixel port has one buffer there, fixed under its pin, between the pin
+and the lane's pin; no other cell stands in these rows. The top's TopMetal1
+straps reach over them to the core's north edge, and the straps in the
+channels between the lanes carry both supplies down to the strip's grid.
+
 Pins
 ----
 
@@ -859,9 +865,11 @@ and no chain ends on the first flop of a synchronizer. In ``shift``,
 ``test_mode`` holds both resets inactive.
 
 A lane has four ``core_clk`` chains. Top chain ``i`` (0 to 3) runs from
-``scan_in[i]`` through the ``core_clk`` flops of the top and then through
-chain ``i`` of ``u_lane0`` to ``u_lane3`` to ``scan_out[i]``. Chain 4 holds
-the ``hclk`` flops.
+``scan_in[i]`` through chain ``i`` of ``u_lane0`` to ``u_lane3`` and then
+through the ``core_clk`` flops of the top to ``scan_out[i]``. The lanes come
+first so that their scan pins stay wired as the RTL wires them, and only the
+``scan_out`` ports gain a driver in the layout. Chain 4 holds the ``hclk``
+flops.
 
 ECO readiness
 =============

@@ -214,6 +214,7 @@ top-check-fault: $(TOP_DIR)/3_place.odb
 	  echo "top-check-fault: the check passed a faulty layout"; exit 1; fi
 	@grep -q "FAIL  buffer banks" $(TOP_DIR)/reports/check_fault.log && grep -q "FAIL  chains" $(TOP_DIR)/reports/check_fault.log \
 	  && grep -q "FAIL  .*TM2.bR" $(TOP_DIR)/reports/check_fault.log \
+	  && grep -q "FAIL  each of the 40 pixel ports" $(TOP_DIR)/reports/check_fault.log \
 	  || { echo "top-check-fault: the check missed a planted fault"; cat $(TOP_DIR)/reports/check_fault.log; exit 1; }
 	@echo "top-check-fault: the check failed on each planted fault, as it must"
 

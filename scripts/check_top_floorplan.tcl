@@ -53,11 +53,53 @@ set index 0
 foreach inst $lanes {
   if {[$inst getName] ne "u_lane$index"} { set names_ok 0 }
   set box [$inst getBBox]
-  if {[$box yMin] != $row_y || [$box yMax] != [$core yMax] || [$inst getOrient] ne "R0"} { set row_ok 0 }
+  if {[$box yMin] != $row_y || [$box yMax] + 2 * [ord::microns_to_dbu 3.78] != [$core yMax]
+      || [$inst getOrient] ne "R0"} { set row_ok 0 }
   incr index
 }
 verdict $names_ok "u_lane0 to u_lane3 stand west to east"
-verdict $row_ok "lanes in one row against the core's north edge, in R0"
+verdict $row_ok "lanes in one row two rows below the core's north edge, in R0"
+
+# Pixel port buffers in the two rows above the lanes
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set pixel_ok 1
+set pixel_ports 0
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]]} continue
+  incr pixel_ports
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
+  }
+  if {[llength $buffers] != 1} {
+    set pixel_ok 0
+    puts "check_top_floorplan: [$bterm getName] meets [llength $buffers] buffers"
+    continue
+  }
+  set inst [lindex $buffers 0]
+  set lane_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "menard_lane"} { incr lane_pins }
+    }
+  }
+  if {[lindex [$inst getLocation] 1] < $lane_top || [$inst getPlacementStatus] ne "FIRM" || $lane_pins != 1} {
+    set pixel_ok 0
+    puts "check_top_floorplan: [$bterm getName] buffer [$inst getName] is not fixed above the lanes beside one lane pin"
+  }
+}
+set band_others 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [lindex [$inst getLocation] 1] < $lane_top} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} { incr band_others }
+}
+if {$band_others} {
+  set pixel_ok 0
+  puts "check_top_floorplan: $band_others other cells stand above the lanes"
+}
+verdict [expr {$pixel_ok && $pixel_ports == 40}] "each of the 40 pixel ports ($pixel_ports) meets one buffer, fixed above the lanes, that meets one lane pin"
 set channels {}
 foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   lappend channels [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
@@ -135,6 +177,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
+  # The pixel port buffers above the lanes are checked above
+  if {[$box yMin] >= $lane_top && [$inst getPlacementStatus] eq "FIRM"} continue
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
   if {[$box yMax] > $strip_top} {
     set keepout_ok 0
@@ -148,7 +192,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict $keepout_ok "cells only in the strip and clear of every macro; channels plain"
+verdict $keepout_ok "cells only in the strip and clear of every macro, but for the pixel port buffers; channels plain"
 
 # Utilization of the strip
 # The strip is as tall as the banks need and as long as the lanes, so the
@@ -320,7 +364,7 @@ for {set chain 0} {$chain < 5} {incr chain} {
       set ok 0
       puts "check_top_floorplan: [$inst getName] on chain $chain is not clocked by $expected"
     }
-    if {[llength $lane_order]} { set ok 0; puts "check_top_floorplan: top flop after the lanes on chain $chain" }
+    if {$chain < 4 && [llength $lane_order] < 4} { set ok 0; puts "check_top_floorplan: top flop ahead of the lanes on chain $chain" }
     set previous $inst
     set net [[$inst findITerm Q] getNet]
   }
@@ -331,7 +375,7 @@ for {set chain 0} {$chain < 5} {incr chain} {
   if {$chain < 4 && $lane_order ne {u_lane0 u_lane1 u_lane2 u_lane3}} { set ok 0 }
   if {$chain == 4 && [llength $lane_order]} { set ok 0 }
   if {!$ok} { set chains_ok 0 }
-  puts "check_top_floorplan: chain $chain has $flops top flops, then [expr {[llength $lane_order] ? $lane_order : {no lane}}]"
+  puts "check_top_floorplan: chain $chain runs through [expr {[llength $lane_order] ? $lane_order : {no lane}}], then $flops top flops"
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -341,13 +385,15 @@ set plain_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { incr plain_flops }
 }
-verdict $chains_ok "chains 0 to 3 run through top core_clk flops then u_lane0 to u_lane3, chain 4 through hclk flops"
+verdict $chains_ok "chains 0 to 3 run through u_lane0 to u_lane3 then top core_clk flops, chain 4 through hclk flops"
 verdict [expr {[dict size $seen] == $scan_flops && $plain_flops == 0}] "every flop is a scan flop on one chain ([dict size $seen] of $scan_flops)"
 
 # Synchronizer first stages feed only their second stage
 set sync_ok 1
 foreach inst [$block getInsts] {
   if {![string match */stage1\$* [$inst getName]]} continue
+  # Tie cells beside a first stage take its name
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
   set loads [driven_loads [[$inst findITerm Q] getNet]]
   set owners [lsort -unique [lmap iterm $loads {$iterm getInst}]]
   if {[llength $owners] != 1} {

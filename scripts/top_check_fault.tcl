@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
   break
 }
 
+# Move one pixel port buffer down into the strip
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ne "pix_data\[3\]"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex [$inst getLocation] 0] [[$block getCoreArea] yMin]
+    puts "top_check_fault: [$inst getName] moved into the strip"
+  }
+}
+
 # Lay a 6 um TopMetal2 line 2 um beside a strap for 100 um
 set tech [ord::get_db_tech]
 set swire [lindex [[$block findNet VDD] getSWires] 0]

@@ -79,7 +79,10 @@ foreach bit {0 1 2 3 4} {
   }
 }
 
-# Four core_clk chains, one a band of the strip, each into lane chain i
+# Four core_clk chains: lane chain i, then one band of the strip
+# Each scan_in port keeps feeding u_lane0 as in the RTL, and the top's flops
+# follow u_lane3's scan_out, so that the lanes' scan pins stay as synthesis
+# wired them and only the scan_out ports gain a new driver.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "menard_lane"} { lappend lanes $inst }
@@ -94,15 +97,22 @@ set count [llength $units]
 for {set chain 0} {$chain < 4} {incr chain} {
   set band [lrange $units [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
   set order [serpentine $band]
-  set lane_input [$first_lane findITerm "scan_in\[$chain\]"]
-  $lane_input disconnect
-  set net [stitch [[$block findBTerm "scan_in\[$chain\]"] getNet] $order]
-  $lane_input connect $net
-  [$block findBTerm "scan_out\[$chain\]"] connect [[$last_lane findITerm "scan_out\[$chain\]"] getNet]
-  puts "chains: chain $chain has [llength $order] top flops, then u_lane0 to u_lane3"
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$port_net eq "NULL" || [[$first_lane findITerm "scan_in\[$chain\]"] getNet] ne $port_net} {
+    error "chains: scan_in\[$chain\] does not reach [$first_lane getName]"
+  }
+  set lane_output [$last_lane findITerm "scan_out\[$chain\]"]
+  set net [$lane_output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$last_lane getName]_scan_out_$chain"]
+    $lane_output connect $net
+  }
+  set net [stitch $net $order]
+  [$block findBTerm "scan_out\[$chain\]"] connect $net
+  puts "chains: chain $chain runs through u_lane0 to u_lane3, then [llength $order] top flops"
   puts $report "chain $chain core_clk scan_in\[$chain\]"
-  foreach inst $order { puts $report "  [$inst getName]" }
   puts $report "  [$first_lane getName] .. [$last_lane getName]"
+  foreach inst $order { puts $report "  [$inst getName]" }
 }
 
 # One hclk chain

@@ -478,10 +478,8 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals 4_cts_balanced
 
-# Keep repairs off the pixel nets
-# Rows exist only in the strip, 530 um south of these pins, and hold repair
-# had strung each pixel net down through its lane to a buffer there.
-set_dont_touch [get_nets {pix_data[*] pix_valid[*] pix_ready[*]}]
+# Keep repairs off the pixel port buffers and their nets
+keep_pixel_ports
 
 # Repair setup, then hold at both corners
 # The hold margin covers the spread between placement parasitics and the

@@ -46,12 +46,19 @@ set core_height [expr {$strip_height + $lane_rows * $row_height}]
 set die_width [expr {2 * $margin_x + 4 * $lane_width + 3 * $channel}]
 set die_height [expr {2 * $margin_y + $core_height}]
 set strip_top [expr {$margin_y + $strip_height}]
+set lane_top [expr {$strip_top + $lane_rows * $row_height}]
 puts [format "floorplan: die %.2f x %.2f um, strip %.2f um, lanes %.2f x %.2f um" \
   $die_width $die_height $strip_height $lane_width $lane_height]
 
+# Two rows above the lanes hold the pixel port buffers
+# The lanes end 11.34 um below the north edge, and their pixel pins face it.
+# The core ends 1 um above the band's top rail, inside the die, since the
+# power grid's straps end at the core and a via needs the rail's whole width.
+set band_rows 2
+set core_top [expr {$lane_top + $band_rows * $row_height + 1.0}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top]
 
 # Tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -82,11 +89,22 @@ foreach inst $banks x [list $west_x $east_x] {
   puts [format "floorplan: %s at (%.2f, %.2f) MX" [$inst getName] $x $margin_y]
 }
 
-# Keep rows to the strip; the channels between lanes stay plain
+# Keep rows to the strip and the band above the lanes
+# The channels between lanes stay plain. The band rows are set aside before
+# the rows are cut around the macros, since the lanes' halo would take them.
+# They abut the lanes, whose own rows stop one row short of their north edge.
+set band {}
 foreach row [$block getRows] {
-  if {[ord::dbu_to_microns [lindex [$row getOrigin] 1]] >= $strip_top - 0.01} {
+  set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  if {$y >= $lane_top - 0.01} {
+    lappend band [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+  }
+  if {$y >= $strip_top - 0.01} {
     odb::dbRow_destroy $row
   }
+}
+if {[llength $band] != $band_rows} {
+  error "floorplan: [llength $band] rows above the lanes, not $band_rows"
 }
 cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 20
 puts "floorplan: [llength [$block getRows]] rows in the strip"
@@ -100,6 +118,14 @@ foreach inst $banks {
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $bank_clearance}]
 }
+
+# Restore the band rows; placement keeps every cell but the pixel port
+# buffers out of them.
+foreach row $band {
+  lassign $row name site x y orient sites spacing
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+puts "floorplan: [llength $band] rows above the lanes"
 
 # Pixel pins above their lane pins
 proc pin_centre_x {inst pin} {
@@ -165,6 +191,7 @@ puts $report [format "die %.2f x %.2f um" $die_width $die_height]
 puts $report [format "core %.2f x %.2f um" [expr {$die_width - 2 * $margin_x}] $core_height]
 puts $report [format "strip %.2f um high, rows %.2f to %.2f um" $strip_height $margin_y $strip_top]
 puts $report [format "lane channel %.2f um" $channel]
+puts $report [format "band above the lanes %d rows, %.2f to %.2f um" $band_rows $lane_top [expr {$lane_top + $band_rows * $row_height}]]
 foreach inst [concat $lanes $banks] {
   set box [$inst getBBox]
   puts $report [format "%s %s (%.2f %.2f) (%.2f %.2f)" [$inst getName] [$inst getOrient] \

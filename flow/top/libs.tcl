@@ -52,6 +52,44 @@ proc set_wire_parasitics {} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 
+# The pixel port buffers and their nets
+# Each pixel port has one buffer in the rows above the lanes, between the pin
+# and the lane's pin. The repairs leave the buffers and both nets alone:
+# before the band existed, hold repair strung the pixel nets down through
+# the lanes to buffers in the strip.
+proc pixel_port_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match pix_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+      error "[$bterm getName] meets [llength $found] buffers, not one"
+    }
+    lappend buffers [lindex $found 0]
+  }
+  if {[llength $buffers] != 40} {
+    error "found [llength $buffers] pixel port buffers, not 40"
+  }
+  return $buffers
+}
+
+proc keep_pixel_ports {} {
+  foreach inst [pixel_port_buffers] {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Timing figures of a stage
 proc report_stage {stage} {
   global build

@@ -69,14 +69,18 @@ puts [format "pdn: TopMetal1 straps every %.2f um from %.2f, channel pairs every
   $strap_pitch $strap_offset $lane_period $pair_offset]
 
 # Strip grid and die-wide TopMetal2 straps
+# The TopMetal1 straps reach the core's north edge, over the two rows above
+# the lanes: those rows' rails meet them there, and the channel pairs carry
+# both nets down to the TopMetal2 straps. Trimmed at their last TopMetal2 via,
+# the straps stopped below the band, and the rows had no supply (PDN-0179).
 # TopMetal2 straps stay 4 um wide: lines over 5 um would need 5 um to a
 # parallel neighbour (TM2.bR).
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $lane_period \
-  -spacing $pair_spacing -offset $pair_offset
+  -spacing $pair_spacing -offset $pair_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 8.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -95,7 +99,40 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 define_pdn_grid -name lanes -macro -cells menard_lane -grid_over_boundary
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
+# pdngen also looks for strips of a layer where a net has no strap, and tries
+# to fill them. Over the band the lanes' obstructions split each regular
+# TopMetal1 strap, so it finds such a strip for one net there and can't fill
+# it, which is an error by default. The band's rails are fed by the straps
+# that reach it, and check_power_grid below proves every shape of both nets
+# joined, so that finding stays a warning (PDN-0178).
+pdn::allow_repair_channels 1
 pdngen
+
+# Supply pins on TopMetal2 alone
+# pdngen adds to the pins each TopMetal1 strap that reaches the die's edge;
+# the grid joins the chip's from TopMetal2. Each pin is written again with
+# its TopMetal2 shapes only.
+set dropped 0
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr dropped
+        }
+      }
+      odb::dbBPin_destroy $bpin
+      if {[llength $kept] == 0} continue
+      set new_pin [odb::dbBPin_create $bterm]
+      foreach shape $kept { odb::dbBox_create $new_pin {*}$shape }
+      $new_pin setPlacementStatus FIRM
+    }
+  }
+}
+puts "pdn: dropped $dropped supply pin shapes below TopMetal2"
 
 # Check every supply pin reaches the grid
 foreach net {VDD VSS} {

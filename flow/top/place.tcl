@@ -62,6 +62,45 @@ hold drain $gap_west $gap_east {u_drain/*}
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -skip_io -timing_driven -routability_driven
 puts "place: global placement done"
 
+# Keep the rows above the lanes for the pixel port buffers
+# Placement blockages cover them but for a window 5 um wider than each lane's
+# pixel pins, which stays legal ground for that lane's buffers: the legalizer
+# counts a cell on a blocked site as out of its row (DPL-0004). They come
+# after global placement, since the global placer adds every blockage to each
+# region's fixed area, wherever it lies: made with the floorplan, one blockage
+# over the band drove the drain region's free area below zero and the placer
+# diverged (GPL-0305).
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "menard_lane"} { set lane_top [[$inst getBBox] yMax] }
+}
+set windows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "menard_lane"} continue
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match pix_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  set margin [ord::microns_to_dbu 5.0]
+  lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}]]
+}
+set x [$core xMin]
+foreach window [lsort -integer -index 0 $windows] {
+  lassign $window window_min window_max
+  odb::dbBlockage_create $block $x $lane_top $window_min [$core yMax]
+  set x $window_max
+}
+odb::dbBlockage_create $block $x $lane_top [$core xMax] [$core yMax]
+puts "place: rows above the lanes blocked but for [llength $windows] windows at the pixel pins"
+set band_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 1] >= $lane_top} { incr band_cells }
+}
+puts "place: $band_cells cells placed above the lanes before legalization"
+
 # Stitch the scan chains by location
 source flow/top/chains.tcl
 
@@ -76,24 +115,46 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 buffer_ports
 
-# Take the buffers off the pixel ports again
-# Rows exist only in the strip, 530 um south of these pins, so a port buffer
-# would add two long wires to a feedthrough that has 0.35 ns between the port
-# budget and the lane's.
-set pixel_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match pix_* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pixel_buffers [get_cells [$inst getName]]
-    }
+# Put the pixel port buffers in the rows above the lanes
+# Each stands under its pin, in the row whose next free site lies nearest,
+# and is fixed there: a placement blockage keeps every other cell out of the
+# band, and would push a movable buffer out of it.
+set band_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $lane_top} { lappend band_rows $row }
+}
+if {[llength $band_rows] != 2} {
+  error "place: [llength $band_rows] rows above the lanes, not 2"
+}
+set site_width [[[lindex $band_rows 0] getSite] getWidth]
+set targets {}
+foreach inst [pixel_port_buffers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}] $inst]
   }
 }
-if {[llength $pixel_buffers] != 40} {
-  error "place: found [llength $pixel_buffers] pixel port buffers, not 40"
+set next_free {}
+foreach row $band_rows { dict set next_free $row [lindex [$row getOrigin] 0] }
+foreach target [lsort -integer -index 0 $targets] {
+  lassign $target x inst
+  set best {}
+  foreach row $band_rows {
+    set origin [lindex [$row getOrigin] 0]
+    set site_x [expr {$origin + $site_width * round(double($x - $origin) / $site_width)}]
+    set site_x [expr {max($site_x, [dict get $next_free $row])}]
+    if {$best eq {} || abs($site_x - $x) < abs([lindex $best 1] - $x)} { set best [list $row $site_x] }
+  }
+  lassign $best row site_x
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  dict set next_free $row [expr {$site_x + [[$inst getMaster] getWidth]}]
 }
-remove_buffers {*}$pixel_buffers
+keep_pixel_ports
+puts "place: [llength $targets] pixel port buffers fixed above the lanes"
 
 # Repair slew, capacitance, fanout and long wires
 repair_design

@@ -4,18 +4,23 @@ source flow/top/libs.tcl
 set input $::env(TOP_REPAIR_INPUT)
 set output $::env(TOP_REPAIR_OUTPUT)
 read_db $build/$input.odb
+keep_pixel_ports
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_wire_parasitics
 set_top_dont_use
 set block [ord::get_db_block]
 
-# Read the extracted parasitics
-# The nets of new and resized cells fall back to a wire-load model
-# (EST-0027): with a placement or global-route estimate beside the extracted
-# parasitics, the repairs stop after the incremental global route has begun
-# (EST-0104). Recovery and removal are timed, as at sign-off.
+# Read the extracted parasitics over a placement estimate
+# The repairs drop the extracted parasitics of every net whose pins they
+# change. Without an estimate those nets fell back to no wire at all
+# (EST-0027): on run T21b the round read +0.029 ns after resizing three cells
+# where the extraction after it read -0.131 ns. With the placement estimate
+# loaded first, such nets get the per-layer figures above, and the same round
+# on the same input read +0.023 ns in the session and -0.011 ns extracted.
+# Recovery and removal are timed, as at sign-off.
 sta::set_recovery_removal_checks_enabled 1
+estimate_parasitics -placement
 read_spef -corner slow $build/${input}_slow.spef
 read_spef -corner fast $build/${input}_fast.spef
 report_stage ${output}_before
@@ -101,11 +106,13 @@ add_diodes $pins
 puts "repair: $diode_index diodes"
 
 # Repair slew, load, setup and hold on the extracted parasitics
-# The margins cover the new nets, which the repairs see without wires: a
-# trial on run T20 with 5% left a fanout buffer at 350 fF against 300.
+# The margins cover the changed nets, which the repairs see as estimated: a
+# trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
+# the trial above read 0.034 ns less setup slack and 0.022 ns less hold slack
+# extracted than in the session.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # Legalize new and changed cells only
 set held {}

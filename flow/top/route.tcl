@@ -2,6 +2,7 @@
 
 source flow/top/libs.tcl
 read_db $build/4_cts.odb
+keep_pixel_ports
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_wire_parasitics
