@@ -312,7 +312,7 @@ def main():
             expected_lanes = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"] if chain < 4 else []
             clock = "core_clk" if chain < 4 else "hclk"
             roots = {top.clock_root(top.cells[flop][1].get("CLK")) for flop in own}
-            say(f"top chain {chain}: {len(own)} top flops, then {' '.join(lanes) or 'no lane'}, "
+            say(f"top chain {chain}: {' '.join(lanes) or 'no lane'} and {len(own)} top flops, "
                 f"{len(order)} flops in all, top flops clocked from {', '.join(sorted(map(str, roots)))}")
             if lanes != expected_lanes:
                 raise ScanError(f"top chain {chain} passes {lanes or 'no lane'}, not {expected_lanes or 'no lane'}")
