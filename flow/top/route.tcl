@@ -15,7 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # see neither the gates behind a lane input nor the long top wires that reach
 # them. Each lane input driven from the strip gets a diode beside its pin, and
 # each gate that a lane output drives gets one beside it. Clock pins are left
-# out, since their nets are a few microns long.
+# out, since their nets are a few microns long, and so are the pixel nets
+# between the lanes' north pins and their port buffers just above them.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [expr {round(3.78 * $dbu)}]
 set input_diodes 0
@@ -31,7 +32,7 @@ foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "menard_lane"} continue
   foreach term [$lane getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
     if {[$term isInputSignal]} {
       set box [$term getBBox]
       add_diode lane_input_diode_$input_diodes $net [expr {([$box xMin] + [$box xMax]) / 2}] \
