@@ -771,3 +771,58 @@ starts at ``u_merger/crc_restart_q`` and crosses the CRC
 (``u_merger/u_crc/_2223_``, an ``sg13g2_xnor2_1`` with 76.5 fF and 1.0 ns of
 slew at slow), and the repair could not rebuffer that driver on the routed
 top (RSZ-0075, ``makeBufferedNet failed``); the kit has no larger XNOR.
+
+Run T22: pixel port buffers, lane-first chains and an honest repair estimate
+-----------------------------------------------------------------------------
+
+Run T22 rebuilds the top from the floorplan with three changes, each from a
+report of runs T21 and T21b.
+
+*Pixel port buffers.* The 40 pixel ports had no buffer (``electrical``,
+``port_buffers``). The two rows between the lanes and the north edge now hold
+one buffer per port, fixed under its pin. The power grid that stopped there
+before (PDN-0179) was a trimming problem: pdngen cuts each TopMetal1 strap at
+its last TopMetal2 via, which lies below the band, and the lanes'
+obstructions split the straps over the band from their lower parts. The
+straps are now laid with ``-extend_to_boundary``, so the straps in the
+channels between the lanes reach the band and join its rails to the strip's
+grid. pdngen still reports a strip of TopMetal1 without VSS over the band
+(PDN-0178), which is no longer an error (``pdn::allow_repair_channels 1``);
+``check_power_grid`` finds every shape of both nets joined. A trial floorplan
+(``build/band3``) gave the band's VDD rail 91 via stacks to the straps, its
+upper VSS rail 91 and its lower VSS rail 3, one in each channel. The VSS
+straps over the band reach no TopMetal2, so both VSS rails draw from the
+channels.
+
+The band needed three further fixes that the trials showed:
+
+* A placement blockage over the band, made with the floorplan, made the
+  global placer diverge (GPL-0305): it counts every blockage into each
+  region's fixed area, which drove the drain region's free area below zero.
+  The blockage is now made after global placement.
+* A buffer fixed on a blocked site fails the legalizer's row check
+  (DPL-0004), so the blockage leaves a window 5 um wider than each lane's
+  pixel pins.
+* pdngen makes a supply pin of every TopMetal1 strap that reaches the die's
+  edge, which the placed-top check caught (supply pins must be on
+  TopMetal2). Those pin shapes are dropped after pdngen (364 of them).
+
+*Lane-first scan chains.* The tool rows for ``equiv`` and ``rtl`` came from
+the chain order, not from the command: the top's chains fed ``u_lane0``'s
+``scan_in`` pins from the top's last flops, where the RTL feeds them from the
+ports. Each chain now runs from its port through the four lanes and then
+through the top's flops to ``scan_out``, so only the ``scan_out`` ports gain
+a driver. On T22's placed top both checks pass (``signoff run --only
+equiv,rtl``, ``build/signoff/t22-place-equiv``): ``rtl`` with 53 of 14,169
+compare points on 20,000 random cycles rather than a proof, the bank write
+data among them.
+
+*Repair over a placement estimate.* A repair round drops the extracted
+parasitics of every net it changes. Without an estimate loaded those nets
+had no wire at all, so T21b's second round read +0.029 ns in the session
+where the extraction after it read -0.131 ns. With ``estimate_parasitics
+-placement`` before ``read_spef``, the changed nets get the fitted per-layer
+figures. The same second round on T21b's input, run again this way
+(``build/estx``, 4 threads), read +0.023 ns in the session and -0.011 ns
+setup, -0.001 ns hold after extraction at sign-off's scaling. The round's
+margins are now 0.05 ns for setup and hold.

@@ -102,9 +102,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-add_diodes $pins
-puts "repair: $diode_index diodes"
-
 # Repair slew, load, setup and hold on the extracted parasitics
 # The margins cover the changed nets, which the repairs see as estimated: a
 # trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
@@ -113,6 +110,12 @@ puts "repair: $diode_index diodes"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Add the diodes after the repairs
+# Diodes joined to nets under the placement estimate stopped repair_design
+# with EST-0104 (inconsistent parasitics state) in run T22's first round.
+add_diodes $pins
+puts "repair: $diode_index diodes"
 
 # Legalize new and changed cells only
 set held {}
