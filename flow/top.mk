@@ -151,11 +151,11 @@ $$(TOP_STAMPS)/$(3): $$(TOP_DIR)/$(1).odb $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)
 
 $$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
 	@echo "top: repair of $(1)"
-	$$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init \
+	$$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) TOP_REPAIR_DRC=$$(TOP_DIR)/reports/$(4) openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init \
 	  flow/top/repair.tcl > $$(TOP_DIR)/reports/$(3).log 2>&1 || { tail -30 $$(TOP_DIR)/reports/$(3).log; exit 1; }
 endef
-$(eval $(call top_repair_round,5_route,5_2,5_3_repair))
-$(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair))
+$(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
+$(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
 # Fill, final checks, database, DEF and netlist
 $(TOP_STAMPS)/6_final: $(TOP_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE

@@ -100,8 +100,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_signature $inst]
 }
 
-global_route -start_incremental
-
 # Repair slew, load, setup and hold on the extracted parasitics
 # The margins cover the changed nets, which the repairs see as estimated: a
 # trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
@@ -111,9 +109,12 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-# Add the diodes after the repairs
-# Diodes joined to nets under the placement estimate stopped repair_design
-# with EST-0104 (inconsistent parasitics state) in run T22's first round.
+# Start the incremental global route after the repairs
+# With it running, the repairs asked the global router for the changed nets'
+# routes: repair_timing stopped with GRT-0703 (no segment at a pin) in run
+# T22's first round, and diodes joined before the repairs stopped
+# repair_design with EST-0104. The changed nets are marked for it below.
+global_route -start_incremental
 add_diodes $pins
 puts "repair: $diode_index diodes"
 
@@ -131,7 +132,30 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Unroute every net whose pins changed or moved
+# Unroute every net whose pins changed or moved, and each signal net in a
+# router violation that the input still has
+# The router writes no report when it ends clean, so the input's count of
+# violations says whether one must be there.
+set violation_nets {}
+set file [open $build/reports/${input}_violations.txt]
+set counted [regexp -line {^router violations (\d+)$} [read $file] -> previous_violations]
+close $file
+if {!$counted} {
+  error "repair: no router count in $build/reports/${input}_violations.txt"
+}
+set previous_drc $::env(TOP_REPAIR_DRC)
+if {$previous_violations > 0 || [file exists $previous_drc]} {
+  set file [open $previous_drc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set violation_nets $name 1 }
+      }
+    }
+  }
+  close $file
+}
+puts "repair: [dict size $violation_nets] signal nets in the input's router violations"
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -141,9 +165,12 @@ foreach inst [$block getInsts] {
   }
 }
 set unrouted 0
+set marked 0
+set new_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
+  if {![dict exists $nets_before $name]} { incr new_nets }
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
@@ -153,12 +180,21 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {!$touched && [dict exists $violation_nets $name]} { set touched 1 }
+  if {!$touched} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
+  # Mark the net for the incremental global route by joining a pin again
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
 }
-puts "repair: [dict size $changed_cells] cells added or changed, $unrouted nets unrouted"
+puts "repair: [dict size $changed_cells] cells added or changed, $unrouted nets unrouted, $marked marked for the global route"
 
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
@@ -167,6 +203,12 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
   error "repair: no congestion report from the incremental global route"
 }
 puts "repair: incremental global route overflow $overflow"
+# New nets have no guide from the first global route, so each must be routed
+# here; nets that were there keep their guides.
+if {![regexp {GRT-0014\] Routed nets: (\d+)} $route_log -> routed] || $routed < $new_nets} {
+  error "repair: the incremental global route routed [expr {[info exists routed] ? $routed : {no}}] nets, fewer than the $new_nets new ones"
+}
+puts "repair: $routed nets routed globally, $new_nets of them new"
 
 # Route the changed nets
 set drc_report $build/reports/${output}_drc.rpt
