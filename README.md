@@ -10,7 +10,7 @@ serializer. The design has 14 SRAMs. The lane is signed off. The top is routed t
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` (run T21b in `runs/top_routing.rst`), 6.68 x 0.85 mm:
+*The routed top `menard_top` (run T22 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
 the four lanes in a row along the north edge, each with its previous-frame SRAM
 at the top and its two context tables at the bottom, and the strip along the
 south edge with the two buffer banks at the centre and the bus logic at the west
