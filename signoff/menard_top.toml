@@ -48,6 +48,17 @@ from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized at each level's own pin"
 
+# Scan data into the lanes
+# Each scan_in port feeds the first flop of a lane chain, inside u_lane0.
+# In func the scan enable is held low, so that flop ignores it, and the shift
+# constraints time these pins at 40 ns.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane0.scan_in"]
+modes = ["func"]
+reason = "scan data, read by the lane's first scan flop only while scan_en is high; held out of use in func"
+
 # Bus bridge between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"

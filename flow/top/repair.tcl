@@ -4,6 +4,13 @@ source flow/top/libs.tcl
 set input $::env(TOP_REPAIR_INPUT)
 set output $::env(TOP_REPAIR_OUTPUT)
 read_db $build/$input.odb
+
+# Join the pixel port buffers' supply pins
+# Held from repairs since placement, the buffers were also skipped by every
+# global_connect after it (ODB-0383), and sign-off found their 80 supply pins
+# on no net in run T22.
+foreach inst [pixel_port_buffers] { $inst setDoNotTouch 0 }
+global_connect
 keep_pixel_ports
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -164,13 +171,10 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
-set unrouted 0
-set marked 0
-set new_nets 0
+set touched_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $nets_before $name]} { incr new_nets }
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
@@ -180,21 +184,40 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {!$touched && [dict exists $violation_nets $name]} { set touched 1 }
-  if {!$touched} continue
+  if {$touched || [dict exists $violation_nets $name]} { lappend touched_nets $net }
+}
+
+# Lay each such net anew, so that the incremental global route routes it
+# The global route follows only changes made after it started, and the
+# repairs ran before that: in run T22, 27 new nets were left with no guide
+# and no wire. A net made now, with the same name and pins, is routed.
+set unrouted 0
+set remade {}
+foreach net $touched_nets {
+  set name [$net getName]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
-  # Mark the net for the incremental global route by joining a pin again
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
+  if {[$net isDoNotTouch]} {
+    error "repair: net $name is held from repairs but was changed"
   }
+  set copy [odb::dbNet_create $block "${name}_remade"]
+  $copy setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} { $copy setNonDefaultRule [$net getNonDefaultRule] }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+  lappend remade $name
 }
-puts "repair: [dict size $changed_cells] cells added or changed, $unrouted nets unrouted, $marked marked for the global route"
+puts "repair: [dict size $changed_cells] cells added or changed, [llength $remade] nets laid anew, $unrouted of them unrouted"
 
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
@@ -203,12 +226,18 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
   error "repair: no congestion report from the incremental global route"
 }
 puts "repair: incremental global route overflow $overflow"
-# New nets have no guide from the first global route, so each must be routed
-# here; nets that were there keep their guides.
-if {![regexp {GRT-0014\] Routed nets: (\d+)} $route_log -> routed] || $routed < $new_nets} {
-  error "repair: the incremental global route routed [expr {[info exists routed] ? $routed : {no}}] nets, fewer than the $new_nets new ones"
+
+# Check that every net laid anew has a global route
+set missing {}
+foreach name $remade {
+  set net [$block findNet $name]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [llength [$net getGuides]] == 0} { lappend missing $name }
 }
-puts "repair: $routed nets routed globally, $new_nets of them new"
+if {[llength $missing]} {
+  error "repair: [llength $missing] nets have no global route: [lrange $missing 0 9]"
+}
+puts "repair: every one of the [llength $remade] nets laid anew has a global route"
 
 # Route the changed nets
 set drc_report $build/reports/${output}_drc.rpt
