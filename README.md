@@ -79,13 +79,12 @@ minutes): SIGNOFF OPEN, with 26 checks passed, LVS and drc among them, and
 only the pending items open; run T21b's whole run passed the same 26. Every open item is
 listed with its figure in `signoff/pending`. The ECO has not been started.
 
-Two pending rows are marked `tool:`. The top's scan chains enter lane 0's
-`scan_in` pins from the top's last scan flops, where the synthesized netlist
-feeds them from the `scan_in` ports, and the sign-off configuration can list
-rewired ports but not a hardened block's pins, so `equiv` and `rtl` report 4
-differing lane inputs. The scan shift simulation through every chain of the final
-netlists (`make so-scan`) and the gate-level bench runs on the final top stand
-in for them. Both checks were run again on run T21 and report the same 4 pins.
+The top's scan chains run from each `scan_in` port through the four lanes
+and then through the top's own scan flops to `scan_out`, so the lanes' scan
+pins stay as the RTL wires them and `equiv` and `rtl` compare them
+unchanged. Until run T22 the top's flops came first, and those two checks
+reported the 4 rewired lane pins; that was the chain order, not a fault of
+the command.
 
 ## Using the repository
 
