@@ -157,15 +157,15 @@ ones the top is built on. The top is not signed off. The README's table gives
 the measured figures with their runs, and ``signoff/pending`` lists each
 sign-off item that is known to miss. In short:
 
-* The top is routed with no router violation and no antenna net, after one
-  repair round on its extracted parasitics. A few endpoints still miss setup
-  and hold by up to 0.15 ns (``runs/top_routing.rst``, run T21), so its GDS
-  and sign-off are first-pass results.
+* The top is routed with no router violation and no antenna net, after two
+  repair rounds on its extracted parasitics (``runs/top_routing.rst``, run
+  T22). Its sign-off before the last layout stage passed slack, electrical
+  and LVS, among others, and failed routing on the band rail that the last
+  stage removes. The whole sign-off of the final layout has not ended yet.
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
-  0.4 ns after the top's flops and the pixel nets pass no rows. A top that
-  places its lanes differently must keep its lane clock lateness within
-  that margin.
+  0.4 ns after the top's flops. A top that places its lanes differently must
+  keep its lane clock lateness within that margin.
 * ``FIFO_DEPTH`` is 12, the smallest even depth at which the lit-band run
   keeps every frame under 5,200 cycles. The top is therefore larger than the
   planned 12,000 cells (19,171 after synthesis).

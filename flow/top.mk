@@ -157,8 +157,17 @@ endef
 $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
+# Clear the lane edge under the band
+$(TOP_STAMPS)/5_6_band: $(TOP_DIR)/5_5_repair.odb flow/top/band.tcl flow/top/libs.tcl $(TOP_LANE_TIMING) FORCE
+	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$(TOP_DIR)/5_6_band.odb: $(TOP_STAMPS)/5_6_band
+	@echo "top: band clearance"
+	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/band.tcl > $(TOP_DIR)/reports/5_6_band.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/5_6_band.log; exit 1; }
+
 # Fill, final checks, database, DEF and netlist
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_6_band.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final

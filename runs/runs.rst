@@ -309,3 +309,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna nets
      - 5.657 mm2 die
      - top_routing.rst
+   * - T22
+     - top
+     - GDS under make from the floorplan (pixel port buffers in two rows above the lanes, lane-first chains, both repair rounds over a placement estimate, band clearance stage); a whole sign-off before the band stage passed every check it finished but routing (4 band-rail shorts into the lanes' obstruction); drc not finished
+     - +0.040 (extracted, read by the second round)
+     - 0
+     - +0.034 (extracted, read by the second round)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - top_routing.rst

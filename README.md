@@ -29,17 +29,17 @@ end.*
 | All cells | about 72,000 | 72,295 after synthesis (4 x 13,281 + 19,171) | both records |
 | Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
-| Top placed setup, slow corner | WNS no worse than -0.43 ns | +0.05 ns worst slack | `runs/top_placement.rst` |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | -1.36 ns (run T22, missed; +0.05 ns in the placement record's run); +0.055 ns after global route | `runs/top_routing.rst` run T22 |
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | `make coverage`, run in CI |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels; top `--seed 2` draw 27 of 30, 17 of 20 | `make mutants`, `tb/README.rst` |
 | Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets, LVS clean, drc passed (runs T21, T21b) | `runs/top_routing.rst` runs T21, T21b |
-| Top sign-off, setup and hold | 0 or better | setup -0.131 ns (3 endpoints), hold +0.020 ns in run T21b; -0.146 and -0.047 ns in run T21 | `runs/top_routing.rst` runs T21, T21b |
-| Flat timing across both levels | 0 or better | setup -0.131 ns, hold -0.017 ns (shift, fast) | `make so-flat`, run T21b |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7); top: open, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets, LVS clean (run T22 before its band stage); drc passed on runs T21 and T21b, not yet finished on T22 | `runs/top_routing.rst` runs T21, T21b, T22 |
+| Top sign-off, setup and hold | 0 or better | slack passes at every corner and mode (run T22 before its band stage); the second repair round read +0.040 ns setup and +0.034 ns hold extracted | `runs/top_routing.rst` run T22 |
+| Flat timing across both levels | 0 or better | setup -0.131 ns, hold -0.017 ns (shift, fast); not yet run on T22 | `make so-flat`, run T21b |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: not yet, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics; the lane's sign-off figures use
@@ -63,21 +63,25 @@ The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
 gives SIGNOFF PASS on its final database, with its figures in
 `runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
 
-The top `menard_top` reaches GDS. It is routed once and then repaired in two
+The top `menard_top` reaches GDS under `make` (run T22 in
+`runs/top_routing.rst`). Each pixel port has a buffer in two rows between the
+lanes and the north edge. The top is routed once and then repaired in two
 ECO rounds, each on parasitics extracted from its routed wires and scaled for
-the slow and fast corners as sign-off scales them: diodes at the gate pins over
-the antenna ratio, slew, load, setup and hold repair, and an incremental
-reroute (`flow/top/repair.tcl`, runs T21 and T21b in `runs/top_routing.rst`).
-The routed top has no router violation and no antenna net, and sign-off's
-antenna, routing, parasitics and clock checks (clock slew and port skew) pass.
-The top is not signed off. After the two rounds (run T21b), setup misses by
-0.131 ns at 3 endpoints, paths from the merger's CRC to the bank write data,
-and 40 pixel ports reach the lanes with no buffer between: the top has rows
-only in the strip, and rows above the lanes stopped the power grid. Run T21,
-with one round, had a whole sign-off run (`signoff run ... -j 6`, 97
-minutes): SIGNOFF OPEN, with 26 checks passed, LVS and drc among them, and
-only the pending items open; run T21b's whole run passed the same 26. Every open item is
-listed with its figure in `signoff/pending`. The ECO has not been started.
+the slow and fast corners as sign-off scales them, with a placement estimate
+for the nets that the round changes: slew, load, setup and hold repair,
+diodes at the gate pins over the antenna ratio, and an incremental reroute
+(`flow/top/repair.tcl`). A last stage clears the lane edge under the band
+(`flow/top/band.tcl`). The routed top has no router violation and no antenna
+net.
+
+The top is not signed off. A whole sign-off of run T22 before its band stage
+passed every check that it finished (slack, electrical, clocks, equiv, rtl,
+lvs, ir, gatesim and mutants among them) except routing, where the band's
+lower rail reached 0.22 um into each lane's obstruction; the band stage
+removes that rail, and its drc had not ended when the run was stopped. The
+whole sign-off of the layout with the band stage is the next result. Every
+open item is listed with its figure in `signoff/pending`. The ECO has not
+been started.
 
 The top's scan chains run from each `scan_in` port through the four lanes
 and then through the top's own scan flops to `scan_out`, so the lanes' scan
