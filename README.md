@@ -38,7 +38,7 @@ end.*
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
 | Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets, LVS clean (run T22 before its band stage); drc passed on runs T21 and T21b, not yet finished on T22 | `runs/top_routing.rst` runs T21, T21b, T22 |
 | Top sign-off, setup and hold | 0 or better | slack passes at every corner and mode (run T22 before its band stage); the second repair round read +0.040 ns setup and +0.034 ns hold extracted | `runs/top_routing.rst` run T22 |
-| Flat timing across both levels | 0 or better | setup -0.131 ns, hold -0.017 ns (shift, fast); not yet run on T22 | `make so-flat`, run T21b |
+| Flat timing across both levels | 0 or better | setup +0.044 ns; hold -0.024 ns (func, fast) and -0.026 ns (shift, fast), 8 paths into lane 1's control registers | `make so-flat`, run T22 |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: not yet, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
