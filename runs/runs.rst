@@ -311,10 +311,10 @@ The record named in the last column has the report lines, cause and fix.
      - top_routing.rst
    * - T22
      - top
-     - GDS under make from the floorplan (pixel port buffers in two rows above the lanes, lane-first chains, both repair rounds over a placement estimate, band clearance stage); a whole sign-off before the band stage passed every check it finished but routing (4 band-rail shorts into the lanes' obstruction); drc not finished
-     - +0.040 (extracted, read by the second round)
+     - GDS under make from the floorplan (pixel port buffers in two rows above the lanes, lane-first chains, both repair rounds over a placement estimate, band clearance stage); whole sign-off: 30 checks passed, LVS and drc among them, record failed on its stale pending row after writing the top's figures; flat hold -0.026 ns
+     - +0.044 (sign-off)
      - 0
-     - +0.034 (extracted, read by the second round)
+     - +0.038 (sign-off)
      - 0
      - 0 router violations, 0 antenna nets
      - 5.657 mm2 die

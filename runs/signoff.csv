@@ -14,3 +14,31 @@ menard_lane,setup_slack_ns,0.435227
 menard_lane,synth_cells,13278
 menard_lane,timed_endpoints,10261
 menard_lane,wire_length_um,770121
+menard_top,bench_backpressure_cycles_lane0,0
+menard_top,bench_backpressure_cycles_lane1,2
+menard_top,bench_backpressure_cycles_lane2,2
+menard_top,bench_backpressure_cycles_lane3,2
+menard_top,bench_disk_frame_cycles,6051
+menard_top,bench_frame_cycles,5124
+menard_top,bench_litband_frame0_cycles,5120
+menard_top,bench_litband_frame1_cycles,5113
+menard_top,bench_litband_frame2_cycles,5141
+menard_top,bench_litband_steady_frame_cycles,5141
+menard_top,bench_stall_cycles_lane0,8192
+menard_top,bench_stall_cycles_lane1,8194
+menard_top,bench_stall_cycles_lane2,8194
+menard_top,bench_stall_cycles_lane3,8194
+menard_top,bench_stall_cycles_total,32774
+menard_top,cell_area_um2,554412
+menard_top,core_area_um2,5.53965e+06
+menard_top,die_area_um2,5.65744e+06
+menard_top,excepted_endpoints,394
+menard_top,exceptions,24
+menard_top,hold_slack_ns,0.037964
+menard_top,max_delays_ns,68.5
+menard_top,period_ns,8.5
+menard_top,power_mw,99.2352
+menard_top,setup_slack_ns,0.044484
+menard_top,synth_cells,19165
+menard_top,timed_endpoints,19842
+menard_top,wire_length_um,2.8681e+06

@@ -36,10 +36,10 @@ end.*
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets, LVS clean (run T22 before its band stage); drc passed on runs T21 and T21b, not yet finished on T22 | `runs/top_routing.rst` runs T21, T21b, T22 |
-| Top sign-off, setup and hold | 0 or better | slack passes at every corner and mode (run T22 before its band stage); the second repair round read +0.040 ns setup and +0.034 ns hold extracted | `runs/top_routing.rst` run T22 |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets; sign-off's routing, lvs and drc pass | `runs/top_routing.rst` run T22 |
+| Top sign-off, setup and hold | 0 or better | setup +0.044 ns, hold +0.038 ns, every corner and mode | `runs/top_routing.rst` run T22 |
 | Flat timing across both levels | 0 or better | setup +0.044 ns; hold -0.024 ns (func, fast) and -0.026 ns (shift, fast), 8 paths into lane 1's control registers | `make so-flat`, run T22 |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: not yet, see `signoff/pending` | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: 30 checks passed, record failed on its stale pending row (run T22); not yet SIGNOFF PASS | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics; the lane's sign-off figures use
@@ -74,14 +74,16 @@ diodes at the gate pins over the antenna ratio, and an incremental reroute
 (`flow/top/band.tcl`). The routed top has no router violation and no antenna
 net.
 
-The top is not signed off. A whole sign-off of run T22 before its band stage
-passed every check that it finished (slack, electrical, clocks, equiv, rtl,
-lvs, ir, gatesim and mutants among them) except routing, where the band's
-lower rail reached 0.22 um into each lane's obstruction; the band stage
-removes that rail, and its drc had not ended when the run was stopped. The
-whole sign-off of the layout with the band stage is the next result. Every
-open item is listed with its figure in `signoff/pending`. The ECO has not
-been started.
+The top is not signed off yet. The whole sign-off of run T22's final layout
+passed 30 checks, LVS and drc among them, with setup slack +0.044 ns and
+hold slack +0.038 ns. It failed only `record`: the run wrote the top's
+figures to `runs/signoff.csv`, and the pending row that said the file had no
+top row was then stale. That row is gone, and the next whole run is the one
+that can give SIGNOFF PASS. Flat timing across both levels (`make so-flat`)
+misses hold by 0.026 ns on 8 paths from the top's link registers into lane
+1, which the top's sign-off on the lane's timing views passes. Every open
+item is listed with its figure in `signoff/pending`. The ECO has not been
+started.
 
 The top's scan chains run from each `scan_in` port through the four lanes
 and then through the top's own scan flops to `scan_out`, so the lanes' scan
