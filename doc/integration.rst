@@ -159,9 +159,10 @@ sign-off item that is known to miss. In short:
 
 * The top is routed with no router violation and no antenna net, after two
   repair rounds on its extracted parasitics (``runs/top_routing.rst``, run
-  T22). Its sign-off before the last layout stage passed slack, electrical
-  and LVS, among others, and failed routing on the band rail that the last
-  stage removes. The whole sign-off of the final layout has not ended yet.
+  T22). Its whole sign-off passed every check but ``record``, whose pending
+  row was stale once the run had written the top's figures; a further whole
+  run must give SIGNOFF PASS. Flat timing misses hold by 0.026 ns on 8 paths
+  from the top's link registers into lane 1.
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
   0.4 ns after the top's flops. A top that places its lanes differently must
