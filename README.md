@@ -29,16 +29,16 @@ end.*
 | All cells | about 72,000 | 72,295 after synthesis (4 x 13,281 + 19,171) | both records |
 | Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
-| Top placed setup, slow corner | WNS no worse than -0.43 ns | -1.36 ns (run T22, missed; +0.05 ns in the placement record's run); +0.055 ns after global route | `runs/top_routing.rst` run T22 |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | -1.36 ns (run T22, missed; +0.05 ns in the placement record's run); +0.055 ns after global route | `runs/top_routing.rst` run T22, commit dec447d |
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | `make coverage`, run in CI |
 | Mutants caught | 26 of 30, 14 of 20 | passed at both levels; top `--seed 2` draw 27 of 30, 17 of 20 | `make mutants`, `tb/README.rst` |
 | Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
 | Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
 | Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets; sign-off's routing, lvs and drc pass | `runs/top_routing.rst` run T22 |
-| Top sign-off, setup and hold | 0 or better | setup +0.044 ns, hold +0.038 ns, every corner and mode | `runs/top_routing.rst` run T22 |
-| Flat timing across both levels | 0 or better | setup +0.044 ns; hold -0.024 ns (func, fast) and -0.026 ns (shift, fast), 8 paths into lane 1's control registers | `make so-flat`, run T22 |
+| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets; sign-off's routing, lvs and drc pass | `runs/top_routing.rst` run T22, commit dec447d |
+| Top sign-off, setup and hold | 0 or better | setup +0.044 ns, hold +0.038 ns, every corner and mode | `runs/top_routing.rst` run T22, commit dec447d |
+| Flat timing across both levels | 0 or better | setup +0.044 ns; hold -0.024 ns (func, fast) and -0.026 ns (shift, fast), 8 paths into lane 1's control registers | `make so-flat`, run T22, commit dec447d |
 | Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: 30 checks passed, record failed on its stale pending row (run T22); not yet SIGNOFF PASS | `runs/signoff.csv`, `signoff/pending` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
