@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at 52% lane utilization, from the frozen synthesis: 1,643.04 x 521.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 857100

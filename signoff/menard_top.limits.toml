@@ -76,3 +76,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 5200
+
+# Outline from the lanes at 52% utilization and the south strip: 6,681.60 x 846.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 5657500
