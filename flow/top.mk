@@ -157,17 +157,8 @@ endef
 $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
-# Clear the lane edge under the band
-$(TOP_STAMPS)/5_6_band: $(TOP_DIR)/5_5_repair.odb flow/top/band.tcl flow/top/libs.tcl $(TOP_LANE_TIMING) FORCE
-	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
-
-$(TOP_DIR)/5_6_band.odb: $(TOP_STAMPS)/5_6_band
-	@echo "top: band clearance"
-	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/band.tcl > $(TOP_DIR)/reports/5_6_band.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/reports/5_6_band.log; exit 1; }
-
 # Fill, final checks, database, DEF and netlist
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_6_band.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final
@@ -216,7 +207,8 @@ $(TOP_DIR)/top.png: $(TOP_STAMPS)/png
 top-check: $(TOP_DIR)/3_place.odb
 	TOP_CHECK_DB=$(TOP_DIR)/3_place.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl
 
-# The same check on a copy with a turned bank, a cut chain and a wide TopMetal2 line must fail
+# The same check on a copy with a turned bank, a cut chain, a moved pixel buffer, a row at the lane edge
+# and a wide TopMetal2 line must fail
 top-check-fault: $(TOP_DIR)/3_place.odb
 	TOP_CHECK_DB=$(TOP_DIR)/3_place.odb TOP_FAULT_DB=$(TOP_DIR)/check_fault.odb $(TOP_OPENROAD) scripts/top_check_fault.tcl
 	@if TOP_CHECK_DB=$(TOP_DIR)/check_fault.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_DIR)/reports/check_fault.log 2>&1; then \
@@ -224,6 +216,7 @@ top-check-fault: $(TOP_DIR)/3_place.odb
 	@grep -q "FAIL  buffer banks" $(TOP_DIR)/reports/check_fault.log && grep -q "FAIL  chains" $(TOP_DIR)/reports/check_fault.log \
 	  && grep -q "FAIL  .*TM2.bR" $(TOP_DIR)/reports/check_fault.log \
 	  && grep -q "FAIL  each of the 40 pixel ports" $(TOP_DIR)/reports/check_fault.log \
+	  && grep -q "FAIL  one row above the lanes" $(TOP_DIR)/reports/check_fault.log \
 	  || { echo "top-check-fault: the check missed a planted fault"; cat $(TOP_DIR)/reports/check_fault.log; exit 1; }
 	@echo "top-check-fault: the check failed on each planted fault, as it must"
 

@@ -60,8 +60,18 @@ foreach inst $lanes {
 verdict $names_ok "u_lane0 to u_lane3 stand west to east"
 verdict $row_ok "lanes in one row two rows below the core's north edge, in R0"
 
-# Pixel port buffers in the two rows above the lanes
+# One row above the lanes, clear of their edge
+# A row that abuts the lanes puts its lower rail into their Metal1
+# obstruction, so at least one Metal1 track lies between them.
 set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set band_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $lane_top} { lappend band_rows [um [expr {[lindex [$row getOrigin] 1] - $lane_top}]] }
+}
+verdict [expr {[llength $band_rows] == 1 && [lindex $band_rows 0] >= 0.42}] \
+  "one row above the lanes, at least 0.42 um clear of their edge (rows at [join $band_rows {, }] um above them)"
+
+# Pixel port buffers in the row above the lanes
 set pixel_ok 1
 set pixel_ports 0
 foreach bterm [$block getBTerms] {

@@ -36,6 +36,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Add a row that abuts the lanes
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "menard_lane"} { set lane_top [[$inst getBBox] yMax] }
+}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < $lane_top} continue
+  odb::dbRow_create $block ROW_FAULT [$row getSite] [lindex [$row getOrigin] 0] $lane_top R0 HORIZONTAL [$row getSiteCount] [$row getSpacing]
+  puts "top_check_fault: row added at the lane edge"
+  break
+}
+
 # Lay a 6 um TopMetal2 line 2 um beside a strap for 100 um
 set tech [ord::get_db_tech]
 set swire [lindex [[$block findNet VDD] getSWires] 0]

@@ -50,12 +50,14 @@ set lane_top [expr {$strip_top + $lane_rows * $row_height}]
 puts [format "floorplan: die %.2f x %.2f um, strip %.2f um, lanes %.2f x %.2f um" \
   $die_width $die_height $strip_height $lane_width $lane_height]
 
-# Two rows above the lanes hold the pixel port buffers
+# One row above the lanes holds the pixel port buffers
 # The lanes end 11.34 um below the north edge, and their pixel pins face it.
-# The core ends 1 um above the band's top rail, inside the die, since the
-# power grid's straps end at the core and a via needs the rail's whole width.
-set band_rows 2
-set core_top [expr {$lane_top + $band_rows * $row_height + 1.0}]
+# The row starts two Metal1 tracks above the lane edge: abutting it, its lower
+# rail reached 0.22 um into the lanes' Metal1 obstruction, which sign-off's
+# routing check read as shorts (run T22). The core ends two rows above the
+# lanes, so the power grid's straps, which end at the core, cover both rails.
+set band_offset 0.84
+set core_top [expr {$lane_top + 2 * $row_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top]
@@ -89,22 +91,20 @@ foreach inst $banks x [list $west_x $east_x] {
   puts [format "floorplan: %s at (%.2f, %.2f) MX" [$inst getName] $x $margin_y]
 }
 
-# Keep rows to the strip and the band above the lanes
-# The channels between lanes stay plain. The band rows are set aside before
-# the rows are cut around the macros, since the lanes' halo would take them.
-# They abut the lanes, whose own rows stop one row short of their north edge.
+# Keep rows to the strip
+# The channels between lanes stay plain.
 set band {}
 foreach row [$block getRows] {
   set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
-  if {$y >= $lane_top - 0.01} {
-    lappend band [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+  if {$y >= $lane_top - 0.01 && $band eq {}} {
+    set band [list [$row getName] [$row getSite] [lindex [$row getOrigin] 0] [$row getSiteCount] [$row getSpacing]]
   }
   if {$y >= $strip_top - 0.01} {
     odb::dbRow_destroy $row
   }
 }
-if {[llength $band] != $band_rows} {
-  error "floorplan: [llength $band] rows above the lanes, not $band_rows"
+if {$band eq {}} {
+  error "floorplan: no row above the lanes"
 }
 cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 20
 puts "floorplan: [llength [$block getRows]] rows in the strip"
@@ -119,13 +119,12 @@ foreach inst $banks {
   odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $bank_clearance}]
 }
 
-# Restore the band rows; placement keeps every cell but the pixel port
-# buffers out of them.
-foreach row $band {
-  lassign $row name site x y orient sites spacing
-  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
-}
-puts "floorplan: [llength $band] rows above the lanes"
+# Add the band row after the rows are cut, since the lanes' halo would take it
+# Placement keeps every cell but the pixel port buffers out of it.
+lassign $band name site x sites spacing
+set band_y [ord::microns_to_dbu [expr {$lane_top + $band_offset}]]
+odb::dbRow_create $block $name $site $x $band_y R0 HORIZONTAL $sites $spacing
+puts [format "floorplan: band row %s at %.2f um, %.2f um above the lanes" $name [ord::dbu_to_microns $band_y] $band_offset]
 
 # Pixel pins above their lane pins
 proc pin_centre_x {inst pin} {
@@ -191,7 +190,7 @@ puts $report [format "die %.2f x %.2f um" $die_width $die_height]
 puts $report [format "core %.2f x %.2f um" [expr {$die_width - 2 * $margin_x}] $core_height]
 puts $report [format "strip %.2f um high, rows %.2f to %.2f um" $strip_height $margin_y $strip_top]
 puts $report [format "lane channel %.2f um" $channel]
-puts $report [format "band above the lanes %d rows, %.2f to %.2f um" $band_rows $lane_top [expr {$lane_top + $band_rows * $row_height}]]
+puts $report [format "band above the lanes one row, %.2f to %.2f um" [expr {$lane_top + $band_offset}] [expr {$lane_top + $band_offset + $row_height}]]
 foreach inst [concat $lanes $banks] {
   set box [$inst getBBox]
   puts $report [format "%s %s (%.2f %.2f) (%.2f %.2f)" [$inst getName] [$inst getOrient] \

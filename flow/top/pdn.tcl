@@ -69,10 +69,10 @@ puts [format "pdn: TopMetal1 straps every %.2f um from %.2f, channel pairs every
   $strap_pitch $strap_offset $lane_period $pair_offset]
 
 # Strip grid and die-wide TopMetal2 straps
-# The TopMetal1 straps reach the core's north edge, over the two rows above
-# the lanes: those rows' rails meet them there, and the channel pairs carry
+# The TopMetal1 straps reach the core's north edge, over the row above the
+# lanes: its rails meet them there, and the channel pairs carry
 # both nets down to the TopMetal2 straps. Trimmed at their last TopMetal2 via,
-# the straps stopped below the band, and the rows had no supply (PDN-0179).
+# the straps stopped below the band, and its rows had no supply (PDN-0179).
 # TopMetal2 straps stay 4 um wide: lines over 5 um would need 5 um to a
 # parallel neighbour (TM2.bR).
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2

@@ -62,8 +62,8 @@ hold drain $gap_west $gap_east {u_drain/*}
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -skip_io -timing_driven -routability_driven
 puts "place: global placement done"
 
-# Keep the rows above the lanes for the pixel port buffers
-# Placement blockages cover them but for a window 5 um wider than each lane's
+# Keep the row above the lanes for the pixel port buffers
+# Placement blockages cover it but for a window 15 um wider than each lane's
 # pixel pins, which stays legal ground for that lane's buffers: the legalizer
 # counts a cell on a blocked site as out of its row (DPL-0004). They come
 # after global placement, since the global placer adds every blockage to each
@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
       lappend xs [$box xMin] [$box xMax]
     }
   }
-  set margin [ord::microns_to_dbu 5.0]
+  set margin [ord::microns_to_dbu 15.0]
   lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}]]
 }
 set x [$core xMin]
@@ -94,7 +94,7 @@ foreach window [lsort -integer -index 0 $windows] {
   set x $window_max
 }
 odb::dbBlockage_create $block $x $lane_top [$core xMax] [$core yMax]
-puts "place: rows above the lanes blocked but for [llength $windows] windows at the pixel pins"
+puts "place: row above the lanes blocked but for [llength $windows] windows at the pixel pins"
 set band_cells 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 1] >= $lane_top} { incr band_cells }
@@ -115,16 +115,16 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 buffer_ports
 
-# Put the pixel port buffers in the rows above the lanes
-# Each stands under its pin, in the row whose next free site lies nearest,
-# and is fixed there: a placement blockage keeps every other cell out of the
-# band, and would push a movable buffer out of it.
+# Put the pixel port buffers in the row above the lanes
+# Each stands under its pin, or at the next free site east of it, and is
+# fixed there: a placement blockage keeps every other cell out of the band,
+# and would push a movable buffer out of it.
 set band_rows {}
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] >= $lane_top} { lappend band_rows $row }
 }
-if {[llength $band_rows] != 2} {
-  error "place: [llength $band_rows] rows above the lanes, not 2"
+if {[llength $band_rows] != 1} {
+  error "place: [llength $band_rows] rows above the lanes, not 1"
 }
 set site_width [[[lindex $band_rows 0] getSite] getWidth]
 set targets {}
@@ -154,7 +154,7 @@ foreach target [lsort -integer -index 0 $targets] {
   dict set next_free $row [expr {$site_x + [[$inst getMaster] getWidth]}]
 }
 keep_pixel_ports
-puts "place: [llength $targets] pixel port buffers fixed above the lanes"
+puts "place: [llength $targets] pixel port buffers fixed in the row above the lanes"
 
 # Repair slew, capacitance, fanout and long wires
 repair_design
