@@ -7,10 +7,10 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help model cases bench bench-lane bench-top mutants coverage ci ci-function ci-top-early signoff clean
+.PHONY: help model cases bench bench-lane bench-top mutants coverage ci ci-function ci-layout ci-top-early signoff clean
 
 help:
-	@echo "make ci        checks that CI runs (bench, mutants, coverage, early constraints, lane placement)"
+	@echo "make ci        checks that CI runs (bench, mutants, coverage, early constraints, lane placement, ECO function)"
 	@echo "make model     reference model self-check, with its failure demonstration"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make bench     both testbenches through signoff"
@@ -56,15 +56,20 @@ FORCE:
 include flow/lane.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # Continuous integration
 ci:
 	$(MAKE) model
 	$(MAKE) ci-function
 	$(MAKE) coverage
+	$(MAKE) -j2 ci-layout ci-eco
+	@echo "ci: every check passed"
+
+# The lane's placement and the top's early run beside the ECO'd design's checks
+ci-layout:
 	$(MAKE) lane-ci
 	$(MAKE) ci-top-early
-	@echo "ci: every check passed"
 
 ci-function:
 	$(SIGNOFF) run signoff/menard_lane.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-lane
@@ -76,13 +81,38 @@ ci-top-early: $(BUILD)/menard_top/3_place.odb
 	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/3_place.odb --out $(BUILD)/signoff/menard_top.early
 
 # Every level to GDS, then the whole sign-off and the project's own scripts
+# The lane's sign-off runs beside the top's flow, and the scripts that read
+# no sign-off output run beside the top's sign-off. The thread counts keep
+# both pairs within the machine's 15 cores.
+SIGNOFF_LANE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_RUN_LOG = $(BUILD)/signoff_run.txt
+signoff_step = echo "$$(date -u +%FT%TZ) $(1)" | tee -a $(SIGNOFF_RUN_LOG)
+
 signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_RUN_LOG)
+	@$(call signoff_step,start at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown))
 	$(MAKE) lane-final lane-abstract
-	$(MAKE) top-final
-	status=0; \
-	$(SIGNOFF) run signoff/menard_lane.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/menard_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) so-scripts || status=1; \
+	@$(call signoff_step,lane built)
+	@status=0; \
+	( $(SIGNOFF) run signoff/menard_lane.toml -j $(SIGNOFF_LANE_JOBS) > $(BUILD)/signoff/menard_lane.txt 2>&1; \
+	  echo $$? > $(BUILD)/signoff/menard_lane.status ) & \
+	$(MAKE) top-final || status=1; \
+	$(call signoff_step,top built); \
+	wait; \
+	tail -1 $(BUILD)/signoff/menard_lane.txt; \
+	[ "$$(cat $(BUILD)/signoff/menard_lane.status)" = 0 ] || status=1; \
+	$(call signoff_step,lane signed off); \
+	( $(SIGNOFF) run signoff/menard_top.toml -j $(SIGNOFF_TOP_JOBS) > $(BUILD)/signoff/menard_top.txt 2>&1; \
+	  echo $$? > $(BUILD)/signoff/menard_top.status ) & \
+	$(MAKE) -k so-scan so-fourstate so-clock-slew so-tm2 so-loops || status=1; \
+	wait; \
+	tail -1 $(BUILD)/signoff/menard_top.txt; \
+	[ "$$(cat $(BUILD)/signoff/menard_top.status)" = 0 ] || status=1; \
+	$(call signoff_step,top signed off); \
+	$(MAKE) -k so-flat so-figures || status=1; \
+	$(call signoff_step,scripts done with status $$status); \
 	exit $$status
 
 clean:

@@ -175,6 +175,72 @@ Findings
      - ``menard_top_tb`` litband (with the adjoining pair of frames)
      - passed
 
+Findings after the first full pass
+==================================
+
+The sign-off records of the first full pass were read against the design, and
+these faults were shown with a failing case. Rows 14 and 15 change the flow
+and the lane's views, row 16 the top's register file. The lane's RTL and
+layout do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 14
+     - Flat timing missed hold by 0.026 ns at the fast corner on 8 paths
+       from the top's link registers into lane 1's configuration registers,
+       which the top passed on the lane's timing views (+0.038 ns). The fast
+       view was 0.067 ns optimistic there: ``write_timing_model`` leaves the
+       5% derates out of its check arcs (0.055 ns of the lane's 0.85 ns clock
+       latency and input delay), and the view's parasitics were the nominal
+       extraction, where sign-off scales the capacitance to 0.88 at fast
+       (0.021 ns). The top repairs hold with 0.05 ns of margin on the views,
+       so its repair could not see the miss.
+     - high
+     - The lane's views are written with the capacitance scaled to the
+       corner, before any timing update, and with the derated check margin
+       of each input measured in the same session added to its arc
+       (``flow/lane/abstract.tcl``). The top is repaired on these views.
+       The view-to-flat difference of every lane pin class is measured by
+       ``so-flat`` and listed in the integration notes.
+     - ``so-flat``, both modes, slow and fast
+     - to be run
+   * - 15
+     - The placed top was at -1.36 ns with ideal clocks, against a target of
+       -0.43 ns. The placer spread the merger's own logic along the strip,
+       pulled by the lane FIFOs toward their lanes: one path from a FIFO's
+       eligible flag to the next header ran from x = 2,070 µm to 4,180 µm,
+       back to 1,520 µm and on to 4,980 µm. The sequencer's walk over the
+       four frame counts was spread the same way. The top then closed only
+       through two repair rounds, with 0.044 ns left.
+     - medium
+     - The arbiter, the merger's header and word logic and the sequencer are
+       drawn into a box over the banks' pin edge for global placement, and
+       released before legalization (``flow/top/place.tcl``). Boxes for the
+       FIFOs, the CRC or the buffer control made the placer diverge or split a
+       FIFO across a bank, and are not used.
+     - Top placement report against the placed-setup target, then sign-off
+     - to be run
+   * - 16
+     - A ``FRAME_COUNT`` above 32,768 was accepted, then read as already
+       reached by the lanes' signed 16-bit compare, so the acquisition took
+       no pixel and only STOP ended it.
+     - medium
+     - A write of a value above 32,768 to ``FRAME_COUNT`` is answered with
+       ERROR and changes nothing. This is the reason for the change to the
+       top's RTL after the freeze; the lane does not change.
+     - ``menard_top_tb`` registers (32,768 accepted and read back; 8001h,
+       FFFFh, 1_0000h, 1_7FFFh, 8000_0000h and FFFF_FFFFh refused, value
+       kept) and stop (an acquisition at the limit of 32,768)
+     - passed
+
 Budgets that held
 =================
 

@@ -170,8 +170,9 @@ sign-off item that is known to miss. In short:
 * ``FIFO_DEPTH`` is 12, the smallest even depth at which the lit-band run
   keeps every frame under 5,200 cycles. The top is therefore larger than the
   planned 12,000 cells (19,171 after synthesis).
-* Each pixel port of the top has one buffer in the two rows between the
-  lanes and the north edge, fixed under its pin. The repairs leave these
+* Each pixel port of the top has one buffer in the row between the lanes
+  and the north edge, fixed under its pin. The repairs leave these
   buffers and their nets alone.
-* A ``FRAME_COUNT`` above 32,768 reads as already reached (signed 16-bit
-  compare), so program at most 32,768 frames per acquisition.
+* ``FRAME_COUNT`` takes 0 to 32,768 frames per acquisition. A larger value
+  would read as already reached (signed 16-bit compare), so its write is
+  answered with ERROR and changes nothing.

@@ -486,6 +486,9 @@ The slave checks a transfer in this order:
        while STATUS.BUSY is 1
      - ERROR, nothing changes
      - crosses
+   * - Write of a value above 32,768 (all 32 bits compared) to FRAME_COUNT
+     - ERROR, nothing changes
+     - crosses
    * - Write to a read-only register
      - OKAY, ignored
      - crosses
@@ -537,7 +540,7 @@ writes.
    * - 0x008
      - FRAME_COUNT
      - RW
-     - [15:0] frames per acquisition, 0 for no limit
+     - [15:0] frames per acquisition, 0 for no limit, at most 32,768
      - 0
    * - 0x00C
      - KEY_INTERVAL
@@ -640,10 +643,11 @@ FRAME_COUNT
 -----------
 
 With FRAME_COUNT at ``N`` (not 0), each lane codes frames 0 to ``N - 1``
-and the acquisition then ends by itself. With 0, it runs until STOP. Program
-no value above 32,768. The lanes compare frame numbers by 16-bit signed
-difference (section Acquisition control), so a larger limit reads as already
-reached. No pixel is then accepted, and only STOP ends the acquisition.
+and the acquisition then ends by itself. With 0, it runs until STOP. The
+largest limit is 32,768, because the lanes compare frame numbers by 16-bit
+signed difference (section Acquisition control). A write of a larger value,
+with the whole 32-bit word read as unsigned, is answered with ERROR and leaves
+FRAME_COUNT unchanged, whether or not an acquisition is running.
 
 LANE_FRAMES and BUFFER_LEVEL
 ----------------------------

@@ -713,9 +713,10 @@ register file are at the west end. Every signal that crosses the strip is
 registered at both ends, and the configuration and control lines carry
 pipeline flops along the strip where one cycle does not reach a lane.
 
-The 11.34 µm between the lanes and the north edge hold two rows of the top.
-Each pixel port has one buffer there, fixed under its pin, between the pin
-and the lane's pin; no other cell stands in these rows. The top's TopMetal1
+The 11.34 µm between the lanes and the north edge hold one row of the top,
+0.84 µm above the lanes so that its lower rail stays clear of their Metal1
+obstruction. Each pixel port has one buffer there, fixed under its pin,
+between the pin and the lane's pin; no other cell stands in this row. The top's TopMetal1
 straps reach over them to the core's north edge, and the straps in the
 channels between the lanes carry both supplies down to the strip's grid.
 

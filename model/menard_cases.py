@@ -6,7 +6,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from menard_lane import (COLUMNS, FRAME_PIXELS, RADIUS_COUNT, ArithmeticEncoder,
-                         LaneConfig, LaneEncoder, ring_map, suffix_of)
+                         LaneConfig, LaneEncoder, is_key_frame, ring_map, suffix_of)
 from menard_packet import LANES
 
 GENERATOR = "model/menard_model.py cases"
@@ -161,17 +161,25 @@ COUNT_PATTERNS = [
 
 
 def counts_case():
+    # Put the beam centre on a pixel so that some distances equal a radius
+    config = beam_config(2, center=1024)
+    frames = 3
+
+    # With four classes, move the centre into lane 0 and add a frame after key frame 2,
+    # so that lane 0 codes every ring from previous counts of 2, 3 and above 3 on both sides of it
+    if config.prev_classes == 4:
+        config.center_x = 256
+        frames = 4
+
     lanes = [[] for _ in range(LANES)]
-    for frame in range(3):
+    for frame in range(frames):
         for lane in range(LANES):
             counts = []
             for row in range(128):
                 pattern = COUNT_PATTERNS[(row + 5 * frame + lane) % len(COUNT_PATTERNS)]
                 counts.extend(pattern[column % len(pattern)] for column in range(COLUMNS))
             lanes[lane].append(counts)
-
-    # Put the beam centre on a pixel so that some distances equal a radius
-    return Case("counts", beam_config(2, center=1024), 3, lanes)
+    return Case("counts", config, frames, lanes)
 
 
 def single_case():
@@ -214,13 +222,24 @@ def trial_pixel(encoder, context, count):
     return trial
 
 
+# A carry target is a number of all-ones words, or WORD_END for a carry over at least one
+# in the step that completes a word
+WORD_END = "word end"
+
+
+def reaches(events, target):
+    if target == WORD_END:
+        return any(event.ones_words and event.completes_word for event in events)
+    return any(event.ones_words >= target for event in events)
+
+
 def steer_count(encoder, pixel, target):
-    # Prefer a carry over target all-ones words, else the longest run a carry can still reach
+    # Prefer a carry that reaches the target, else the longest run a carry can still reach
     context = encoder.context(pixel)
     best_count, best_run = None, -1
     for count in range(256):
         trial = trial_pixel(encoder, context, count)
-        if any(event.ones_words >= target for event in trial.carries):
+        if reaches(trial.carries, target):
             return count
         if trial.low + trial.range > 1 << 10:
             run = (~trial.code & (trial.code + 1)).bit_length() - 1
@@ -238,8 +257,7 @@ def steered_frame(encoder, rng, targets):
             count = skewed_count(rng) if rng.random() < 0.25 else 0
         before = len(encoder.coder.carries)
         encoder.encode_pixel(pixel, count)
-        if remaining and any(event.ones_words >= remaining[0]
-                             for event in encoder.coder.carries[before:]):
+        if remaining and reaches(encoder.coder.carries[before:], remaining[0]):
             remaining.pop(0)
     if remaining:
         raise CaseError(f"carry targets {remaining} not reached")
@@ -250,6 +268,11 @@ def carry_case():
     rng = random.Random(4108)
     config = beam_config(0)
     targets = [[1, 2, 1, 3], [2, 1, 3, 1]]
+
+    # With four classes no carry over an all-ones word fell in a step that completes a word by chance,
+    # so steer one into every frame
+    if config.prev_classes == 4:
+        targets = [frame_targets + [WORD_END] for frame_targets in targets]
     lanes = []
     for lane in range(LANES):
         encoder = LaneEncoder(config, lane)
@@ -361,15 +384,53 @@ def rings_case():
     return Case("rings", config, 2, lanes)
 
 
+# Previous counts that only the fourth class tells apart: exactly 2, exactly 3, above 3
+PREVIOUS_KINDS = {2: "2", 3: "3", 4: "above 3"}
+CLASS_CASE = "counts"
+CLASS_LANE = 0
+
+
+def previous_kinds(case, lane, frame):
+    rings = ring_map(case.config, lane)
+    return {(rings[pixel], min(count, 4))
+            for pixel, count in enumerate(case.lanes[lane][frame - 1]) if count >= 2}
+
+
+def class_coverage(case, lane=CLASS_LANE):
+    # Find a key frame whose neighbours both code every ring from previous counts of 2, 3 and above 3
+    key_interval = case.config.key_interval
+    wanted = {(ring, kind) for ring in range(RADIUS_COUNT + 1) for kind in PREVIOUS_KINDS}
+    shortest = None
+    for frame in range(2, case.frame_count - 1):
+        if not is_key_frame(frame, key_interval):
+            continue
+        sides = (frame - 1, frame + 1)
+        if any(is_key_frame(side, key_interval) for side in sides):
+            continue
+        missing = sorted(set().union(*(wanted - previous_kinds(case, lane, side) for side in sides)))
+        if not missing:
+            return frame
+        if shortest is None or len(missing) < len(shortest):
+            shortest = missing
+    if shortest is None:
+        raise CaseError(f"case {case.name}: no key frame between two frames that code previous counts")
+    text = ", ".join(f"ring {ring} {PREVIOUS_KINDS[kind]}" for ring, kind in shortest[:6])
+    raise CaseError(f"case {case.name} lane {lane}: {len(shortest)} ring and previous count pairs "
+                    f"not coded around a key frame ({text})")
+
+
 PURPOSES = {
     "workload": "25% occupancy in every lane with counts skewed towards 1 to 3, for throughput and activity.",
     "litband": "Rows 48 to 79 lit in all lanes, then a pair of frames lit at the end and the start, for buffer bursts.",
     "disk": "A centred disk of 4,096 hits, which loads the middle lanes most.",
     "key1": "Every frame a key frame, with the last pixels of a frame and the first of the next in context 176.",
-    "counts": "Rows of fixed counts and alternating patterns, with the beam centre on a pixel.",
+    "counts": "Rows of fixed counts and alternating patterns, with the beam centre on a pixel. With four "
+              "classes the centre lies in lane 0 and a fourth frame follows key frame 2, so that lane 0 codes "
+              "every ring from previous counts of 2, 3 and above 3 in frames 1 and 3.",
     "single": "Hits in lane 2 only, the other lanes all zero.",
     "uneven": "Lane 1 at 50%, lane 0 almost empty and lanes 2 and 3 at 10%, for the stop test.",
-    "carry": "Pixels steered so that carries run through one to three complete all-ones words.",
+    "carry": "Pixels steered so that carries run through one to three complete all-ones words. With four "
+             "classes every frame also gets a carry over an all-ones word in the step that completes a word.",
     "flush": "Pixels steered so that every frame ends on 70 to 127 pending all-ones words, with the beam "
              "centre off the pixel grid and each radius on the distance of a pixel.",
     "rings": "A ring 0 of 37 pixels radius around a beam centre off the pixel grid, so that it reaches into "
@@ -411,6 +472,7 @@ def case_files(case, lane_words):
                 last = int(index == len(words) - 1)
                 lines.append(f"{(last << 32) | word:09x}\n")
         files[f"expect_lane{lane}.hex"] = title + "".join(lines)
+    files["classes.hex"] = title + f"{case.config.prev_classes:x}\n"
     return files
 
 
@@ -468,9 +530,19 @@ def read_expect(path):
     return frames
 
 
+def read_classes(path):
+    if not path.is_file():
+        raise CaseError(f"{path} is missing, so the case names no previous-frame class count")
+    values = hex_values(path)
+    if len(values) != 1 or values[0] not in (3, 4):
+        raise CaseError(f"{path}: expected one class count of 3 or 4, found {values}")
+    return values[0]
+
+
 def read_case(directory):
     directory = Path(directory)
     config, frame_count = read_config(directory / "config.hex")
+    config.prev_classes = read_classes(directory / "classes.hex")
     lanes = [read_pixels(directory / f"pixels_lane{lane}.hex", frame_count) for lane in range(LANES)]
     expect = [read_expect(directory / f"expect_lane{lane}.hex") for lane in range(LANES)]
     return Case(directory.name, config, frame_count, lanes), expect

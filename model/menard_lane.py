@@ -101,6 +101,7 @@ class CarryEvent:
     run: int
     into_done_word: bool
     ones_words: int
+    completes_word: bool
 
 
 class ArithmeticEncoder:
@@ -141,19 +142,20 @@ class ArithmeticEncoder:
         self.low = value & ((1 << LOW_BITS) - 1)
         assert out < 1 << (bit_count + 1)
         if out >> bit_count:
-            self._note_carry()
+            self._note_carry(bit_count)
         self.code = (self.code << bit_count) + out
         self.length += bit_count
 
-    def _note_carry(self):
-        # Record which bits the carry turns over, for packer coverage
+    def _note_carry(self, bit_count):
+        # Record which bits the carry turns over, and whether its step completes a word, for packer coverage
         run = (~self.code & (self.code + 1)).bit_length() - 1
         target = self.length - run - 1
         assert target >= 0, "carry out of the first bit"
         done_bits = self.length - self.length % WORD_BITS
         first_word = -(-(target + 1) // WORD_BITS)
         ones_words = max(0, done_bits // WORD_BITS - first_word)
-        self.carries.append(CarryEvent(target, run, target < done_bits, ones_words))
+        completes_word = (self.length + bit_count) // WORD_BITS > self.length // WORD_BITS
+        self.carries.append(CarryEvent(target, run, target < done_bits, ones_words, completes_word))
 
 
 class LaneEncoder:

@@ -101,7 +101,12 @@ module menard_regfile (
                   || is_lane_frames || is_buffer_level || is_id;
 
   // Refuse configuration writes during an acquisition
-  assign access_error = !mapped || (access_write && is_configuration && busy);
+  // The lanes compare frame numbers by signed 16-bit difference, so a frame
+  // limit above 32,768 would read as reached at once; such a write is refused.
+  logic frame_count_range_error;
+
+  assign frame_count_range_error = access_write && is_frame_count && access_wdata > 32'd32768;
+  assign access_error = !mapped || (access_write && is_configuration && busy) || frame_count_range_error;
   assign accepted = access_valid && !access_error;
   assign configuration_write = accepted && access_write && is_configuration;
 

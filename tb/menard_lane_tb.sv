@@ -75,6 +75,9 @@ module menard_lane_tb;
   int unsigned random_state = 32'h1234_5678;
 
   // Case data
+  localparam int PREV_CLASSES = 3;
+  localparam string CASES_DIR = "tests/cases/";
+  logic [7:0] class_words [1];
   logic [43:0] config_words [MAX_CONFIG];
   logic [8:0] pixels [MAX_PIXELS];
   logic [35:0] expect_words [MAX_WORDS];
@@ -277,13 +280,24 @@ module menard_lane_tb;
   end
 
   task automatic load_case();
-    string directory = {"tests/cases/", case_name, "/"};
+    string directory = {CASES_DIR, case_name, "/"};
     string path;
     int last_count = 0;
     config_count = 0;
     frame_count = 0;
     key_interval = 0;
     expect_count = 0;
+
+    // Refuse a case of the other class function
+    class_words[0] = '1;
+    path = {directory, "classes.hex"};
+    $readmemh(path, class_words);
+    if (class_words[0] === '1) begin
+      fail({"no previous-frame class count in ", path});
+    end else if (int'(class_words[0]) != PREV_CLASSES) begin
+      fail($sformatf("case %s was written for %0d previous-frame classes, the bench codes %0d",
+                     case_name, class_words[0], PREV_CLASSES));
+    end
 
     // Fill sentinels
     for (int i = 0; i < MAX_CONFIG; i++) begin
@@ -336,8 +350,8 @@ module menard_lane_tb;
     if (last_count != frame_count) begin
       fail($sformatf("expectation of lane %0d holds %0d frames, case has %0d", lane, last_count, frame_count));
     end
-    $display("case %s lane %0d: %0d frames, K = %0d, %0d code words, %0d configuration writes",
-             case_name, lane, frame_count, key_interval, expect_count, config_count);
+    $display("case %s lane %0d: %0d frames, K = %0d, %0d code words, %0d configuration writes, %0d classes",
+             case_name, lane, frame_count, key_interval, expect_count, config_count, PREV_CLASSES);
   endtask
 
   task automatic configure_lane(input bit skip_zero = 1'b0);

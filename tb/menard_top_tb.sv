@@ -143,6 +143,9 @@ module menard_top_tb;
 
   // Case data
 
+  localparam int PREV_CLASSES = 3;
+  localparam string CASES_DIR = "tests/cases/";
+  logic [7:0] class_words [1];
   logic [43:0] config_words [MAX_CONFIG];
   logic [8:0] pixel_file [MAX_PIXELS];
   logic [35:0] expect_file [MAX_WORDS];
@@ -155,11 +158,21 @@ module menard_top_tb;
   int case_key = 0;
 
   task automatic load_case(input string name);
-    string directory = {"tests/cases/", name, "/"};
+    string directory = {CASES_DIR, name, "/"};
     case_name = name;
     config_count = 0;
     case_frames = 0;
     case_key = 0;
+
+    // Refuse a case of the other class function
+    class_words[0] = '1;
+    $readmemh({directory, "classes.hex"}, class_words);
+    if (class_words[0] === '1) begin
+      fail({"no previous-frame class count in ", directory, "classes.hex"});
+    end else if (int'(class_words[0]) != PREV_CLASSES) begin
+      fail($sformatf("case %s was written for %0d previous-frame classes, the bench codes %0d",
+                     name, class_words[0], PREV_CLASSES));
+    end
 
     // Read configuration
     for (int i = 0; i < MAX_CONFIG; i++) begin
@@ -217,8 +230,8 @@ module menard_top_tb;
         fail($sformatf("expectation of lane %0d in case %s holds %0d frames, not %0d", lane, name, frames, case_frames));
       end
     end
-    $display("case %s: %0d frames, K = %0d, lane words %0d %0d %0d %0d", name, case_frames, case_key,
-             frame_word_end[0][case_frames - 1], frame_word_end[1][case_frames - 1],
+    $display("case %s: %0d frames, K = %0d, %0d classes, lane words %0d %0d %0d %0d", name, case_frames, case_key,
+             PREV_CLASSES, frame_word_end[0][case_frames - 1], frame_word_end[1][case_frames - 1],
              frame_word_end[2][case_frames - 1], frame_word_end[3][case_frames - 1]);
   endtask
 
@@ -803,6 +816,12 @@ module menard_top_tb;
     endcase
   endfunction
 
+  // FRAME_COUNT refuses values above 32,768, so its pattern keeps bit 15 and above clear
+  function automatic logic [31:0] pattern_value(input logic [31:0] pattern, input int index);
+    logic [31:0] value = pattern ^ 32'(index);
+    return register_address(index) == FRAME_COUNT ? value & 32'h0000_7FFF : value;
+  endfunction
+
   function automatic bit configuration_register(input logic [11:0] addr);
     return addr == FRAME_COUNT || addr == KEY_INTERVAL || addr == CENTER_X || addr == CENTER_Y
            || (addr >= RADIUS_SQ && addr <= RADIUS_SQ + 12'h028);
@@ -1306,6 +1325,8 @@ module menard_top_tb;
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h04C, 12'h058, 12'h05C, 12'h400,
                                    12'h074, 12'h078, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
+    logic [31:0] frame_limits_refused [6] = '{32'h0000_8001, 32'h0000_FFFF, 32'h0001_0000, 32'h0001_7FFF,
+                                              32'h8000_0000, 32'hFFFF_FFFF};
 
     // Check reset values
     check_reset_values("after reset");
@@ -1314,14 +1335,30 @@ module menard_top_tb;
     foreach (patterns[p]) begin
       for (int index = 2; index < 18; index++) begin
         logic [11:0] addr = register_address(index);
-        write_okay(addr, patterns[p] ^ 32'(index));
+        write_okay(addr, pattern_value(patterns[p], index));
       end
       for (int index = 2; index < 18; index++) begin
         logic [11:0] addr = register_address(index);
-        expect_read(addr, (patterns[p] ^ 32'(index)) & register_mask(addr), "read back");
+        expect_read(addr, pattern_value(patterns[p], index) & register_mask(addr), "read back");
       end
     end
     $display("every writable register reads back its written bits");
+
+    // Take the largest frame limit
+    write_okay(FRAME_COUNT, 32'd32768);
+    expect_read(FRAME_COUNT, 32'd32768, "FRAME_COUNT after a write of 32,768");
+    $display("FRAME_COUNT 32,768 answered OKAY and reads back");
+
+    // Refuse every larger 32-bit value
+    foreach (frame_limits_refused[i]) begin
+      write_error(FRAME_COUNT, frame_limits_refused[i], "FRAME_COUNT above 32,768 while stopped");
+      expect_read(FRAME_COUNT, 32'd32768, $sformatf("FRAME_COUNT after the refused write of %08h", frame_limits_refused[i]));
+      $display("FRAME_COUNT %08h answered ERROR, 32,768 kept", frame_limits_refused[i]);
+    end
+
+    // Leave no frame limit
+    write_okay(FRAME_COUNT, 32'd0);
+    expect_read(FRAME_COUNT, 32'd0, "FRAME_COUNT after a write of 0");
 
     // Write read-only registers
     write_okay(STATUS, 32'hFFFF_FFFF);
@@ -1623,9 +1660,9 @@ module menard_top_tb;
     end
     finish_acquisition(2, 4 * 8000);
 
-    // Stop an acquisition whose limit reads as reached before any pixel
-    write_okay(FRAME_COUNT, 32'h8001);
-    start_acquisition(0, case_key);
+    // Stop an acquisition at the largest frame limit before any pixel is offered
+    write_okay(FRAME_COUNT, 32'd32768);
+    start_acquisition(0, case_key, 4'h0);
     set_expected_frames(0);
     for (int lane = 0; lane < LANES; lane++) begin
       accept_limit[lane] = 0;
@@ -1633,11 +1670,30 @@ module menard_top_tb;
     repeat (400) @(posedge core_clk);
     read_okay(STATUS, value);
     if (value[1:0] != 2'b01) begin
-      fail($sformatf("STATUS %08h with FRAME_COUNT 8001h, expected BUSY", value));
+      fail($sformatf("STATUS %08h with FRAME_COUNT 32,768 and no pixel offered, expected BUSY", value));
     end
     write_okay(CTRL, 32'h2);
     finish_acquisition(0, 4000);
-    $display("FRAME_COUNT 8001h: no pixel taken, STOP ended the acquisition with no frames");
+    $display("FRAME_COUNT 32,768: STOP before any pixel ended the acquisition with no frames");
+
+    // Run one frame at the largest frame limit, which must not read as reached
+    start_acquisition(0, case_key);
+    set_expected_frames(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_limit[lane] = FRAME_PIXELS;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint begin_cycle = cycle;
+      while (accepted[lane] == 0) begin
+        @(posedge core_clk);
+        if (cycle - begin_cycle > 2000) begin
+          fail($sformatf("lane %0d took no pixel with FRAME_COUNT 32,768", lane));
+        end
+      end
+    end
+    write_okay(CTRL, 32'h2);
+    finish_acquisition(1, 20000);
+    $display("FRAME_COUNT 32,768: every lane coded frame 0, and STOP ended the acquisition after it");
   endtask
 
   // Hold every lane inside a given frame, stop, then let the leading lane and the rest finish
