@@ -51,6 +51,8 @@ elsewhere, for example at the placed databases:
      - ``so_clock_slew.py`` on the lane and on the top
    * - ``so-tm2``
      - ``so_tm2.py`` on the top GDS
+   * - ``so-loops``
+     - ``so_loops.tcl`` on the lane, with sign-off's slow-corner SPEF
    * - ``so-figures``
      - ``so_figures.py``. It reads the clock arrivals that ``so-flat`` writes,
        so run it after ``so-flat``.
@@ -74,7 +76,7 @@ through the scan inputs (``SCD``), buffers and delay cells to
 ``scan_out[i]``. At the top it enters each lane at ``scan_in[i]``, takes the
 lane's own chain ``i`` and goes on from the lane's ``scan_out[i]``. The
 trace fails on a break, a fork, a net with two drivers, a chain that passes
-the lanes out of order, a flop clocked from another clock than the chain's,
+the lanes out of order or after the top's flops, a flop clocked from another clock than the chain's,
 and a flop that is on no chain, on two, or has no scan twin.
 
 The netlist is then simulated with Verilator. Cell models are written by
@@ -97,8 +99,8 @@ length and the pattern would not match one cycle earlier or later.
    * - Lane
      - four ``core_clk`` chains, ``scan_in[3:0]`` to ``scan_out[3:0]``
    * - Top
-     - chains 0 to 3 through the top's ``core_clk`` flops, then chain ``i`` of
-       ``u_lane0`` to ``u_lane3``; chain 4 through the ``hclk`` flops
+     - chains 0 to 3 through chain ``i`` of ``u_lane0`` to ``u_lane3``, then
+       the top's ``core_clk`` flops; chain 4 through the ``hclk`` flops
 
 Four-state reset
 ================
@@ -143,6 +145,17 @@ and every driver of a loaded net has parasitics. With a clock tree, each
 session also writes the clock arrival at every flop of each level
 (``clock.txt``), which ``so_figures.py`` reads.
 
+Four more sessions time the top on the lane's timing views, as sign-off
+does, and each session of both kinds writes the worst setup and hold slack
+through each class of lane pins (``pins.txt``, from ``so_flat_pins.tcl``).
+The script compares the two in ``view_to_flat.rst``: for every pin class,
+mode and corner, the flat slack, the slack on the views and their
+difference. With sign-off's outputs as input it first checks that the views
+are those whose checksums the top's sign-off recorded, and fails on a
+changed view. The report fails when a session has no section for a class,
+when a class has no path in either check, or on a line it cannot read. The
+verdict of the script is the flat timing alone; the table is a measurement.
+
 The inputs are, in order of preference:
 
 #. sign-off's ``build/signoff/NAME/layout/final.v`` of both levels, and the
@@ -183,6 +196,18 @@ down and up by 2.5 µm. Any TopMetal2 edge closer than 5 µm to such a part
 over a projected run of more than 50 µm is a violation. The script also
 reads a DEF with its LEFs and the platform's ``sg13g2.map``, for a check
 before the GDS exists. It passes when there is TopMetal2 and no violation.
+
+Coder loops
+===========
+
+``so_loops.tcl`` reads the lane database, the lane's SDC and sign-off's SPEF
+of the slow corner, propagates the clock and applies the 5% derates. It
+times each coder loop from its registers back to themselves: the
+probability stage through its update registers (``u_coder/u_prob/update_*``)
+and the range stage through its range register (``u_coder/u_range/range_q``).
+It prints the worst path of each and passes when both slacks are positive,
+so that each loop closes in one cycle. A pattern that matches no register,
+or a loop with no path, fails.
 
 Figures
 =======
@@ -261,6 +286,9 @@ checks are seen to separate good from bad.
        beside a wide line over 100 and 80 µm; with both moved clear it must
        pass
      - ``2 TM2.bR violations``
+   * - ``so_loops.tcl``
+     - the lane's SDC with a 2 ns period
+     - ``misses one cycle``
    * - ``so_figures.py``
      - the top with ``u_lane3`` moved 20 µm east, and sign-off reports with
        drops of 1.2% (lane) and 1.9% (top)

@@ -13,10 +13,10 @@ SO_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # it writes its own from SO_TOP_DB and SO_LANE_DB and extracts them
 SO_FLAT_SOURCE ?= signoff
 
-.PHONY: so-scripts so-scan so-fourstate so-flat so-flat-trial so-clock-slew so-tm2 so-figures so-faults
+.PHONY: so-scripts so-scan so-fourstate so-flat so-flat-trial so-clock-slew so-tm2 so-loops so-figures so-faults
 
 # Every script, each to its verdict, then one verdict for all
-SO_CHECKS := so-scan so-fourstate so-flat so-clock-slew so-tm2 so-figures
+SO_CHECKS := so-scan so-fourstate so-flat so-clock-slew so-tm2 so-loops so-figures
 so-scripts:
 	@failed=""; \
 	for check in $(SO_CHECKS); do \
@@ -47,6 +47,11 @@ so-flat-trial:
 	python3 scripts/so_flat.py --source odb --trial --top-db $(BUILD)/menard_top/3_place.odb \
 	  --lane-db $(BUILD)/menard_lane/3_place.odb $(addprefix --lane-lib ,$(wildcard $(SO_LANE_VIEWS)/menard_lane_slow.lib)) \
 	  --work $(SO_DIR)/flat_trial --jobs 2
+
+# Coder loop slack of the lane at the slow corner
+SO_LANE_SLOW_SPEF ?= $(SO_SIGNOFF)/menard_lane/parasitics/slow_1p08V_125C.spef
+so-loops:
+	SO_LOOPS_DB=$(SO_LANE_DB) SO_LOOPS_SPEF=$(SO_LANE_SLOW_SPEF) openroad -threads 2 -exit -no_init scripts/so_loops.tcl
 
 # Clock tree slew of each level
 so-clock-slew:

@@ -119,5 +119,14 @@ expect figures-ir-share "IR drop, top, worst, IR drop, both levels, worst" \
   python3 scripts/so_figures.py --lane-floorplan "$lane_floorplan" --lane-db "$lane_db" --top-db "$top_db" \
     --signoff-dir "$out/figures/signoff" --flat "$out/figures/none"
 
+# Coder loops: the lane timed at a 2 ns period
+loops_db=${SO_FAULT_LOOPS_DB:-build/menard_lane/6_final.odb}
+loops_spef=${SO_FAULT_LOOPS_SPEF:-build/signoff/menard_lane/parasitics/slow_1p08V_125C.spef}
+mkdir -p "$out/loops"
+sed 's/-period 8.5/-period 2.0/' constraints/menard_lane.sdc > "$out/loops/short_period.sdc"
+expect loops-short-period "misses one cycle" \
+  env SO_LOOPS_DB="$loops_db" SO_LOOPS_SPEF="$loops_spef" SO_LOOPS_SDC="$out/loops/short_period.sdc" \
+  openroad -threads 2 -exit -no_init scripts/so_loops.tcl
+
 echo "so-faults: $caught demonstrations as expected, $missed not"
 [ "$missed" -eq 0 ]

@@ -4,6 +4,8 @@
 import argparse
 import concurrent.futures
 import glob
+import hashlib
+import json
 import os
 import re
 import shutil
@@ -13,6 +15,8 @@ import time
 
 SDC = {"func": "constraints/menard_top.sdc", "shift": "constraints/menard_top_shift.sdc"}
 CORNERS = ["slow", "fast"]
+LANE_CLASSES = ["pix_in", "pix_ready", "cfg", "ctl", "code_ready", "code_out", "sts", "scan_in", "scan_out", "lane_id"]
+CHECKS = ["setup", "hold"]
 
 
 class FlatError(Exception):
@@ -95,10 +99,12 @@ def prepare(arguments, work):
     return inputs
 
 
-def session(arguments, work, inputs, corner, mode):
-    reports = os.path.join(work, f"{mode}_{corner}")
+def session(arguments, work, inputs, corner, mode, level="flat"):
+    reports = os.path.join(work, f"{mode}_{corner}" if level == "flat" else f"views_{mode}_{corner}")
+    label = f"{mode} {corner}" if level == "flat" else f"views {mode} {corner}"
     os.makedirs(reports, exist_ok=True)
     environment = {
+        "SO_LEVEL": level,
         "SO_CORNER": corner,
         "SO_MODE": mode,
         "SO_SDC": SDC[mode],
@@ -106,6 +112,7 @@ def session(arguments, work, inputs, corner, mode):
         "SO_LANE_NETLIST": inputs["lane_netlist"],
         "SO_TOP_SPEF": inputs[f"top_spef_{corner}"],
         "SO_LANE_SPEF": inputs[f"lane_spef_{corner}"],
+        "SO_LANE_VIEW": inputs[f"lane_view_{corner}"],
         "SO_TREE": "0" if arguments.trial else "1",
         "SO_REPORTS": reports,
     }
@@ -115,30 +122,130 @@ def session(arguments, work, inputs, corner, mode):
         raise FlatError("sta is not installed")
     try:
         with open(log, "w") as output:
-            result = subprocess.run(["sta", "-no_splash", "-exit", "scripts/so_flat.tcl"], env=dict(os.environ, **environment),
+            result = subprocess.run(["sta", "-no_splash", "-exit", "scripts/so_flat_pins.tcl"], env=dict(os.environ, **environment),
                                     stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        raise FlatError(f"{mode} {corner}: sta timed out after {arguments.timeout} s, log {log}")
+        raise FlatError(f"{label}: sta timed out after {arguments.timeout} s, log {log}")
     with open(log) as output:
         text = output.read()
     match = re.search(r"RESULT corner (\S+) mode (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) unannotated (\d+)", text)
     if result.returncode != 0 or not match:
-        raise FlatError(f"{mode} {corner}: sta ended without a result (exit {result.returncode}), log {log}: {tail(log)}")
+        raise FlatError(f"{label}: sta ended without a result (exit {result.returncode}), log {log}: {tail(log)}")
     errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
     if errors:
-        raise FlatError(f"{mode} {corner}: {errors[0]} (log {log})")
+        raise FlatError(f"{label}: {errors[0]} (log {log})")
     warnings = len([line for line in text.splitlines() if line.startswith("Warning")])
     unannotated = [line for line in text.splitlines() if line.startswith("so_flat: unannotated driver")]
     for line in unannotated[:10]:
-        print(f"so_flat: {mode} {corner}: {line[len('so_flat: '):]}", flush=True)
+        print(f"so_flat: {label}: {line[len('so_flat: '):]}", flush=True)
     if len(unannotated) > 10:
-        say(f"{mode} {corner}: {len(unannotated) - 10} more unannotated drivers in {log}")
+        say(f"{label}: {len(unannotated) - 10} more unannotated drivers in {log}")
     figures = {
         "setup": float(match.group(3)), "setup_tns": float(match.group(4)),
         "hold": float(match.group(5)), "hold_tns": float(match.group(6)),
         "unannotated": int(match.group(7)), "warnings": warnings, "seconds": time.time() - started, "log": log,
+        "pins": lane_pins(os.path.join(reports, "pins.txt"), label),
     }
     return figures
+
+
+# Worst slack through each lane pin class, from one session's pins.txt
+def lane_pins(path, label):
+    if not os.path.exists(path):
+        raise FlatError(f"{label}: the lane pin report {path} is missing")
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("PINS_BEGIN") or not lines[-1].startswith("PINS_END"):
+        raise FlatError(f"{label}: the lane pin report {path} is incomplete")
+    found = {}
+    for line in lines[1:-1]:
+        fields = line.split()
+        if len(fields) != 8 or fields[0] != "PINS" or fields[1] not in LANE_CLASSES or fields[2] not in CHECKS:
+            raise FlatError(f"{label}: unreadable line in {path}: {line}")
+        name, check, slack = fields[1:4]
+        if slack not in ("none", "tied") and not re.fullmatch(r"-?[0-9.]+", slack):
+            raise FlatError(f"{label}: unreadable slack in {path}: {line}")
+        found[(name, check)] = {"slack": slack if slack in ("none", "tied") else float(slack), "pins": int(fields[4]),
+                                "failing": int(fields[5]), "start": fields[6], "end": fields[7]}
+    missing = [f"{name} {check}" for name in LANE_CLASSES for check in CHECKS if (name, check) not in found]
+    if missing:
+        raise FlatError(f"{label}: the lane pin report {path} has no section for {', '.join(missing)}")
+    for name in LANE_CLASSES:
+        if all(found[(name, check)]["slack"] == "none" for check in CHECKS):
+            raise FlatError(f"{label}: no path through the lane's {name} pins")
+    return found
+
+
+# Lane views of each corner, held to those that the top's sign-off read
+def lane_views(arguments, inputs, corners):
+    recorded = {}
+    if arguments.source == "signoff":
+        report = os.path.join(arguments.signoff_dir, "menard_top", "report.json")
+        try:
+            with open(report) as text:
+                recorded = json.load(text).get("inputs", {})
+        except (OSError, ValueError) as error:
+            raise FlatError(f"cannot read the top's sign-off inputs in {report}: {error}")
+    for corner in corners:
+        path = arguments.lane_views.replace("{corner}", corner)
+        if not os.path.exists(path):
+            raise FlatError(f"lane view {path} is missing")
+        inputs[f"lane_view_{corner}"] = os.path.abspath(path)
+        if arguments.source != "signoff":
+            continue
+        with open(path, "rb") as view:
+            digest = hashlib.sha256(view.read()).hexdigest()
+        name = os.path.relpath(path)
+        if name not in recorded:
+            say(f"note: the top's sign-off did not read {name}, so the views column is a trial")
+        elif recorded[name] != digest:
+            raise FlatError(f"{name} has changed since the top's sign-off read it")
+        else:
+            say(f"timing the top on {name}, as its sign-off did")
+
+
+def figure(value):
+    return f"{value:.3f}" if isinstance(value, float) else value
+
+
+# View-to-flat difference through each lane pin class
+def view_to_flat(work, sessions, results, compared):
+    heading = ["Pin class", "Mode", "Corner", "Setup flat", "Setup views", "Difference", "Hold flat", "Hold views", "Difference"]
+    rows = []
+    gaps = []
+    worst = {}
+    for name in LANE_CLASSES:
+        for corner, mode in sessions:
+            row = [name, mode, corner]
+            for check in CHECKS:
+                flat = results[(corner, mode)]["pins"][(name, check)]["slack"]
+                views = compared[(corner, mode)]["pins"][(name, check)]["slack"]
+                difference = ""
+                if isinstance(flat, float) and isinstance(views, float):
+                    difference = f"{flat - views:+.3f}"
+                    if flat - views < worst.get(check, (0,))[0]:
+                        worst[check] = (flat - views, name, mode, corner)
+                elif flat != views:
+                    gaps.append(f"{name} {check} in {mode} at {corner}: flat {figure(flat)}, views {figure(views)}")
+                row += [figure(flat), figure(views), difference]
+            rows.append(row)
+    widths = [max(len(str(row[column])) for row in rows + [heading]) for column in range(len(heading))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(heading, widths)), rule]
+    lines += [" ".join(str(text).ljust(width) for text, width in zip(row, widths)) for row in rows]
+    lines.append(rule)
+    lines.append("")
+    lines.append("Slack in ns, worst over the four lanes. Difference is flat minus views, so a negative value is the views' optimism.")
+    for gap in gaps:
+        lines.append(f"Timed at one level only: {gap}.")
+    with open(os.path.join(work, "view_to_flat.rst"), "w") as table:
+        table.write("\n".join(lines) + "\n")
+    say("view-to-flat difference through the lane pins (ns)")
+    for line in lines:
+        say(line)
+    for check, (difference, name, mode, corner) in sorted(worst.items()):
+        say(f"views optimistic by {-difference:.3f} ns at most for {check}, through {name} in {mode} at {corner}")
+    say(f"table written to {os.path.join(work, 'view_to_flat.rst')}")
 
 
 def main():
@@ -154,6 +261,8 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--lane-lib", help="lane timing view, for estimating the top's parasitics in a trial")
+    parser.add_argument("--lane-views", default="build/menard_lane/views/menard_lane_{corner}.lib",
+                        help="lane timing views that the top is timed on for the comparison; {corner} stands for slow or fast")
     parser.add_argument("--trial", action="store_true", help="placed databases: estimated parasitics, ideal clocks")
     parser.add_argument("--work", default="build/so/flat")
     parser.add_argument("--jobs", type=int, default=2)
@@ -174,14 +283,19 @@ def main():
     unknown = [f"{mode} {corner}" for corner, mode in sessions if mode not in SDC or corner not in CORNERS]
     if unknown:
         raise FlatError(f"unknown corner or mode: {', '.join(unknown)}")
+    lane_views(arguments, inputs, sorted({corner for corner, mode in sessions}))
+
+    # Flat sessions first, then the top on the lane views
     results = {}
+    compared = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        futures = {pool.submit(session, arguments, work, inputs, corner, mode): (corner, mode) for corner, mode in sessions}
+        futures = {pool.submit(session, arguments, work, inputs, corner, mode, level): (level, corner, mode)
+                   for level in ("flat", "views") for corner, mode in sessions}
         for future in concurrent.futures.as_completed(futures):
-            corner, mode = futures[future]
-            results[(corner, mode)] = future.result()
-            figures = results[(corner, mode)]
-            say(f"{mode} {corner} done in {figures['seconds']:.0f} s")
+            level, corner, mode = futures[future]
+            figures = future.result()
+            (results if level == "flat" else compared)[(corner, mode)] = figures
+            say(f"{'' if level == 'flat' else 'views '}{mode} {corner} done in {figures['seconds']:.0f} s")
 
     # Table
     failed = []
@@ -196,6 +310,9 @@ def main():
             failed.append(f"hold {figures['hold']:.3f} ns in {mode} at {corner}")
         if figures["unannotated"]:
             failed.append(f"{figures['unannotated']} unannotated drivers in {mode} at {corner}")
+        if compared[(corner, mode)]["unannotated"]:
+            failed.append(f"{compared[(corner, mode)]['unannotated']} unannotated drivers in the top on the views in {mode} at {corner}")
+    view_to_flat(work, sessions, results, compared)
     say(f"reports under {work} ({time.time() - started:.0f} s)")
     if failed:
         raise FlatError("; ".join(failed))
