@@ -130,8 +130,23 @@ Coder loop
 Each lane closes its two coder loops in one cycle. The probability stage
 (update, forwarding and the next bin's estimate) and the range stage (LPS
 range product, subtraction, selection and renormalization) each sit between
-the two table SRAMs, beside their pins. Their slack at the slow corner is
-*(from the sign-off timing run of menard_lane, not yet run)*.
+the two table SRAMs, beside their pins. ``make so-loops`` times each loop
+from its registers back to themselves on the signed-off lane, with
+sign-off's slow-corner parasitics and 5% derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Loop
+     - Worst slack
+     - Worst path
+   * - probability stage
+     - +4.324 ns
+     - ``u_coder/u_prob/update_ctx[2]`` to ``u_coder/u_prob/update_fast[5]``
+   * - range stage
+     - +2.020 ns
+     - ``u_coder/u_range/range_q[8]`` to ``u_coder/u_range/range_q[5]``
 
 ECO
 ===
