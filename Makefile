@@ -86,17 +86,21 @@ ci-top-early: $(BUILD)/menard_top/3_place.odb
 # both pairs within the machine's 15 cores.
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 10
+
+# Give SIGNOFF_RECORD=--record on the first whole run after a change that
+# moves the main figures, and commit runs/signoff.csv that it writes.
+SIGNOFF_RECORD ?=
 SIGNOFF_RUN_LOG = $(BUILD)/signoff_run.txt
 signoff_step = echo "$$(date -u +%FT%TZ) $(1)" | tee -a $(SIGNOFF_RUN_LOG)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_RUN_LOG)
-	@$(call signoff_step,start at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown))
+	@$(call signoff_step,start at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) $(SIGNOFF_RECORD))
 	$(MAKE) lane-final lane-abstract
 	@$(call signoff_step,lane built)
 	@status=0; \
-	( $(SIGNOFF) run signoff/menard_lane.toml -j $(SIGNOFF_LANE_JOBS) > $(BUILD)/signoff/menard_lane.txt 2>&1; \
+	( $(SIGNOFF) run signoff/menard_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/menard_lane.txt 2>&1; \
 	  echo $$? > $(BUILD)/signoff/menard_lane.status ) & \
 	$(MAKE) top-final || status=1; \
 	$(call signoff_step,top built); \
@@ -104,7 +108,7 @@ signoff:
 	tail -1 $(BUILD)/signoff/menard_lane.txt; \
 	[ "$$(cat $(BUILD)/signoff/menard_lane.status)" = 0 ] || status=1; \
 	$(call signoff_step,lane signed off); \
-	( $(SIGNOFF) run signoff/menard_top.toml -j $(SIGNOFF_TOP_JOBS) > $(BUILD)/signoff/menard_top.txt 2>&1; \
+	( $(SIGNOFF) run signoff/menard_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/menard_top.txt 2>&1; \
 	  echo $$? > $(BUILD)/signoff/menard_top.status ) & \
 	$(MAKE) -k so-scan so-fourstate so-clock-slew so-tm2 so-loops || status=1; \
 	wait; \
