@@ -59,7 +59,7 @@ Run  Change                                          WNS (ns)   TNS (ns)   Util 
 ===  ==============================================  =========  =========  ======  ================
 1    first placement                                 -3.41      -251.10    n/a     n/a
 2    density 0.70                                    -0.34      -12.85     n/a     n/a
-3    merger and bus regions                          failed legalization
+3    merger and bus regions                          failed     n/a        n/a     n/a
 4    bus region only                                 -0.40      -13.32     n/a     n/a
 5    no pixel port buffers, FIFO_DEPTH 12            +0.007     0.00       25.9%   21,748 (4,218)
 6    the lane's own placed views                     -0.33      -0.68      n/a     n/a
@@ -81,3 +81,43 @@ Floorplan figures: die 6,681.60 x 846.72 um, core 6,661.44 x 824.04 um, strip
 edge with a 200 um gap centred on the die. FIFOs 2 and 3 were placed at
 x = 5,096 and 4,768 um, away from the centre (3,341 um); the plan's FIFOs at
 the centre are not achieved, because the merger cannot have a region.
+
+Merger spread after run T22
+---------------------------
+
+Run T22 placed at -1.36 ns (TNS -14.02 ns). The placer had spread the
+merger's own logic along the strip, pulled by each lane FIFO toward its lane.
+One path from a FIFO's eligible flag to the next header ran from x = 2,070 um
+to 4,180 um, back to 1,520 um and on to 4,980 um. The sequencer, which reads
+the four lanes' frame counts one a cycle, had spread the same way.
+
+Trial placements on the new floorplan (one pixel buffer row above the
+lanes) then compared ways of holding that logic together. Each started from
+the same synthesized netlist and floorplan and stopped after detailed
+placement, at the slow corner with ideal clocks. Their databases and logs
+were lost with the build machine, so only the figures noted at the time
+remain.
+
+=====  ========================================================  ===================================================
+Trial  Change                                                    Result
+=====  ========================================================  ===================================================
+a      new floorplan, no box                                     WNS -0.23 ns, TNS -1.45 ns
+b      arbiter region kept through legalization                  failed legalization (DPL-0017, DPL-0036)
+c      boxes for the FIFOs, CRC and buffer control as well       diverged (GPL-0305) or split a FIFO across a bank
+o      arbiter and sequencer box for global placement only       WNS -0.13 ns, TNS -0.14 ns
+=====  ========================================================  ===================================================
+
+Trial o is what ``flow/top/place.tcl`` does. The arbiter, the header logic
+and the sequencer go in an inclusive region over the banks' pin edge,
+2,080 um wide and centred on the die, between the banks' 15 um clearance and
+the lanes. The region holds only the global placement and is released before
+legalization, since the legalizer keeps every other cell out of a region and
+left the banks' write registers without a legal site. The lane FIFOs, the CRC
+and the buffer control are drawn to the box by their nets and need no box of
+their own.
+
+The first full run with the box (run T23) reached global routing before the
+machine was shut down: placement at -0.13 ns (TNS -0.14 ns) in 336 s, and
+-0.08 ns (TNS -0.22 ns, hold +0.006 ns) after the clock tree in 198 s.
+Placement is within the specification's -0.43 ns. The figures of the clean
+rebuild are in the routing record.
