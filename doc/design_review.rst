@@ -241,6 +241,77 @@ layout do not change.
        kept) and stop (an acquisition at the limit of 32,768)
      - passed
 
+Review of the ECO and release plan
+==================================
+
+The plan for the ECO, the reassembled top and the release was reviewed in
+the same way against the requirements and the design as built. Each fault
+below was shown with a failing case, and the plan was fixed before its
+scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 17
+     - A class setting in the frozen RTL changes the files that the
+       signed-off lane is built from, so ``make`` rebuilds the base and the
+       ECO no longer starts from the signed-off database.
+     - high
+     - The ECO's RTL, bench and case changes are a patch in ``eco/``, which
+       ``make eco-src`` applies to a copy in the build folder. The ECO'd lane
+       and the top above it have their own design files and sign-off
+       configurations with the same limits.
+     - Base lane rebuilt from the frozen files by ``make signoff``; ECO
+       ``equiv`` against the patched netlist
+     - base rebuild run, ECO ``equiv`` to be run
+   * - 18
+     - A new ID value would fail every top bench run, which reads the ID
+       before choosing its case, and the bench is at its limit of twelve runs.
+     - medium
+     - The ID keeps its value, since only the post-ECO design is built into
+       silicon. The four-class cases go inside the existing runs.
+     - Both benches on both class functions
+     - passed (both benches, both class functions)
+   * - 19
+     - The benches read their cases by a fixed path and ignored the class
+       count, so a three-class bench could run against four-class code words
+       or the reverse.
+     - medium
+     - Each bench checks the class count in its cases against its own
+       ``PREV_CLASSES`` and fails on a mismatch.
+     - A bench run on a mismatched case set, which fails
+       (``tb/README.rst``)
+     - passed
+   * - 20
+     - The top's flow, sign-off configuration and scripts all read the lane
+       from one build folder, so the post-ECO top would either hold the
+       three-class lanes or, with the views overwritten, be implemented anew
+       from synthesis instead of reassembled.
+     - high
+     - The top variant starts from a copy of the signed-off top's routed
+       database, and every lane path is a variable, so each assembly reads
+       its own lane's views and GDS under a ``[frozen]`` table.
+     - The top variant's ``lvs`` and ``drc`` on its merged GDS, and an XOR of
+       the lane cell in it against the ECO'd lane's GDS
+     - to be run
+   * - 21
+     - Four configurations, each with a first recorded run, and flat timing
+       on two assemblies make a sequential ``make signoff`` run far past six
+       hours.
+     - medium
+     - ``make signoff`` runs independent steps side by side at pinned thread
+       counts within the machine's cores, and the final whole runs of the
+       post-ECO pair are the release runs.
+     - The clean ``make signoff``, its time recorded in the run table
+     - to be run
+
 Budgets that held
 =================
 
