@@ -57,6 +57,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/lane_eco.mk
 
 # Continuous integration
 ci:

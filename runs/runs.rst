@@ -319,3 +319,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna nets
      - 5.657 mm2 die
      - top_routing.rst
+   * - E1
+     - lane (ECO)
+     - ECO on the routed lane of run T24 (commit 6413583): 4 cells added, 2 removed, 141 nets rerouted; whole sign-off SIGNOFF PASS, written with --record
+     - 0 (+0.432 sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (drc), 0 router, LVS clean
+     - 857,075 die, 284,950 cells
+     - lane_eco.rst

@@ -14,6 +14,21 @@ menard_lane,setup_slack_ns,0.435227
 menard_lane,synth_cells,13278
 menard_lane,timed_endpoints,10261
 menard_lane,wire_length_um,770121
+menard_lane_eco,bench_disk_frame_cycles,6051
+menard_lane_eco,bench_frame_cycles,5124
+menard_lane_eco,cell_area_um2,284950
+menard_lane_eco,core_area_um2,839719
+menard_lane_eco,die_area_um2,857075
+menard_lane_eco,excepted_endpoints,20
+menard_lane_eco,exceptions,10
+menard_lane_eco,hold_slack_ns,0.055294
+menard_lane_eco,max_delays_ns,8.5
+menard_lane_eco,period_ns,8.5
+menard_lane_eco,power_mw,19.9323
+menard_lane_eco,setup_slack_ns,0.432051
+menard_lane_eco,synth_cells,13369
+menard_lane_eco,timed_endpoints,10261
+menard_lane_eco,wire_length_um,770756
 menard_top,bench_backpressure_cycles_lane0,0
 menard_top,bench_backpressure_cycles_lane1,2
 menard_top,bench_backpressure_cycles_lane2,2

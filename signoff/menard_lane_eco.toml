@@ -2,12 +2,27 @@
 include = "signoff/menard_lane.limits.toml"
 design = "designs/menard_lane_eco.json"
 
-# Layout of the ECO'd lane, written by its ECO stage
-# The [frozen] table against the signed-off lane database is added with that stage.
+# Layout of the ECO'd lane, written by its ECO stage (make lane-eco)
+# The synthesized netlist is the patched RTL's, which equiv compares with.
 [files]
 synth = "build/menard_lane_eco/1_synth.v"
 odb = "build/menard_lane_eco/6_final.odb"
 gds = "build/menard_lane_eco/6_final.gds"
+
+# What the ECO keeps of the signed-off lane
+# The ECO adds gates and reroutes nets, so the logic, the netlist and the
+# signal layers change. The lane's supply straps on TopMetal1 and their vias
+# do not. The excepted cells are the gates of the three-class function of
+# u_context/px_ctx[2] that the new cone left without a load. The list is the
+# section "Removed and moved cells as the frozen check names them" of
+# build/menard_lane_eco/reports/eco_edits.txt, which flow/lane_eco/edits.tcl
+# writes.
+[frozen]
+start = "build/menard_lane/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_context._204_", "u_context._208_"]
+reason = "u_context._204_ and u_context._208_ formed the three-class previous-frame class bit of px_ctx[2]; the ECO's four-class cone replaces them and the ECO stage removes them once they drive no pin"
 
 # Modes
 [[mode]]
