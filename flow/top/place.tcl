@@ -48,35 +48,14 @@ set gap_west [expr {min([[lindex $banks 0] xMax], [[lindex $banks 1] xMax]) + $h
 set gap_east [expr {max([[lindex $banks 0] xMin], [[lindex $banks 1] xMin]) - $halo}]
 hold drain $gap_west $gap_east {u_drain/*}
 
-# Draw the arbiter and the sequencer above the banks for global placement
-# In run T22 the placer spread the merger's own logic along the whole strip,
-# pulled by the lane FIFOs toward their lanes: one path from a FIFO's
-# eligible flag to the next header ran from x = 2,070 um to 4,180 um, back to
-# 1,520 um and on to 4,980 um, and placement ended at -1.36 ns. The sequencer
-# reads the four lanes' frame counts one a cycle and had spread the same way.
-# Both go in a box over the banks' pin edge, between the banks' clearance and
-# the lanes. The box holds only the global placement: the legalizer keeps
-# every other cell out of a region, which left the banks' write registers
-# with no legal site (DPL-0036), so it is released before legalization. The
-# FIFOs, CRC and buffer control keep no box: with them in boxes of their own
-# the placer diverged (GPL-0305) or split a FIFO across a bank.
-set bank_top 0
-foreach box $banks { set bank_top [expr {max($bank_top, [$box yMax])}] }
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set arbiter_half [ord::microns_to_dbu 1040]
-set arbiter_region [odb::dbRegion_create $block arbiter]
-$arbiter_region setRegionType INCLUSIVE
-odb::dbBox_create $arbiter_region [expr {$centre_x - $arbiter_half}] [expr {$bank_top + [ord::microns_to_dbu 15.0]}] \
-  [expr {$centre_x + $arbiter_half}] $strip_top
-set arbiter_group [odb::dbGroup_create $arbiter_region arbiter]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_sequencer/* $name]
-      || ([string match u_merger/* $name] && ![string match u_merger/g_fifo* $name] && ![string match u_merger/u_crc/* $name])} {
-    $arbiter_group addInst $inst
-  }
-}
-puts "place: arbiter box above the banks holds [llength [$arbiter_group getInsts]] cells"
+# Leave the arbiter and the sequencer to the placer
+# A box over the banks' pin edge for global placement gathered the merger's
+# header and word logic and the sequencer there (placement -0.13 ns against
+# -0.23 ns without it), but crowded the horizontal layers above the banks:
+# in run T24 the global route read -2.99 ns before repair and overflowed
+# once after it, and the detailed route stalled at 1,805 violations after
+# seven rounds. Without the box the same stages read +0.052 ns at global
+# route with no overflow.
 
 # Place with timing and routability
 # At a density of 0.70 the merger's FIFOs and CRC packed to 70% on both sides
@@ -91,11 +70,6 @@ puts "place: arbiter box above the banks holds [llength [$arbiter_group getInsts
 # that a padding list would still name.
 global_placement -density 0.55 -pad_left 1 -pad_right 1 -skip_io -timing_driven -routability_driven
 puts "place: global placement done"
-
-# Release the arbiter box
-foreach inst [$arbiter_group getInsts] { $arbiter_group removeInst $inst }
-odb::dbGroup_destroy $arbiter_group
-odb::dbRegion_destroy $arbiter_region
 
 # Keep the row above the lanes for the pixel port buffers
 # Placement blockages cover it but for a window 15 um wider than each lane's
