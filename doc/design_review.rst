@@ -221,11 +221,14 @@ layout do not change.
        four frame counts was spread the same way. The top then closed only
        through two repair rounds, with 0.044 ns left.
      - medium
-     - The arbiter, the merger's header and word logic and the sequencer are
-       drawn into a box over the banks' pin edge for global placement, and
-       released before legalization (``flow/top/place.tcl``). Boxes for the
-       FIFOs, the CRC or the buffer control made the placer diverge or split a
-       FIFO across a bank, and are not used.
+     - A box over the banks' pin edge for global placement, holding the
+       arbiter, the merger's header and word logic and the sequencer, placed
+       at -0.13 ns, but crowded the routing above the banks, and the detailed
+       route stalled (run T24). Boxes for the FIFOs, the CRC or the buffer
+       control made the placer diverge or split a FIFO across a bank. With one
+       pixel buffer row and no box the top places at -0.23 ns, within the
+       target, and the repairs after the tree and at global route recover the
+       spread (``runs/top_placement.rst``).
      - Top placement report against the placed-setup target, then sign-off
      - to be run
    * - 16

@@ -107,17 +107,42 @@ c      boxes for the FIFOs, CRC and buffer control as well       diverged (GPL-0
 o      arbiter and sequencer box for global placement only       WNS -0.13 ns, TNS -0.14 ns
 =====  ========================================================  ===================================================
 
-Trial o is what ``flow/top/place.tcl`` does. The arbiter, the header logic
-and the sequencer go in an inclusive region over the banks' pin edge,
-2,080 um wide and centred on the die, between the banks' 15 um clearance and
-the lanes. The region holds only the global placement and is released before
-legalization, since the legalizer keeps every other cell out of a region and
-left the banks' write registers without a legal site. The lane FIFOs, the CRC
-and the buffer control are drawn to the box by their nets and need no box of
-their own.
+Trial o put the arbiter, the header logic and the sequencer in an inclusive
+region over the banks' pin edge, 2,080 um wide and centred on the die,
+between the banks' 15 um clearance and the lanes. The region held only the
+global placement and was released before legalization, since the legalizer
+keeps every other cell out of a region and left the banks' write registers
+without a legal site.
 
 The first full run with the box (run T23) reached global routing before the
 machine was shut down: placement at -0.13 ns (TNS -0.14 ns) in 336 s, and
 -0.08 ns (TNS -0.22 ns, hold +0.006 ns) after the clock tree in 198 s.
-Placement is within the specification's -0.43 ns. The figures of the clean
-rebuild are in the routing record.
+
+Run T24, the clean rebuild, showed what the box costs in routing. The box
+packs the merger's logic into the strip above the banks, where the banks'
+pins already take the horizontal layers. Global routing then detoured its
+nets: before repair it read -2.99 ns (a ``buf_1`` driving 463 fF at a slew
+of 2.9 ns), and after two repair rounds -0.505 ns, with one Metal3 overflow
+at x = 2,556 um, y = 259 um among merger and sequencer nets. With slew repair
+in the second round and a full route after an overflowing incremental one
+(``flow/top/route.tcl``), global routing read -0.102 ns with no overflow,
+but the detailed route stalled::
+
+   Number of violations = 31868, 12350, 11175, 2923, 1981, 1830, 1805
+   (seven rounds, 80 minutes; stopped)
+
+The same clean build without the box (trial a, now ``flow/top/place.tcl``):
+
+============================  ==========================  ==========================
+Stage                         With the box (T24)          Without the box
+============================  ==========================  ==========================
+placement, ideal clocks       -0.13 ns, TNS -0.14 ns      -0.23 ns, TNS -1.45 ns
+clock tree                    -0.08 ns, hold +0.006 ns    -0.22 ns, hold +0.029 ns
+global route, before repair   -2.99 ns                    -0.52 ns
+global route, final           -0.102 ns, overflow 0       +0.052 ns, overflow 0
+detailed route                stalled at 1,805            see the routing record
+============================  ==========================  ==========================
+
+Placement without the box is within the specification's -0.43 ns, so the
+box was dropped. The merger's logic is still spread along the strip, but the
+repairs after the tree and at global route recover it.
