@@ -14,7 +14,8 @@ help:
 	@echo "make model     reference model self-check, with its failure demonstration"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make bench     both testbenches through signoff"
-	@echo "make signoff   every level from a clean checkout, then the whole sign-off"
+	@echo "make signoff   every level from a clean checkout, ECOs included, then the whole sign-off and the hand-off"
+	@echo "make handoff   hand-off views of the post-ECO assembly and runs/handoff_manifest.rst"
 
 # Reference model
 model:
@@ -58,6 +59,8 @@ include flow/top.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/lane_eco.mk
+include flow/top_eco.mk
+include flow/handoff.mk
 
 # Continuous integration
 ci:
@@ -81,12 +84,20 @@ ci-function:
 ci-top-early: $(BUILD)/menard_top/3_place.odb
 	$(SIGNOFF) run signoff/menard_top.toml --early $(BUILD)/menard_top/3_place.odb --out $(BUILD)/signoff/menard_top.early
 
-# Every level to GDS, then the whole sign-off and the project's own scripts
-# The lane's sign-off runs beside the top's flow, and the scripts that read
-# no sign-off output run beside the top's sign-off. The thread counts keep
-# both pairs within the machine's 15 cores.
-SIGNOFF_LANE_JOBS ?= 6
-SIGNOFF_TOP_JOBS ?= 10
+# Every level to GDS, ECOs included, the whole sign-off of all four
+# configurations, the project's scripts on both assemblies, the release runs
+# of the post-ECO pair and the hand-off
+# Steps that do not depend on each other run side by side, in groups whose
+# thread counts add up to at most the machine's 15 cores:
+#   top flow 9, base lane sign-off 2, lane ECO and then its sign-off 4
+#   base top sign-off 7, base scripts 4, top ECO and then its sign-off 4
+#   base flat timing 2, scripts on the ECO'd assembly 4, release runs 4 and 5
+SIGNOFF_LANE_JOBS ?= 2
+SIGNOFF_LANE_ECO_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_TOP_ECO_JOBS ?= 4
+SIGNOFF_RELEASE_LANE_JOBS ?= 4
+SIGNOFF_RELEASE_TOP_JOBS ?= 5
 
 # Give SIGNOFF_RECORD=--record on the first whole run after a change that
 # moves the main figures, and commit runs/signoff.csv that it writes.
@@ -94,30 +105,52 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RUN_LOG = $(BUILD)/signoff_run.txt
 signoff_step = echo "$$(date -u +%FT%TZ) $(1)" | tee -a $(SIGNOFF_RUN_LOG)
 
+# Whole sign-off of one configuration, its verdict line in the run log
+# 1 configuration, 2 jobs, 3 options, 4 output file without .txt
+signoff_config = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(3) > $(4).txt 2>&1; \
+  status=$$?; $(call signoff_step,$(1)$(if $(findstring --release,$(3)), release run): $$(tail -1 $(4).txt)); exit $$status
+
+# Some of the project's scripts on one assembly, each to its verdict
+# 1 assembly, 2 targets, 3 output file in build/so without .txt
+signoff_scripts = $(MAKE) --no-print-directory so-scripts SO_ASSEMBLY=$(1) SO_CHECKS="$(2)" > $(SO_DIR)/$(3).txt 2>&1; \
+  status=$$?; $(call signoff_step,$(3): $$(tail -1 $(SO_DIR)/$(3).txt)); exit $$status
+
+# A flow in the background, its output in build/signoff
+# 1 target, 2 what it builds
+signoff_flow = $(MAKE) $(1) > $(BUILD)/signoff/$(1).txt 2>&1 \
+  || { $(call signoff_step,$(2) failed: $(BUILD)/signoff/$(1).txt); exit 1; }; $(call signoff_step,$(2) built)
+
+SIGNOFF_BASE_SCRIPTS := so-scan so-fourstate so-clock-slew so-tm2 so-loops
+
 signoff:
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(BUILD)/signoff/release $(SO_DIR)
 	@rm -f $(SIGNOFF_RUN_LOG)
 	@$(call signoff_step,start at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) $(SIGNOFF_RECORD))
 	$(MAKE) lane-final lane-abstract
 	@$(call signoff_step,lane built)
 	@status=0; \
-	( $(SIGNOFF) run signoff/menard_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/menard_lane.txt 2>&1; \
-	  echo $$? > $(BUILD)/signoff/menard_lane.status ) & \
+	( $(call signoff_config,menard_lane,$(SIGNOFF_LANE_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_lane) ) & lane=$$!; \
+	( $(call signoff_flow,lane-eco,lane ECO); \
+	  $(call signoff_config,menard_lane_eco,$(SIGNOFF_LANE_ECO_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_lane_eco) ) & lane_eco=$$!; \
 	$(MAKE) top-final || status=1; \
 	$(call signoff_step,top built); \
-	wait; \
-	tail -1 $(BUILD)/signoff/menard_lane.txt; \
-	[ "$$(cat $(BUILD)/signoff/menard_lane.status)" = 0 ] || status=1; \
-	$(call signoff_step,lane signed off); \
-	( $(SIGNOFF) run signoff/menard_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/menard_top.txt 2>&1; \
-	  echo $$? > $(BUILD)/signoff/menard_top.status ) & \
-	$(MAKE) -k so-scan so-fourstate so-clock-slew so-tm2 so-loops || status=1; \
-	wait; \
-	tail -1 $(BUILD)/signoff/menard_top.txt; \
-	[ "$$(cat $(BUILD)/signoff/menard_top.status)" = 0 ] || status=1; \
-	$(call signoff_step,top signed off); \
-	$(MAKE) -k so-flat so-figures || status=1; \
-	$(call signoff_step,scripts done with status $$status); \
+	wait $$lane || status=1; \
+	wait $$lane_eco || status=1; \
+	( $(call signoff_flow,top-eco,top ECO); \
+	  $(call signoff_config,menard_top_eco,$(SIGNOFF_TOP_ECO_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_top_eco) ) & top_eco=$$!; \
+	( $(call signoff_scripts,base,$(SIGNOFF_BASE_SCRIPTS),scripts) ) & scripts=$$!; \
+	( $(call signoff_config,menard_top,$(SIGNOFF_TOP_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_top) ) || status=1; \
+	wait $$scripts || status=1; \
+	wait $$top_eco || status=1; \
+	( $(call signoff_scripts,base,so-flat so-figures,flat) ) & flat=$$!; \
+	( $(call signoff_scripts,eco,$(SIGNOFF_BASE_SCRIPTS) so-flat so-figures,scripts_eco) ) & eco_scripts=$$!; \
+	( $(call signoff_config,menard_lane_eco,$(SIGNOFF_RELEASE_LANE_JOBS),--release --out $(BUILD)/signoff/release/menard_lane_eco,$(BUILD)/signoff/release/menard_lane_eco) ) & lane_release=$$!; \
+	( $(call signoff_config,menard_top_eco,$(SIGNOFF_RELEASE_TOP_JOBS),--release --out $(BUILD)/signoff/release/menard_top_eco,$(BUILD)/signoff/release/menard_top_eco) ) || status=1; \
+	wait $$lane_release || status=1; \
+	wait $$flat || status=1; \
+	wait $$eco_scripts || status=1; \
+	{ $(MAKE) handoff && $(call signoff_step,hand-off written); } || { status=1; $(call signoff_step,hand-off failed); }; \
+	$(call signoff_step,done with status $$status); \
 	exit $$status
 
 clean:

@@ -80,7 +80,13 @@ the column periphery reaches each lane without crossing the block. The
 Views
 =====
 
-For each level the Makefile builds these views from the routed database:
+You receive the views of the post-ECO assembly, the ECO'd lane and the top
+reassembled on it. ``make handoff`` writes them to ``build/handoff/`` from
+the final databases, and ``runs/handoff_manifest.rst`` lists every file
+with its size and SHA-256, the sign-off runs it comes from (verdict, release
+run or not, date of the report) and the commit. ``make signoff`` ends with
+``make handoff``. A missing view fails it, and so does a view that differs
+from the file that the lane's or the top's sign-off run recorded.
 
 .. list-table::
    :header-rows: 1
@@ -90,25 +96,41 @@ For each level the Makefile builds these views from the routed database:
      - Contents
    * - LEF
      - abstract of the lane (outline, pins, obstructions, TopMetal1 supply
-       pins) and of the top
+       pins) and of the top (``menard_lane.lef``, ``menard_top.lef``)
    * - Liberty
-     - timing model of the lane, one file for each corner
-       (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``)
+     - timing model of the lane and of the top, one file for each corner
+       (``slow``, ``typ`` and ``fast``, for ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``)
    * - GDS
-     - layout of the lane and of the top
+     - layout of the lane, and of the top with the four lanes merged
    * - netlist
-     - Verilog of each level after the final ECO, with scan
+     - Verilog of the top after the ECO, with scan (``menard_top.v``)
    * - SPEF
      - extracted parasitics of each level, for each corner
    * - SDC
      - constraints of each level for the modes ``func`` and ``shift``
 
-The fast-corner Liberty of the lane is built with the SRAMs'
+Each timing model is written in a session that loads its corner alone, from
+the functional constraints without port drivers, and the 5% OCV derates are
+added to its check arcs, since the model writer leaves them out. The SPEF of
+a level and corner is sign-off's own extraction where the sign-off run
+wrote one, else the flow's extraction scaled as sign-off scales it (1.12
+times the capacitance at slow, 0.88 at fast). The manifest names the source
+of each file. The SDC files read the sign-off command's ``sdc.tcl``, which
+sets the port budgets against the block's mean clock arrival, so you need
+that file to read them.
+
+The fast-corner Liberty of both levels is built with the SRAMs'
 ``fast_1p32V_m55C`` views, since the kit has no SRAM view at
 ``fast_1p32V_m40C``. Figures that rest on it are marked as such.
 
 The lane port budgets that the lane was closed against are in the
 specification, section Lane port budgets.
+
+Release 1.0 is the post-ECO assembly at SIGNOFF PASS: ``signoff run
+--release`` on the ECO'd lane and on its top, flat timing met across both
+levels, and the pre-ECO pair still at SIGNOFF PASS. The release runs write
+to ``build/signoff/release/``, and the manifest quotes their verdicts.
 
 Power
 =====
@@ -155,9 +177,17 @@ After sign-off, a fourth previous-frame class (count of 3 or more) is added
 as an ECO on the signed-off lane database, which takes the contexts from 144
 to 192. The outline, the pins and the macro placement of the lane stay as
 they are, and the loops stay one cycle. The ECO may change at most 3% of the
-lane's cells, and its changed-cell count is *(from the ECO run, not yet
-run)*. The top is then reassembled and signed off flat again, and all views
-above is issued again.
+lane's cells. You build the ECO'd lane and its views with ``make lane-eco``,
+which writes them to ``build/menard_lane_eco``.
+
+The ECO changes the input of one register, ``u_context/px_ctx[2]``. Its run
+(run E1 in ``runs/lane_eco.rst``) added 4 cells and removed 2 of the lane's
+17,253 placed cells, resized and moved none, and rerouted 141 nets. Worst
+setup slack at the slow corner went from +0.435 to +0.432 ns, and hold stays
+at +0.055 ns. The probability and range loops have +4.323 and +2.020 ns of
+slack at the slow corner (+4.324 and +2.020 ns before). The ECO'd lane gives
+SIGNOFF PASS. The top is then reassembled on it and
+signed off flat again, and every view above is issued again.
 
 The ports, the registers and the packet format do not change. The code words
 do, and nothing in a packet tells the two versions apart, so the decoder on

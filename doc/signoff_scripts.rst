@@ -28,6 +28,45 @@ elsewhere, for example at the placed databases:
 
    make so-scan SO_LANE_DB=build/menard_lane/3_place.odb SO_TOP_DB=build/menard_top/3_place.odb
 
+Each target reads one assembly of the two levels, by default the signed-off
+lane and the top built on it. ``SO_ASSEMBLY=eco`` points every target at the
+ECO'd lane and the top reassembled on it, as ``make signoff`` does after
+the base run:
+
+.. code-block:: sh
+
+   make so-flat so-figures SO_ASSEMBLY=eco
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Variable
+     - Base assembly (default)
+     - ``SO_ASSEMBLY=eco``
+   * - ``SO_LANE_CONFIG``, ``SO_TOP_CONFIG``
+     - ``menard_lane``, ``menard_top``
+     - ``menard_lane_eco``, ``menard_top_eco``
+   * - ``SO_LANE_DIR``, ``SO_TOP_DIR``
+     - ``build/menard_lane``, ``build/menard_top``
+     - ``build/menard_lane_eco``, ``build/menard_top_eco``
+   * - ``SO_DESIGN`` (four-state run)
+     - ``design.json``
+     - ``design_eco.json``
+   * - work folders
+     - ``build/so/flat`` and the like
+     - ``build/so/flat_eco`` and the like
+
+The sign-off outputs are read from ``build/signoff/`` under the names of the
+configurations, and the lane's timing views from the lane's own build
+folder. ``so_flat.py`` and ``so_figures.py`` take ``--lane-config`` and
+``--top-config`` for those folders, and ``so_flat.py`` takes
+``--lane-views``. The targets pass these options only for an assembly
+other than the base one, so the base commands read as before. The ECO'd
+lane has no floorplan or placed database of its own, so the lane
+utilization at the floorplan, ``so-flat-trial`` and ``so-faults`` always
+read the base lane's.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -40,7 +79,8 @@ elsewhere, for example at the placed databases:
    * - ``so-scan``
      - ``so_scan.py`` on the lane, then on the top with the lane inside it
    * - ``so-fourstate``
-     - ``so_fourstate.py`` on the RTL of ``design.json``
+     - ``so_fourstate.py`` on the RTL of ``design.json``, or of
+       ``design_eco.json`` for the ECO'd assembly
    * - ``so-flat``
      - ``so_flat.py`` on the outputs of ``signoff`` (``SO_FLAT_SOURCE=odb``
        extracts its own from the final databases)
@@ -403,6 +443,16 @@ drivers are those of ``scan_out[0]``.
 Figures of the same databases: lane utilization 51.8% at the floorplan and
 54.5% placed, channels of 29.76 µm, 14 SRAMs, 16,135 lane cells, 21,649 top
 cells and 86,189 in all.
+
+The scripts were later run with ``SO_ASSEMBLY=eco`` on the ECO'd lane and
+the top reassembled on it from the clean rebuild at commit e6ecb90 (run
+record "Top reassembled on the ECO'd lane"). ``so_scan.py``, ``so_tm2.py``,
+``so_loops.tcl`` and ``so_fourstate.py`` passed, and ``so_clock_slew.py``
+found no clock-path limit to judge. ``so_flat.py`` with
+``SO_FLAT_SOURCE=odb`` passed with setup +0.483 ns and hold +0.035 ns, on
+the flow's nominal extraction and so not as a sign-off figure.
+``so_flat.py`` on sign-off's outputs and ``so_figures.py`` were not run on
+that assembly, since its top had no sign-off run yet.
 
 Known problems found
 ====================

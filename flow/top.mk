@@ -12,8 +12,10 @@ TOP_SDC := constraints/menard_top.sdc
 TOP_THREADS := 5
 
 # Lane views: the lane's own abstract once it is built, else provisional ones
+# TOP_LANE_DIR names the lane build that a top assembly reads.
+TOP_LANE_DIR ?= $(BUILD)/menard_lane
 TOP_PROVISIONAL := $(TOP_DIR)/provisional
-TOP_LANE_VIEWS ?= $(firstword $(patsubst %/menard_lane.lef,%,$(wildcard $(BUILD)/menard_lane/views/menard_lane.lef $(BUILD)/menard_lane/menard_lane.lef)) $(TOP_PROVISIONAL))
+TOP_LANE_VIEWS ?= $(firstword $(patsubst %/menard_lane.lef,%,$(wildcard $(TOP_LANE_DIR)/views/menard_lane.lef $(TOP_LANE_DIR)/menard_lane.lef)) $(TOP_PROVISIONAL))
 TOP_LANE_LEF := $(TOP_LANE_VIEWS)/menard_lane.lef
 TOP_LANE_SLOW_LIB := $(TOP_LANE_VIEWS)/menard_lane_slow.lib
 TOP_LANE_FAST_LIB := $(TOP_LANE_VIEWS)/menard_lane_fast.lib
@@ -172,7 +174,7 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAM
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_BUFFER_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-TOP_LANE_GDS := $(BUILD)/menard_lane/6_final.gds
+TOP_LANE_GDS ?= $(TOP_LANE_DIR)/6_final.gds
 $(TOP_STAMPS)/klayout: $(TOP_PLATFORM)/sg13g2.lyt FORCE
 	+@$(call stage_stamp,TOP_LANE_VIEWS FLOW_HOME PDK_ROOT CURDIR)
 

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--top-db", default="build/menard_top/6_final.odb")
     parser.add_argument("--flat", default="build/so/flat/func_slow/clock.txt", help="clock arrivals of a flat run with a tree")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--top-config", default="menard_top", help="sign-off configuration of the top, a folder under --signoff-dir")
+    parser.add_argument("--lane-config", default="menard_lane", help="sign-off configuration of the lane, a folder under --signoff-dir")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
@@ -144,7 +146,7 @@ def main():
     # IR drop of each level and of both
     drops = {}
     for level in ("lane", "top"):
-        rails, problem = read_ir(os.path.join(arguments.signoff_dir, f"menard_{level}", "report.json"))
+        rails, problem = read_ir(os.path.join(arguments.signoff_dir, getattr(arguments, f"{level}_config"), "report.json"))
         if rails:
             drops[level] = rails
             for rail, value in sorted(rails.items()):

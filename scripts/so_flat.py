@@ -50,7 +50,7 @@ def prepare(arguments, work):
     inputs = {}
     if arguments.source == "signoff":
         for level in ("top", "lane"):
-            folder = os.path.join(arguments.signoff_dir, f"menard_{level}")
+            folder = os.path.join(arguments.signoff_dir, getattr(arguments, f"{level}_config"))
             inputs[f"{level}_netlist"] = os.path.join(folder, "layout", "final.v")
             if not os.path.exists(inputs[f"{level}_netlist"]):
                 raise FlatError(f"sign-off output {inputs[f'{level}_netlist']} is missing")
@@ -180,7 +180,7 @@ def lane_pins(path, label):
 def lane_views(arguments, inputs, corners):
     recorded = {}
     if arguments.source == "signoff":
-        report = os.path.join(arguments.signoff_dir, "menard_top", "report.json")
+        report = os.path.join(arguments.signoff_dir, arguments.top_config, "report.json")
         try:
             with open(report) as text:
                 recorded = json.load(text).get("inputs", {})
@@ -252,6 +252,8 @@ def main():
     parser = argparse.ArgumentParser(description="Time both levels flat, with the lanes' own netlist and parasitics")
     parser.add_argument("--source", choices=["signoff", "odb", "files"], default="signoff")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--top-config", default="menard_top", help="sign-off configuration of the top, a folder under --signoff-dir")
+    parser.add_argument("--lane-config", default="menard_lane", help="sign-off configuration of the lane, a folder under --signoff-dir")
     parser.add_argument("--top-db")
     parser.add_argument("--lane-db")
     parser.add_argument("--top-netlist")

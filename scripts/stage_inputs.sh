@@ -35,19 +35,22 @@ if [ -n "$missing" ]; then
 fi
 
 # Hash the inputs, named relative to the checkout where they lie inside
+# The partial file is this process's own, since make signoff runs two flows
+# at once that both stamp the base lane's stages.
 mkdir -p "$(dirname "$stamp")"
-sha256sum -- "$@" | sed "s|  $PWD/|  |" > "$stamp.partial"
-printf '%s' "$settings" >> "$stamp.partial"
+partial="$stamp.partial.$$"
+sha256sum -- "$@" | sed "s|  $PWD/|  |" > "$partial"
+printf '%s' "$settings" >> "$partial"
 
 # Rewrite the stamp only when its text changes, so that its date follows content
-if cmp -s "$stamp.partial" "$stamp"; then
-  rm "$stamp.partial"
+if cmp -s "$partial" "$stamp"; then
+  rm "$partial"
   exit 0
 fi
 if [ -e "$stamp" ]; then
-  changed=$(sort "$stamp" "$stamp.partial" | uniq -u | sed 's/^[0-9a-f]*  //; s/=.*//' | sort -u | tr '\n' ' ')
+  changed=$(sort "$stamp" "$partial" | uniq -u | sed 's/^[0-9a-f]*  //; s/=.*//' | sort -u | tr '\n' ' ')
   echo "stage_inputs: $stamp changed in $changed"
 else
   echo "stage_inputs: $stamp is new"
 fi
-mv "$stamp.partial" "$stamp"
+mv "$partial" "$stamp"

@@ -2,6 +2,10 @@
 include = "signoff/menard_top.limits.toml"
 design = "design.json"
 
+# Lane build that this top is assembled on (signoff run ... -D lane=FOLDER)
+[vars]
+lane = "build/menard_lane"
+
 [files]
 synth = "build/menard_top/1_synth.v"
 odb = "build/menard_top/6_final.odb"
@@ -29,9 +33,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened lane partition
 [[macro]]
 name = "menard_lane"
-lef = "build/menard_lane/views/menard_lane.lef"
-gds = "build/menard_lane/6_final.gds"
-lib = { slow = "build/menard_lane/views/menard_lane_slow.lib", typical = "build/menard_lane/views/menard_lane_typ.lib", fast = "build/menard_lane/views/menard_lane_fast.lib" }
+lef = "$lane/views/menard_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/views/menard_lane_slow.lib", typical = "$lane/views/menard_lane_typ.lib", fast = "$lane/views/menard_lane_fast.lib" }
 
 # Resets and asynchronous inputs
 # Each lane synchronizes the raw core reset at its own pin, and the lane's

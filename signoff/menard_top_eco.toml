@@ -2,12 +2,34 @@
 include = "signoff/menard_top.limits.toml"
 design = "design_eco.json"
 
-# Layout of the top reassembled on the ECO'd lane
-# The [frozen] table against the signed-off top database is added with the reassembly stage.
+# Build folders of this top, of the lane it is assembled on and of the
+# signed-off top it starts from (signoff run ... -D lane=FOLDER)
+[vars]
+top = "build/menard_top_eco"
+lane = "build/menard_lane_eco"
+base_top = "build/menard_top"
+
+# Layout of the top reassembled on the ECO'd lane by make top-eco
+# The netlist from synthesis holds the lanes as black boxes, so the base
+# top's copy stands for this top as well.
 [files]
-synth = "build/menard_top_eco/1_synth.v"
-odb = "build/menard_top_eco/6_final.odb"
-gds = "build/menard_top_eco/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# What the reassembly keeps of the signed-off top
+# The start is the signed-off top before fill, which make top-eco copies.
+# Without a repair round the filled database equals the signed-off one byte
+# for byte, and frozen refuses a start that is the final layout itself. The
+# signed-off DEF is no start either: a DEF has no core area, and the top's
+# rows end 2.94 um below the core of the database, so outline would differ.
+# A repair round on the new views would add, move or remove cells of its
+# own. Those it moves or removes are then listed under except, with the
+# round's reason.
+[frozen]
+start = "$base_top/5_5_repair.odb"
+keep = ["outline", "pins", "placement"]
+reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 
 # Modes
 [[mode]]
@@ -31,9 +53,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened lane partition, after the ECO
 [[macro]]
 name = "menard_lane"
-lef = "build/menard_lane_eco/views/menard_lane.lef"
-gds = "build/menard_lane_eco/6_final.gds"
-lib = { slow = "build/menard_lane_eco/views/menard_lane_slow.lib", typical = "build/menard_lane_eco/views/menard_lane_typ.lib", fast = "build/menard_lane_eco/views/menard_lane_fast.lib" }
+lef = "$lane/views/menard_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/views/menard_lane_slow.lib", typical = "$lane/views/menard_lane_typ.lib", fast = "$lane/views/menard_lane_fast.lib" }
 
 # Resets and asynchronous inputs
 # Each lane synchronizes the raw core reset at its own pin, and the lane's

@@ -1,0 +1,95 @@
+Top reassembled on the ECO'd lane
+=================================
+
+The first ``make top-eco`` took the routed top of the clean rebuild at
+commit e6ecb90 and the ECO'd lane of run E1, whose base lane is the one that
+top was built on::
+
+   make top-eco TOP_ECO_BASE=<clean rebuild>/menard_top TOP_ECO_LANE=<build>/menard_lane_eco \
+     TOP_ECO_BASE_VIEWS=<clean rebuild>/menard_lane/views TOP_ECO_THREADS=4
+
+The top's whole sign-off on that rebuild had not finished when this ran, so
+the start is the routed top, not yet a signed-off one. At four threads the
+stage took 3.5 minutes: extraction 15 s, timing on each set of views about
+30 s, finishing 68 s, the GDS 6 s and the XOR of the lane cell 15 s.
+
+Views and repair decision
+-------------------------
+
+The ECO'd lane's abstract is byte for byte the base lane's, and the check of
+its outline, pins and obstructions against the lane master in the routed top
+found all 457 lines equal (127 pins, 6 obstructions). Its timing views differ
+from the base lane's by at most 9 ps in any arc (a setup check at the slow
+corner). The routed top before fill,
+on its own extraction scaled to each corner, read::
+
+   figure                         base views    new views
+   setup_ns                           0.0915       0.0915
+   hold_ns                            0.0513       0.0513
+   lane_input_setup_ns                1.1186       1.1187
+   lane_input_hold_ns                 0.0619       0.0618
+   lane_output_setup_ns               3.5522       3.5520
+   lane_output_hold_ns                0.0992       0.0993
+   max_slew_violations                     0            0
+
+No check fell below the repair round's margin of 0.05 ns and worse than on
+the base views, so no repair round ran. The finished top reads the same
+figures on the new views (setup +0.092 ns, hold +0.051 ns).
+
+Result
+------
+
+Without a repair round the finishing stage wrote a database, DEF and
+netlist that are byte for byte those of the base top. Only the GDS differs,
+and the XOR of its ``menard_lane`` cell against the ECO'd lane's GDS found no
+difference. For this reason the ``[frozen]`` table of
+``signoff/menard_top_eco.toml`` starts from the base top before fill
+(``5_5_repair.odb``), since ``frozen`` refuses a start that is the final
+layout itself, and the base top's DEF gives a core 2.94 um lower than the
+database's. ``signoff run signoff/menard_top_eco.toml --only frozen`` on this
+result passed outline, pins and placement, with 0 cells added, removed,
+resized or moved and 0 nets rerouted.
+
+``make top-eco-fault`` then gave the abstract check a copy of the new
+abstract with the first pin shape of ``cfg_addr[0]`` moved 0.48 um east, which
+it failed, and the XOR the base lane's GDS, which differed on 13 layers. Both
+checks failed as they must.
+
+The project's scripts on the post-ECO assembly (``SO_ASSEMBLY=eco``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Result
+   * - ``so-scan``
+     - PASS: the lane's four chains (2,181 flops), and the top's five chains
+       (13,122 flops with the lanes) shift intact
+   * - ``so-tm2``
+     - PASS: no TopMetal2 line wider than 5 um
+   * - ``so-loops``
+     - PASS on the ECO'd lane with its sign-off SPEF: probability loop
+       +4.323 ns, range loop +2.020 ns
+   * - ``so-fourstate``
+     - PASS on ``design_eco.json``: 719 samples, none unknown
+   * - ``so-clock-slew``
+     - N/A: no SDC of either level sets a clock-path slew limit
+   * - ``so-flat``, ``SO_FLAT_SOURCE=odb``
+     - PASS, but on the flow's own nominal extraction read at both corners,
+       so not a sign-off figure: setup +0.483 ns, hold +0.035 ns (func and
+       shift, slow and fast). The views were optimistic by 0.046 ns at most
+       for hold, through ``pix_ready`` in func at slow.
+
+``make handoff-top-views`` wrote the top's abstract and its three timing
+views from this database in 110 s. ``make handoff`` itself failed, as it
+must, because no sign-off report of ``menard_top_eco`` existed to name the
+run.
+
+Not run
+-------
+
+The whole sign-off of ``menard_top_eco`` (``lvs`` and ``drc`` on the merged
+GDS among its checks), flat timing on its sign-off outputs, ``so-figures``
+on the post-ECO assembly, both release runs, the hand-off manifest and a
+whole ``make signoff`` were not run.

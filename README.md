@@ -82,8 +82,8 @@ top row was then stale. That row is gone, and the next whole run is the one
 that can give SIGNOFF PASS. Flat timing across both levels (`make so-flat`)
 misses hold by 0.026 ns on 8 paths from the top's link registers into lane
 1, which the top's sign-off on the lane's timing views passes. Every open
-item is listed with its figure in `signoff/pending`. The ECO has not been
-started.
+item is listed with its figure in `signoff/pending`. The ECO'd lane gives
+SIGNOFF PASS with 4 cells added and 2 removed (run E1 in `runs/lane_eco.rst`).
 
 The top's scan chains run from each `scan_in` port through the four lanes
 and then through the top's own scan flops to `scan_out`, so the lanes' scan
@@ -107,7 +107,10 @@ command, which is the project's sign-off and is required.
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
 | `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in one ECO round (diodes, slew, load, setup, hold, clock slew) |
-| `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own scripts (hours) |
+| `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, only new cells legalized and only changed nets rerouted, then its GDS, views, edit list and timing before and after |
+| `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
+| `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
+| `make handoff` | the hand-off views of the post-ECO assembly in `build/handoff/` and their manifest `runs/handoff_manifest.rst` |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
 
 A stage reruns only when the content of its inputs or its settings (thread count,
