@@ -329,3 +329,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 (drc), 0 router, LVS clean
      - 857,075 die, 284,950 cells
      - lane_eco.rst
+   * - T24
+     - both
+     - clean rebuild under ``make signoff --record`` (resumed twice: global-route repair fix, arbiter box dropped); lane SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, drc and LVS among them), flat timing met, every script passes
+     - +0.092 (top sign-off), +0.435 (lane)
+     - 0
+     - +0.048 (top), +0.055 (lane)
+     - 0
+     - 0 router violations, 0 antenna nets, drc passed
+     - 5.657 mm2 die
+     - top_routing.rst

@@ -44,16 +44,16 @@ menard_top,bench_stall_cycles_lane1,8194
 menard_top,bench_stall_cycles_lane2,8194
 menard_top,bench_stall_cycles_lane3,8194
 menard_top,bench_stall_cycles_total,32774
-menard_top,cell_area_um2,554412
+menard_top,cell_area_um2,559987
 menard_top,core_area_um2,5.53965e+06
 menard_top,die_area_um2,5.65744e+06
 menard_top,excepted_endpoints,394
 menard_top,exceptions,24
-menard_top,hold_slack_ns,0.037964
+menard_top,hold_slack_ns,0.04833
 menard_top,max_delays_ns,68.5
 menard_top,period_ns,8.5
-menard_top,power_mw,99.2352
-menard_top,setup_slack_ns,0.044484
-menard_top,synth_cells,19165
+menard_top,power_mw,99.6276
+menard_top,setup_slack_ns,0.091508
+menard_top,synth_cells,19154
 menard_top,timed_endpoints,19842
-menard_top,wire_length_um,2.8681e+06
+menard_top,wire_length_um,3.04148e+06
