@@ -136,7 +136,7 @@ Findings
      - The fast corner reads the SRAMs' ``fast_1p32V_m55C`` view.
      - fast-corner timing run of sign-off for ``menard_lane`` and
        ``menard_top``, which lists the SRAM views it read
-     - lane passed (sign-off corners and timing), top to be run
+     - passed at both levels (run T24)
    * - 11
      - A stop left the lanes on different frames, since they run
        independently. With the centred disk, lane 1 needs about 6,070 cycles
@@ -162,7 +162,7 @@ Findings
        synchronizer and clears its bridge state synchronously. The delay is
        part of the minimum reset length.
      - ``menard_top_tb`` resets and the crossings check of sign-off
-     - bench passed, lane crossings passed, top crossings to be run
+     - passed (bench, and crossings at both levels in run T24)
    * - 13
      - With ``FIFO_DEPTH`` at 8, lanes are served at 4 words, so a lit band
        gives 6-word packets in 3 cycles and 1.5 buffer writes a cycle. The
@@ -211,7 +211,7 @@ layout do not change.
        The view-to-flat difference of every lane pin class is measured by
        ``so-flat`` and listed in the integration notes.
      - ``so-flat``, both modes, slow and fast
-     - to be run
+     - passed (run T24: flat hold +0.048 ns, ``cfg`` +0.070 ns)
    * - 15
      - The placed top was at -1.36 ns with ideal clocks, against a target of
        -0.43 ns. The placer spread the merger's own logic along the strip,
@@ -230,7 +230,7 @@ layout do not change.
        target, and the repairs after the tree and at global route recover the
        spread (``runs/top_placement.rst``).
      - Top placement report against the placed-setup target, then sign-off
-     - to be run
+     - passed (run T24: -0.23 ns placed, sign-off setup +0.092 ns)
    * - 16
      - A ``FRAME_COUNT`` above 32,768 was accepted, then read as already
        reached by the lanes' signed 16-bit compare, so the acquisition took
@@ -273,7 +273,7 @@ scripts were written.
        configurations with the same limits.
      - Base lane rebuilt from the frozen files by ``make signoff``; ECO
        ``equiv`` against the patched netlist
-     - base rebuild run, ECO ``equiv`` to be run
+     - passed (run T24 rebuilt the base lane to its recorded figures; run E1 ``equiv`` passed)
    * - 18
      - A new ID value would fail every top bench run, which reads the ID
        before choosing its case, and the bench is at its limit of twelve runs.
@@ -303,7 +303,7 @@ scripts were written.
        its own lane's views and GDS under a ``[frozen]`` table.
      - The top variant's ``lvs`` and ``drc`` on its merged GDS, and an XOR of
        the lane cell in it against the ECO'd lane's GDS
-     - to be run
+     - XOR passed (``runs/top_eco.rst``); ``lvs`` and ``drc`` of the whole run to be recorded
    * - 21
      - Four configurations, each with a first recorded run, and flat timing
        on two assemblies make a sequential ``make signoff`` run far past six
@@ -313,7 +313,7 @@ scripts were written.
        counts within the machine's cores, and the final whole runs of the
        post-ECO pair are the release runs.
      - The clean ``make signoff``, its time recorded in the run table
-     - to be run
+     - partly run: run T24 built and signed off the base pair, resumed twice; the four configurations have not run in one ``make signoff``
 
 Budgets that held
 =================
