@@ -337,133 +337,57 @@ checks are seen to separate good from bad.
 What has been run
 =================
 
-No routed database and no sign-off run of a layout existed when the scripts
-were written. They were run on the placed databases
-(``build/menard_lane/3_place.odb`` and ``build/menard_top/3_place.odb``) in
-the build area at commit 8530f69, as follows.
+The scripts last ran in run T24, the clean rebuild under ``make signoff``
+at commit e6ecb90 (``runs/top_routing.rst``), on the final layouts of both
+levels and on sign-off's own outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 57 25
+   :widths: 18 62 20
 
    * - Script
-     - Result on the placed databases
+     - Result in run T24
      - Time
    * - ``so_scan.py``, lane
-     - PASS: chains of 545, 545, 546 and 545 flops, 2,181 in all
-     - 22 s
+     - PASS: chains of 545, 545, 546 and 545 flops, 2,181 in all, each
+       pattern intact after exactly its chain length
+     - 16 s
    * - ``so_scan.py``, top
-     - FAIL: ``scan_out[0]`` has two drivers in the written netlist (see
-       below). With that net renamed by hand, all five chains shift intact
-       (3,238, 3,237, 3,241, 3,238 and 103 flops, 13,057 with the lanes).
-     - 3 s, 69 s
+     - PASS: chains 0 to 3 run through ``u_lane0`` to ``u_lane3`` and then
+       1,073 to 1,075 of the top's flops (3,253 to 3,257 flops a chain),
+       chain 4 holds the 103 ``hclk`` flops; 13,122 flops in all
+     - 74 s
    * - ``so_fourstate.py``
-     - FAIL: Icarus cannot elaborate ``menard_ahb_slave.sv`` (lines 50 and
-       58, an enum assigned from a conditional of two enum constants). With
-       those two lines cast to ``state_t`` in a scratch copy it passes: 719
-       samples, none unknown, every transfer OKAY after 6 wait cycles.
+     - PASS: 719 samples of 29 control outputs, none unknown
      - 1 s
-   * - ``so_flat.py``, trial
-     - FAIL (see below)
-     - 147 s
    * - ``so_clock_slew.py``
-     - FAIL: no clock tree. No SDC sets a clock-path limit yet.
-     - 4 s
-   * - ``so_tm2.py``, on the DEF of the placed top
-     - PASS: 41 TopMetal2 straps, each 4 µm wide, so none is wide enough
-       for the rule
-     - 1 s
-   * - ``so_figures.py``
-     - FAIL: the flat clock arrivals and the IR drops do not exist yet
+     - N/A: the tree is built, but no SDC sets a clock-path slew limit
+     - 5 s
+   * - ``so_tm2.py``
+     - PASS: 42 merged TopMetal2 polygons, none wider than 5 µm
      - 2 s
+   * - ``so_loops.tcl``
+     - PASS: probability loop +4.324 ns, range loop +2.020 ns at the slow
+       corner
+     - not timed
+   * - ``so_flat.py``
+     - PASS: setup +0.092 ns (func, slow), hold +0.051 ns (func, fast) and
+       +0.048 ns (shift, fast), no unannotated driver; views within 0.024 ns
+       of flat for hold on every lane pin class
+     - 180 s
+   * - ``so_figures.py``
+     - PASS: IR drop 0.03% in the lane, 0.12% in the top, 0.15% across both
+       levels; ``core_clk`` skew across both levels 1.480 ns (reported)
+     - not timed
 
-A routed lane (``build/menard_lane/6_final.odb``) appeared later in the
-same checkout, and two scripts were run on it:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 57 25
-
-   * - Script
-     - Result on the routed lane
-     - Time
-   * - ``so_scan.py``, lane
-     - PASS: the same four chains of 545, 545, 546 and 545 flops shift intact
-       through the built clock tree
-     - 21 s
-   * - ``so_clock_slew.py``, lane
-     - N/A: a tree of 796 cells, no clock net above 8 loads, and no
-       clock-path limit in the lane's SDCs. With a limit of 0.5 ns added to
-       scratch copies of both SDCs, as a measurement only, the worst clock
-       slew was 0.120 ns (slow), 0.082 ns (typical) and 0.057 ns (fast) over
-       3,716 pins, with parasitics extracted from the routing.
-     - 5 s, 45 s
-
-Lane utilization of the routed lane is 60.2%, and it has 17,070 cells
-(fill and decap left out).
-
-Flat trial (estimated parasitics, ideal clocks):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup WNS (ns)
-     - Hold WNS (ns)
-     - Unannotated drivers
-   * - func
-     - slow
-     - -3.785
-     - -0.657
-     - 2
-   * - func
-     - fast
-     - -2.733
-     - -0.267
-     - 2
-   * - shift
-     - slow
-     - 24.726
-     - -0.657
-     - 2
-   * - shift
-     - fast
-     - 26.968
-     - -0.267
-     - 2
-
-The four failing setup paths in ``func`` run from ``scan_in[0]`` to
-``scan_in[3]`` into the first scan input of each chain: with
-``SIGNOFF_MODE`` set, the top SDC keeps their 10 ns input delay against the
-8.5 ns period, and OpenSTA does not turn the check off for ``scan_en = 0``.
-The hold misses are SRAM inputs before any hold repair. The two unannotated
-drivers are those of ``scan_out[0]``.
-
-Figures of the same databases: lane utilization 51.8% at the floorplan and
-54.5% placed, channels of 29.76 µm, 14 SRAMs, 16,135 lane cells, 21,649 top
-cells and 86,189 in all.
-
-The scripts were later run with ``SO_ASSEMBLY=eco`` on the ECO'd lane and
-the top reassembled on it from the clean rebuild at commit e6ecb90 (run
-record "Top reassembled on the ECO'd lane"). ``so_scan.py``, ``so_tm2.py``,
-``so_loops.tcl`` and ``so_fourstate.py`` passed, and ``so_clock_slew.py``
-found no clock-path limit to judge. ``so_flat.py`` with
-``SO_FLAT_SOURCE=odb`` passed with setup +0.483 ns and hold +0.035 ns, on
-the flow's nominal extraction and so not as a sign-off figure.
-``so_flat.py`` on sign-off's outputs and ``so_figures.py`` were not run on
-that assembly, since its top had no sign-off run yet.
+The same scripts ran on the post-ECO assembly (``SO_ASSEMBLY=eco``) with the
+results in ``runs/top_eco.rst``.
 
 Known problems found
 ====================
 
-* The top netlist that OpenROAD writes from the placed database drives
-  ``scan_out[0]`` from a tie cell as well as from the last lane. The chain
-  stitching frees the port from the tie net but leaves that net named
-  ``scan_out[0]``, where it still feeds ``lane_id`` of three lanes, and
-  ``write_verilog`` then names both the same. The scan and flat scripts fail
-  on it, and any check that reads the written netlist will see the short.
-* The specification states that top chain ``i`` runs through the lanes
-  first and then the top's flops. The flow and the top floorplan check put
-  the top's flops first. The scan script follows the database and requires
-  the lanes in order after the top's flops.
+The two problems that the first runs of the scripts found are fixed. The
+top netlist no longer drives ``scan_out[0]`` from a tie cell as well as from
+the last lane, and the top's chains run through the lanes first and then
+through the top's flops, as the specification states. Both were seen to
+pass in run T24.
