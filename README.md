@@ -6,11 +6,11 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. The lane is signed off. The top is routed to GDS but not signed off (see below).
+serializer. The design has 14 SRAMs. Both levels are signed off (SIGNOFF PASS in run T24), and flat timing across them is met. The ECO'd lane is signed off as well. The top reassembled on it has not finished its whole sign-off, so release 1.0 is not made yet (see below).
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` (run T22 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
+*The routed top `menard_top` (run T24 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
 the four lanes in a row along the north edge, each with its previous-frame SRAM
 at the top and its two context tables at the bottom, and the strip along the
 south edge with the two buffer banks at the centre and the bus logic at the west
@@ -18,79 +18,71 @@ end.*
 
 ## Targets and results
 
+Run T24 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
+build folder, resumed twice in that folder after two fixes to the top's flow
+(final commit e6ecb90, `runs/top_routing.rst`). Runs E1 and the first top
+reassembly are the ECO on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | `menard_top_tb` workload |
 | Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | `menard_top_tb` litband, FIFO_DEPTH 12 |
 | Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | `menard_top_tb` disk |
-| Lossless on every test frame | exact | every case decodes | `make model` |
-| Lane size | about 15,000 cells | 13,281 after synthesis, 16,135 placed | `runs/lane_placement.rst` run 3 |
-| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,171 after synthesis (17,649 without buffers), frozen RTL | `runs/top_routing.rst` |
-| All cells | about 72,000 | 72,295 after synthesis (4 x 13,281 + 19,171) | both records |
+| Lossless on every test frame | exact | every case decodes, both class functions | `make model`, `make eco-src` |
+| Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | T24 |
+| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | T24 |
+| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | T24 |
 | Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
+| Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | T24 sign-off `goals` |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
-| Top placed setup, slow corner | WNS no worse than -0.43 ns | -1.36 ns (run T22, missed; +0.05 ns in the placement record's run); +0.055 ns after global route | `runs/top_routing.rst` run T22, commit dec447d |
-| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | `make coverage`, run in CI |
-| Mutants caught | 26 of 30, 14 of 20 | passed at both levels; top `--seed 2` draw 27 of 30, 17 of 20 | `make mutants`, `tb/README.rst` |
-| Lane routed, DRC and LVS | no marker, no mismatch | 0 router violations, DRC 0, LVS clean | `runs/lane_routing.rst` run 7 |
-| Lane sign-off, setup | 0 or better | +0.435 ns | `runs/lane_routing.rst` run 7 |
-| Lane sign-off, hold | 0 or better | +0.055 ns | `runs/lane_routing.rst` run 7 |
-| Lane static IR drop | at most 1.5% | ir passes (run 7), 0.031% in run 5 | `runs/lane_routing.rst` |
-| Top routed, LVS | no marker, no mismatch | 0 router violations, 0 antenna nets; sign-off's routing, lvs and drc pass | `runs/top_routing.rst` run T22, commit dec447d |
-| Top sign-off, setup and hold | 0 or better | setup +0.044 ns, hold +0.038 ns, every corner and mode | `runs/top_routing.rst` run T22, commit dec447d |
-| Flat timing across both levels | 0 or better | setup +0.044 ns; hold -0.024 ns (func, fast) and -0.026 ns (shift, fast), 8 paths into lane 1's control registers | `make so-flat`, run T22, commit dec447d |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane: SIGNOFF PASS (run 7, again under `make signoff` with run T22); top: 30 checks passed, record failed on its stale pending row (run T22); not yet SIGNOFF PASS | `runs/signoff.csv`, `signoff/pending` |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | -0.23 ns (TNS -1.45 ns); +0.052 ns after global route | T24, `runs/top_placement.rst` |
+| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | T24 sign-off `coverage`, CI |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level; the four-class design passes too | T24 sign-off `mutants`, CI |
+| Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | T24 |
+| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) | T24 |
+| Flat timing across both levels | 0 or better | setup +0.092 ns, hold +0.048 ns, both modes at slow and fast | T24, `make so-flat` |
+| Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | T24, `make so-loops` |
+| Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | T24, `make so-figures` |
+| Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets at both levels; lane drc and lvs pass; top routing, drc and lvs pass | T24 |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (29 checks); flat timing and every project script pass | T24, `runs/signoff.csv` |
+| ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
+| ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
+| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed (setup +0.092 ns, hold +0.051 ns on the new views), lane cell in the merged GDS equal to the ECO'd lane's; whole sign-off and release runs not complete | `runs/top_eco.rst` |
+| Clean `make signoff` | within about six hours | not yet made in one piece: run T24 was resumed twice; lane 45 minutes from empty, then 2 h 43 min for top flow, both sign-offs and scripts (about 3.5 hours in all) | T24 |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
-uses ideal clocks and placement parasitics; the lane's sign-off figures use
-parasitics extracted from its routed layout and the kit's SRAM Liberty.
+uses ideal clocks and placement parasitics. Sign-off figures use parasitics
+extracted from the routed layouts and the kit's SRAM Liberty, with the SRAMs'
+`fast_1p32V_m55C` view at the fast corner.
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL of
 both levels, both testbenches with every run passing, mutants and coverage, the
-constraints of both modes, and both levels placed on their floorplans with setup
-met at the slow corner.
+constraints of both modes, and both levels to GDS and signed off. Run T24
+(`runs/top_routing.rst`) gives SIGNOFF PASS for `menard_lane` and `menard_top`
+with both die-area goals met, flat timing met across both levels, and every
+project script passing. `signoff/pending` is empty.
 
-The RTL is frozen at commit 79df7f9, the last change being a registered copy of
-the lanes' frame counts in the sequencer that the top's global route called for
-(`runs/top_routing.rst`). From then on an RTL change needs a reason from a
-report, a review or a failing test. The outline from the frozen synthesis is in
-the specification's floorplan section: lane 1,643.04 x 521.64 um at 51.8%
-utilization, die 6,681.60 x 846.72 um.
+The RTL is frozen. The one change after the freeze answers a `FRAME_COUNT`
+write above 32,768 with ERROR (design review, finding 16). The top places
+without the arbiter box that the placement trials had used, since the box
+stalled the detailed route (`runs/top_placement.rst`).
 
-The lane `menard_lane` is signed off: `signoff run signoff/menard_lane.toml`
-gives SIGNOFF PASS on its final database, with its figures in
-`runs/signoff.csv` (`runs/lane_routing.rst`, run 7).
+The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
+applied to a copy, so `make` still rebuilds the signed-off design. The ECO'd
+lane (run E1, `runs/lane_eco.rst`) changes 6 of its 17,253 placed cells, keeps
+both coder loops in one cycle and gives SIGNOFF PASS. The top reassembled on it
+(`runs/top_eco.rst`) needed no repair round, and its lane cell is the ECO'd one.
 
-The top `menard_top` reaches GDS under `make` (run T22 in
-`runs/top_routing.rst`). Each pixel port has a buffer in two rows between the
-lanes and the north edge. The top is routed once and then repaired in two
-ECO rounds, each on parasitics extracted from its routed wires and scaled for
-the slow and fast corners as sign-off scales them, with a placement estimate
-for the nets that the round changes: slew, load, setup and hold repair,
-diodes at the gate pins over the antenna ratio, and an incremental reroute
-(`flow/top/repair.tcl`). A last stage clears the lane edge under the band
-(`flow/top/band.tcl`). The routed top has no router violation and no antenna
-net.
+Open:
 
-The top is not signed off yet. The whole sign-off of run T22's final layout
-passed 30 checks, LVS and drc among them, with setup slack +0.044 ns and
-hold slack +0.038 ns. It failed only `record`: the run wrote the top's
-figures to `runs/signoff.csv`, and the pending row that said the file had no
-top row was then stale. That row is gone, and the next whole run is the one
-that can give SIGNOFF PASS. Flat timing across both levels (`make so-flat`)
-misses hold by 0.026 ns on 8 paths from the top's link registers into lane
-1, which the top's sign-off on the lane's timing views passes. Every open
-item is listed with its figure in `signoff/pending`. The ECO'd lane gives
-SIGNOFF PASS with 4 cells added and 2 removed (run E1 in `runs/lane_eco.rst`).
-
-The top's scan chains run from each `scan_in` port through the four lanes
-and then through the top's own scan flops to `scan_out`, so the lanes' scan
-pins stay as the RTL wires them and `equiv` and `rtl` compare them
-unchanged. Until run T22 the top's flops came first, and those two checks
-reported the 4 rewired lane pins; that was the chain order, not a fault of
-the command.
+* The whole sign-off of the reassembled top, flat timing on the post-ECO
+  assembly with sign-off's parasitics, the release runs of the post-ECO pair,
+  and the hand-off manifest. Release 1.0 waits for them.
+* One uninterrupted `make signoff` from an empty build folder. Run T24 started
+  from empty but was resumed twice after the fixes above, and it did not yet
+  include the ECO configurations that `make signoff` now runs.
 
 ## Using the repository
 
@@ -101,7 +93,7 @@ command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, and the top through placement with its early sign-off (about 23 minutes alone, 30 beside two sign-off runs) |
+| `make ci` | the test command: model self-check, lock, design, bench, mutants and coverage of both levels, the lane flow through placement with its floorplan and scan check and early sign-off, the top through placement with its early sign-off, and the ECO'd design's lock, design, bench, mutants and coverage at both levels (17 minutes on a clean clone beside a sign-off run) |
 | `make model` | reference model self-check, then its failure demonstration on corrupted streams |
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
