@@ -172,3 +172,15 @@ ECO leaves the flops and their scan connections as they are. The top built
 on the ECO'd lane and the flat timing across both levels are not part of
 this run. The base lane passed its own whole sign-off (SIGNOFF PASS, 28
 checks) in the same clean rebuild.
+
+Release run
+-----------
+
+``signoff run signoff/menard_lane_eco.toml --release -j 4`` on the same
+ECO'd lane, with its frozen start at run T24's lane database, passed every
+bar, the record among them::
+
+   PASS  frozen       9 of 9 items passed, 59 s
+   PASS  drc          3 of 3 items passed, 309 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS menard_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
