@@ -339,3 +339,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna nets, drc passed
      - 5.657 mm2 die
      - top_routing.rst
+   * - R1
+     - top (ECO)
+     - run T24's routed top with the ECO'd lane of run E1: no repair round, lane cell XOR clean; whole sign-off SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen), written with --record; flat timing met on the post-ECO assembly
+     - +0.092 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 router violations, drc passed
+     - 5.657 mm2 die
+     - top_eco.rst

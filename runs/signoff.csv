@@ -57,3 +57,31 @@ menard_top,setup_slack_ns,0.091508
 menard_top,synth_cells,19154
 menard_top,timed_endpoints,19842
 menard_top,wire_length_um,3.04148e+06
+menard_top_eco,bench_backpressure_cycles_lane0,0
+menard_top_eco,bench_backpressure_cycles_lane1,2
+menard_top_eco,bench_backpressure_cycles_lane2,2
+menard_top_eco,bench_backpressure_cycles_lane3,2
+menard_top_eco,bench_disk_frame_cycles,6051
+menard_top_eco,bench_frame_cycles,5124
+menard_top_eco,bench_litband_frame0_cycles,5120
+menard_top_eco,bench_litband_frame1_cycles,5113
+menard_top_eco,bench_litband_frame2_cycles,5141
+menard_top_eco,bench_litband_steady_frame_cycles,5141
+menard_top_eco,bench_stall_cycles_lane0,8192
+menard_top_eco,bench_stall_cycles_lane1,8194
+menard_top_eco,bench_stall_cycles_lane2,8194
+menard_top_eco,bench_stall_cycles_lane3,8194
+menard_top_eco,bench_stall_cycles_total,32774
+menard_top_eco,cell_area_um2,559987
+menard_top_eco,core_area_um2,5.53965e+06
+menard_top_eco,die_area_um2,5.65744e+06
+menard_top_eco,excepted_endpoints,394
+menard_top_eco,exceptions,24
+menard_top_eco,hold_slack_ns,0.04833
+menard_top_eco,max_delays_ns,68.5
+menard_top_eco,period_ns,8.5
+menard_top_eco,power_mw,99.693
+menard_top_eco,setup_slack_ns,0.091508
+menard_top_eco,synth_cells,19154
+menard_top_eco,timed_endpoints,19842
+menard_top_eco,wire_length_um,3.04148e+06

@@ -86,10 +86,37 @@ views from this database in 110 s. ``make handoff`` itself failed, as it
 must, because no sign-off report of ``menard_top_eco`` existed to name the
 run.
 
+Whole sign-off and flat timing
+------------------------------
+
+``signoff run signoff/menard_top_eco.toml -j 8 --record``, with the frozen
+start at run T24's top before fill, passed every check and wrote the
+configuration's figures to ``runs/signoff.csv``::
+
+   PASS  slack        39 of 39 items passed, 158 s
+   PASS  frozen       3 of 3 items passed, 227 s
+   PASS  lvs          11 of 11 items passed, 1042 s
+   PASS  drc          3 of 3 items passed, 3850 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS menard_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Its setup slack is +0.092 ns and its hold slack +0.048 ns, equal to the base
+top's, since the lane's views moved by at most 9 ps. ``make so-flat
+so-figures SO_ASSEMBLY=eco`` on the sign-off outputs then passed::
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS unannotated
+   func   slow        0.092      0.000     0.088     0.000           0
+   func   fast        3.040      0.000     0.051     0.000           0
+   shift  slow       25.992      0.000     0.084     0.000           0
+   shift  fast       28.308      0.000     0.048     0.000           0
+   views optimistic by 0.023 ns at most for hold, through pix_ready in func at fast
+
+The IR drop is 0.03% in the lane, 0.12% in the top and 0.15% across both
+levels.
+
 Not run
 -------
 
-The whole sign-off of ``menard_top_eco`` (``lvs`` and ``drc`` on the merged
-GDS among its checks), flat timing on its sign-off outputs, ``so-figures``
-on the post-ECO assembly, both release runs, the hand-off manifest and a
-whole ``make signoff`` were not run.
+The top variant's release run, the hand-off manifest and a whole
+``make signoff`` of the four configurations in one piece had not run when
+this record was written.
