@@ -303,7 +303,7 @@ scripts were written.
        its own lane's views and GDS under a ``[frozen]`` table.
      - The top variant's ``lvs`` and ``drc`` on its merged GDS, and an XOR of
        the lane cell in it against the ECO'd lane's GDS
-     - XOR passed (``runs/top_eco.rst``); ``lvs`` and ``drc`` of the whole run to be recorded
+     - passed (run R1: XOR clean, ``lvs`` and ``drc`` on the merged GDS pass)
    * - 21
      - Four configurations, each with a first recorded run, and flat timing
        on two assemblies make a sequential ``make signoff`` run far past six

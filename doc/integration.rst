@@ -270,9 +270,10 @@ Both levels are signed off in run T24, the clean rebuild under
 ``make signoff``: ``menard_lane`` and ``menard_top`` give SIGNOFF PASS at
 every corner and mode, with setup +0.435 and +0.092 ns and hold +0.055 and
 +0.048 ns, and flat timing across both levels is met (``runs/top_routing.rst``).
-The ECO'd lane gives SIGNOFF PASS (run E1). The top reassembled on it has
-passed every check of its sign-off that has been run; its whole run and the
-release runs are not complete, so release 1.0 is not made. Points to note:
+The ECO'd lane gives SIGNOFF PASS, also in its release run (run E1), and
+the top reassembled on it gives SIGNOFF PASS with flat timing met across
+both levels (run R1, ``runs/top_eco.rst``). The top's release run is not
+complete, so release 1.0 is not made. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
