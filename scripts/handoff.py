@@ -131,8 +131,8 @@ def write_manifest(arguments, rows, runs, commit, changed, run_log):
         "=================",
         "",
         f"The hand-off views of the post-ECO assembly, the lane ``{arguments.lane_config}`` and the top",
-        f"``{arguments.top_config}``, as ``make handoff`` copied them to ``{shown(arguments.out)}/``. They are",
-        f"built at commit ``{commit}``" + (f", with {changed} tracked files changed in the working tree." if changed else ".")
+        f"``{arguments.top_config}``, as ``make handoff`` copied them to ``{shown(arguments.out)}/``. They were",
+        f"copied at commit ``{commit}``" + (f", with {changed} tracked files changed in the working tree." if changed else ".")
         + " The sizes are in bytes.",
         "",
         "Sign-off runs",
