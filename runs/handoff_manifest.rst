@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-26 14:22 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2026-12-26 14:41 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -6,8 +6,8 @@ Hand-off manifest
 =================
 
 The hand-off views of the post-ECO assembly, the lane ``menard_lane_eco`` and the top
-``menard_top_eco``, as ``make handoff`` copied them to ``build/handoff/``. They are
-built at commit ``c83070e5b316cf3e1ac297a115111eddf0069ca6``. The sizes are in bytes.
+``menard_top_eco``, as ``make handoff`` copied them to ``build/handoff/``. They were
+copied at commit ``c441c5fe4d319a4e8053c07e3159e00d9c7fc6c8``. The sizes are in bytes.
 
 Sign-off runs
 =============
@@ -28,8 +28,8 @@ Sign-off runs
      - 3 of these views, all equal
    * - ``menard_top_eco``
      - PASS
-     - no
-     - 2026-12-26 14:14 UTC
+     - yes
+     - 2026-12-26 14:33 UTC
      - 8 of these views, all equal
 
 Views
