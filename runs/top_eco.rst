@@ -114,9 +114,23 @@ so-figures SO_ASSEMBLY=eco`` on the sign-off outputs then passed::
 The IR drop is 0.03% in the lane, 0.12% in the top and 0.15% across both
 levels.
 
+Release run
+-----------
+
+``signoff run signoff/menard_top_eco.toml --release -j 10`` on the same
+layout passed every bar, the record among them::
+
+   PASS  frozen       3 of 3 items passed, 190 s
+   PASS  lvs          11 of 11 items passed, 923 s
+   PASS  drc          3 of 3 items passed, 970 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS menard_top_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` then wrote the views and ``runs/handoff_manifest.rst``, which
+names both release runs.
+
 Not run
 -------
 
-The top variant's release run, the hand-off manifest and a whole
-``make signoff`` of the four configurations in one piece had not run when
-this record was written.
+These runs were started by hand on run T24's databases, not by one
+``make signoff`` of the four configurations, which has not been run whole.

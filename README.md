@@ -6,7 +6,7 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. Both levels are signed off (SIGNOFF PASS in run T24), and flat timing across them is met. The ECO'd lane and the top reassembled on it are signed off too, with flat timing met across them. Release 1.0 waits for the top's release run and one uninterrupted `make signoff` (see below).
+serializer. The design has 14 SRAMs. Both levels are signed off (SIGNOFF PASS in run T24), and flat timing across them is met. The ECO'd lane and the top reassembled on it pass their release runs, with flat timing met across them, so every condition of release 1.0 is met by runs. The release itself waits for one uninterrupted `make signoff` that repeats them (see below).
 
 ![Routed top](runs/top_routed.png)
 
@@ -47,7 +47,7 @@ reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
 | Sign-off at every corner and mode | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (29 checks); flat timing and every project script pass | T24, `runs/signoff.csv` |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
 | ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
-| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
+| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), also with `--release`; setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
 | Clean `make signoff` | within about six hours | not yet made in one piece: run T24 was resumed twice; lane 45 minutes from empty, then 2 h 43 min for top flow, both sign-offs and scripts (about 3.5 hours in all) | T24 |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
@@ -74,16 +74,14 @@ applied to a copy, so `make` still rebuilds the signed-off design. The ECO'd
 lane (run E1, `runs/lane_eco.rst`) changes 6 of its 17,253 placed cells, keeps
 both coder loops in one cycle and gives SIGNOFF PASS, also with `--release`.
 The top reassembled on it (run R1, `runs/top_eco.rst`) needed no repair round,
-its lane cell is the ECO'd one, it gives SIGNOFF PASS, and flat timing across
-the post-ECO assembly is met. `make handoff` wrote the hand-off views and
-`runs/handoff_manifest.rst`.
+its lane cell is the ECO'd one, it gives SIGNOFF PASS, also with `--release`,
+and flat timing across the post-ECO assembly is met. `make handoff` wrote the
+hand-off views and `runs/handoff_manifest.rst` after both release runs.
 
 Open:
 
-* The release run of the reassembled top (`signoff run --release`), and the
-  manifest written again after it. Release 1.0 waits for them.
 * One uninterrupted `make signoff` from an empty build folder through all four
-  configurations. Run T24 started from empty but was resumed twice after the
+  configurations, with its duration. Release 1.0 is declared on that run. Run T24 started from empty but was resumed twice after the
   fixes above, and the ECO configurations were run by hand on its databases.
 
 ## Using the repository
