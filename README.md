@@ -81,8 +81,9 @@ hand-off views and `runs/handoff_manifest.rst` after both release runs.
 Open:
 
 * One uninterrupted `make signoff` from an empty build folder through all four
-  configurations, with its duration. Release 1.0 is declared on that run. Run T24 started from empty but was resumed twice after the
-  fixes above, and the ECO configurations were run by hand on its databases.
+  configurations, with its duration. Run T24 started from empty but was
+  resumed twice after the fixes above, and the ECO configurations were run by
+  hand on its databases. Release 1.0 is declared on that run.
 
 ## Using the repository
 
