@@ -83,6 +83,7 @@ $(LANE_ECO_STAMPS)/base_spef: $(LANE_ECO_BASE)/6_final.odb flow/lane_eco/extract
 
 $(LANE_ECO_DIR)/base.spef $(LANE_ECO_CORNERS:%=$(LANE_ECO_DIR)/base_%.spef) &: $(LANE_ECO_STAMPS)/base_spef
 	@echo "lane ECO: extraction of the base lane"
+	@mkdir -p $(LANE_ECO_DIR)/reports
 	LANE_ECO_DB=$(LANE_ECO_BASE)/6_final.odb LANE_ECO_SPEF_STEM=$(LANE_ECO_DIR)/base \
 	  $(LANE_ECO_TIME) $(LANE_ECO_OPENROAD) flow/lane_eco/extract.tcl > $(LANE_ECO_DIR)/reports/base_spef.log 2>&1 \
 	  || { tail -20 $(LANE_ECO_DIR)/reports/base_spef.log; exit 1; }
