@@ -159,13 +159,53 @@ endef
 $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
+# Further rounds only where the extraction after the last one misses
+# TOP_REPAIRED is the last round's database, which the finishing stage and
+# the reassembled top start from.
+TOP_REPAIRED := 5_9_repair
+# Each checks its input on a fresh extraction and either repairs it or copies
+# it on unchanged.
+define top_repair_check_round
+$$(TOP_STAMPS)/$(2)_extract: $$(TOP_DIR)/$(1).odb flow/top/extract.tcl flow/top/libs.tcl $$(TOP_LANE_TIMING) FORCE
+	+@$$(TOP_STAMP)
+
+$$(TOP_DIR)/$(1).spef $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef &: $$(TOP_STAMPS)/$(2)_extract
+	@echo "top: extraction of $(1)"
+	$$(TOP_TIME) env TOP_EXTRACT_STEM=$(1) $$(TOP_OPENROAD) flow/top/extract.tcl > $$(TOP_DIR)/reports/$(2)_extract.log 2>&1 \
+	  || { tail -30 $$(TOP_DIR)/reports/$(2)_extract.log; exit 1; }
+
+$$(TOP_STAMPS)/$(3): $$(TOP_DIR)/$(1).odb $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef \
+  flow/top/check.tcl flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$(TOP_LANE_TIMING) FORCE
+	+@$$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
+	@echo "top: check of $(1) on its extraction"
+	$$(TOP_TIME) env TOP_CHECK_INPUT=$(1) TOP_CHECK_REPORT=$$(TOP_DIR)/reports/$(2)_check.txt $$(TOP_OPENROAD) \
+	  flow/top/check.tcl > $$(TOP_DIR)/reports/$(2)_check.log 2>&1 || { tail -30 $$(TOP_DIR)/reports/$(2)_check.log; exit 1; }
+	@cat $$(TOP_DIR)/reports/$(2)_check.txt
+	@if grep -q '^repair yes' $$(TOP_DIR)/reports/$(2)_check.txt; then \
+	  echo "top: repair of $(1)"; \
+	  $$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) TOP_REPAIR_DRC=$$(TOP_DIR)/reports/$(1)_drc.rpt \
+	    openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init flow/top/repair.tcl > $$(TOP_DIR)/reports/$(3).log 2>&1 \
+	    || { tail -30 $$(TOP_DIR)/reports/$(3).log; exit 1; }; \
+	else \
+	  echo "top: $(1) goes on as it is"; \
+	  rm -f $$(TOP_DIR)/reports/$(3)_drc.rpt; \
+	  if [ -f $$(TOP_DIR)/reports/$(1)_drc.rpt ]; then cp $$(TOP_DIR)/reports/$(1)_drc.rpt $$(TOP_DIR)/reports/$(3)_drc.rpt; fi; \
+	  cp $$(TOP_DIR)/reports/$(1)_violations.txt $$(TOP_DIR)/reports/$(3)_violations.txt; \
+	  cp $$(TOP_DIR)/$(1).odb $$@; \
+	fi
+endef
+$(eval $(call top_repair_check_round,5_5_repair,5_6,5_7_repair))
+$(eval $(call top_repair_check_round,5_7_repair,5_8,5_9_repair))
+
 # Fill, final checks, database, DEF and netlist
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final
 	@echo "top: finishing"
-	$(TOP_TIME) env $(TOP_ENV) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/finish.tcl > $(TOP_DIR)/reports/6_final.log 2>&1 \
+	$(TOP_TIME) env $(TOP_ENV) TOP_FINISH_INPUT=$(TOP_REPAIRED) openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/finish.tcl > $(TOP_DIR)/reports/6_final.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/reports/6_final.log; exit 1; }
 
 # KLayout technology for streaming

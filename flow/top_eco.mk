@@ -29,19 +29,19 @@ top-eco: $(TOP_ECO_DIR)/6_final.odb $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_DIR)/re
 # The top's own finishing stage then fills this one as it filled the
 # signed-off top, and a repair round needs rows without fill. The netlist from
 # synthesis holds the lanes as black boxes, so it stands for this top too.
-$(TOP_ECO_STAMPS)/start: $(TOP_ECO_BASE)/5_5_repair.odb $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/1_synth.v \
-  $(TOP_ECO_BASE)/reports/5_5_repair_violations.txt FORCE
+$(TOP_ECO_STAMPS)/start: $(TOP_ECO_BASE)/$(TOP_REPAIRED).odb $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/1_synth.v \
+  $(TOP_ECO_BASE)/reports/$(TOP_REPAIRED)_violations.txt FORCE
 	+@$(TOP_ECO_STAMP)
 
 $(TOP_ECO_DIR)/5_5_base.odb $(TOP_ECO_DIR)/1_synth.v &: $(TOP_ECO_STAMPS)/start
 	@echo "top ECO: copying the routed top from $(TOP_ECO_BASE)"
 	@mkdir -p $(TOP_ECO_DIR)/reports
-	cp $(TOP_ECO_BASE)/reports/5_5_repair_violations.txt $(TOP_ECO_DIR)/reports/5_5_base_violations.txt
+	cp $(TOP_ECO_BASE)/reports/$(TOP_REPAIRED)_violations.txt $(TOP_ECO_DIR)/reports/5_5_base_violations.txt
 	rm -f $(TOP_ECO_DIR)/reports/5_5_base_drc.rpt
-	if [ -f $(TOP_ECO_BASE)/reports/5_5_repair_drc.rpt ]; then \
-	  cp $(TOP_ECO_BASE)/reports/5_5_repair_drc.rpt $(TOP_ECO_DIR)/reports/5_5_base_drc.rpt; fi
+	if [ -f $(TOP_ECO_BASE)/reports/$(TOP_REPAIRED)_drc.rpt ]; then \
+	  cp $(TOP_ECO_BASE)/reports/$(TOP_REPAIRED)_drc.rpt $(TOP_ECO_DIR)/reports/5_5_base_drc.rpt; fi
 	cp $(TOP_ECO_BASE)/1_synth.v $(TOP_ECO_DIR)/1_synth.v
-	cp $(TOP_ECO_BASE)/5_5_repair.odb $(TOP_ECO_DIR)/5_5_base.odb
+	cp $(TOP_ECO_BASE)/$(TOP_REPAIRED).odb $(TOP_ECO_DIR)/5_5_base.odb
 
 # Check that the new abstract has the outline, pins and obstructions of the old
 $(TOP_ECO_STAMPS)/abstract: $(TOP_ECO_DIR)/5_5_base.odb $(TOP_ECO_LANE_VIEWS)/menard_lane.lef flow/top_eco/abstract.tcl FORCE
@@ -104,7 +104,7 @@ $(TOP_ECO_STAMPS)/6_final: $(TOP_ECO_DIR)/5_5_repair.odb flow/top/finish.tcl flo
 
 $(TOP_ECO_DIR)/6_final.odb $(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.v $(TOP_ECO_DIR)/6_final.spef &: $(TOP_ECO_STAMPS)/6_final
 	@echo "top ECO: finishing"
-	$(TOP_ECO_TIME) $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
+	$(TOP_ECO_TIME) env TOP_FINISH_INPUT=5_5_repair $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
 	  || { tail -30 $(TOP_ECO_DIR)/reports/6_final.log; exit 1; }
 
 # Time the finished top on the new views

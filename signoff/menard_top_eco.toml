@@ -27,7 +27,7 @@ gds = "$top/6_final.gds"
 # own. Those it moves or removes are then listed under except, with the
 # round's reason.
 [frozen]
-start = "$base_top/5_5_repair.odb"
+start = "$base_top/5_9_repair.odb"
 keep = ["outline", "pins", "placement"]
 reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 

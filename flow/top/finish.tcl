@@ -1,7 +1,7 @@
 # Top finishing
 
 source flow/top/libs.tcl
-read_db $build/5_5_repair.odb
+read_db $build/$::env(TOP_FINISH_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_wire_parasitics

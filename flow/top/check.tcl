@@ -1,0 +1,43 @@
+# Top timing check of a repaired database
+
+source flow/top/libs.tcl
+set input $::env(TOP_CHECK_INPUT)
+read_db $build/$input.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_wire_parasitics
+
+# Read its extraction, scaled for each corner, as the repair does
+sta::set_recovery_removal_checks_enabled 1
+estimate_parasitics -placement
+read_spef -corner slow $build/${input}_slow.spef
+read_spef -corner fast $build/${input}_fast.spef
+report_stage ${input}_extracted
+
+# Ask for another round where the extraction misses
+# A round's repairs see the nets that they change as placement estimates,
+# and in the band above the banks the incremental route can lay such a net
+# several times longer: in run S2 a fanout buffer from the second round drove
+# 2.0 mm of wire for sinks 0.4 mm apart, 352 fF, and the top ended at
+# -2.35 ns. Only the extraction after the round shows this.
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set reasons {}
+if {$setup < 0} { lappend reasons [format "setup %.3f ns" $setup] }
+if {$hold < 0} { lappend reasons [format "hold %.3f ns" $hold] }
+if {$slew_violations > 0} { lappend reasons "$slew_violations pins over their slew limit" }
+if {$capacitance_violations > 0} { lappend reasons "$capacitance_violations pins over their capacitance limit" }
+
+# Write the decision
+set report $::env(TOP_CHECK_REPORT)
+set file [open $report w]
+puts $file [expr {[llength $reasons] ? "repair yes" : "repair no"}]
+foreach reason $reasons { puts $file "  $reason" }
+puts $file [format "setup_ns %.4f" $setup]
+puts $file [format "hold_ns %.4f" $hold]
+puts $file "max_slew_violations $slew_violations"
+puts $file "max_capacitance_violations $capacitance_violations"
+close $file
+puts "check: $input [expr {[llength $reasons] ? "needs another round: [join $reasons {, }]" : "is clean"}]"
