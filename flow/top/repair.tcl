@@ -112,8 +112,11 @@ foreach inst [$block getInsts] {
 # trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
 # the trial above read 0.034 ns less setup slack and 0.022 ns less hold slack
 # extracted than in the session.
+# Pin swapping is left out, because a swap on this routed database crashed
+# the session in the global router's net callback (signal 11 in
+# GlobalRouter::addDirtyNet, run S3's third round).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 
 # Start the incremental global route after the repairs
