@@ -132,8 +132,9 @@ signoff:
 	( $(call signoff_config,menard_lane,$(SIGNOFF_LANE_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_lane) ) & lane=$$!; \
 	( $(call signoff_flow,lane-eco,lane ECO); \
 	  $(call signoff_config,menard_lane_eco,$(SIGNOFF_LANE_ECO_JOBS),$(SIGNOFF_RECORD),$(BUILD)/signoff/menard_lane_eco) ) & lane_eco=$$!; \
-	$(MAKE) top-final || status=1; \
-	$(call signoff_step,top built); \
+	if $(MAKE) top-final; then $(call signoff_step,top built); else \
+	  $(call signoff_step,top flow failed); wait $$lane; wait $$lane_eco; \
+	  $(call signoff_step,done with status 1: nothing that needs the top was run); exit 1; fi; \
 	wait $$lane || status=1; \
 	wait $$lane_eco || status=1; \
 	( $(call signoff_flow,top-eco,top ECO); \
