@@ -313,7 +313,42 @@ scripts were written.
        counts within the machine's cores, and the final whole runs of the
        post-ECO pair are the release runs.
      - The clean ``make signoff``, its time recorded in the run table
-     - partly run: run T24 built and signed off the base pair, resumed twice; the four configurations have not run in one ``make signoff``
+     - partly run: run T24 built and signed off the base pair, resumed twice; run S2, the first ``make signoff`` of all four configurations, signed off both lanes and stopped at the top (row 22)
+
+Findings of the clean rebuild
+=============================
+
+The first ``make signoff`` of all four configurations (``runs/clean_signoff.rst``)
+showed this fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 22
+     - The top's detailed route is not repeatable from run to run, and the
+       top closes only through repair rounds whose new nets are estimated
+       from placement. In run S2 the second round put in a ``sg13g2_buf_1``
+       whose net the incremental route laid over 1,989 µm for sinks 381 µm
+       apart (352 fF), and the top ended at -2.346 ns with no further
+       timing in the flow. Run T24 had closed at +0.092 ns on the same
+       placement.
+     - high
+     - After the second round the top is extracted and checked, and at most
+       two further rounds run where setup, hold, slew or load misses. Such a
+       round crashed in its setup repair (signal 11 in the global router's
+       net callback, with pin swapping and with sizing alike), so the flow
+       stops there. Not fixed: a repair that the router's detours cannot
+       undo, such as a limit on the length of nets laid anew in the band
+       above the banks or stronger drivers for them.
+     - The top's check after each round, then its sign-off
+     - open (run S2: -2.346 ns; resumed run S3: the third round crashed)
 
 Budgets that held
 =================

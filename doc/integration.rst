@@ -266,15 +266,20 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-Both levels are signed off in run T24, the clean rebuild under
-``make signoff``: ``menard_lane`` and ``menard_top`` give SIGNOFF PASS at
-every corner and mode, with setup +0.435 and +0.092 ns and hold +0.055 and
-+0.048 ns, and flat timing across both levels is met (``runs/top_routing.rst``).
-The ECO'd lane gives SIGNOFF PASS, also in its release run (run E1), and
-the top reassembled on it gives SIGNOFF PASS with flat timing met across
-both levels (run R1, ``runs/top_eco.rst``). Both pass ``signoff run
---release``. Release 1.0 is declared once one uninterrupted ``make signoff``
-repeats these runs. Points to note:
+In run T24 (commit e6ecb90) ``menard_lane`` and ``menard_top`` gave
+SIGNOFF PASS at every corner and mode, with setup +0.435 and +0.092 ns and
+hold +0.055 and +0.048 ns, and flat timing across both levels was met
+(``runs/top_routing.rst``). The ECO'd lane gave SIGNOFF PASS, also in its
+release run (run E1), and the top reassembled on it gave SIGNOFF PASS with
+flat timing met across both levels (run R1, ``runs/top_eco.rst``), also with
+``signoff run --release``.
+
+The first ``make signoff`` of all four configurations (run S2,
+``runs/clean_signoff.rst``) rebuilt both lanes to the same figures, but the
+top's detailed route came out differently and its repair rounds left it at
+-2.346 ns. The top is not signed off at the current commit, and release 1.0
+is not declared. Treat the views of run T24's top as the last signed-off
+ones. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to

@@ -337,9 +337,12 @@ checks are seen to separate good from bad.
 What has been run
 =================
 
-The scripts last ran in run T24, the clean rebuild under ``make signoff``
-at commit e6ecb90 (``runs/top_routing.rst``), on the final layouts of both
-levels and on sign-off's own outputs.
+The table gives the scripts' results in run T24, the rebuild under
+``make signoff`` at commit e6ecb90 (``runs/top_routing.rst``), on the final
+layouts of both levels and on sign-off's own outputs. In runs S2 and S4
+(``runs/clean_signoff.rst``) the base scripts of the first group (scan,
+four-state, clock slew, TM2.bR, loops) passed again on a top that then
+failed its sign-off; flat timing and the IR figures were not run there.
 
 .. list-table::
    :header-rows: 1

@@ -349,3 +349,43 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, drc passed
      - 5.657 mm2 die
      - top_eco.rst
+   * - S1
+     - both
+     - ``make signoff --record`` from an empty build at commit 83a89d6: lane built, then the lane ECO stopped at its first step (no reports folder); stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - clean_signoff.rst
+   * - S2
+     - both
+     - ``make signoff --record`` from an empty build at commit 63621b2: lane and lane ECO SIGNOFF PASS with their recorded figures; top flow built, but its second repair round left a buffer driving 352 fF of detoured wire; top sign-off failed on setup and capacitance; stopped
+     - -2.346 (top sign-off)
+     - -10.05
+     - +0.027 (top flow)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - clean_signoff.rst
+   * - S3
+     - top
+     - run S2 resumed at commit 41d27b5: the check after the second round read -2.346 ns and one pin over 300 fF; the third round crashed in OpenROAD's setup repair (pin swap)
+     - -2.346 (check)
+     - -10.05
+     - +0.027
+     - 0
+     - not reached
+     - 5.657 mm2 die
+     - clean_signoff.rst
+   * - S4
+     - both
+     - run S2 resumed at commit 520b846 (no pin swapping): lane and lane ECO SIGNOFF PASS again; top rerun from its first repair round, second round read -0.777 ns, check after it -1.888 ns with 2 pins over 300 fF; the third round crashed in sizing; stopped
+     - -1.888 (check)
+     - -7.75
+     - +0.029
+     - 0
+     - 0 router violations, 0 antenna nets (second round)
+     - 5.657 mm2 die
+     - clean_signoff.rst

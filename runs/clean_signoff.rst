@@ -1,0 +1,144 @@
+Clean make signoff runs
+=======================
+
+These runs are ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone
+with an empty build folder, at the Makefile's pinned thread counts (lane flow
+4, lane ECO 3, top flow 5 and 9 for routing and repair, top ECO 4; sign-off
+jobs 2, 4, 7 and 4 side by side, release runs 4 and 5). The target builds the
+lane, then runs the lane's sign-off and the lane ECO with its sign-off beside
+the top's flow, then the top's sign-off, the base scripts and the top ECO
+with its sign-off side by side, and last the flat timing of both assemblies,
+the release runs of the post-ECO pair and the hand-off. Each step writes a
+line with its time to ``build/signoff_run.txt``.
+
+Run S1: the lane ECO from an empty folder
+-----------------------------------------
+
+At commit 83a89d6 the lane was built in 30 minutes, and then the lane ECO
+stopped at its first step::
+
+   /bin/sh: 1: cannot create build/menard_lane_eco/reports/base_spef.log: Directory nonexistent
+
+From an empty folder, make reaches the extraction of the base lane before
+synthesis, which was the only step that created the reports folder. Runs E1
+and R1 had started where that folder already existed. The extraction now
+creates it (commit 63621b2). The run was stopped, and ``make lane-eco`` on
+its lane then ran from an empty ECO folder in 9 minutes to the figures of
+run E1 (6 of 517 cells changed, setup +0.432 ns, hold +0.055 ns).
+
+Run S2: the top after its second repair round
+---------------------------------------------
+
+At commit 63621b2 the run went through the lane, the lane ECO and both of
+their sign-offs, and through the top's flow:
+
+.. code-block:: text
+
+   2026-12-26T15:34:28Z start at commit 63621b2 --record
+   2026-12-26T16:04:27Z lane built
+   2026-12-26T16:14:44Z lane ECO built
+   2026-12-26T16:25:42Z menard_lane: SIGNOFF PASS menard_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   2026-12-26T16:26:32Z menard_lane_eco: SIGNOFF PASS menard_lane_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   2026-12-26T17:30:49Z top built
+   2026-12-26T17:33:16Z scripts: so-scripts: PASS
+   2026-12-26T17:35:27Z top ECO built
+
+Both lanes repeated the figures recorded in ``runs/signoff.csv`` exactly,
+and the record file was written back unchanged. The top repeated run T24
+through global routing (placement -0.23 ns, the same reports line for line),
+but its detailed route differed: 44 minutes, 24,648 violations in the first
+round down to 0, and 75 antenna nets against 62 in run T24. The first repair
+round read -0.222 ns and hold -0.322 ns, and put in 82 diodes and changed 144
+cells. The second round read -0.035 ns and hold +0.024 ns, changed 9 cells
+and laid 20 nets anew. The flow then finished the top without timing it
+again.
+
+The top's sign-off failed on its timing:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 189 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout10499/X 351.6 fF (at most 300)
+   FAIL  slack        38 of 39 items passed, 190 s
+           fail setup/func/slow_1p08V_125C: -2.3461 ns (at least 0), u_merger/g_fifo[1].u_fifo/second_pointer[2]$_DFFE_PN0P_/Q to u_merger/word1_q[21]$_DFF_P_/D; 8 of 9233 endpoints miss, by 10.05 ns in all
+
+The second round had put in ``fanout10499``, a ``sg13g2_buf_1`` at x =
+2,736 µm, for eight sinks of FIFO 1 between x = 2,736 and 3,117 µm. Its net
+was estimated from placement, but the incremental global route took it down
+to y = 58 µm and back (122 guides, 2,894 µm), and the detailed route laid
+1,989 µm of wire, 352 fF at a slew of 2.2 ns. The buffer's own input net came
+back at 1,301 µm for pins 386 µm apart. The band above the banks is where
+the routing is fullest, and the round had no extraction after it to show the
+detour.
+
+The run was stopped during the top's sign-off, since the top ECO on this top
+would only have carried the miss over.
+
+Fix
+~~~
+
+After the second round the top is extracted again and checked
+(``flow/top/check.tcl``): setup and hold below zero, or any pin over its slew
+or capacitance limit, calls for a further round, and at most two such rounds
+run. A clean check copies the database on unchanged. The finishing stage and
+the reassembled top now start from the last round's database,
+``5_9_repair.odb`` (commit 41d27b5).
+
+Runs S3 and S4: the third round
+-------------------------------
+
+Run S3 resumed run S2 in its build folder at that commit. Only the top's new
+stages ran: the check of the second round's database read -2.346 ns and one
+pin over its capacitance limit, and the third round crashed in its setup
+repair::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+    4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*) in /usr/local/bin/openroad.bin
+
+Its slew and load repair had brought the worst slack to -0.004 ns before the
+crash. Pin swapping was then left out of every repair round (commit 520b846),
+which changed the repair script and so reran the top from its first round in
+run S4. Both lanes gave SIGNOFF PASS again with their recorded figures.
+
+============================  ==================  ==================
+Top repair                    Run S2              Run S4
+============================  ==================  ==================
+first round reads             -0.222 ns,          -0.222 ns,
+                              hold -0.322 ns      hold -0.322 ns
+first round changes           82 diodes, 144      82 diodes, 148
+                              cells, 297 nets     cells, 289 nets
+second round reads            -0.035 ns,          -0.777 ns,
+                              hold +0.024 ns      hold +0.025 ns
+second round changes          9 cells, 20 nets    12 cells, 24 nets
+check after the second round  (not run)           -1.888 ns, 2 pins
+                                                  over 300 fF
+third round                   (not run)           crashed
+============================  ==================  ==================
+
+In run S4 the second round again put a ``sg13g2_buf_1`` (``fanout10503``) on
+the same FIFO 1 net, and it again came back detoured (304 fF). The third
+round crashed in sizing this time::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+
+Because the make target of run S4 predates commit 9f138e9, it went on to the
+top's sign-off on the stale top and was stopped. ``make signoff`` now stops
+after the lane sign-offs when the top's flow fails.
+
+Two trials on run S4's second-round database, outside the flow, narrowed the
+crash down. With the setup repair left out, the round (slew, load and hold
+only) ran through and resized one cell, but the check after it still read
+-1.885 ns and one pin over its capacitance limit. The worst path runs
+through three weak drivers (``_2174_``, ``fanout4914`` and ``fanout10503``,
+0.24 to 0.30 pF each at slews of 0.9 to 1.9 ns), and no pin on it is over its
+slew limit. A session that only reads the database and its extraction and
+calls ``repair_timing -setup`` crashes in the same place, on the second
+round's database and on the first round's alike, also after
+``check_antennas`` or ``repair_design``. The full second round on the first
+round's database did not crash in runs S2 and S4, so some step of the round
+or the cells that the repair picks first decide it. That was not found.

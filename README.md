@@ -6,7 +6,7 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. Both levels are signed off (SIGNOFF PASS in run T24), and flat timing across them is met. The ECO'd lane and the top reassembled on it pass their release runs, with flat timing met across them, so every condition of release 1.0 is met by runs. The release itself waits for one uninterrupted `make signoff` that repeats them (see below).
+serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. The first `make signoff` of all four configurations (run S2, commit 63621b2) signed off both lanes again with the same figures, but its top ended at -2.346 ns after its repair rounds. The top is therefore not signed off at the current commit, and release 1.0 is not declared (see Closed and open).
 
 ![Routed top](runs/top_routed.png)
 
@@ -39,16 +39,16 @@ reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | T24 sign-off `coverage`, CI |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level; the four-class design passes too | T24 sign-off `mutants`, CI |
 | Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | T24 |
-| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) | T24 |
+| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) in run T24; -2.346 ns (func, slow) and one pin at 352 fF against 300 fF in run S2 | T24, S2 |
 | Flat timing across both levels | 0 or better | setup +0.092 ns, hold +0.048 ns, both modes at slow and fast | T24, `make so-flat` |
 | Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | T24, `make so-loops` |
 | Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | T24, `make so-figures` |
 | Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets at both levels; lane drc and lvs pass; top routing, drc and lvs pass | T24 |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (29 checks); flat timing and every project script pass | T24, `runs/signoff.csv` |
+| Sign-off at every corner and mode | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (29 checks); flat timing and every project script pass in run T24. Run S2: both lanes SIGNOFF PASS, top FAIL on setup and load, pending | T24, S2, `runs/signoff.csv` |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
 | ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), also with `--release`; setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
-| Clean `make signoff` | within about six hours | not yet made in one piece: run T24 was resumed twice; lane 45 minutes from empty, then 2 h 43 min for top flow, both sign-offs and scripts (about 3.5 hours in all) | T24 |
+| Clean `make signoff` | within about six hours | not yet made in one piece. Run S2 from empty: lane 30 min, lane ECO and both lane sign-offs done at 52 min, top flow done at 1 h 56 min, top's sign-off failed; the top ECO, the release runs and the hand-off were not reached | S2, `runs/clean_signoff.rst` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics. Sign-off figures use parasitics
@@ -59,10 +59,11 @@ extracted from the routed layouts and the kit's SRAM Liberty, with the SRAMs'
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL of
 both levels, both testbenches with every run passing, mutants and coverage, the
-constraints of both modes, and both levels to GDS and signed off. Run T24
-(`runs/top_routing.rst`) gives SIGNOFF PASS for `menard_lane` and `menard_top`
+constraints of both modes, and both levels to GDS. Run T24
+(`runs/top_routing.rst`) gave SIGNOFF PASS for `menard_lane` and `menard_top`
 with both die-area goals met, flat timing met across both levels, and every
-project script passing. `signoff/pending` is empty.
+project script passing. The lane rebuilds to the same figures in every run
+since (runs S2 and S4).
 
 The RTL is frozen. The one change after the freeze answers a `FRAME_COUNT`
 write above 32,768 with ERROR (design review, finding 16). The top places
@@ -80,10 +81,20 @@ hand-off views and `runs/handoff_manifest.rst` after both release runs.
 
 Open:
 
+* The top does not close repeatably. Its detailed route differs from run to
+  run, and the top closes only through repair rounds whose new nets are
+  estimated from placement. In run S2 the second round's fanout buffer
+  (`sg13g2_buf_1`) drove 1,989 um of wire detoured around the band above the
+  banks, and the top's sign-off failed at -2.346 ns and on that buffer's load
+  (design review, finding 22; `signoff/pending`). The flow now checks the top
+  on a fresh extraction after the second round and repairs again where it
+  misses, but that round crashed OpenROAD in its setup repair (signal 11 in
+  `GlobalRouter::addDirtyNet`, with pin swapping and with sizing), so the
+  top's flow stops there. The top ECO on run S2's top, the scripts on both
+  assemblies, the release runs and the hand-off were not run at the current
+  commit.
 * One uninterrupted `make signoff` from an empty build folder through all four
-  configurations, with its duration. Run T24 started from empty but was
-  resumed twice after the fixes above, and the ECO configurations were run by
-  hand on its databases. Release 1.0 is declared on that run.
+  configurations, with its duration. Release 1.0 is declared on that run.
 
 ## Using the repository
 
@@ -99,7 +110,7 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in one ECO round (diodes, slew, load, setup, hold, clock slew) |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and repaired again, at most twice, where it misses |
 | `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, only new cells legalized and only changed nets rerouted, then its GDS, views, edit list and timing before and after |
 | `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
