@@ -88,7 +88,7 @@ $(TOP_ECO_DIR)/5_5_repair.odb: $(TOP_ECO_STAMPS)/5_5_repair
 	  $(TOP_ECO_DIR)/reports/5_5_new_views_figures.txt $(TOP_ECO_DIR)/reports/eco_repair.txt
 	@if grep -q '^repair yes' $(TOP_ECO_DIR)/reports/eco_repair.txt; then \
 	  echo "top ECO: repair round on the new views"; \
-	  $(TOP_ECO_TIME) env $(call top_eco_env,$(TOP_ECO_LANE_VIEWS),$(TOP_ECO_DIR)) TOP_REPAIR_INPUT=5_5_base TOP_REPAIR_OUTPUT=5_5_repair \
+	  $(TOP_ECO_TIME) env $(call top_eco_env,$(TOP_ECO_LANE_VIEWS),$(TOP_ECO_DIR)) TOP_REPAIR_SETUP=sizing TOP_REPAIR_INPUT=5_5_base TOP_REPAIR_OUTPUT=5_5_repair \
 	    TOP_REPAIR_DRC=$(TOP_ECO_DIR)/reports/5_5_base_drc.rpt openroad -threads $(TOP_ECO_THREADS) -exit -no_init \
 	    flow/top/repair.tcl > $(TOP_ECO_DIR)/reports/5_5_repair.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_5_repair.log; exit 1; }; \
 	  grep "^repair:" $(TOP_ECO_DIR)/reports/5_5_repair.log; \

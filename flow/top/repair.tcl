@@ -112,11 +112,47 @@ foreach inst [$block getInsts] {
 # trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
 # the trial above read 0.034 ns less setup slack and 0.022 ns less hold slack
 # extracted than in the session.
-# Pin swapping is left out, because a swap on this routed database crashed
-# the session in the global router's net callback (signal 11 in
-# GlobalRouter::addDirtyNet, run S3's third round).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+
+# Repair setup with the resizer in the first two rounds, and by sizing up
+# drivers in the later ones
+# On a database that has been through two rounds, repair_timing -setup
+# crashed in the global router's net callback (signal 11 in
+# GlobalRouter::addDirtyNet) on its first pin swap or resize, in runs S3 and
+# S4. The later rounds mend nets that the router detoured, which need
+# stronger drivers, not new nets. Pin swapping is left out everywhere, since
+# it crashed first.
+if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+} else {
+  set db [ord::get_db]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $sized [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {![regexp {^(sg13g2_.*)_([12])$} [[$inst getMaster] getName] -> family strength]} continue
+        if {[regexp {dfrbp|dlh|slgcp} $family]} continue
+        set stronger NULL
+        foreach next {4 2} {
+          if {$next > $strength} {
+            set stronger [$db findMaster ${family}_$next]
+            if {$stronger ne "NULL"} break
+          }
+        }
+        if {$stronger eq "NULL"} continue
+        $inst swapMaster $stronger
+        dict set sized [$inst getName] 1
+      }
+    }
+    puts [format "repair: sizing pass %d, %d drivers sized up, setup %.3f ns" $pass [dict size $sized] \
+      [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    if {![dict size $sized]} break
+  }
+}
 repair_timing -hold -hold_margin 0.05
 
 # Start the incremental global route after the repairs
