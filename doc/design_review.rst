@@ -341,12 +341,14 @@ showed this fault.
        placement.
      - high
      - After the second round the top is extracted and checked, and at most
-       two further rounds run where setup, hold, slew or load misses. Such a
-       round crashed in its setup repair (signal 11 in the global router's
-       net callback, with pin swapping and with sizing alike), so the flow
-       stops there. Not fixed: a repair that the router's detours cannot
-       undo, such as a limit on the length of nets laid anew in the band
-       above the banks or stronger drivers for them.
+       two further rounds run where setup, hold, slew or load misses. In
+       those rounds ``repair_timing -setup`` crashed (signal 11 in the global
+       router's net callback, with pin swapping and with sizing alike), so
+       they size up weak drivers on the failing paths instead. A trial of
+       that on run S4 left 6 router violations in the band above the banks.
+       Not fixed: a repair that the router's detours cannot undo, such as a
+       limit on the length of nets laid anew in that band, or stronger
+       drivers for the merger's FIFO control nets from placement on.
      - The top's check after each round, then its sign-off
      - open (run S2: -2.346 ns; resumed run S3: the third round crashed)
 

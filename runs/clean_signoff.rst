@@ -142,3 +142,21 @@ round's database and on the first round's alike, also after
 ``check_antennas`` or ``repair_design``. The full second round on the first
 round's database did not crash in runs S2 and S4, so some step of the round
 or the cells that the repair picks first decide it. That was not found.
+
+Sizing in place of the setup repair
+-----------------------------------
+
+The later rounds now repair setup by sizing up the weak drivers on every path
+with less than 0.05 ns of slack (``_1`` and ``_2`` cells to the ``_4`` or
+``_2`` of their family, flops, latches and clock gates excepted, at most four
+passes), and keep ``repair_timing`` for hold (commit 0fc22db). A trial of
+this round on run S4's second-round database, outside the flow, sized up 44
+drivers in one pass and read +0.084 ns in the session. The wider cells moved
+their neighbours in legalization, so the round laid 119 nets anew with an
+incremental global route overflow of 19, and the detailed route ended at 6
+violations after 20 iterations (10.5 minutes). Its diode step then stopped::
+
+   Error: repair_trial.tcl, 298 repair: no instance u_merger/g_fifo\[1\].u_fifo/_2632_ in the routed database
+
+The trial was not extracted, so its timing after routing is unknown. Both
+the violations and the failed lookup stand open.

@@ -88,11 +88,12 @@ Open:
   banks, and the top's sign-off failed at -2.346 ns and on that buffer's load
   (design review, finding 22; `signoff/pending`). The flow now checks the top
   on a fresh extraction after the second round and repairs again where it
-  misses, but that round crashed OpenROAD in its setup repair (signal 11 in
-  `GlobalRouter::addDirtyNet`, with pin swapping and with sizing), so the
-  top's flow stops there. The top ECO on run S2's top, the scripts on both
-  assemblies, the release runs and the hand-off were not run at the current
-  commit.
+  misses. OpenROAD's setup repair crashed in such a round (signal 11 in
+  `GlobalRouter::addDirtyNet`), so these rounds size up weak drivers
+  instead. A trial of that left 6 router violations, and the round is not
+  yet shown to close the top. The top ECO on run S2's top, flat timing on
+  both assemblies, the release runs and the hand-off were not run at the
+  current commit.
 * One uninterrupted `make signoff` from an empty build folder through all four
   configurations, with its duration. Release 1.0 is declared on that run.
 
