@@ -158,5 +158,14 @@ violations after 20 iterations (10.5 minutes). Its diode step then stopped::
 
    Error: repair_trial.tcl, 298 repair: no instance u_merger/g_fifo\[1\].u_fifo/_2632_ in the routed database
 
-The trial was not extracted, so its timing after routing is unknown. Both
-the violations and the failed lookup stand open.
+The trial was not extracted, so its timing after routing is unknown.
+
+Run S5 resumed run S2's folder at commit 0fc22db. Both lanes gave SIGNOFF
+PASS again with their recorded figures. The top's first two rounds repeated
+run S4 (second round read -0.777 ns, check after it -1.888 ns), and its third
+round repeated the trial up to the detailed route: 44 drivers sized up,
++0.084 ns in the session, 119 nets laid anew, overflow 19, 6 router
+violations after 20 iterations. Its diode step then found every pin, unlike
+the trial, and the round was routing its diodes when the session's time ran
+out. Its extraction, the fourth round's check and the top's sign-off did not
+run. The router violations stand open.

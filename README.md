@@ -90,8 +90,9 @@ Open:
   on a fresh extraction after the second round and repairs again where it
   misses. OpenROAD's setup repair crashed in such a round (signal 11 in
   `GlobalRouter::addDirtyNet`), so these rounds size up weak drivers
-  instead. A trial of that left 6 router violations, and the round is not
-  yet shown to close the top. The top ECO on run S2's top, flat timing on
+  instead. In run S5 that round sized up 44 drivers, but the 119 nets that
+  it laid anew ended at 6 router violations, and the round is not yet shown
+  to close the top. The top ECO on run S2's top, flat timing on
   both assemblies, the release runs and the hand-off were not run at the
   current commit.
 * One uninterrupted `make signoff` from an empty build folder through all four
