@@ -63,7 +63,7 @@ constraints of both modes, and both levels to GDS. Run T24
 (`runs/top_routing.rst`) gave SIGNOFF PASS for `menard_lane` and `menard_top`
 with both die-area goals met, flat timing met across both levels, and every
 project script passing. The lane rebuilds to the same figures in every run
-since (runs S2 and S4).
+since (runs S2, S4 and S5).
 
 The RTL is frozen. The one change after the freeze answers a `FRAME_COUNT`
 write above 32,768 with ERROR (design review, finding 16). The top places
