@@ -166,6 +166,6 @@ run S4 (second round read -0.777 ns, check after it -1.888 ns), and its third
 round repeated the trial up to the detailed route: 44 drivers sized up,
 +0.084 ns in the session, 119 nets laid anew, overflow 19, 6 router
 violations after 20 iterations. Its diode step then found every pin, unlike
-the trial, and the round was still routing its diodes when this record was
-written. Its extraction, the fourth round's check and the top's sign-off had
-not run. The router violations stand open.
+the trial, and the round ended with 10 router violations and no antenna
+net. The fourth round's check on it was running when this record was
+written, and the top's sign-off had not run. The router violations stand open.
