@@ -167,5 +167,7 @@ round repeated the trial up to the detailed route: 44 drivers sized up,
 +0.084 ns in the session, 119 nets laid anew, overflow 19, 6 router
 violations after 20 iterations. Its diode step then found every pin, unlike
 the trial, and the round ended with 10 router violations and no antenna
-net. The fourth round's check on it was running when this record was
-written, and the top's sign-off had not run. The router violations stand open.
+net. The check on its extraction read -0.292 ns (from -1.888 ns), hold
++0.051 ns, and no pin over its slew or capacitance limit, so the fourth round
+started. It was running when this record was written, and the top's
+sign-off had not run. The router violations stand open.

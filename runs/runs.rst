@@ -391,10 +391,10 @@ The record named in the last column has the report lines, cause and fix.
      - clean_signoff.rst
    * - S5
      - both
-     - run S2 resumed at commit 0fc22db (sizing in the later rounds): lanes SIGNOFF PASS again; top rounds 1 and 2 as in S4; third round sized up 44 drivers (+0.084 ns in the session), laid 119 nets anew (overflow 19), ended with 10 router violations and 0 antenna nets; the fourth round's check was running when recorded
-     - +0.084 (session estimate)
+     - run S2 resumed at commit 0fc22db (sizing in the later rounds): lanes SIGNOFF PASS again; top rounds 1 and 2 as in S4; third round sized up 44 drivers (+0.084 ns in the session), laid 119 nets anew (overflow 19), ended with 10 router violations and 0 antenna nets; the check after it read -0.292 ns, and the fourth round was running when recorded
+     - -0.292 (check after the third round)
      - not recorded
-     - not recorded
+     - +0.051
      - 19
      - 10 router violations
      - 5.657 mm2 die

@@ -91,8 +91,8 @@ Open:
   misses. OpenROAD's setup repair crashed in such a round (signal 11 in
   `GlobalRouter::addDirtyNet`), so these rounds size up weak drivers
   instead. In run S5 that round sized up 44 drivers, but the 119 nets that
-  it laid anew ended at 10 router violations, and the round is not yet shown
-  to close the top. The top ECO on run S2's top, flat timing on
+  it laid anew ended at 10 router violations, and the top read -0.292 ns
+  after it (from -1.888 ns). The rounds are not yet shown to close the top. The top ECO on run S2's top, flat timing on
   both assemblies, the release runs and the hand-off were not run at the
   current commit.
 * One uninterrupted `make signoff` from an empty build folder through all four
