@@ -24,7 +24,18 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
+# Router violations left by the input's own detailed route also call for a
+# round, which lays their nets anew: in run S5 the third round ended with 10
+# and the fourth with 1 (a Metal5 short), and with its timing met the top
+# would have gone on to sign-off with them.
+set file [open $build/reports/${input}_violations.txt]
+set counted [regexp -line {^router violations (\d+)$} [read $file] -> router_violations]
+close $file
+if {!$counted} {
+  error "check: no router count in $build/reports/${input}_violations.txt"
+}
 set reasons {}
+if {$router_violations > 0} { lappend reasons "$router_violations router violations" }
 if {$setup < 0} { lappend reasons [format "setup %.3f ns" $setup] }
 if {$hold < 0} { lappend reasons [format "hold %.3f ns" $hold] }
 if {$slew_violations > 0} { lappend reasons "$slew_violations pins over their slew limit" }
@@ -39,5 +50,6 @@ puts $file [format "setup_ns %.4f" $setup]
 puts $file [format "hold_ns %.4f" $hold]
 puts $file "max_slew_violations $slew_violations"
 puts $file "max_capacitance_violations $capacitance_violations"
+puts $file "router_violations $router_violations"
 close $file
 puts "check: $input [expr {[llength $reasons] ? "needs another round: [join $reasons {, }]" : "is clean"}]"

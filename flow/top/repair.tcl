@@ -155,13 +155,12 @@ if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
 }
 repair_timing -hold -hold_margin 0.05
 
-# Start the incremental global route after the repairs
-# With it running, the repairs asked the global router for the changed nets'
-# routes: repair_timing stopped with GRT-0703 (no segment at a pin) in run
-# T22's first round, and diodes joined before the repairs stopped
-# repair_design with EST-0104. The changed nets are marked for it below.
-global_route -start_incremental
-add_diodes $pins
+# Put in the diodes after the repairs
+# Diodes joined before the repairs stopped repair_design with EST-0104.
+set diode_nets {}
+foreach diode [add_diodes $pins] {
+  dict set diode_nets [[[$diode findITerm A] getNet] getName] 1
+}
 puts "repair: $diode_index diodes"
 
 # Legalize new and changed cells only
@@ -190,16 +189,21 @@ if {!$counted} {
   error "repair: no router count in $build/reports/${input}_violations.txt"
 }
 set previous_drc $::env(TOP_REPAIR_DRC)
-if {$previous_violations > 0 || [file exists $previous_drc]} {
-  set file [open $previous_drc]
+proc router_violation_nets {report} {
+  set nets {}
+  set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set violation_nets $name 1 }
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
       }
     }
   }
   close $file
+  return $nets
+}
+if {$previous_violations > 0 || [file exists $previous_drc]} {
+  set violation_nets [router_violation_nets $previous_drc]
 }
 puts "repair: [dict size $violation_nets] signal nets in the input's router violations"
 set changed_cells {}
@@ -223,39 +227,101 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched || [dict exists $violation_nets $name]} { lappend touched_nets $net }
+  # A net with a new diode is routed again too: with its wires kept, the
+  # detailed router did not join the diode.
+  if {$touched || [dict exists $violation_nets $name] || [dict exists $diode_nets $name]} { lappend touched_nets $net }
 }
 
 # Lay each such net anew, so that the incremental global route routes it
 # The global route follows only changes made after it started, and the
 # repairs ran before that: in run T22, 27 new nets were left with no guide
 # and no wire. A net made now, with the same name and pins, is routed.
-set unrouted 0
-set remade {}
+proc lay_anew {nets} {
+  global block unrouted
+  set unrouted 0
+  set remade {}
+  foreach net $nets {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+    if {[$net isDoNotTouch]} {
+      error "repair: net $name is held from repairs but was changed"
+    }
+    set copy [odb::dbNet_create $block "${name}_remade"]
+    $copy setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} { $copy setNonDefaultRule [$net getNonDefaultRule] }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    lappend remade $name
+  }
+  return $remade
+}
+# Keep the global route of each net whose pins stayed the same
+# Laid anew, a net whose only change was a resized or shifted cell went
+# through the incremental global route again, which detoured it around the
+# crowded rows above the banks: on run S5's routed top, a sizing-only first
+# round took the FIFO read-select net u_merger/g_fifo[1].u_fifo/net4908 from
+# 111 to 313 fF and read -1.157 ns extracted against +0.091 ns in its session.
+# Such a net keeps its guides, loses only its wires and is routed again by the
+# detailed router within them, as long as a guide still touches each of its
+# pins. New nets, nets whose pins changed and nets in router violations go
+# through the global route.
+proc guides_cover_pins {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $boxes]} { return 0 }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set covered 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} { return 0 }
+  }
+  return 1
+}
+set kept 0
+set rerouted {}
 foreach net $touched_nets {
   set name [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]
+      && ![dict exists $violation_nets $name] && [guides_cover_pins $net]} {
+    if {[$net isDoNotTouch]} {
+      error "repair: net $name is held from repairs but was changed"
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr kept
+  } else {
+    lappend rerouted $net
   }
-  if {[$net isDoNotTouch]} {
-    error "repair: net $name is held from repairs but was changed"
-  }
-  set copy [odb::dbNet_create $block "${name}_remade"]
-  $copy setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} { $copy setNonDefaultRule [$net getNonDefaultRule] }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $copy
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $copy
-  }
-  odb::dbNet_destroy $net
-  $copy rename $name
-  lappend remade $name
 }
+puts "repair: $kept nets keep their global route and lose their wires"
+
+# Start the incremental global route after the repairs and the legalization
+# With it running, the repairs asked the global router for the changed nets'
+# routes: repair_timing stopped with GRT-0703 (no segment at a pin) in run
+# T22's first round. Started before the legalization, it also took every net
+# of a moved cell as changed and routed it again. It routes the nets made
+# from here on, and reads the other nets' guides as they are.
+global_route -start_incremental
+set remade [lay_anew $rerouted]
 puts "repair: [dict size $changed_cells] cells added or changed, [llength $remade] nets laid anew, $unrouted of them unrouted"
 
 utl::teeStringBegin
@@ -302,15 +368,40 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   global_route -end_incremental -allow_congestion
+  # A route that ends clean writes no report, so the last one goes first
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+}
+# Lay the nets of violations that the route left anew, and route them again
+# In run S5 the third round's route ended with 10 violations and the fourth
+# round's with a Metal5 short between two nets it had laid anew; each such
+# round costs 20 to 30 minutes, a further route of a few nets a few.
+proc router_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set count [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
+  close $file
+  return $count
+}
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set violations [router_violations $drc_report]
+  if {!$violations} break
+  set nets {}
+  foreach name [dict keys [router_violation_nets $drc_report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  puts "repair: route again, attempt $attempt: $violations violations, [llength $nets] signal nets laid anew"
+  if {![llength $nets]} break
+  global_route -start_incremental
+  lay_anew $nets
+  global_route -end_incremental -allow_congestion
+  # A route that ends clean writes no report, so the last one goes first
+  file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
 set antenna_nets [check_antennas -report_file $build/reports/${output}_antenna.rpt]
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set violations [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
-  close $report
-}
+set violations [router_violations $drc_report]
 puts "repair: $violations router violations, $antenna_nets antenna nets"
 set summary [open $build/reports/${output}_violations.txt w]
 puts $summary "router violations $violations"
