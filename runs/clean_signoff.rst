@@ -171,3 +171,94 @@ net. The check on its extraction read -0.292 ns (from -1.888 ns), hold
 +0.051 ns, and no pin over its slew or capacitance limit, so the fourth round
 started. It was running when this record was written, and the top's
 sign-off had not run. The router violations stand open.
+
+The fourth round of run S5, replayed
+------------------------------------
+
+Run S5's folder was resumed with ``make top-final`` at commit 6896cd1 (records
+only since commit 0fc22db). The check on the third round's extraction read
+-0.292 ns again, with only two endpoints below zero (``u_merger/word1_q[15]``
+at -0.292 ns and ``word1_q[20]`` at -0.089 ns, TNS -0.38 ns). The worst path
+runs from FIFO 1's read pointer through ``sg13g2_a21oi_1`` and
+``sg13g2_o21ai_1`` gates that drive 116 and 128 fF at slews of 1.5 and
+1.9 ns, gates that have no stronger variant in the kit or were not on the
+third round's paths. The fourth round sized up 11 drivers (+0.083 ns in its
+session), laid 24 nets anew (overflow 13) and ended with one router
+violation, a Metal5 short between ``buffer_level[10]`` and
+``u_merger/net5645``. The finishing stage's own extraction (nominal
+capacitance at both corners) read -0.310 ns at ``u_merger/word1_q[22]``. The
+top of commit 6896cd1 therefore fails its sign-off twice over, on setup and
+on the short. A ``make signoff`` from empty started at that commit was
+stopped during the lane's flow once this was known.
+
+Where the rounds lose their slack
+---------------------------------
+
+Each round reads timing in its session on the extraction of its input, with
+the nets that it changes estimated from placement, and each round's
+extraction came out far below that reading:
+
+==================================  ==========  ===========
+Round (input, run)                  session     extracted
+==================================  ==========  ===========
+first, resizer (routed top, S5)     not kept    -0.777 ns
+second, resizer (S5)                not kept    -1.888 ns
+third, sizing (S5)                  +0.084 ns   -0.292 ns
+fourth, sizing (S5, replayed)       +0.083 ns   -0.310 ns
+first, sizing (routed top, trial)   +0.091 ns   -1.157 ns
+==================================  ==========  ===========
+
+The routed top itself read -0.222 ns extracted (hold -0.322 ns), against
++0.020 ns at global route. The last row is a trial of a sizing-only first
+round on run S5's routed top, outside the flow (4 threads): 45 drivers sized
+up, 82 diodes, 359 nets laid anew, overflow 1. Comparing the extracted
+capacitance of each net before and after it (SPEF total capacitance, nets
+present in both):
+
+==================================================  =========  =========
+Net                                                 before     after
+==================================================  =========  =========
+``u_merger/g_fifo[1].u_fifo/net4908``               111 fF     313 fF
+``u_merger/g_fifo[1].u_fifo/net6208``               132 fF     329 fF
+``u_buffer/read_row[4]``                            186 fF     352 fF
+``u_buffer/g_bank[0].u_sram/net7014``               55 fF      158 fF
+==================================================  =========  =========
+
+None of these nets changed its pins. Each was laid anew because a cell on it
+had been resized or moved by legalization, and the incremental global route,
+which sees every other net's wires, took it round the crowded rows above the
+banks. The worst path of the trial then ran through ``fanout4914``
+(``sg13g2_buf_1``) at 374 fF and a slew of 2.4 ns, to -1.157 ns.
+
+Commit c2643da tried to keep those routes: a net whose pins stayed the same
+kept its guides and lost only its wires, so that the detailed router laid it
+again within its old global route; the incremental global route started
+after legalization (started before it, it takes each net of a moved cell as
+changed); nets that got a diode were routed again within their guides (in a
+trial that kept their wires, 87 gate pins stood over the antenna ratio after
+the route, against 16 when the global route had taken the nets again, so the
+router had not joined the diodes; not inspected further); and router
+violations left by a round had their nets laid anew and routed again, at
+most twice. A make signoff from empty started at that commit. A trial of its
+first round (resizer, outside the flow, 5 threads, on run S5's routed top)
+kept the guides of 65 nets and laid 296 anew (overflow 0), but its detailed
+route stalled at 20 violations, mostly shorts to VSS and VDD beside new
+nets, and the two further routes took it to 29. Its extraction read
+-0.707 ns with one slew and two load misses, against -0.777 ns for the same
+round in run S5, and nets such as ``u_merger/g_fifo[1].u_fifo/net6208``
+again grew from 132 to 294 fF. A sizing-only first round under the same
+commit was stopped in the route of its second antenna round (468 violations at
+the iteration then reached). The change was taken back, and the run at commit
+c2643da was stopped in the top's flow; it is not recorded as a run.
+
+What stays (commit after c2643da):
+
+* a check round also starts where the previous round left router violations
+  (run S5's replayed fourth round ended with a Metal5 short that no later
+  step would have mended), and the detailed route's report is removed before
+  each route, since a route that ends clean writes none;
+* in the sizing rounds, a driver on a failing path that has no stronger
+  variant in the kit, and whose output slew at the slow corner is 0.6 ns or
+  more, gets an ``sg13g2_buf_4`` beside it. A trial of the fourth round on
+  run S5's third-round database put in 20 such buffers and sized 11
+  drivers, and laid 60 nets anew (overflow 24).

@@ -120,12 +120,14 @@ repair_design -slew_margin 20 -cap_margin 20
 # crashed in the global router's net callback (signal 11 in
 # GlobalRouter::addDirtyNet) on its first pin swap or resize, in runs S3 and
 # S4. The later rounds mend nets that the router detoured, which need
-# stronger drivers, not new nets. Pin swapping is left out everywhere, since
-# it crashed first.
+# stronger drivers: a driver with a stronger variant in the kit is sized up,
+# and one without gets a buffer beside it. Pin swapping is left out
+# everywhere, since it crashed first.
 if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 } else {
   set db [ord::get_db]
+  set buffered {}
   for {set pass 1} {$pass <= 4} {incr pass} {
     set sized {}
     foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
@@ -143,24 +145,41 @@ if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
             if {$stronger ne "NULL"} break
           }
         }
-        if {$stronger eq "NULL"} continue
-        $inst swapMaster $stronger
+        if {$stronger ne "NULL"} {
+          $inst swapMaster $stronger
+          dict set sized [$inst getName] 1
+          continue
+        }
+        # A driver with no stronger variant gets a buffer beside it where its
+        # output is slow: in run S5 an sg13g2_o21ai_1 and an sg13g2_a21oi_1
+        # on FIFO 1's read path drove 128 and 116 fF at 1.9 and 1.5 ns.
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]
+            || [dict exists $buffered [$net getName]]} continue
+        set slew [expr {[get_property $pin slew_max] * 1e9}]
+        if {$slew < 0.6} continue
+        lassign [$inst getLocation] x y
+        set buffer_name "sized_buffer_${output}_[dict size $buffered]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name
+        dict set buffered [$net getName] 1
         dict set sized [$inst getName] 1
       }
     }
-    puts [format "repair: sizing pass %d, %d drivers sized up, setup %.3f ns" $pass [dict size $sized] \
-      [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    puts [format "repair: sizing pass %d, %d drivers sized up or buffered (%d buffers), setup %.3f ns" $pass \
+      [dict size $sized] [dict size $buffered] [expr {[sta::worst_slack_cmd max] * 1e9}]]
     if {![dict size $sized]} break
   }
 }
 repair_timing -hold -hold_margin 0.05
 
-# Put in the diodes after the repairs
-# Diodes joined before the repairs stopped repair_design with EST-0104.
-set diode_nets {}
-foreach diode [add_diodes $pins] {
-  dict set diode_nets [[[$diode findITerm A] getNet] getName] 1
-}
+# Start the incremental global route after the repairs
+# With it running, the repairs asked the global router for the changed nets'
+# routes: repair_timing stopped with GRT-0703 (no segment at a pin) in run
+# T22's first round, and diodes joined before the repairs stopped
+# repair_design with EST-0104. The changed nets are marked for it below.
+global_route -start_incremental
+add_diodes $pins
 puts "repair: $diode_index diodes"
 
 # Legalize new and changed cells only
@@ -189,21 +208,16 @@ if {!$counted} {
   error "repair: no router count in $build/reports/${input}_violations.txt"
 }
 set previous_drc $::env(TOP_REPAIR_DRC)
-proc router_violation_nets {report} {
-  set nets {}
-  set file [open $report]
+if {$previous_violations > 0 || [file exists $previous_drc]} {
+  set file [open $previous_drc]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set violation_nets $name 1 }
       }
     }
   }
   close $file
-  return $nets
-}
-if {$previous_violations > 0 || [file exists $previous_drc]} {
-  set violation_nets [router_violation_nets $previous_drc]
 }
 puts "repair: [dict size $violation_nets] signal nets in the input's router violations"
 set changed_cells {}
@@ -227,101 +241,39 @@ foreach net [$block getNets] {
       }
     }
   }
-  # A net with a new diode is routed again too: with its wires kept, the
-  # detailed router did not join the diode.
-  if {$touched || [dict exists $violation_nets $name] || [dict exists $diode_nets $name]} { lappend touched_nets $net }
+  if {$touched || [dict exists $violation_nets $name]} { lappend touched_nets $net }
 }
 
 # Lay each such net anew, so that the incremental global route routes it
 # The global route follows only changes made after it started, and the
 # repairs ran before that: in run T22, 27 new nets were left with no guide
 # and no wire. A net made now, with the same name and pins, is routed.
-proc lay_anew {nets} {
-  global block unrouted
-  set unrouted 0
-  set remade {}
-  foreach net $nets {
-    set name [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-    if {[$net isDoNotTouch]} {
-      error "repair: net $name is held from repairs but was changed"
-    }
-    set copy [odb::dbNet_create $block "${name}_remade"]
-    $copy setSigType [$net getSigType]
-    if {[$net getNonDefaultRule] ne "NULL"} { $copy setNonDefaultRule [$net getNonDefaultRule] }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $copy
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $copy
-    }
-    odb::dbNet_destroy $net
-    $copy rename $name
-    lappend remade $name
-  }
-  return $remade
-}
-# Keep the global route of each net whose pins stayed the same
-# Laid anew, a net whose only change was a resized or shifted cell went
-# through the incremental global route again, which detoured it around the
-# crowded rows above the banks: on run S5's routed top, a sizing-only first
-# round took the FIFO read-select net u_merger/g_fifo[1].u_fifo/net4908 from
-# 111 to 313 fF and read -1.157 ns extracted against +0.091 ns in its session.
-# Such a net keeps its guides, loses only its wires and is routed again by the
-# detailed router within them, as long as a guide still touches each of its
-# pins. New nets, nets whose pins changed and nets in router violations go
-# through the global route.
-proc guides_cover_pins {net} {
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if {![llength $boxes]} { return 0 }
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set covered 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} { return 0 }
-  }
-  return 1
-}
-set kept 0
-set rerouted {}
+set unrouted 0
+set remade {}
 foreach net $touched_nets {
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]
-      && ![dict exists $violation_nets $name] && [guides_cover_pins $net]} {
-    if {[$net isDoNotTouch]} {
-      error "repair: net $name is held from repairs but was changed"
-    }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr kept
-  } else {
-    lappend rerouted $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
+  if {[$net isDoNotTouch]} {
+    error "repair: net $name is held from repairs but was changed"
+  }
+  set copy [odb::dbNet_create $block "${name}_remade"]
+  $copy setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} { $copy setNonDefaultRule [$net getNonDefaultRule] }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
+  lappend remade $name
 }
-puts "repair: $kept nets keep their global route and lose their wires"
-
-# Start the incremental global route after the repairs and the legalization
-# With it running, the repairs asked the global router for the changed nets'
-# routes: repair_timing stopped with GRT-0703 (no segment at a pin) in run
-# T22's first round. Started before the legalization, it also took every net
-# of a moved cell as changed and routed it again. It routes the nets made
-# from here on, and reads the other nets' guides as they are.
-global_route -start_incremental
-set remade [lay_anew $rerouted]
 puts "repair: [dict size $changed_cells] cells added or changed, [llength $remade] nets laid anew, $unrouted of them unrouted"
 
 utl::teeStringBegin
@@ -372,36 +324,13 @@ for {set round 1} {$round <= 3} {incr round} {
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
-# Lay the nets of violations that the route left anew, and route them again
-# In run S5 the third round's route ended with 10 violations and the fourth
-# round's with a Metal5 short between two nets it had laid anew; each such
-# round costs 20 to 30 minutes, a further route of a few nets a few.
-proc router_violations {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set count [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
-  close $file
-  return $count
-}
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set violations [router_violations $drc_report]
-  if {!$violations} break
-  set nets {}
-  foreach name [dict keys [router_violation_nets $drc_report]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-  }
-  puts "repair: route again, attempt $attempt: $violations violations, [llength $nets] signal nets laid anew"
-  if {![llength $nets]} break
-  global_route -start_incremental
-  lay_anew $nets
-  global_route -end_incremental -allow_congestion
-  # A route that ends clean writes no report, so the last one goes first
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-}
 set antenna_nets [check_antennas -report_file $build/reports/${output}_antenna.rpt]
-set violations [router_violations $drc_report]
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
+  close $report
+}
 puts "repair: $violations router violations, $antenna_nets antenna nets"
 set summary [open $build/reports/${output}_violations.txt w]
 puts $summary "router violations $violations"
