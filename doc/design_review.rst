@@ -346,9 +346,18 @@ showed this fault.
        router's net callback, with pin swapping and with sizing alike), so
        they size up weak drivers on the failing paths instead. A trial of
        that on run S4 left 6 router violations in the band above the banks.
-       Not fixed: a repair that the router's detours cannot undo, such as a
-       limit on the length of nets laid anew in that band, or stronger
-       drivers for the merger's FIFO control nets from placement on.
+       Every round's extraction reads far below its session (run S5: first
+       round -0.777 ns, second -1.888 ns, third +0.084 ns in its session and
+       -0.292 ns extracted, fourth -0.310 ns and a Metal5 short), because the
+       incremental global route detours nets that are laid anew only for a
+       resized or moved cell (111 to 313 fF on a FIFO 1 read-select net).
+       Keeping such nets' global routes stalled the detailed route at 29
+       violations and still read -0.707 ns, and was taken back
+       (``runs/clean_signoff.rst``). A check now also starts a round on
+       router violations, and the sizing rounds buffer slow drivers that
+       have no stronger variant. Not fixed: a placement that keeps each
+       merger FIFO's read logic together (FIFO 1 spreads over 2.4 mm), or a
+       register stage between the FIFOs and the merger's word registers.
      - The top's check after each round, then its sign-off
      - open (run S2: -2.346 ns; resumed run S3: the third round crashed)
 
