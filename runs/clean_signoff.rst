@@ -262,3 +262,32 @@ What stays (commit after c2643da):
   more, gets an ``sg13g2_buf_4`` beside it. A trial of the fourth round on
   run S5's third-round database put in 20 such buffers and sized 11
   drivers, and laid 60 nets anew (overflow 24).
+
+Trials of the buffered sizing round (commit df54771)
+----------------------------------------------------
+
+Run S5's second-round database is what the first two rounds of commit
+df54771 produce too, since they did not change. Outside the flow (5 threads,
+where the flow uses 9), the third round on it sized up 44 drivers and put
+32 buffers beside slow drivers that have no stronger variant (76 in all,
++0.084 ns in the session), laid 171 nets anew (overflow 23), and ended with
+3 router violations and no antenna net. Its extraction read setup
++0.083 ns, hold +0.032 ns, and no slew or load miss: for the first time a
+round's extraction met its session. The check therefore asked for another
+round on the router violations alone. That fourth round, also outside the
+flow, sized nothing, put in one hold buffer, laid 4 nets anew (overflow 0)
+and ended with 4 router violations, Metal4 shorts to VDD on
+``u_merger/g_fifo[1].u_fifo/_0426_`` and ``u_merger/net4327``.
+
+Every router violation that the rounds left, in run S5 and in these trials,
+lies within 14 um of bank 0's north edge (y = 217 to 231 um, x = 2,770 to
+3,100 um): Metal4 wires that end on the edge, 2.4 um inside the bank, and
+Metal5 shapes and Via4 cuts over it. The bank's abstract leaves Metal4 open
+between its obstruction strips, where its supply pins run. A trial that
+gave the incremental global route no Metal4 or Metal5 capacity over the
+banks' top 15 um (``set_global_routing_region_adjustment``) ended its main
+route at 47 violations, all in the same place, and was taken back; the
+detailed router, not the global route, puts the wires there. Not tried yet:
+a routing obstruction on Metal4 over the top few microns of each bank in
+the repair rounds (whether the full route's own wires use that space was
+not checked).
