@@ -287,7 +287,10 @@ between its obstruction strips, where its supply pins run. A trial that
 gave the incremental global route no Metal4 or Metal5 capacity over the
 banks' top 15 um (``set_global_routing_region_adjustment``) ended its main
 route at 47 violations, all in the same place, and was taken back; the
-detailed router, not the global route, puts the wires there. Not tried yet:
-a routing obstruction on Metal4 over the top few microns of each bank in
-the repair rounds (whether the full route's own wires use that space was
-not checked).
+detailed router, not the global route, puts the wires there. A second trial
+put a routing obstruction on Metal4 over the top 3 um of each bank for the
+third round's routes: the route ended at 7 violations, again Metal4 wires of
+nets laid anew that run down to y = 227.5 um through the obstruction and
+short to VDD (``u_merger/g_fifo[1].u_fifo/net6775``, ``u_merger/net4053``).
+Neither change is in the flow. Why the router takes these nets into the
+bank's top edge was not found.
