@@ -294,3 +294,48 @@ nets laid anew that run down to y = 227.5 um through the obstruction and
 short to VDD (``u_merger/g_fifo[1].u_fifo/net6775``, ``u_merger/net4053``).
 Neither change is in the flow. Why the router takes these nets into the
 bank's top edge was not found.
+
+Run S6: make signoff from empty at commit df54771
+-------------------------------------------------
+
+Started at 22:46 UTC in a fresh clone with an empty build folder, at the
+pinned thread counts. Steps from ``build/signoff_run.txt``:
+
+==========================================  ===========  ===========
+Step                                        time (UTC)   after start
+==========================================  ===========  ===========
+start at commit df54771 --record            22:46        0
+lane built                                  23:22        36 min
+lane ECO built                              23:36        50 min
+menard_lane_eco SIGNOFF PASS (29 checks)    23:49        63 min
+menard_lane SIGNOFF PASS (28 checks)        23:50        64 min
+top built                                   02:41        3 h 55 min
+base scripts PASS                           02:43        3 h 57 min
+==========================================  ===========  ===========
+
+The top's stages (``build/menard_top/reports/run_times.txt``): placement
+278 s, clock tree 299 s, global route 191 s, detailed route 2,245 s, first
+round 4,279 s (three antenna rounds, and trials outside the flow shared the
+machine for part of it), second round 1,533 s, third round 2,792 s,
+finishing 82 s and GDS 11 s. The detailed route differed from run S5's
+again (74 antenna nets against 75, 0 router violations).
+
+================================  ==========  ==========  =========  =========
+Stage (extracted unless noted)    setup       TNS         hold       router
+================================  ==========  ==========  =========  =========
+routed top                        -0.253 ns   -0.99 ns    -0.343 ns  0
+after round 1 (resizer)           -0.099 ns   -0.10 ns    +0.048 ns  0
+after round 2 (resizer)           -1.337 ns   n/r         +0.049 ns  0
+after round 3 (sizing, buffers)   +0.130 ns   0           +0.050 ns  0
+finishing stage (nominal C)       +0.540 ns   0           +0.031 ns  n/a
+================================  ==========  ==========  =========  =========
+
+The first round put in 78 diodes and changed 148 cells (291 nets laid anew,
+overflow 0). The second changed 10 cells and 20 nets, and its extraction
+again fell to -1.337 ns with no slew, load or router miss. The third round
+sized up or buffered 65 drivers (25 ``sg13g2_buf_4`` beside drivers with no
+stronger variant), laid 129 nets anew (overflow 3) and ended with 0 router
+violations and 0 antenna nets; its check found nothing to repair, so no
+fourth round ran, and the finishing stage started from it. (The finishing
+stage's own report reads the nominal extraction at both corners, so its
+figures are not sign-off's.)
