@@ -325,7 +325,7 @@ Stage (extracted unless noted)    setup       TNS         hold       router
 ================================  ==========  ==========  =========  =========
 routed top                        -0.253 ns   -0.99 ns    -0.343 ns  0
 after round 1 (resizer)           -0.099 ns   -0.10 ns    +0.048 ns  0
-after round 2 (resizer)           -1.337 ns   n/r         +0.049 ns  0
+after round 2 (resizer)           -1.337 ns   -4.13 ns    +0.049 ns  0
 after round 3 (sizing, buffers)   +0.130 ns   0           +0.050 ns  0
 finishing stage (nominal C)       +0.540 ns   0           +0.031 ns  n/a
 ================================  ==========  ==========  =========  =========
