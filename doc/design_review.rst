@@ -355,11 +355,18 @@ showed this fault.
        violations and still read -0.707 ns, and was taken back
        (``runs/clean_signoff.rst``). A check now also starts a round on
        router violations, and the sizing rounds buffer slow drivers that
-       have no stronger variant. Not fixed: a placement that keeps each
-       merger FIFO's read logic together (FIFO 1 spreads over 2.4 mm), or a
-       register stage between the FIFOs and the merger's word registers.
+       have no stronger variant. In run S6 (commit df54771, from empty)
+       that round took the top from -1.337 ns to +0.130 ns extracted, with
+       no router violation, and the top's sign-off read setup +0.130 ns and
+       hold +0.050 ns. Still open: the resizer rounds before it lose slack
+       to the same detours (-0.099 ns to -1.337 ns in run S6's second
+       round), the router violations that trials left on bank 0's north
+       edge, and a placement that keeps each merger FIFO's read logic
+       together (FIFO 1 spreads over 2.4 mm) or a register stage between
+       the FIFOs and the merger's word registers.
      - The top's check after each round, then its sign-off
-     - open (run S2: -2.346 ns; resumed run S3: the third round crashed)
+     - mitigated in run S6 (top sign-off +0.130 ns); the resizer rounds'
+       losses stay open
 
 Budgets that held
 =================

@@ -6,7 +6,7 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. The first `make signoff` of all four configurations (run S2, commit 63621b2) signed off both lanes again with the same figures, but its top ended at -2.346 ns after its repair rounds. The top is therefore not signed off at the current commit, and release 1.0 is not declared (see Closed and open).
+serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. Run S6 (`make signoff` from an empty build at commit df54771) rebuilt both levels: both lanes gave SIGNOFF PASS with their recorded figures, and the top's repair rounds, now with a buffered sizing round, brought it to setup +0.130 ns and hold +0.050 ns at sign-off. That run's own top sign-off failed only on two pending rows that nothing failed under any more; the list is now empty, and release 1.0 is not declared until a `make signoff` from empty passes at such a commit (see Closed and open).
 
 ![Routed top](runs/top_routed.png)
 
@@ -39,7 +39,7 @@ reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
 | Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | T24 sign-off `coverage`, CI |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level; the four-class design passes too | T24 sign-off `mutants`, CI |
 | Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | T24 |
-| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) in run T24; -2.346 ns (func, slow) and one pin at 352 fF against 300 fF in run S2 | T24, S2 |
+| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) in run T24; -2.346 ns (func, slow) and one pin at 352 fF against 300 fF in run S2; +0.130 ns and +0.050 ns in run S6 | T24, S2, S6 |
 | Flat timing across both levels | 0 or better | setup +0.092 ns, hold +0.048 ns, both modes at slow and fast | T24, `make so-flat` |
 | Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | T24, `make so-loops` |
 | Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | T24, `make so-figures` |
@@ -48,7 +48,7 @@ reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
 | ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), also with `--release`; setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
-| Clean `make signoff` | within about six hours | not yet made in one piece. Run S2 from empty: lane 30 min, lane ECO and both lane sign-offs done at 52 min, top flow done at 1 h 56 min, top's sign-off failed; the top ECO, the release runs and the hand-off were not reached | S2, `runs/clean_signoff.rst` |
+| Clean `make signoff` | within about six hours | not yet passed in one piece. Run S6 from empty: lane 36 min, both lane sign-offs PASS at 64 min, top flow done at 3 h 55 min (three repair rounds), base scripts PASS; its top sign-off failed only on two stale pending rows (see `runs/clean_signoff.rst` for what followed) | S6, `runs/clean_signoff.rst` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics. Sign-off figures use parasitics
@@ -63,7 +63,7 @@ constraints of both modes, and both levels to GDS. Run T24
 (`runs/top_routing.rst`) gave SIGNOFF PASS for `menard_lane` and `menard_top`
 with both die-area goals met, flat timing met across both levels, and every
 project script passing. The lane rebuilds to the same figures in every run
-since (runs S2, S4 and S5).
+since (runs S2, S4, S5 and S6).
 
 The RTL is frozen. The one change after the freeze answers a `FRAME_COUNT`
 write above 32,768 with ERROR (design review, finding 16). The top places
@@ -81,20 +81,17 @@ hand-off views and `runs/handoff_manifest.rst` after both release runs.
 
 Open:
 
-* The top does not close repeatably. Its detailed route differs from run to
-  run, and the top closes only through repair rounds whose new nets are
-  estimated from placement. In run S2 the second round's fanout buffer
-  (`sg13g2_buf_1`) drove 1,989 um of wire detoured around the band above the
-  banks, and the top's sign-off failed at -2.346 ns and on that buffer's load
-  (design review, finding 22; `signoff/pending`). The flow now checks the top
-  on a fresh extraction after the second round and repairs again where it
-  misses. OpenROAD's setup repair crashed in such a round (signal 11 in
-  `GlobalRouter::addDirtyNet`), so these rounds size up weak drivers
-  instead. In run S5 that round sized up 44 drivers, but the 119 nets that
-  it laid anew ended at 10 router violations, and the top read -0.292 ns
-  after it (from -1.888 ns). The rounds are not yet shown to close the top. The top ECO on run S2's top, flat timing on
-  both assemblies, the release runs and the hand-off were not run at the
-  current commit.
+* The top's repair rounds. Each round's new and rerouted nets are estimated
+  from placement in its session, and the incremental global route detours
+  nets laid anew round the crowded rows above the banks, so a round's
+  extraction can read far below its session (run S6: -0.099 ns after the
+  first round, -1.337 ns after the second). The later rounds size up weak
+  drivers and buffer slow drivers that have no stronger variant instead of
+  calling OpenROAD's setup repair, which crashed there (signal 11 in
+  `GlobalRouter::addDirtyNet`); in run S6 the third such round brought the
+  top to +0.130 ns with no router violation (design review, finding 22).
+  In trials, rounds on other inputs left 3 to 7 router violations, all on
+  bank 0's north edge, and their cause was not found.
 * One uninterrupted `make signoff` from an empty build folder through all four
   configurations, with its duration. Release 1.0 is declared on that run.
 
