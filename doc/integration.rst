@@ -277,9 +277,13 @@ flat timing met across both levels (run R1, ``runs/top_eco.rst``), also with
 The first ``make signoff`` of all four configurations (run S2,
 ``runs/clean_signoff.rst``) rebuilt both lanes to the same figures, but the
 top's detailed route came out differently and its repair rounds left it at
--2.346 ns. The top is not signed off at the current commit, and release 1.0
-is not declared. Treat the views of run T24's top as the last signed-off
-ones. Points to note:
+-2.346 ns. Run S6 (commit df54771, from empty) rebuilt both lanes to the
+same figures again, and its top, repaired by a further sizing round with
+buffers, read setup +0.130 ns and hold +0.050 ns at sign-off; its own top
+sign-off failed only on two pending rows that no longer applied, since
+removed. Release 1.0 is not declared until one ``make signoff`` from empty
+passes at a commit with an empty pending list. Treat the views of run T24's
+top as the last ones issued. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
