@@ -399,3 +399,13 @@ The record named in the last column has the report lines, cause and fix.
      - 10 router violations
      - 5.657 mm2 die
      - clean_signoff.rst
+   * - S6
+     - both
+     - ``make signoff --record`` from an empty build at commit df54771 (buffered sizing rounds): lanes SIGNOFF PASS with their recorded figures; top rounds: -0.099 ns after the first, -1.337 ns after the second, +0.130 ns after the third (65 drivers sized or buffered, 0 router violations); the run's own top sign-off failed only on two stale pending rows; the same build signed off again with the list emptied (commit 146571a)
+     - +0.130 (top sign-off), +0.435 (lane)
+     - 0
+     - +0.050 (top sign-off)
+     - 3 (third round)
+     - 0 router violations, 0 antenna nets
+     - 5.657 mm2 die
+     - clean_signoff.rst
