@@ -339,3 +339,26 @@ violations and 0 antenna nets; its check found nothing to repair, so no
 fourth round ran, and the finishing stage started from it. (The finishing
 stage's own report reads the nominal extraction at both corners, so its
 figures are not sign-off's.)
+
+The top's sign-off in run S6 read setup +0.130 ns and hold +0.050 ns, and
+failed its ``slack`` and ``electrical`` checks only on the pending rows that
+run S2 had left (``menard_top:slack:setup/*`` and
+``menard_top:electrical:capacitance/*``)::
+
+   FAIL  electrical   19 of 20 items passed, 131 s
+           fail pending/capacitance/*: nothing fails under the pending row menard_top:electrical:capacitance/*: remove the row
+   FAIL  slack        39 of 40 items passed, 136 s
+           fail pending/setup/*: nothing fails under the pending row menard_top:slack:setup/*: remove the row
+
+The top ECO stage needed no repair round on run S6's top ("no repair, the
+routed top goes on as it is"). The pending list was emptied (commit
+146571a, which changes no flow file), and ``signoff run
+signoff/menard_top.toml --record -j 4`` on run S6's build, from a clone at
+that commit, passed every check that had ended when this record was
+written: design, size, structure, placement, antenna, equiv, crossings,
+electrical, grid, parasitics, slack (``setup_slack_ns=0.12994
+hold_slack_ns=0.050328``), corners, bench, constrained, clocks, exceptions,
+sdc, macros, routing, power, lvs, coverage, ir, gatesim, rtl and mutants.
+Its drc, goals and record checks, and the rest of run S6 (the top's and the
+reassembled top's sign-offs, flat timing on both assemblies, the release
+runs and the hand-off), were still running, and are not recorded here.
