@@ -359,6 +359,19 @@ written: design, size, structure, placement, antenna, equiv, crossings,
 electrical, grid, parasitics, slack (``setup_slack_ns=0.12994
 hold_slack_ns=0.050328``), corners, bench, constrained, clocks, exceptions,
 sdc, macros, routing, power, lvs, coverage, ir, gatesim, rtl and mutants.
-Its drc, goals and record checks, and the rest of run S6 (the top's and the
-reassembled top's sign-offs, flat timing on both assemblies, the release
-runs and the hand-off), were still running, and are not recorded here.
+Its drc, goals and record checks were still running when this record was
+written.
+
+Run S6's own sign-offs of the top and of the reassembled top then ended
+(``build/signoff_run.txt``)::
+
+   2026-12-27T03:57:10Z menard_top: SIGNOFF FAIL menard_top (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, faults, record
+   2026-12-27T04:00:13Z menard_top_eco: SIGNOFF FAIL menard_top_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: lock, rebuilt, faults, record
+
+In both, drc (4,530 s and 4,456 s), LVS, routing, goals and, for the
+reassembled top, frozen passed, and slack and electrical failed only on
+their stale pending rows. Both wrote their figures to ``runs/signoff.csv``
+(setup +0.130 ns, hold +0.050 ns, die 5,657,400 um2, for both), which is
+committed from that run. Flat timing on both assemblies, the release runs
+and the hand-off of run S6 had not ended when this record was written, so
+``runs/handoff_manifest.rst`` is still run R1's.
