@@ -48,7 +48,7 @@ reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
 | ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), also with `--release`; setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
-| Clean `make signoff` | within about six hours | not yet passed in one piece. Run S6 from empty: lane 36 min, both lane sign-offs PASS at 64 min, top flow done at 3 h 55 min (three repair rounds), base scripts PASS; its top sign-off failed only on two stale pending rows (see `runs/clean_signoff.rst` for what followed) | S6, `runs/clean_signoff.rst` |
+| Clean `make signoff` | within about six hours | not yet passed in one piece. Run S6 from empty: lane 36 min, both lane sign-offs PASS at 64 min, top flow done at 3 h 55 min (three repair rounds), base scripts PASS; its top and reassembled-top sign-offs passed 27 and 28 checks (drc, LVS and goals among them) and failed only on two stale pending rows each; flat timing, the release runs and the hand-off had not ended when recorded | S6, `runs/clean_signoff.rst` |
 
 Every figure above comes from the runs recorded in `runs/`. Timing at placement
 uses ideal clocks and placement parasitics. Sign-off figures use parasitics
