@@ -359,8 +359,12 @@ written: design, size, structure, placement, antenna, equiv, crossings,
 electrical, grid, parasitics, slack (``setup_slack_ns=0.12994
 hold_slack_ns=0.050328``), corners, bench, constrained, clocks, exceptions,
 sdc, macros, routing, power, lvs, coverage, ir, gatesim, rtl and mutants.
-Its drc, goals and record checks were still running when this record was
-written.
+It then ended with drc (4,654 s) and goals passing as well::
+
+   SIGNOFF PASS menard_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+This is a sign-off of run S6's top at commit 146571a, whose flow files are
+those of commit df54771, not a ``make signoff`` from empty at that commit.
 
 Run S6's own sign-offs of the top and of the reassembled top then ended
 (``build/signoff_run.txt``)::

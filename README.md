@@ -6,7 +6,7 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. Run S6 (`make signoff` from an empty build at commit df54771) rebuilt both levels: both lanes gave SIGNOFF PASS with their recorded figures, and the top's repair rounds, now with a buffered sizing round, brought it to setup +0.130 ns and hold +0.050 ns at sign-off. That run's own top sign-off failed only on two pending rows that nothing failed under any more; the list is now empty, and release 1.0 is not declared until a `make signoff` from empty passes at such a commit (see Closed and open).
+serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. Run S6 (`make signoff` from an empty build at commit df54771) rebuilt both levels: both lanes gave SIGNOFF PASS with their recorded figures, and the top's repair rounds, now with a buffered sizing round, brought it to setup +0.130 ns and hold +0.050 ns at sign-off. That run's own top sign-off failed only on two pending rows that nothing failed under any more; with the list emptied (commit 146571a), `signoff run signoff/menard_top.toml --record` on the same build gave SIGNOFF PASS (29 checks). Release 1.0 is not declared until a `make signoff` from empty passes at such a commit (see Closed and open).
 
 ![Routed top](runs/top_routed.png)
 
