@@ -185,7 +185,7 @@ $$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
 	@cat $$(TOP_DIR)/reports/$(2)_check.txt
 	@if grep -q '^repair yes' $$(TOP_DIR)/reports/$(2)_check.txt; then \
 	  echo "top: repair of $(1)"; \
-	  $$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_SETUP=sizing TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) TOP_REPAIR_DRC=$$(TOP_DIR)/reports/$(1)_drc.rpt \
+	  $$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_SETUP=sizing TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) TOP_REPAIR_DRC=$$(TOP_DIR)/reports/$(1)_check_drc.rpt \
 	    openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init flow/top/repair.tcl > $$(TOP_DIR)/reports/$(3).log 2>&1 \
 	    || { tail -30 $$(TOP_DIR)/reports/$(3).log; exit 1; }; \
 	else \

@@ -34,8 +34,30 @@ close $file
 if {!$counted} {
   error "check: no router count in $build/reports/${input}_violations.txt"
 }
+
+# Check the whole routed top for spacing and shorts
+# The router's own count covers only the regions that it worked on: in run
+# S7 the second round ended with no violation, and sign-off then found
+# TopMetal1 spacing between a net that the round had laid anew and one beside
+# it, over bank 0. A following round lays the nets of every marker anew.
+set check_report $build/reports/${input}_check_drc.rpt
+file delete -force $check_report
+drt::check_drc -output_file $check_report -marker_name check
+set category [[ord::get_db_block] findMarkerCategory check]
+if {$category eq "NULL"} {
+  error "check: the routing check wrote no markers"
+}
+set check_violations [$category getMarkerCount]
+if {![file exists $check_report]} {
+  if {$check_violations > 0} {
+    error "check: $check_violations routing markers but no report $check_report"
+  }
+  close [open $check_report w]
+}
+
 set reasons {}
 if {$router_violations > 0} { lappend reasons "$router_violations router violations" }
+if {$check_violations > 0} { lappend reasons "$check_violations violations in the routing check" }
 if {$setup < 0} { lappend reasons [format "setup %.3f ns" $setup] }
 if {$hold < 0} { lappend reasons [format "hold %.3f ns" $hold] }
 if {$slew_violations > 0} { lappend reasons "$slew_violations pins over their slew limit" }
@@ -51,5 +73,6 @@ puts $file [format "hold_ns %.4f" $hold]
 puts $file "max_slew_violations $slew_violations"
 puts $file "max_capacitance_violations $capacitance_violations"
 puts $file "router_violations $router_violations"
+puts $file "check_violations $check_violations"
 close $file
 puts "check: $input [expr {[llength $reasons] ? "needs another round: [join $reasons {, }]" : "is clean"}]"
