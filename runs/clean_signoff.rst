@@ -379,3 +379,77 @@ their stale pending rows. Both wrote their figures to ``runs/signoff.csv``
 committed from that run. Flat timing on both assemblies, the release runs
 and the hand-off of run S6 had not ended when this record was written, so
 ``runs/handoff_manifest.rst`` is still run R1's.
+
+Run S7: make signoff from empty at commit c9b405b, resumed at 7f1b377
+---------------------------------------------------------------------
+
+Started at 04:34 UTC in a fresh clone with an empty build folder, at the
+pinned thread counts, with the pending list empty and nothing else running
+on the machine. Steps from ``build/signoff_run.txt``:
+
+==========================================  ===========  ===========
+Step                                        time (UTC)   after start
+==========================================  ===========  ===========
+start at commit c9b405b --record            04:34        0
+lane built                                  05:06        32 min
+lane ECO built                              05:19        44 min
+menard_lane_eco SIGNOFF PASS (29 checks)    05:32        58 min
+menard_lane SIGNOFF PASS (28 checks)        05:35        61 min
+top built                                   06:55        2 h 20 min
+base scripts PASS                           06:57        2 h 23 min
+top ECO built                               06:59        2 h 24 min
+==========================================  ===========  ===========
+
+The top's stages (``build/menard_top/reports/run_times.txt``): placement
+258 s, clock tree 274 s, global route 184 s, detailed route 3,848 s (62
+antenna nets, 0 violations), first round 1,446 s, second round 234 s,
+finishing 64 s and GDS 9 s. Both check rounds found nothing to repair.
+
+================================  ==========  ==========  =========  =========
+Stage (extracted unless noted)    setup       TNS         hold       router
+================================  ==========  ==========  =========  =========
+placed (ideal clocks)             -0.232 ns   -1.45 ns    n/a        n/a
+after the clock tree              -0.219 ns   -1.64 ns    +0.029 ns  n/a
+global route (estimated)          +0.052 ns   0           +0.051 ns  n/a
+routed top                        -0.204 ns   -1.39 ns    -0.368 ns  0
+after round 1 (resizer)           -0.091 ns   -0.09 ns    +0.043 ns  0
+after round 2 (resizer)           +0.101 ns   0           +0.052 ns  0
+================================  ==========  ==========  =========  =========
+
+The first round put in 67 diodes, 35 buffers for slew and load, 6 setup
+buffers and 58 hold buffers, and resized 9 cells (182 cells added or
+changed, 360 nets laid anew, overflow 0). The second changed 11 cells and
+laid 20 nets anew. For the first time in these runs the extraction after
+the resizer's second round did not fall below its session.
+
+The top's sign-off then failed its routing check, although the router had
+ended every route with no violation::
+
+   FAIL  routing      5 of 6 items passed, 619 s
+           fail rules/Metal_Spacing/TopMetal1: 3 in .../menard_top/routing/violations.txt: net5950 and u_merger/net4403 at 2845.540 218.000 um, ...
+
+The reassembled top, a copy of the same database, failed the same way.
+Every other check that had ended passed (25 at the top and 23 at the
+reassembled top, among them slack, electrical, lvs, antenna, ir and
+mutants). The router's check
+(``drt::check_drc``) on the databases of the two rounds showed the markers
+on the second round's output only: ``net5950`` had been laid anew in that
+round (its pins changed from two to three), and its TopMetal1 wire ran
+beside ``u_merger/net4403`` over bank 0's north edge (x = 2,845 um,
+y = 217 to 239 um). The router's own count after an incremental route
+covers only the regions that it worked on. The run was stopped in its drc
+checks.
+
+Fix (commit 7f1b377): each check round runs the router's DRC check over the
+whole routed top (74 s at 5 threads on this database) and asks for another
+round where it finds a marker; that round lays the nets of every marker
+anew. On the second round's database the check found the 3 markers and
+asked for a round, which shows the check failing on a bad input.
+
+``make signoff SIGNOFF_RECORD=--record`` was then run again at commit
+7f1b377 in the same build folder, at 07:33. Only the top's check rounds and
+the stages after them were built again, since no other stage's inputs had
+changed. The third round sized nothing, laid the 2 nets anew, put in one
+diode (529 s) and ended with 0 router violations, 0 antenna nets and
+timing unchanged (setup +0.101 ns, hold +0.052 ns). The check after it
+found no marker, so no fourth round ran. The top was built again at 07:47.
