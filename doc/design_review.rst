@@ -318,8 +318,8 @@ scripts were written.
 Findings of the clean rebuild
 =============================
 
-The first ``make signoff`` of all four configurations (``runs/clean_signoff.rst``)
-showed this fault.
+The ``make signoff`` runs of all four configurations (``runs/clean_signoff.rst``)
+showed these faults.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,21 @@ showed this fault.
      - The top's check after each round, then its sign-off
      - mitigated in run S6 (top sign-off +0.130 ns); the resizer rounds'
        losses stay open
+   * - 23
+     - A repair round's incremental detailed route ended with no violation
+       in the router's count, and sign-off's routing check then found three
+       TopMetal1 spacing markers between ``net5950``, laid anew in run S7's
+       second round, and ``u_merger/net4403`` beside it over bank 0. The
+       router counts only the regions that it worked on, and the top went
+       to sign-off on that count.
+     - high
+     - Each check round runs the router's DRC check over the whole routed
+       top and asks for another round where it finds a marker, and that
+       round lays the nets of every marker anew (commit 7f1b377).
+     - The check rounds, then the top's ``routing`` check
+     - fixed in run S7: the check found the 3 markers on the second
+       round's database, the third round laid the 2 nets anew, and the
+       check after it found none
 
 Budgets that held
 =================
