@@ -453,3 +453,33 @@ changed. The third round sized nothing, laid the 2 nets anew, put in one
 diode (529 s) and ended with 0 router violations, 0 antenna nets and
 timing unchanged (setup +0.101 ns, hold +0.052 ns). The check after it
 found no marker, so no fourth round ran. The top was built again at 07:47.
+
+Steps of the resumed run:
+
+==========================================  ===========  ===========
+Step                                        time (UTC)   after resume
+==========================================  ===========  ===========
+start at commit 7f1b377 --record            07:33        0
+lane and lane ECO (up to date)              07:34        0
+menard_lane_eco SIGNOFF PASS (29 checks)    07:45        12 min
+top built                                   07:47        13 min
+menard_lane SIGNOFF PASS (28 checks)        07:56        22 min
+base scripts PASS                           07:58        24 min
+top ECO built                               07:59        26 min
+menard_top SIGNOFF PASS (29 checks)         08:54        1 h 20 min
+menard_top_eco SIGNOFF PASS (30 checks)     08:59        1 h 26 min
+==========================================  ===========  ===========
+
+The top's sign-off read setup +0.101 ns and hold +0.052 ns, passed its
+routing check, and passed drc in 3,464 s::
+
+   SIGNOFF PASS menard_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS menard_top_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The top ECO stage timed the copied top on both lanes' views (setup
++0.101 ns and hold +0.052 ns on each, lane input hold +0.065 ns and
++0.064 ns), needed no repair round, and found no XOR difference between the
+lane cell in its GDS and the ECO'd lane's GDS. Both lanes wrote the figures
+already in ``runs/signoff.csv``; the top and the reassembled top wrote
+their new ones (setup +0.101 ns, hold +0.052 ns), which are committed from
+this run.

@@ -44,19 +44,19 @@ menard_top,bench_stall_cycles_lane1,8194
 menard_top,bench_stall_cycles_lane2,8194
 menard_top,bench_stall_cycles_lane3,8194
 menard_top,bench_stall_cycles_total,32774
-menard_top,cell_area_um2,560441
+menard_top,cell_area_um2,559955
 menard_top,core_area_um2,5.53965e+06
 menard_top,die_area_um2,5.65744e+06
 menard_top,excepted_endpoints,394
 menard_top,exceptions,24
-menard_top,hold_slack_ns,0.050328
+menard_top,hold_slack_ns,0.052185
 menard_top,max_delays_ns,68.5
 menard_top,period_ns,8.5
-menard_top,power_mw,99.6058
-menard_top,setup_slack_ns,0.129942
+menard_top,power_mw,99.6244
+menard_top,setup_slack_ns,0.101061
 menard_top,synth_cells,19154
 menard_top,timed_endpoints,19842
-menard_top,wire_length_um,3.05142e+06
+menard_top,wire_length_um,3.03959e+06
 menard_top_eco,bench_backpressure_cycles_lane0,0
 menard_top_eco,bench_backpressure_cycles_lane1,2
 menard_top_eco,bench_backpressure_cycles_lane2,2
@@ -72,16 +72,16 @@ menard_top_eco,bench_stall_cycles_lane1,8194
 menard_top_eco,bench_stall_cycles_lane2,8194
 menard_top_eco,bench_stall_cycles_lane3,8194
 menard_top_eco,bench_stall_cycles_total,32774
-menard_top_eco,cell_area_um2,560441
+menard_top_eco,cell_area_um2,559955
 menard_top_eco,core_area_um2,5.53965e+06
 menard_top_eco,die_area_um2,5.65744e+06
 menard_top_eco,excepted_endpoints,394
 menard_top_eco,exceptions,24
-menard_top_eco,hold_slack_ns,0.050328
+menard_top_eco,hold_slack_ns,0.052185
 menard_top_eco,max_delays_ns,68.5
 menard_top_eco,period_ns,8.5
-menard_top_eco,power_mw,99.671
-menard_top_eco,setup_slack_ns,0.129942
+menard_top_eco,power_mw,99.6897
+menard_top_eco,setup_slack_ns,0.101061
 menard_top_eco,synth_cells,19154
 menard_top_eco,timed_endpoints,19842
-menard_top_eco,wire_length_um,3.05142e+06
+menard_top_eco,wire_length_um,3.03959e+06
