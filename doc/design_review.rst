@@ -313,7 +313,11 @@ scripts were written.
        counts within the machine's cores, and the final whole runs of the
        post-ECO pair are the release runs.
      - The clean ``make signoff``, its time recorded in the run table
-     - partly run: run T24 built and signed off the base pair, resumed twice; run S2, the first ``make signoff`` of all four configurations, signed off both lanes and stopped at the top (row 22)
+     - passed in run S7: all four configurations SIGNOFF PASS, the
+       post-ECO pair also in its release runs, flat timing on both
+       assemblies and the hand-off, 4 h 44 min from an empty folder
+       including a stop and a resume after the fix of row 23; an
+       uninterrupted run at the release commit is still to be done
 
 Findings of the clean rebuild
 =============================

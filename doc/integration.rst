@@ -154,50 +154,50 @@ levels' netlists and parasitics must agree with it. ``make so-flat`` times
 the top on the views and flat, and writes the worst slack of each lane pin
 class over the four lanes. The table below is that output
 (``build/so/flat/view_to_flat.rst``, written by ``scripts/so_flat.py``) from
-run T24. Difference is flat minus views, so a negative value is the views'
-optimism.
+run S7 on the signed-off pair. Difference is flat minus views, so a negative
+value is the views' optimism.
 
 .. code-block:: text
 
    ========== ===== ====== ========== =========== ========== ========= ========== ==========
    Pin class  Mode  Corner Setup flat Setup views Difference Hold flat Hold views Difference
    ========== ===== ====== ========== =========== ========== ========= ========== ==========
-   pix_in     func  slow   1.329      1.313       +0.016     1.490     1.502      -0.012
-   pix_in     func  fast   3.408      3.443       -0.036     0.566     0.534      +0.032
-   pix_in     shift slow   26.225     26.209      +0.016     1.486     1.498      -0.012
-   pix_in     shift fast   28.308     28.343      -0.035     0.563     0.531      +0.032
-   pix_ready  func  slow   3.306      3.358       -0.052     0.593     0.547      +0.046
-   pix_ready  func  fast   4.230      4.205       +0.025     0.181     0.205      -0.024
-   pix_ready  shift slow   28.206     28.258      -0.052     0.593     0.547      +0.046
-   pix_ready  shift fast   29.128     29.103      +0.025     0.182     0.206      -0.024
-   cfg        func  slow   4.603      4.715       -0.112     0.484     0.464      +0.020
-   cfg        func  fast   6.874      6.971       -0.097     0.070     0.062      +0.009
-   cfg        shift slow   36.100     36.212      -0.112     0.480     0.460      +0.020
-   cfg        shift fast   38.374     38.471      -0.097     0.068     0.059      +0.009
-   ctl        func  slow   4.203      4.603       -0.400     1.023     0.991      +0.033
-   ctl        func  fast   6.778      6.884       -0.106     0.326     0.309      +0.017
-   ctl        shift slow   35.703     36.103      -0.400     1.023     0.991      +0.033
-   ctl        shift fast   38.278     38.384      -0.106     0.326     0.309      +0.017
-   code_ready func  slow   5.048      5.226       -0.178     1.348     1.305      +0.043
-   code_ready func  fast   7.052      7.109       -0.058     0.383     0.363      +0.020
-   code_ready shift slow   36.548     36.726      -0.178     1.344     1.302      +0.043
-   code_ready shift fast   38.552     38.609      -0.057     0.383     0.363      +0.020
-   code_out   func  slow   5.549      5.594       -0.045     0.263     0.226      +0.037
-   code_out   func  fast   7.189      7.199       -0.010     0.111     0.105      +0.006
-   code_out   shift slow   37.050     37.094      -0.045     0.259     0.222      +0.038
-   code_out   shift fast   38.689     38.699      -0.010     0.111     0.105      +0.006
-   sts        func  slow   5.180      5.227       -0.047     0.190     0.151      +0.039
-   sts        func  fast   7.095      7.101       -0.007     0.113     0.106      +0.007
-   sts        shift slow   36.680     36.727      -0.047     0.190     0.151      +0.039
-   sts        shift fast   38.595     38.601      -0.007     0.113     0.106      +0.007
-   scan_in    func  slow   4.131      none                   1.286     1.143      +0.143
-   scan_in    func  fast   6.530      none                   0.362     0.286      +0.076
-   scan_in    shift slow   26.876     none                   1.282     1.139      +0.143
-   scan_in    shift fast   28.722     none                   0.360     0.284      +0.076
-   scan_out   func  slow   4.129      4.169       -0.040     1.529     1.464      +0.065
-   scan_out   func  fast   6.414      6.422       -0.007     0.626     0.602      +0.024
-   scan_out   shift slow   35.626     35.665      -0.040     1.526     1.461      +0.065
-   scan_out   shift fast   37.911     37.919      -0.007     0.623     0.599      +0.024
+   pix_in     func  slow   1.326      1.311       +0.015     1.488     1.499      -0.011
+   pix_in     func  fast   3.406      3.441       -0.035     0.566     0.534      +0.032
+   pix_in     shift slow   26.222     26.207      +0.015     1.485     1.496      -0.011
+   pix_in     shift fast   28.305     28.340      -0.035     0.564     0.532      +0.032
+   pix_ready  func  slow   3.307      3.358       -0.051     0.592     0.547      +0.045
+   pix_ready  func  fast   4.230      4.206       +0.025     0.180     0.203      -0.023
+   pix_ready  shift slow   28.207     28.258      -0.051     0.592     0.547      +0.045
+   pix_ready  shift fast   29.130     29.105      +0.025     0.181     0.204      -0.023
+   cfg        func  slow   4.594      4.706       -0.112     0.486     0.466      +0.020
+   cfg        func  fast   6.876      6.970       -0.094     0.073     0.065      +0.009
+   cfg        shift slow   36.091     36.203      -0.112     0.483     0.463      +0.020
+   cfg        shift fast   38.376     38.469      -0.093     0.071     0.062      +0.009
+   ctl        func  slow   4.209      4.609       -0.400     1.023     0.989      +0.034
+   ctl        func  fast   6.780      6.886       -0.106     0.324     0.307      +0.017
+   ctl        shift slow   35.709     36.109      -0.400     1.023     0.989      +0.034
+   ctl        shift fast   38.280     38.386      -0.106     0.324     0.307      +0.017
+   code_ready func  slow   5.051      5.229       -0.178     1.340     1.298      +0.043
+   code_ready func  fast   7.053      7.111       -0.058     0.379     0.359      +0.020
+   code_ready shift slow   36.552     36.730      -0.178     1.337     1.294      +0.043
+   code_ready shift fast   38.553     38.611      -0.058     0.378     0.358      +0.020
+   code_out   func  slow   5.546      5.591       -0.045     0.213     0.176      +0.037
+   code_out   func  fast   7.188      7.197       -0.010     0.112     0.106      +0.006
+   code_out   shift slow   37.046     37.091      -0.045     0.209     0.172      +0.037
+   code_out   shift fast   38.688     38.697      -0.010     0.112     0.106      +0.006
+   sts        func  slow   5.180      5.227       -0.047     0.194     0.155      +0.039
+   sts        func  fast   7.091      7.098       -0.007     0.114     0.107      +0.007
+   sts        shift slow   36.681     36.727      -0.047     0.194     0.155      +0.039
+   sts        shift fast   38.591     38.597      -0.007     0.114     0.107      +0.007
+   scan_in    func  slow   4.138      none                   1.279     1.135      +0.144
+   scan_in    func  fast   6.530      none                   0.359     0.283      +0.076
+   scan_in    shift slow   26.878     none                   1.276     1.132      +0.144
+   scan_in    shift fast   28.724     none                   0.357     0.281      +0.076
+   scan_out   func  slow   4.113      4.152       -0.040     1.537     1.472      +0.065
+   scan_out   func  fast   6.406      6.413       -0.007     0.631     0.607      +0.024
+   scan_out   shift slow   35.609     35.649      -0.040     1.533     1.468      +0.065
+   scan_out   shift fast   37.903     37.911      -0.007     0.629     0.605      +0.024
    lane_id    func  slow   tied       tied                   tied      tied
    lane_id    func  fast   tied       tied                   tied      tied
    lane_id    shift slow   tied       tied                   tied      tied
@@ -207,9 +207,9 @@ optimism.
 The lane's views add the 5% derates to each check arc and scale the
 capacitance to the corner, as sign-off does (``flow/lane/abstract.tcl``).
 With them, the views are optimistic for hold only on ``pix_ready`` at the
-fast corner, by 0.024 ns, where the flat slack is +0.181 ns. The
+fast corner, by 0.023 ns, where the flat slack is +0.180 ns. The
 configuration inputs (``cfg``), which missed hold flat by 0.024 ns in run
-T22 with views that were 0.067 ns optimistic, have +0.070 ns flat and views
+T22 with views that were 0.067 ns optimistic, have +0.073 ns flat and views
 0.009 ns pessimistic. The top repairs hold with 0.05 ns of margin on the
 views, which covers the largest difference seen. Setup differences are
 larger (0.40 ns on ``ctl`` at slow, where the views give the inputs no slew)
@@ -266,24 +266,17 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-In run T24 (commit e6ecb90) ``menard_lane`` and ``menard_top`` gave
-SIGNOFF PASS at every corner and mode, with setup +0.435 and +0.092 ns and
-hold +0.055 and +0.048 ns, and flat timing across both levels was met
-(``runs/top_routing.rst``). The ECO'd lane gave SIGNOFF PASS, also in its
-release run (run E1), and the top reassembled on it gave SIGNOFF PASS with
-flat timing met across both levels (run R1, ``runs/top_eco.rst``), also with
-``signoff run --release``.
-
-The first ``make signoff`` of all four configurations (run S2,
-``runs/clean_signoff.rst``) rebuilt both lanes to the same figures, but the
-top's detailed route came out differently and its repair rounds left it at
--2.346 ns. Run S6 (commit df54771, from empty) rebuilt both lanes to the
-same figures again, and its top, repaired by a further sizing round with
-buffers, read setup +0.130 ns and hold +0.050 ns at sign-off; its own top
-sign-off failed only on two pending rows that no longer applied, since
-removed. Release 1.0 is not declared until one ``make signoff`` from empty
-passes at a commit with an empty pending list. Treat the views of run T24's
-top as the last ones issued. Points to note:
+Release 1.0 is the post-ECO assembly of run S7 (``runs/clean_signoff.rst``),
+a ``make signoff`` from an empty build folder whose flow files are those of
+commit 7f1b377. In that run ``menard_lane``, ``menard_top``,
+``menard_lane_eco`` and ``menard_top_eco`` gave SIGNOFF PASS at every corner
+and mode, the post-ECO pair also with ``signoff run --release``, and flat
+timing across both levels was met on both assemblies. The top reads setup
++0.101 ns and hold +0.052 ns, and the lane +0.435 ns and +0.055 ns (+0.432 ns
+and +0.055 ns after the ECO). The views in ``runs/handoff_manifest.rst`` are
+that run's. The run was resumed once in its build folder, after a fix to the
+top's check stage that rebuilt only the stages after the second repair round.
+Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to

@@ -483,3 +483,57 @@ lane cell in its GDS and the ECO'd lane's GDS. Both lanes wrote the figures
 already in ``runs/signoff.csv``; the top and the reassembled top wrote
 their new ones (setup +0.101 ns, hold +0.052 ns), which are committed from
 this run.
+
+The rest of the resumed run (``build/signoff_run.txt``)::
+
+   2026-12-27T09:02:13Z flat: so-scripts: PASS
+   2026-12-27T09:03:43Z scripts_eco: so-scripts: PASS
+   2026-12-27T09:04:16Z menard_lane_eco release run: SIGNOFF PASS menard_lane_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   2026-12-27T09:16:04Z menard_top_eco release run: SIGNOFF PASS menard_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   2026-12-27T09:17:53Z hand-off written
+   2026-12-27T09:17:53Z done with status 0
+
+The resumed run took 1 h 44 min (``real 104m19s``). From the first start at
+04:34 to the hand-off at 09:18 took 4 h 44 min of wall time, of which about
+40 min went to the stopped sign-offs and the fix. Without them the run
+would have taken about 4 h: 2 h 20 min to the top after its second round,
+about 13 min for the check, the third round and the finishing stages, and
+1 h 31 min from the top built to the hand-off.
+
+Flat timing (``make so-flat`` on the signed-off pair; the post-ECO assembly
+gave the same worst slacks to within 0.001 ns)::
+
+   so_flat: mode   corner  setup WNS  setup TNS  hold WNS  hold TNS unannotated
+   so_flat: func   slow        0.101      0.000     0.090     0.000           0
+   so_flat: func   fast        3.040      0.000     0.052     0.000           0
+   so_flat: shift  slow       25.992      0.000     0.086     0.000           0
+   so_flat: shift  fast       28.305      0.000     0.052     0.000           0
+
+Worst paths at sign-off and flat:
+
+=========================  ========  ===============================================  ================================================
+Level and check            slack     from                                             to
+=========================  ========  ===============================================  ================================================
+top, setup, func slow      +0.101    ``u_merger/slot1_header_q``                      ``u_buffer/bank_write_data[49]``
+top, hold, fast            +0.052    ``u_merger/g_fifo[0].u_fifo/g_entry[6].data_q``  ``u_merger/g_fifo[0].u_fifo/g_entry[0].data_q``
+lane, setup, func slow     +0.435    ``u_coder/u_fetch/slot_ctx[3]``                  ``u_coder/u_fetch/read_entry_valid``
+lane, hold, fast           +0.055    ``u_prev_store/memory_addr[0]``                  ``u_prev_store/u_sram/u_sram``
+flat, setup, func slow     +0.101    ``u_merger/slot1_header_q``                      ``u_buffer/bank_write_data[49]``
+flat, hold, fast           +0.052    ``u_merger/g_fifo[0].u_fifo/g_entry[6].data_q``  ``u_merger/g_fifo[0].u_fifo/g_entry[0].data_q``
+=========================  ========  ===============================================  ================================================
+
+The project's scripts passed on both assemblies: scan shift through every
+chain, the four-state reset run, clock-tree slew, TopMetal2 spacing, coder
+loops (+4.324 ns and +2.020 ns), flat timing and the figures (IR drop 0.03%
+in the lane and 0.12% in the top). ``make handoff`` wrote the views of the
+post-ECO assembly and ``runs/handoff_manifest.rst``, which is committed from
+this run; the manifest notes one tracked file changed in the working tree,
+``runs/signoff.csv``, which the recorded runs had written.
+
+What this run does not show: it is not one uninterrupted run from empty at
+commit 7f1b377. Its stages up to the second repair round were built at
+commit c9b405b, whose flow files differ from 7f1b377 only in the check stage
+and its recipe, which no earlier stage reads. The top's detailed route
+differed again from run S6's (62 antenna nets against 74, and a 3,848 s
+route against 2,245 s), so a run from empty at 7f1b377 can take other
+repair rounds.

@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-26 14:41 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2026-12-27 09:17 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -7,7 +7,7 @@ Hand-off manifest
 
 The hand-off views of the post-ECO assembly, the lane ``menard_lane_eco`` and the top
 ``menard_top_eco``, as ``make handoff`` copied them to ``build/handoff/``. They were
-copied at commit ``c441c5fe4d319a4e8053c07e3159e00d9c7fc6c8``. The sizes are in bytes.
+copied at commit ``7f1b3770b84e234230c3ba9cd3474ae76bde43a2``, with 1 tracked files changed in the working tree. The sizes are in bytes.
 
 Sign-off runs
 =============
@@ -24,13 +24,15 @@ Sign-off runs
    * - ``menard_lane_eco``
      - PASS
      - yes
-     - 2026-12-26 14:04 UTC
+     - 2026-12-27 09:04 UTC
      - 3 of these views, all equal
    * - ``menard_top_eco``
      - PASS
      - yes
-     - 2026-12-26 14:33 UTC
+     - 2026-12-27 09:15 UTC
      - 8 of these views, all equal
+
+The sign-off run log begins: ``2026-12-27T07:33:33Z start at commit 7f1b377 --record``.
 
 Views
 =====
@@ -61,55 +63,55 @@ Views
      - lane timing view, fast (``build/menard_lane_eco/views/menard_lane_fast.lib``)
    * - ``menard_lane.gds``
      - 21,308,166
-     - ``e8494570ce0215119030da24599dd39f9350e9a73c81a5c537afd7b0fde5eae3``
+     - ``f8ce8942f22dfe467b317238fcb44c3496eb7497de322a37b3e7d644098dede2``
      - lane layout (``build/menard_lane_eco/6_final.gds``)
    * - ``menard_top.lef``
      - 28,826
      - ``92c0a0e99c92114e82ba0d1bec3b682973fda9aff9a7eaf1655f0c7d77b8c13e``
      - top abstract (``build/handoff_views/menard_top.lef``)
    * - ``menard_top_slow.lib``
-     - 136,591
-     - ``9b335882efc27cf2ff9bab9fe5478c77552418e5c73115a3218edbe0c93bb28c``
+     - 136,592
+     - ``f6318b57c394f8b488297748ca6764a626a03eb60c52f1cc59d08e82eed3b87a``
      - top timing view, slow (``build/handoff_views/menard_top_slow.lib``)
    * - ``menard_top_typ.lib``
      - 136,590
-     - ``8e8490a3211a9bb9c61dc8bf33c5a33bd1f2adf5afa6f27b84d8a80514f153e6``
+     - ``15e9ad9c92948cb6dfb5b0c8d1ecbace0edd8ce4810e9627b518ac66c98918dd``
      - top timing view, typ (``build/handoff_views/menard_top_typ.lib``)
    * - ``menard_top_fast.lib``
      - 136,594
-     - ``deafe055535fcd7aa73df4aa99456f91ffe52637373ec9f605b3278845a35179``
+     - ``2c83d9d02316b665a90b68683ca5b17acc5e6ca56e35c255c01fdcdc9d764c60``
      - top timing view, fast (``build/handoff_views/menard_top_fast.lib``)
    * - ``menard_top.gds``
-     - 68,696,808
-     - ``be2a142e602ee6924e5f856d7fdd2f8ec6ef7648c3336dc123138196692fe604``
+     - 68,678,670
+     - ``9dcc598d047e5606c5a1a8da6191a23f9e79c6c68fe1d8e04f46b267005726d5``
      - top layout, lanes merged (``build/menard_top_eco/6_final.gds``)
    * - ``menard_top.v``
-     - 6,096,894
-     - ``0983a840c3356cc8a644c77e9cba3b2645f59c6147d32d377207819fa6953741``
+     - 6,096,829
+     - ``789dbd86dd47f7f4ea21e793d4d8d657ff2d3378add4eae0fd073b2a0e645120``
      - top netlist with scan (``build/menard_top_eco/6_final.v``)
    * - ``menard_lane_slow.spef``
-     - 15,997,404
-     - ``b879c4f60b1f3dfd5ba7647cfee0b4323a543ebb85681558e74b252fcbfbcef9``
+     - 15,997,402
+     - ``991ef2760afae9ca483577e014fa3096af84d2ce936e8a04dbc2dead7bb3e6ad``
      - lane parasitics, slow, from sign-off (``build/signoff/menard_lane_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_lane_typ.spef``
-     - 15,997,401
-     - ``4c24975bd1502cd8860c7893d4250835dd7b471b09bcd1f5896161447f16f67e``
+     - 15,997,399
+     - ``6cf09619fd468b77d8ed2f0cd58bfad44ffa6778a1c8da73fc43fb2057199cf8``
      - lane parasitics, typ, from sign-off (``build/signoff/menard_lane_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_lane_fast.spef``
-     - 15,997,404
-     - ``36fffb91c4e5710d23ed1f2171aa5c93037f717dc08ad5ec1a6de49923947111``
+     - 15,997,402
+     - ``a6a22986be7ed3c945c40a9df2338d445db3a238a390721125ab48e77e9a2df6``
      - lane parasitics, fast, from sign-off (``build/signoff/menard_lane_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_top_slow.spef``
-     - 36,591,342
-     - ``3ff328d72f95acf661f7accfa88e6c563f800f8f26bfc219dd81a6b3c93ef2fe``
+     - 36,571,844
+     - ``ac56d2d3be3f7e9b754aff57c3b3f17b57cd30d59cf3b18093c8cb61f5b78dd2``
      - top parasitics, slow, from sign-off (``build/signoff/menard_top_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_top_typ.spef``
-     - 36,591,339
-     - ``ae1f8fa6e37b122aae565042779aacb6859d60ed42e7538f6b205e2711834e0e``
+     - 36,571,841
+     - ``7a5abe28cb93051e0e13be11dd918444fd530c423b86fd7e33836d1c20c57821``
      - top parasitics, typ, from sign-off (``build/signoff/menard_top_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_top_fast.spef``
-     - 36,591,342
-     - ``3758506c926d3262357d54297cb6639fdf1be8f64dbae306cdadca5a097bd85c``
+     - 36,571,844
+     - ``02548760d1788e621fb037ec04e01c02a5ea10a7e6b1deb55f7c8e380b9a10e3``
      - top parasitics, fast, from sign-off (``build/signoff/menard_top_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_lane.sdc``
      - 3,484

@@ -409,3 +409,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna nets
      - 5.657 mm2 die
      - clean_signoff.rst
+   * - S7
+     - both
+     - ``make signoff --record`` from an empty build at commit c9b405b: lanes SIGNOFF PASS with their recorded figures; top -0.091 ns after the first round and +0.101 ns after the second; top sign-off failed its routing check on 3 TopMetal1 spacing markers that the router had not counted; resumed at commit 7f1b377 (full routing check in the check rounds): a third round laid the 2 nets anew, and all four configurations gave SIGNOFF PASS, flat timing met on both assemblies
+     - +0.101 (top sign-off), +0.435 (lane)
+     - 0
+     - +0.052 (top sign-off)
+     - 0
+     - 0 router violations, 0 routing-check markers, 0 antenna nets
+     - 5.657 mm2 die
+     - clean_signoff.rst

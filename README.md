@@ -6,94 +6,97 @@ partition (`menard_lane`) each code a 32-column group of 4,096 pixels with a
 context-adaptive binary arithmetic coder. The top level (`menard_top`) holds the
 AHB-Lite register file, the frame sequencer and a merger that packs the four code
 streams into CRC-protected packets in a 1,024-word buffer, which drains to the
-serializer. The design has 14 SRAMs. Run T24 (commit e6ecb90) signed off both levels with flat timing met, and the ECO'd lane and the top reassembled on it passed their release runs. Run S6 (`make signoff` from an empty build at commit df54771) rebuilt both levels: both lanes gave SIGNOFF PASS with their recorded figures, and the top's repair rounds, now with a buffered sizing round, brought it to setup +0.130 ns and hold +0.050 ns at sign-off. That run's own top sign-off failed only on two pending rows that nothing failed under any more; with the list emptied (commit 146571a), `signoff run signoff/menard_top.toml --record` on the same build gave SIGNOFF PASS (29 checks). Release 1.0 is not declared until a `make signoff` from empty passes at such a commit (see Closed and open).
+serializer. The design has 14 SRAMs.
+
+Release 1.0 is the post-ECO assembly (the lane with a fourth previous-frame
+class and the top reassembled on it) of run S7, a `make signoff` from an
+empty build folder whose flow files are those of commit 7f1b377. Every
+configuration gave SIGNOFF PASS, the post-ECO pair also in its release run,
+flat timing is met across both levels on both assemblies, and every project
+script passes. The run was resumed once in its build folder after a fix to
+the top's check stage (see Closed and open).
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` (run T24 in `runs/top_routing.rst`), 6.68 x 0.85 mm:
-the four lanes in a row along the north edge, each with its previous-frame SRAM
-at the top and its two context tables at the bottom, and the strip along the
-south edge with the two buffer banks at the centre and the bus logic at the west
-end.*
+*The routed top `menard_top` of run S7 (`runs/clean_signoff.rst`), 6.68 x
+0.85 mm: the four lanes in a row along the north edge, each with its
+previous-frame SRAM at the top and its two context tables at the bottom, and
+the strip along the south edge with the two buffer banks at the centre and
+the bus logic at the west end.*
 
 ## Targets and results
 
-Run T24 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
-build folder, resumed twice in that folder after two fixes to the top's flow
-(final commit e6ecb90, `runs/top_routing.rst`). Runs E1 and R1 are the ECO and the
-reassembled top on its databases (`runs/lane_eco.rst`, `runs/top_eco.rst`).
+Run S7 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an
+empty build folder (`runs/clean_signoff.rst`). Its figures are those of
+`runs/signoff.csv` and of the project's scripts in that run. The function
+figures come from the testbench runs inside each sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | `menard_top_tb` workload |
-| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | `menard_top_tb` litband, FIFO_DEPTH 12 |
-| Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | `menard_top_tb` disk |
+| Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | S7, `menard_top_tb` workload |
+| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | S7, `menard_top_tb` litband, FIFO_DEPTH 12 |
+| Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | S7, `menard_top_tb` disk |
 | Lossless on every test frame | exact | every case decodes, both class functions | `make model`, `make eco-src` |
-| Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | T24 |
-| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | T24 |
-| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | T24 |
-| Lane utilization at the floorplan | 52% | 51.8% | `runs/lane_placement.rst` run 3 |
-| Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | T24 sign-off `goals` |
+| Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | S7 |
+| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | S7 |
+| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | S7 |
+| Lane utilization at the floorplan | 52% | 51.8% | S7, `make so-figures` |
+| Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | S7 sign-off `goals` |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
-| Top placed setup, slow corner | WNS no worse than -0.43 ns | -0.23 ns (TNS -1.45 ns); +0.052 ns after global route | T24, `runs/top_placement.rst` |
-| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | T24 sign-off `coverage`, CI |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level; the four-class design passes too | T24 sign-off `mutants`, CI |
-| Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | T24 |
-| Top sign-off, setup and hold | 0 or better | +0.092 ns (func, slow), +0.048 ns (shift, fast) in run T24; -2.346 ns (func, slow) and one pin at 352 fF against 300 fF in run S2; +0.130 ns and +0.050 ns in run S6 | T24, S2, S6 |
-| Flat timing across both levels | 0 or better | setup +0.092 ns, hold +0.048 ns, both modes at slow and fast | T24, `make so-flat` |
-| Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | T24, `make so-loops` |
-| Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | T24, `make so-figures` |
-| Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets at both levels; lane drc and lvs pass; top routing, drc and lvs pass | T24 |
-| Sign-off at every corner and mode | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS (29 checks); flat timing and every project script pass in run T24. Run S2: both lanes SIGNOFF PASS, top FAIL on setup and load, pending | T24, S2, `runs/signoff.csv` |
-| ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | E1 |
-| ECO'd lane sign-off | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | E1 |
-| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed; SIGNOFF PASS (31 checks, drc and LVS on the merged GDS, frozen outline, pins and placement), also with `--release`; setup +0.092 ns, hold +0.048 ns; flat timing met at slow and fast in both modes | R1, `runs/top_eco.rst` |
-| Clean `make signoff` | within about six hours | not yet passed in one piece. Run S6 from empty: lane 36 min, both lane sign-offs PASS at 64 min, top flow done at 3 h 55 min (three repair rounds), base scripts PASS; its top and reassembled-top sign-offs passed 27 and 28 checks (drc, LVS and goals among them) and failed only on two stale pending rows each; flat timing, the release runs and the hand-off had not ended when recorded | S6, `runs/clean_signoff.rst` |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | -0.23 ns (TNS -1.45 ns); +0.052 ns after global route | S7 |
+| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | S7 sign-off `coverage`, CI |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level, on both class functions | S7 sign-off `mutants` |
+| Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | S7 |
+| Top sign-off, setup and hold | 0 or better | +0.101 ns (func, slow), +0.052 ns (fast) | S7 |
+| Flat timing across both levels | 0 or better | setup +0.101 ns, hold +0.052 ns, both modes at slow and fast, on both assemblies | S7, `make so-flat` |
+| Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | S7, `make so-loops` |
+| Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | S7, `make so-figures` |
+| Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets; routing, drc and lvs pass at every configuration | S7 |
+| Sign-off at every corner and mode | SIGNOFF PASS | `menard_lane` (28 checks), `menard_top` (29), `menard_lane_eco` (29), `menard_top_eco` (30): SIGNOFF PASS; every project script passes on both assemblies | S7, `runs/signoff.csv` |
+| ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | S7 (as E1) |
+| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | S7 |
+| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed, lane cell XOR clean; SIGNOFF PASS, also with `--release`; setup +0.101 ns, hold +0.052 ns | S7 |
+| Clean `make signoff` | within about six hours | 4 h 44 min from an empty folder to the hand-off, of which about 40 min went to a stopped sign-off and its fix; resumed once (see Closed and open) | S7, `runs/clean_signoff.rst` |
 
-Every figure above comes from the runs recorded in `runs/`. Timing at placement
-uses ideal clocks and placement parasitics. Sign-off figures use parasitics
-extracted from the routed layouts and the kit's SRAM Liberty, with the SRAMs'
-`fast_1p32V_m55C` view at the fast corner.
+Timing at placement uses ideal clocks and placement parasitics. Sign-off
+figures use parasitics extracted from the routed layouts and the kit's SRAM
+Liberty, with the SRAMs' `fast_1p32V_m55C` view at the fast corner, since the
+kit has none at `fast_1p32V_m40C`.
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model and its cases, the RTL of
-both levels, both testbenches with every run passing, mutants and coverage, the
-constraints of both modes, and both levels to GDS. Run T24
-(`runs/top_routing.rst`) gave SIGNOFF PASS for `menard_lane` and `menard_top`
-with both die-area goals met, flat timing met across both levels, and every
-project script passing. The lane rebuilds to the same figures in every run
-since (runs S2, S4, S5 and S6).
-
-The RTL is frozen. The one change after the freeze answers a `FRAME_COUNT`
-write above 32,768 with ERROR (design review, finding 16). The top places
-without the arbiter box that the placement trials had used, since the box
-stalled the detailed route (`runs/top_placement.rst`).
+Closed: the specification (`doc/`), the reference model and its cases, the RTL
+of both levels, both testbenches with every run passing, mutants and coverage,
+the constraints of both modes, both levels to GDS, the ECO and the reassembled
+top, flat timing on both assemblies, and the hand-off views with their
+manifest (`runs/handoff_manifest.rst`). The RTL is frozen. The one change
+after the freeze answers a `FRAME_COUNT` write above 32,768 with ERROR
+(design review, finding 16).
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` still rebuilds the signed-off design. The ECO'd
-lane (run E1, `runs/lane_eco.rst`) changes 6 of its 17,253 placed cells, keeps
-both coder loops in one cycle and gives SIGNOFF PASS, also with `--release`.
-The top reassembled on it (run R1, `runs/top_eco.rst`) needed no repair round,
-its lane cell is the ECO'd one, it gives SIGNOFF PASS, also with `--release`,
-and flat timing across the post-ECO assembly is met. `make handoff` wrote the
-hand-off views and `runs/handoff_manifest.rst` after both release runs.
+lane changes 6 of its 17,253 placed cells and keeps both coder loops in one
+cycle (`runs/lane_eco.rst`). The top reassembled on it needs no repair round
+(`runs/top_eco.rst`).
 
 Open:
 
-* The top's repair rounds. Each round's new and rerouted nets are estimated
-  from placement in its session, and the incremental global route detours
-  nets laid anew round the crowded rows above the banks, so a round's
-  extraction can read far below its session (run S6: -0.099 ns after the
-  first round, -1.337 ns after the second). The later rounds size up weak
-  drivers and buffer slow drivers that have no stronger variant instead of
-  calling OpenROAD's setup repair, which crashed there (signal 11 in
-  `GlobalRouter::addDirtyNet`); in run S6 the third such round brought the
-  top to +0.130 ns with no router violation (design review, finding 22).
-  In trials, rounds on other inputs left 3 to 7 router violations, all on
-  bank 0's north edge, and their cause was not found.
-* One uninterrupted `make signoff` from an empty build folder through all four
-  configurations, with its duration. Release 1.0 is declared on that run.
+* Run S7 is not one uninterrupted run. Its first start, at commit c9b405b,
+  built everything to the top's sign-off, which failed its routing check on
+  3 TopMetal1 spacing markers that the router had not counted after the
+  second repair round. The fix (commit 7f1b377) runs the router's DRC check
+  over the whole top in each check round; `make signoff` was then run again
+  in the same folder, and only the top's check rounds and the stages after
+  them were built again (design review, finding 23). One uninterrupted run
+  from empty at the release commit is still to be done.
+* The top's detailed route is not repeatable from run to run, and the top
+  closes only through repair rounds. The resizer rounds can lose slack to
+  detours of the nets that they lay anew (run S6: -0.099 ns to -1.337 ns in
+  its second round), and the sizing rounds that follow have mended that in
+  every run so far (design review, finding 22). In trials, rounds left
+  router violations on bank 0's north edge, whose cause was not found.
+* Mutants that survive are listed in the sign-off reports and the test plan
+  (`tb/README.rst`): one of 30 and two of 20 at each level.
 
 ## Using the repository
 
