@@ -211,7 +211,8 @@ layout do not change.
        The view-to-flat difference of every lane pin class is measured by
        ``so-flat`` and listed in the integration notes.
      - ``so-flat``, both modes, slow and fast
-     - passed (run T24: flat hold +0.048 ns, ``cfg`` +0.070 ns)
+     - passed (run T24: flat hold +0.048 ns, ``cfg`` +0.070 ns; run S7: flat
+       hold +0.052 ns, ``cfg`` +0.073 ns, on both assemblies)
    * - 15
      - The placed top was at -1.36 ns with ideal clocks, against a target of
        -0.43 ns. The placer spread the merger's own logic along the strip,
@@ -230,7 +231,8 @@ layout do not change.
        target, and the repairs after the tree and at global route recover the
        spread (``runs/top_placement.rst``).
      - Top placement report against the placed-setup target, then sign-off
-     - passed (run T24: -0.23 ns placed, sign-off setup +0.092 ns)
+     - passed (run T24: -0.23 ns placed, sign-off setup +0.092 ns; run S7:
+       -0.23 ns placed, sign-off setup +0.101 ns)
    * - 16
      - A ``FRAME_COUNT`` above 32,768 was accepted, then read as already
        reached by the lanes' signed 16-bit compare, so the acquisition took
@@ -369,8 +371,9 @@ showed these faults.
        together (FIFO 1 spreads over 2.4 mm) or a register stage between
        the FIFOs and the merger's word registers.
      - The top's check after each round, then its sign-off
-     - mitigated in run S6 (top sign-off +0.130 ns); the resizer rounds'
-       losses stay open
+     - mitigated in runs S6 and S7 (top sign-off +0.130 ns and +0.101 ns;
+       in run S7 the resizer's second round gained slack, -0.091 ns to
+       +0.101 ns); the resizer rounds' losses in other runs stay open
    * - 23
      - A repair round's incremental detailed route ended with no violation
        in the router's count, and sign-off's routing check then found three

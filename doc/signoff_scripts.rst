@@ -337,19 +337,18 @@ checks are seen to separate good from bad.
 What has been run
 =================
 
-The table gives the scripts' results in run T24, the rebuild under
-``make signoff`` at commit e6ecb90 (``runs/top_routing.rst``), on the final
-layouts of both levels and on sign-off's own outputs. In runs S2 and S4
-(``runs/clean_signoff.rst``) the base scripts of the first group (scan,
-four-state, clock slew, TM2.bR, loops) passed again on a top that then
-failed its sign-off; flat timing and the IR figures were not run there.
+The table gives the scripts' results in run S7, the ``make signoff`` of all
+four configurations whose post-ECO assembly is release 1.0
+(``runs/clean_signoff.rst``), on the final layouts of the signed-off pair and
+on sign-off's own outputs. Run T24 (``runs/top_routing.rst``) gave the same
+results, except for the flat timing figures given below.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
 
    * - Script
-     - Result in run T24
+     - Result in run S7
      - Time
    * - ``so_scan.py``, lane
      - PASS: chains of 545, 545, 546 and 545 flops, 2,181 in all, each
@@ -374,17 +373,18 @@ failed its sign-off; flat timing and the IR figures were not run there.
        corner
      - not timed
    * - ``so_flat.py``
-     - PASS: setup +0.092 ns (func, slow), hold +0.051 ns (func, fast) and
-       +0.048 ns (shift, fast), no unannotated driver; views within 0.024 ns
-       of flat for hold on every lane pin class
-     - 180 s
+     - PASS: setup +0.101 ns (func, slow), hold +0.052 ns (func and shift,
+       fast), no unannotated driver; views within 0.023 ns of flat for hold
+       on every lane pin class (run T24: setup +0.092 ns, hold +0.048 ns)
+     - 60 to 70 s a flat session and 22 to 26 s a session on the views,
+       two at a time
    * - ``so_figures.py``
      - PASS: IR drop 0.03% in the lane, 0.12% in the top, 0.15% across both
-       levels; ``core_clk`` skew across both levels 1.480 ns (reported)
+       levels; ``core_clk`` skew across both levels 1.434 ns (reported)
      - not timed
 
-The same scripts ran on the post-ECO assembly (``SO_ASSEMBLY=eco``) with the
-results in ``runs/top_eco.rst``.
+The same scripts passed on the post-ECO assembly (``SO_ASSEMBLY=eco``) in the
+same run, with flat timing within 0.001 ns of the figures above.
 
 Known problems found
 ====================
