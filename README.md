@@ -112,7 +112,7 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and repaired again, at most twice, where it misses |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses |
 | `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, only new cells legalized and only changed nets rerouted, then its GDS, views, edit list and timing before and after |
 | `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
