@@ -437,8 +437,13 @@ on the second round's output only: ``net5950`` had been laid anew in that
 round (its pins changed from two to three), and its TopMetal1 wire ran
 beside ``u_merger/net4403`` over bank 0's north edge (x = 2,845 um,
 y = 217 to 239 um). The router's own count after an incremental route
-covers only the regions that it worked on. The run was stopped in its drc
-checks.
+covers only the regions that it worked on. In the DEF of that database,
+``net5950`` runs up TopMetal1 on its track at x = 2,842.52 um but jogs to
+x = 2,844.00 um from y = 218 to 238 um, clear of ``net10343`` that the same
+round laid beside it; ``u_merger/net4403`` runs on the track at
+x = 2,847.08 um. With both lines 1.64 um wide, the jog leaves 1.44 um
+between them, under the layer's 1.64 um spacing. The run was stopped in its
+drc checks.
 
 Fix (commit 7f1b377): each check round runs the router's DRC check over the
 whole routed top (74 s at 5 threads on this database) and asks for another
