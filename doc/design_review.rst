@@ -389,6 +389,20 @@ showed these faults.
      - fixed in run S7: the check found the 3 markers on the second
        round's database, the third round laid the 2 nets anew, and the
        check after it found none
+   * - 24
+     - A reading of run S7's post-ECO GDS that counts a diffusion only where
+       it is joined at the layer being etched finds four SRAM read-address
+       gates over the cumulative ratio of 200: ``B_ADDR[7]`` (220.8) and
+       ``B_ADDR[5]`` (204.0) of each lane's greater-than-one table, and
+       ``B_ADDR[1]`` (234.4) and ``B_ADDR[5]`` (223.9) of buffer bank 0.
+       Their drivers, and bank 0's diode on ``B_ADDR[5]``, are joined only
+       above Metal4. The kit's deck and sign-off's ``antenna`` check pass
+       them.
+     - medium
+     - None yet. A diode joined to each SRAM input pin below Metal4, in both
+       levels' flows, needs a new build and sign-off of both levels.
+     - Run A1 (``runs/antenna_reading.rst``)
+     - open
 
 Budgets that held
 =================

@@ -1,0 +1,71 @@
+Antenna reading with late driver joins
+======================================
+
+The kit's antenna deck lets any diffusion on a net (a driver's or a diode's)
+protect every gate on it, even where the diffusion is joined to the gate only
+through a metal above the one being etched. While that
+metal is etched, such a gate collects charge with no diode. Run A1 read the
+post-ECO GDS of run S7 with a copy of the kit's deck in which a diode counts
+only on the part of the net that is joined at the layer under evaluation. The
+copy is made at run time from the kit's ``antenna.drc`` (three ``sed``
+substitutions that change how the deck counts diode area, and the deck's
+script folder set to the kit's), so no kit file is kept here. It is a reading
+beside sign-off, whose ``antenna`` check passed the same layouts, and it is not
+part of ``make signoff``.
+
+Results
+-------
+
+Run A1 read ``menard_lane_eco/6_final.gds`` (3.5 min) and
+``menard_top_eco/6_final.gds`` (13 min, lane cells included) with KLayout at
+one thread. The limit is a cumulative ratio of 200. Each gate below has two
+poly fingers (0.20 µm² in all, the pin's ``ANTENNAGATEAREA`` in the SRAM's
+LEF). The pin of each gate was found by extracting the SRAM's own GDS and
+probing the net at the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell of the marker
+     - Macro
+     - Pin
+     - Cumulative ratio
+     - First layer over 200
+   * - ``menard_lane`` (each lane)
+     - ``u_coder/u_fetch/u_greater_table/u_sram``
+     - ``B_ADDR[7]``
+     - 220.8
+     - Metal4
+   * - ``menard_lane`` (each lane)
+     - ``u_coder/u_fetch/u_greater_table/u_sram``
+     - ``B_ADDR[5]``
+     - 204.0
+     - Metal4
+   * - ``menard_top``
+     - ``u_buffer/g_bank[0].u_sram/u_sram``
+     - ``B_ADDR[1]``
+     - 234.4
+     - Metal4 (71.6 up to Metal3)
+   * - ``menard_top``
+     - ``u_buffer/g_bank[0].u_sram/u_sram``
+     - ``B_ADDR[5]``
+     - 223.9
+     - Metal4 (71.6 up to Metal3)
+
+No standard-cell gate is over the limit, and no net that crosses a lane's
+edge is. Every marker is a read-address input of a two-port SRAM, driven by
+a buffer that the resizer placed (``wire6919``, ``wire6911``, ``wire7015``,
+``load_slew7014``). Bank 0's ``B_ADDR[5]`` already has a diode from the top's
+repair rounds (``routed_diode_5_3_repair_57``), and the reading counts it at
+no layer up to Metal4, so the route joins it to the pin only above Metal4.
+
+Cause and what is open
+----------------------
+
+The flow places diodes where ``check_antennas`` reports a pin, and it
+reported none of these four (0 antenna nets after the top's last round in run
+S7). A fix is a diode
+(``sg13g2_antennanp``) joined to each SRAM input pin below Metal4, or a route
+that joins the driver below Metal4, in both levels' flows, followed by a new
+build and sign-off of both levels. That has not been done: the four pins stay open in
+the README and in the design review (finding 24).

@@ -95,6 +95,13 @@ Open:
   its second round), and the sizing rounds that follow have mended that in
   every run so far (design review, finding 22). In trials, rounds left
   router violations on bank 0's north edge, whose cause was not found.
+* A stricter antenna reading than the kit's deck, which counts a diode or
+  driver only where it is joined at the layer being etched, finds four SRAM
+  read-address gates at cumulative ratios of 204 to 234 against 200, in each
+  lane's greater-than-one table and in buffer bank 0 (run A1,
+  `runs/antenna_reading.rst`, design review finding 24). Sign-off's
+  `antenna` check passes them. Diodes joined below Metal4 at the SRAM
+  inputs are not yet in the flows.
 * Mutants that survive are listed in the sign-off reports and the test plan
   (`tb/README.rst`): one of 30 and two of 20 at each level.
 
