@@ -291,3 +291,9 @@ Points to note:
 * ``FRAME_COUNT`` takes 0 to 32,768 frames per acquisition. A larger value
   would read as already reached (signed 16-bit compare), so its write is
   answered with ERROR and changes nothing.
+* The layouts pass the kit's antenna deck and sign-off's ``antenna`` check.
+  A stricter reading, which counts a diffusion only where it is joined at
+  the layer being etched, finds four SRAM read-address gates at cumulative
+  ratios of 204 to 234 against 200, two in each lane and two in buffer
+  bank 0 (``runs/antenna_reading.rst``). If your chip-level antenna check
+  reads the rule that way, these pins need diodes joined below Metal4.
