@@ -399,9 +399,10 @@ showed these faults.
        above Metal4. The kit's deck and sign-off's ``antenna`` check pass
        them.
      - medium
-     - None yet. A diode joined to each SRAM input pin below Metal4, in both
-       levels' flows, needs a new build and sign-off of both levels.
-     - Run A1 (``runs/antenna_reading.rst``)
+     - None yet. A diode beside each driven SRAM input pin, in both levels'
+       flows, needs a new build and sign-off of both levels. Trial A2 on a
+       copy of the lane removed both lane markers that way.
+     - Run A1 and trial A2 (``runs/antenna_reading.rst``)
      - open
 
 Budgets that held

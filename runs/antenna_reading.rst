@@ -67,5 +67,30 @@ reported none of these four (0 antenna nets after the top's last round in run
 S7). A fix is a diode
 (``sg13g2_antennanp``) joined to each SRAM input pin below Metal4, or a route
 that joins the driver below Metal4, in both levels' flows, followed by a new
-build and sign-off of both levels. That has not been done: the four pins stay open in
-the README and in the design review (finding 24).
+build and sign-off of both levels. That has not been done, so the four pins
+stay open in the README and in the design review (finding 24).
+
+Trial A2 tried the first fix on a copy of the ECO'd lane of run S7, outside
+the flow and at two threads. It put one ``sg13g2_antennanp`` on each net
+that drives an SRAM input and is neither a clock nor a tie (164 diodes on
+160 nets), in the row just outside the SRAM's halo under the pin, legalized
+only the diodes (the farthest ended 54 µm from its pin), and routed the
+lane again incrementally::
+
+   trial: 164 diodes on 160 nets
+   trial: farthest diode 54.37 um from its pin
+   trial: 0 router violations
+   trial: antenna nets 2
+
+The stricter reading of its GDS no longer shows either SRAM gate. It shows
+two standard-cell gates instead, at 540.7 and 214.3 from Metal3 up, on the
+2 nets that ``check_antennas`` reported after the reroute. The trial ran no
+antenna repair round, which the flow runs after every route, and no timing.
+
+=================================  ==========  ==========
+Lane, stricter reading             run A1      trial A2
+=================================  ==========  ==========
+SRAM gates over 200                2           0
+standard-cell gates over 200       0           2 (not repaired)
+router violations                  0           0
+=================================  ==========  ==========
