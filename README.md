@@ -100,8 +100,9 @@ Open:
   read-address gates at cumulative ratios of 204 to 234 against 200, in each
   lane's greater-than-one table and in buffer bank 0 (run A1,
   `runs/antenna_reading.rst`, design review finding 24). Sign-off's
-  `antenna` check passes them. Diodes joined below Metal4 at the SRAM
-  inputs are not yet in the flows.
+  `antenna` check passes them. A diode beside each driven SRAM input
+  cleared the lane's two in a trial on a copy of the lane (A2), but is not
+  yet in the flows.
 * Mutants that survive are listed in the sign-off reports and the test plan
   (`tb/README.rst`): one of 30 and two of 20 at each level.
 
