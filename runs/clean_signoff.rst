@@ -542,3 +542,92 @@ and its recipe, which no earlier stage reads. The top's detailed route
 differed again from run S6's (62 antenna nets against 74, and a 3,848 s
 route against 2,245 s), so a run from empty at 7f1b377 can take other
 repair rounds.
+
+Run S8: make signoff from empty at commit 2185b9f
+-------------------------------------------------
+
+Started at 10:02 UTC in a fresh clone with an empty build folder, at the
+pinned thread counts, with the pending list empty. Nothing else ran beside it
+but the antenna reading and trial of ``runs/antenna_reading.rst`` (KLayout
+and OpenROAD at one and two threads, niced, during the lane and the top's
+detailed route). The flow files of commit 2185b9f are those of 7f1b377.
+Steps from ``build/signoff_run.txt``:
+
+==========================================  ===========  ===========
+Step                                        time (UTC)   after start
+==========================================  ===========  ===========
+start at commit 2185b9f --record            10:02        0
+lane built                                  10:31        29 min
+lane ECO built                              10:41        39 min
+menard_lane_eco SIGNOFF PASS (29 checks)    10:50        48 min
+menard_lane SIGNOFF PASS (28 checks)        10:52        50 min
+top built                                   12:14        2 h 12 min
+base scripts PASS                           12:15        2 h 13 min
+top ECO built                               12:17        2 h 15 min
+menard_top SIGNOFF PASS (29 checks)         13:08        3 h 06 min
+menard_top_eco SIGNOFF PASS (30 checks)     13:13        3 h 11 min
+flat scripts PASS                           13:16        3 h 14 min
+post-ECO scripts PASS                       13:18        3 h 16 min
+menard_lane_eco release run PASS (30)       13:18        3 h 16 min
+menard_top_eco release run PASS (31)        13:29        3 h 27 min
+hand-off written, done with status 0        13:31        3 h 29 min
+==========================================  ===========  ===========
+
+The whole run took 3 h 29 min (``real 209m6s``, ``user 1029m``). The top's
+stages (``build/menard_top/reports/run_times.txt``): synthesis 90 s,
+placement 193 s, clock tree 221 s, global route 152 s, detailed route
+3,284 s (62 antenna nets, 0 violations), first round 1,424 s, second round
+174 s, first check 56 s, third round 390 s, second check 55 s, finishing
+49 s and GDS 6 s. The top's drc took 3,279 s in its sign-off and 3,369 s in
+the reassembled top's.
+
+================================  ==========  ==========  =========  =========
+Stage (extracted unless noted)    setup       TNS         hold       router
+================================  ==========  ==========  =========  =========
+placed (ideal clocks)             -0.232 ns   -1.45 ns    n/a        n/a
+after the clock tree              -0.219 ns   -1.64 ns    +0.029 ns  n/a
+global route (estimated)          +0.052 ns   0           +0.051 ns  n/a
+routed top                        -0.204 ns   -1.39 ns    -0.368 ns  0
+after round 1 (resizer)           -0.091 ns   -0.09 ns    +0.043 ns  0
+after round 2 (resizer)           +0.101 ns   0           +0.052 ns  0
+after round 3 (routing check)     +0.101 ns   0           +0.052 ns  0
+================================  ==========  ==========  =========  =========
+
+The first check found the same 3 TopMetal1 spacing markers as run S7, now
+before sign-off, and asked for a third round::
+
+   repair yes
+     3 violations in the routing check
+   violation type: Metal Spacing
+           srcs: net:u_merger/net4403 net:net5950
+           bbox = (2844.8200, 217.1800) - (2846.2600, 238.8200) on Layer TopMetal1
+
+That round laid the 2 nets anew with one diode, and the second check found
+no marker (``check_violations 0``). Every figure that ``--record`` writes
+was equal to run S7's, so ``runs/signoff.csv`` did not change. The routed
+DEF of the lane, the ECO'd lane and the top, and the top's netlist, are
+equal byte for byte to run S7's (same MD5), and the top picture
+(``runs/top_routed.png``) made from this run's GDS is equal to run S7's. At
+the same flow files and thread counts the flow repeated itself from
+synthesis to GDS. Only the stage times differed (detailed route 3,284 s
+against 3,848 s). Run S6, at flow files equal to run S7's, had routed
+differently (74 antenna nets), and the cause of that difference is not
+known.
+
+Flat timing, base assembly (the post-ECO assembly read the same to within
+0.001 ns)::
+
+   so_flat: mode   corner  setup WNS  setup TNS  hold WNS  hold TNS unannotated
+   so_flat: func   slow        0.101      0.000     0.090     0.000           0
+   so_flat: func   fast        3.040      0.000     0.052     0.000           0
+   so_flat: shift  slow       25.992      0.000     0.086     0.000           0
+   so_flat: shift  fast       28.305      0.000     0.052     0.000           0
+
+The coder loops read +4.324 ns and +2.020 ns (+4.323 ns and +2.020 ns after
+the ECO). The top ECO stage needed no repair round, and the lane cell in the
+reassembled top's GDS showed no XOR difference from the ECO'd lane's GDS.
+``make handoff`` wrote the views and ``runs/handoff_manifest.rst``, which is
+committed from this run (commit 2185b9f, no tracked file changed).
+
+Run S8 is the uninterrupted run from empty that run S7 was not. Its worst
+paths are those of run S7 above.

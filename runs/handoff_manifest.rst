@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-27 09:17 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2026-12-27 13:31 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -7,7 +7,7 @@ Hand-off manifest
 
 The hand-off views of the post-ECO assembly, the lane ``menard_lane_eco`` and the top
 ``menard_top_eco``, as ``make handoff`` copied them to ``build/handoff/``. They were
-copied at commit ``7f1b3770b84e234230c3ba9cd3474ae76bde43a2``, with 1 tracked files changed in the working tree. The sizes are in bytes.
+copied at commit ``2185b9fda7af6308afef8d97bd705b9d99cad70b``. The sizes are in bytes.
 
 Sign-off runs
 =============
@@ -24,15 +24,15 @@ Sign-off runs
    * - ``menard_lane_eco``
      - PASS
      - yes
-     - 2026-12-27 09:04 UTC
+     - 2026-12-27 13:18 UTC
      - 3 of these views, all equal
    * - ``menard_top_eco``
      - PASS
      - yes
-     - 2026-12-27 09:15 UTC
+     - 2026-12-27 13:29 UTC
      - 8 of these views, all equal
 
-The sign-off run log begins: ``2026-12-27T07:33:33Z start at commit 7f1b377 --record``.
+The sign-off run log begins: ``2026-12-27T10:02:25Z start at commit 2185b9f --record``.
 
 Views
 =====
@@ -63,7 +63,7 @@ Views
      - lane timing view, fast (``build/menard_lane_eco/views/menard_lane_fast.lib``)
    * - ``menard_lane.gds``
      - 21,308,166
-     - ``f8ce8942f22dfe467b317238fcb44c3496eb7497de322a37b3e7d644098dede2``
+     - ``93d1a36c4c0bdb5a794b1280156f630e314f55ff18dc7370e383101fef4372cb``
      - lane layout (``build/menard_lane_eco/6_final.gds``)
    * - ``menard_top.lef``
      - 28,826
@@ -83,7 +83,7 @@ Views
      - top timing view, fast (``build/handoff_views/menard_top_fast.lib``)
    * - ``menard_top.gds``
      - 68,678,670
-     - ``9dcc598d047e5606c5a1a8da6191a23f9e79c6c68fe1d8e04f46b267005726d5``
+     - ``8b1259f3af9bbc150b305e103348f4ed3f79671bd7db510d76c16fb7f815aeaa``
      - top layout, lanes merged (``build/menard_top_eco/6_final.gds``)
    * - ``menard_top.v``
      - 6,096,829
@@ -91,27 +91,27 @@ Views
      - top netlist with scan (``build/menard_top_eco/6_final.v``)
    * - ``menard_lane_slow.spef``
      - 15,997,402
-     - ``991ef2760afae9ca483577e014fa3096af84d2ce936e8a04dbc2dead7bb3e6ad``
+     - ``9a53d9c0c652e6c64512a208f0c3232f1b426a126f8eb881f7943e01daa973f8``
      - lane parasitics, slow, from sign-off (``build/signoff/menard_lane_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_lane_typ.spef``
      - 15,997,399
-     - ``6cf09619fd468b77d8ed2f0cd58bfad44ffa6778a1c8da73fc43fb2057199cf8``
+     - ``1e389cdaa8769469cad4080e5cb668d59ca7960fd5dcb69153f4091e4e0086cb``
      - lane parasitics, typ, from sign-off (``build/signoff/menard_lane_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_lane_fast.spef``
      - 15,997,402
-     - ``a6a22986be7ed3c945c40a9df2338d445db3a238a390721125ab48e77e9a2df6``
+     - ``6e4f894101decff19fcc0a84ec17cdcc0acf44db78e979fd25f65ba3d618162c``
      - lane parasitics, fast, from sign-off (``build/signoff/menard_lane_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_top_slow.spef``
      - 36,571,844
-     - ``ac56d2d3be3f7e9b754aff57c3b3f17b57cd30d59cf3b18093c8cb61f5b78dd2``
+     - ``d5266eb1d9989b901f60622a0cf673a4ec152c00079ef1bfa230e14c1f44775a``
      - top parasitics, slow, from sign-off (``build/signoff/menard_top_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_top_typ.spef``
      - 36,571,841
-     - ``7a5abe28cb93051e0e13be11dd918444fd530c423b86fd7e33836d1c20c57821``
+     - ``afc3e0792298774828cd2e424ace3be43044e5ce72d38e3b1887aca50cb16c8a``
      - top parasitics, typ, from sign-off (``build/signoff/menard_top_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_top_fast.spef``
      - 36,571,844
-     - ``02548760d1788e621fb037ec04e01c02a5ea10a7e6b1deb55f7c8e380b9a10e3``
+     - ``dced87aef763f4e3a6dcc178b7f5917e45705f1087c6e1427b57bd16e8cf9888``
      - top parasitics, fast, from sign-off (``build/signoff/menard_top_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_lane.sdc``
      - 3,484

@@ -419,3 +419,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 routing-check markers, 0 antenna nets
      - 5.657 mm2 die
      - clean_signoff.rst
+   * - S8
+     - both
+     - ``make signoff --record`` from an empty build at commit 2185b9f, uninterrupted, 3 h 29 min: the first check found run S7's 3 TopMetal1 markers and a third round laid the 2 nets anew; all four configurations SIGNOFF PASS, the post-ECO pair also in its release runs, flat timing met on both assemblies; layouts equal to run S7's byte for byte (DEF)
+     - +0.101 (top sign-off), +0.435 (lane)
+     - 0
+     - +0.052 (top sign-off)
+     - 0
+     - 0 router violations, 0 routing-check markers, 0 antenna nets
+     - 5.657 mm2 die
+     - clean_signoff.rst
