@@ -211,8 +211,8 @@ layout do not change.
        The view-to-flat difference of every lane pin class is measured by
        ``so-flat`` and listed in the integration notes.
      - ``so-flat``, both modes, slow and fast
-     - passed (run T24: flat hold +0.048 ns, ``cfg`` +0.070 ns; run S7: flat
-       hold +0.052 ns, ``cfg`` +0.073 ns, on both assemblies)
+     - passed (run T24: flat hold +0.048 ns, ``cfg`` +0.070 ns; runs S7 and
+       S8: flat hold +0.052 ns, ``cfg`` +0.073 ns, on both assemblies)
    * - 15
      - The placed top was at -1.36 ns with ideal clocks, against a target of
        -0.43 ns. The placer spread the merger's own logic along the strip,
@@ -231,8 +231,8 @@ layout do not change.
        target, and the repairs after the tree and at global route recover the
        spread (``runs/top_placement.rst``).
      - Top placement report against the placed-setup target, then sign-off
-     - passed (run T24: -0.23 ns placed, sign-off setup +0.092 ns; run S7:
-       -0.23 ns placed, sign-off setup +0.101 ns)
+     - passed (run T24: -0.23 ns placed, sign-off setup +0.092 ns; runs S7 and
+       S8: -0.23 ns placed, sign-off setup +0.101 ns)
    * - 16
      - A ``FRAME_COUNT`` above 32,768 was accepted, then read as already
        reached by the lanes' signed 16-bit compare, so the acquisition took
@@ -315,11 +315,11 @@ scripts were written.
        counts within the machine's cores, and the final whole runs of the
        post-ECO pair are the release runs.
      - The clean ``make signoff``, its time recorded in the run table
-     - passed in run S7: all four configurations SIGNOFF PASS, the
+     - passed in run S8, uninterrupted from an empty folder at commit
+       2185b9f in 3 h 29 min: all four configurations SIGNOFF PASS, the
        post-ECO pair also in its release runs, flat timing on both
-       assemblies and the hand-off, 4 h 44 min from an empty folder
-       including a stop and a resume after the fix of row 23; an
-       uninterrupted run at the release commit is still to be done
+       assemblies and the hand-off (run S7 had taken 4 h 44 min with a
+       stop and a resume after the fix of row 23)
 
 Findings of the clean rebuild
 =============================
@@ -371,9 +371,10 @@ showed these faults.
        together (FIFO 1 spreads over 2.4 mm) or a register stage between
        the FIFOs and the merger's word registers.
      - The top's check after each round, then its sign-off
-     - mitigated in runs S6 and S7 (top sign-off +0.130 ns and +0.101 ns;
-       in run S7 the resizer's second round gained slack, -0.091 ns to
-       +0.101 ns); the resizer rounds' losses in other runs stay open
+     - mitigated in runs S6, S7 and S8 (top sign-off +0.130 ns, +0.101 ns
+       and +0.101 ns). In runs S7 and S8 the resizer's second round gained
+       slack, -0.091 ns to +0.101 ns. The resizer rounds' losses in other
+       runs stay open.
    * - 23
      - A repair round's incremental detailed route ended with no violation
        in the router's count, and sign-off's routing check then found three
@@ -388,7 +389,8 @@ showed these faults.
      - The check rounds, then the top's ``routing`` check
      - fixed in run S7: the check found the 3 markers on the second
        round's database, the third round laid the 2 nets anew, and the
-       check after it found none
+       check after it found none. Run S8 met the same markers and cleared
+       them the same way, uninterrupted
    * - 24
      - A reading of run S7's post-ECO GDS that counts a diffusion only where
        it is joined at the layer being etched finds four SRAM read-address

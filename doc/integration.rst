@@ -154,7 +154,7 @@ levels' netlists and parasitics must agree with it. ``make so-flat`` times
 the top on the views and flat, and writes the worst slack of each lane pin
 class over the four lanes. The table below is that output
 (``build/so/flat/view_to_flat.rst``, written by ``scripts/so_flat.py``) from
-run S7 on the signed-off pair. Difference is flat minus views, so a negative
+run S8 on the signed-off pair (run S7 gave the same table). Difference is flat minus views, so a negative
 value is the views' optimism.
 
 .. code-block:: text
@@ -266,17 +266,15 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-Release 1.0 is the post-ECO assembly of run S7 (``runs/clean_signoff.rst``),
-a ``make signoff`` from an empty build folder whose flow files are those of
-commit 7f1b377. In that run ``menard_lane``, ``menard_top``,
-``menard_lane_eco`` and ``menard_top_eco`` gave SIGNOFF PASS at every corner
-and mode, the post-ECO pair also with ``signoff run --release``, and flat
-timing across both levels was met on both assemblies. The top reads setup
-+0.101 ns and hold +0.052 ns, and the lane +0.435 ns and +0.055 ns (+0.432 ns
-and +0.055 ns after the ECO). The views in ``runs/handoff_manifest.rst`` are
-that run's. The run was resumed once in its build folder, after a fix to the
-top's check stage that rebuilt only the stages after the second repair round.
-Points to note:
+Release 1.0 is the post-ECO assembly of run S8 (``runs/clean_signoff.rst``),
+one uninterrupted ``make signoff`` from an empty build folder at commit
+2185b9f. In that run ``menard_lane``, ``menard_top``, ``menard_lane_eco``
+and ``menard_top_eco`` gave SIGNOFF PASS at every corner and mode, the
+post-ECO pair also with ``signoff run --release``, and flat timing across
+both levels was met on both assemblies. The top reads setup +0.101 ns and
+hold +0.052 ns, and the lane +0.435 ns and +0.055 ns (+0.432 ns and
++0.055 ns after the ECO). The views in ``runs/handoff_manifest.rst`` are
+that run's. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to

@@ -337,10 +337,10 @@ checks are seen to separate good from bad.
 What has been run
 =================
 
-The table gives the scripts' results in run S7, the ``make signoff`` of all
-four configurations whose post-ECO assembly is release 1.0
+The table gives the scripts' results in run S8, the uninterrupted ``make
+signoff`` of all four configurations whose post-ECO assembly is release 1.0
 (``runs/clean_signoff.rst``), on the final layouts of the signed-off pair and
-on sign-off's own outputs. Run T24 (``runs/top_routing.rst``) gave the same
+on sign-off's own outputs. Run S7 gave the same results. Run T24 (``runs/top_routing.rst``) gave the same
 results, except for the flat timing figures given below.
 
 .. list-table::
@@ -348,23 +348,23 @@ results, except for the flat timing figures given below.
    :widths: 18 62 20
 
    * - Script
-     - Result in run S7
+     - Result in run S8
      - Time
    * - ``so_scan.py``, lane
      - PASS: chains of 545, 545, 546 and 545 flops, 2,181 in all, each
        pattern intact after exactly its chain length
-     - 16 s
+     - 15 s
    * - ``so_scan.py``, top
      - PASS: chains 0 to 3 run through ``u_lane0`` to ``u_lane3`` and then
        1,073 to 1,075 of the top's flops (3,253 to 3,257 flops a chain),
        chain 4 holds the 103 ``hclk`` flops; 13,122 flops in all
-     - 74 s
+     - 64 s
    * - ``so_fourstate.py``
      - PASS: 719 samples of 29 control outputs, none unknown
      - 1 s
    * - ``so_clock_slew.py``
      - N/A: the tree is built, but no SDC sets a clock-path slew limit
-     - 5 s
+     - 2 s (lane) and 4 s (top)
    * - ``so_tm2.py``
      - PASS: 42 merged TopMetal2 polygons, none wider than 5 µm
      - 2 s
@@ -376,7 +376,7 @@ results, except for the flat timing figures given below.
      - PASS: setup +0.101 ns (func, slow), hold +0.052 ns (func and shift,
        fast), no unannotated driver; views within 0.023 ns of flat for hold
        on every lane pin class (run T24: setup +0.092 ns, hold +0.048 ns)
-     - 60 to 70 s a flat session and 22 to 26 s a session on the views,
+     - 70 to 91 s a flat session and 18 to 23 s a session on the views,
        two at a time
    * - ``so_figures.py``
      - PASS: IR drop 0.03% in the lane, 0.12% in the top, 0.15% across both

@@ -9,16 +9,15 @@ streams into CRC-protected packets in a 1,024-word buffer, which drains to the
 serializer. The design has 14 SRAMs.
 
 Release 1.0 is the post-ECO assembly (the lane with a fourth previous-frame
-class and the top reassembled on it) of run S7, a `make signoff` from an
-empty build folder whose flow files are those of commit 7f1b377. Every
-configuration gave SIGNOFF PASS, the post-ECO pair also in its release run,
-flat timing is met across both levels on both assemblies, and every project
-script passes. The run was resumed once in its build folder after a fix to
-the top's check stage (see Closed and open).
+class and the top reassembled on it) of run S8, one uninterrupted `make
+signoff` from an empty build folder at commit 2185b9f, which took 3 h 29 min.
+Every configuration gave SIGNOFF PASS, the post-ECO pair also in its release
+run, flat timing is met across both levels on both assemblies, and every
+project script passes.
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` of run S7 (`runs/clean_signoff.rst`), 6.68 x
+*The routed top `menard_top` of run S8 (`runs/clean_signoff.rst`), 6.68 x
 0.85 mm: the four lanes in a row along the north edge, each with its
 previous-frame SRAM at the top and its two context tables at the bottom, and
 the strip along the south edge with the two buffer banks at the centre and
@@ -26,37 +25,37 @@ the bus logic at the west end.*
 
 ## Targets and results
 
-Run S7 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an
+Run S8 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an
 empty build folder (`runs/clean_signoff.rst`). Its figures are those of
 `runs/signoff.csv` and of the project's scripts in that run. The function
 figures come from the testbench runs inside each sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | S7, `menard_top_tb` workload |
-| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | S7, `menard_top_tb` litband, FIFO_DEPTH 12 |
-| Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | S7, `menard_top_tb` disk |
+| Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | S8, `menard_top_tb` workload |
+| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | S8, `menard_top_tb` litband, FIFO_DEPTH 12 |
+| Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | S8, `menard_top_tb` disk |
 | Lossless on every test frame | exact | every case decodes, both class functions | `make model`, `make eco-src` |
-| Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | S7 |
-| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | S7 |
-| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | S7 |
-| Lane utilization at the floorplan | 52% | 51.8% | S7, `make so-figures` |
-| Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | S7 sign-off `goals` |
+| Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | S8 |
+| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | S8 |
+| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | S8 |
+| Lane utilization at the floorplan | 52% | 51.8% | S8, `make so-figures` |
+| Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | S8 sign-off `goals` |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
-| Top placed setup, slow corner | WNS no worse than -0.43 ns | -0.23 ns (TNS -1.45 ns); +0.052 ns after global route | S7 |
-| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | S7 sign-off `coverage`, CI |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level, on both class functions | S7 sign-off `mutants` |
-| Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | S7 |
-| Top sign-off, setup and hold | 0 or better | +0.101 ns (func, slow), +0.052 ns (fast) | S7 |
-| Flat timing across both levels | 0 or better | setup +0.101 ns, hold +0.052 ns, both modes at slow and fast, on both assemblies | S7, `make so-flat` |
-| Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | S7, `make so-loops` |
-| Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | S7, `make so-figures` |
-| Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets; routing, drc and lvs pass at every configuration | S7 |
-| Sign-off at every corner and mode | SIGNOFF PASS | `menard_lane` (28 checks), `menard_top` (29), `menard_lane_eco` (29), `menard_top_eco` (30): SIGNOFF PASS; every project script passes on both assemblies | S7, `runs/signoff.csv` |
-| ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | S7 (as E1) |
-| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | S7 |
-| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed, lane cell XOR clean; SIGNOFF PASS, also with `--release`; setup +0.101 ns, hold +0.052 ns | S7 |
-| Clean `make signoff` | within about six hours | 4 h 44 min from an empty folder to the hand-off, of which about 40 min went to a stopped sign-off and its fix; resumed once (see Closed and open) | S7, `runs/clean_signoff.rst` |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | -0.23 ns (TNS -1.45 ns); +0.052 ns after global route | S8 |
+| Line and branch coverage | 90% | lane 100% / 99.6%, top 99.4% / 99.0% | S8 sign-off `coverage`, CI |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 at each level, on both class functions | S8 sign-off `mutants` |
+| Lane sign-off, setup and hold | 0 or better | +0.435 ns, +0.055 ns, every corner and mode | S8 |
+| Top sign-off, setup and hold | 0 or better | +0.101 ns (func, slow), +0.052 ns (fast) | S8 |
+| Flat timing across both levels | 0 or better | setup +0.101 ns, hold +0.052 ns, both modes at slow and fast, on both assemblies | S8, `make so-flat` |
+| Coder loops, slow corner | one cycle each | probability +4.324 ns, range +2.020 ns | S8, `make so-loops` |
+| Static IR drop, lane and top | 1.5% each, 3% together | 0.03% in the lane, 0.12% in the top, 0.15% together | S8, `make so-figures` |
+| Routing, DRC and LVS of both levels | no marker, no mismatch | 0 router violations and 0 antenna nets; routing, drc and lvs pass at every configuration | S8 |
+| Sign-off at every corner and mode | SIGNOFF PASS | `menard_lane` (28 checks), `menard_top` (29), `menard_lane_eco` (29), `menard_top_eco` (30): SIGNOFF PASS; every project script passes on both assemblies | S8, `runs/signoff.csv` |
+| ECO changed cells | at most 3% of 17,253 (517) | 4 added, 2 removed, 0 resized, 0 moved | S8 (as E1) |
+| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS, also with `--release`; setup +0.432 ns, hold +0.055 ns; loops +4.323 and +2.020 ns | S8 |
+| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed, lane cell XOR clean; SIGNOFF PASS, also with `--release`; setup +0.101 ns, hold +0.052 ns | S8 |
+| Clean `make signoff` | within about six hours | 3 h 29 min from an empty folder to the hand-off, uninterrupted | S8, `runs/clean_signoff.rst` |
 
 Timing at placement uses ideal clocks and placement parasitics. Sign-off
 figures use parasitics extracted from the routed layouts and the kit's SRAM
@@ -81,20 +80,17 @@ cycle (`runs/lane_eco.rst`). The top reassembled on it needs no repair round
 
 Open:
 
-* Run S7 is not one uninterrupted run. Its first start, at commit c9b405b,
-  built everything to the top's sign-off, which failed its routing check on
-  3 TopMetal1 spacing markers that the router had not counted after the
-  second repair round. The fix (commit 7f1b377) runs the router's DRC check
-  over the whole top in each check round; `make signoff` was then run again
-  in the same folder, and only the top's check rounds and the stages after
-  them were built again (design review, finding 23). One uninterrupted run
-  from empty at the release commit is still to be done.
-* The top's detailed route is not repeatable from run to run, and the top
-  closes only through repair rounds. The resizer rounds can lose slack to
-  detours of the nets that they lay anew (run S6: -0.099 ns to -1.337 ns in
-  its second round), and the sizing rounds that follow have mended that in
-  every run so far (design review, finding 22). In trials, rounds left
-  router violations on bank 0's north edge, whose cause was not found.
+* The top closes only through repair rounds. The resizer rounds can lose
+  slack to detours of the nets that they lay anew (run S6: -0.099 ns to
+  -1.337 ns in its second round), and the sizing rounds that follow have
+  mended that in every run so far (design review, finding 22). The second
+  round's incremental route leaves 3 TopMetal1 spacing markers over bank 0's
+  north edge, which the router's own count misses. The whole-top routing
+  check in the check rounds finds them and a third round clears them (runs
+  S7 and S8, finding 23), but their cause in the router is not found. Runs
+  S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
+  files differed only in the check stage, had routed differently before
+  that stage, for a reason not found.
 * A stricter antenna reading than the kit's deck, which counts a diode or
   driver only where it is joined at the layer being etched, finds four SRAM
   read-address gates at cumulative ratios of 204 to 234 against 200, in each
