@@ -398,11 +398,13 @@ showed these faults.
        ``B_ADDR[5]`` (204.0) of each lane's greater-than-one table, and
        ``B_ADDR[1]`` (234.4) and ``B_ADDR[5]`` (223.9) of buffer bank 0.
        Their drivers, and bank 0's diode on ``B_ADDR[5]``, are joined only
-       above Metal4. The kit's deck and sign-off's ``antenna`` check pass
+       above Metal4. The repair round placed that diode at the bank's
+       origin, 345 µm west and 220 µm south of the pin. The kit's deck and sign-off's ``antenna`` check pass
        them.
      - medium
-     - None yet. A diode beside each driven SRAM input pin, in both levels'
-       flows, needs a new build and sign-off of both levels. Trial A2 on a
+     - None yet. A diode beside each driven SRAM input pin in both levels'
+       flows, and repair diodes for a macro pin placed at the pin, need a
+       new build and sign-off of both levels. Trial A2 on a
        copy of the lane removed both lane markers that way.
      - Run A1 and trial A2 (``runs/antenna_reading.rst``)
      - open

@@ -56,8 +56,13 @@ No standard-cell gate is over the limit, and no net that crosses a lane's
 edge is. Every marker is a read-address input of a two-port SRAM, driven by
 a buffer that the resizer placed (``wire6919``, ``wire6911``, ``wire7015``,
 ``load_slew7014``). Bank 0's ``B_ADDR[5]`` already has a diode from the top's
-repair rounds (``routed_diode_5_3_repair_57``), and the reading counts it at
-no layer up to Metal4, so the route joins it to the pin only above Metal4.
+first repair round (``routed_diode_5_3_repair_57``), and the reading counts
+it at no layer up to Metal4. The round places each diode at the origin of
+the cell whose pin it guards (``flow/top/repair.tcl``, and the lane ECO does
+the same), which for an SRAM is its south-west corner: the diode stands at
+(2,548.8, 11.3) µm, about 345 µm west and 220 µm south of the pin at
+(2,894.2, 231.1) µm, and the route joins it above Metal4. It is the only
+one of the top's 151 diodes that guards a macro pin in run S8.
 
 Cause and what is open
 ----------------------
@@ -65,7 +70,8 @@ Cause and what is open
 The flow places diodes where ``check_antennas`` reports a pin, and it
 reported none of these four (0 antenna nets after the top's last round in run
 S7). A fix is a diode
-(``sg13g2_antennanp``) joined to each SRAM input pin below Metal4, or a route
+(``sg13g2_antennanp``) beside each SRAM input pin, with the repair rounds
+placing a macro pin's diode at the pin and not at the macro's origin, or a route
 that joins the driver below Metal4, in both levels' flows, followed by a new
 build and sign-off of both levels. That has not been done, so the four pins
 stay open in the README and in the design review (finding 24).
