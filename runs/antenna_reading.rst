@@ -62,7 +62,8 @@ the cell whose pin it guards (``flow/top/repair.tcl``, and the lane ECO does
 the same), which for an SRAM is its south-west corner: the diode stands at
 (2,548.8, 11.3) µm, about 345 µm west and 220 µm south of the pin at
 (2,894.2, 231.1) µm, and the route joins it above Metal4. It is the only
-one of the top's 151 diodes that guards a macro pin in run S8.
+one of the 77 diodes of the top's repair rounds in run S8 that guards
+an SRAM pin.
 
 Cause and what is open
 ----------------------
