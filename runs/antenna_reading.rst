@@ -101,3 +101,28 @@ SRAM gates over 200                2           0
 standard-cell gates over 200       0           2 (not repaired)
 router violations                  0           0
 =================================  ==========  ==========
+
+Trial A3 did the same on a copy of run S8's routed top at four threads,
+for the two buffer banks (108 diodes on 104 nets). The floorplan keeps the
+first 15 µm above each bank's pin edge free of cells, so the diodes were
+legalized 18 to 67 µm above the pins and up to 74 µm from them::
+
+   trial: 108 diodes on 104 nets
+   trial: farthest diode 74.38 um from its pin
+   trial: 0 router violations
+   trial: antenna nets 1
+
+The stricter reading of its GDS (with the base lane merged) no longer shows
+bank 0's ``B_ADDR[1]`` and ``B_ADDR[5]``, but shows bank 0's ``A_ADDR[5]``
+at 268.6 from Metal3, a net that passed before the trial and now carries a
+diode that the route joins above Metal3. Diodes outside the banks'
+clearance are therefore no fix at the top. A diode there must stand at the
+pin, inside the clearance, or the route must join it on Metal2.
+
+=================================  ==========  ==========
+Top cell, stricter reading         run A1      trial A3
+=================================  ==========  ==========
+bank SRAM gates over 200           2           1 (``A_ADDR[5]``, 268.6)
+standard-cell gates over 200       0           0
+router violations                  0           0
+=================================  ==========  ==========

@@ -97,8 +97,9 @@ Open:
   lane's greater-than-one table and in buffer bank 0 (run A1,
   `runs/antenna_reading.rst`, design review finding 24). Sign-off's
   `antenna` check passes them. A diode beside each driven SRAM input
-  cleared the lane's two in a trial on a copy of the lane (A2), but is not
-  yet in the flows.
+  cleared the lane's two in a trial on a copy of the lane (A2). At the top,
+  diodes kept outside the banks' 15 um cell clearance did not (A3). Neither
+  is in the flows yet.
 * Mutants that survive are listed in the sign-off reports and the test plan
   (`tb/README.rst`): one of 30 and two of 20 at each level.
 
