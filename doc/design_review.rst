@@ -406,10 +406,10 @@ showed these faults.
        flows, and repair diodes for a macro pin placed at the pin, need a
        new build and sign-off of both levels. Trial A2 on a
        copy of the lane removed both lane markers that way. At the top
-       (trial A3) the banks' 15 µm cell clearance kept the diodes 18 µm or
+       (trial A3) the banks' 15 µm cell clearance kept most diodes 18 µm or
        more from the pins, and one new marker appeared, so a top diode
        must stand inside the clearance.
-     - Run A1 and trial A2 (``runs/antenna_reading.rst``)
+     - Run A1 and trials A2 and A3 (``runs/antenna_reading.rst``)
      - open
 
 Budgets that held

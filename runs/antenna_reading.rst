@@ -105,7 +105,8 @@ router violations                  0           0
 Trial A3 did the same on a copy of run S8's routed top at four threads,
 for the two buffer banks (108 diodes on 104 nets). The floorplan keeps the
 first 15 µm above each bank's pin edge free of cells, so the diodes were
-legalized 18 to 67 µm above the pins and up to 74 µm from them::
+legalized above that clearance or beside the banks, up to 74 µm from their
+pins (104 of the 108 stand 18 to 67 µm above the pin edge)::
 
    trial: 108 diodes on 104 nets
    trial: farthest diode 74.38 um from its pin
