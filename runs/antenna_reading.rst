@@ -62,8 +62,8 @@ the cell whose pin it guards (``flow/top/repair.tcl``, and the lane ECO does
 the same), which for an SRAM is its south-west corner: the diode stands at
 (2,548.8, 11.3) µm, about 345 µm west and 220 µm south of the pin at
 (2,894.2, 231.1) µm, and the route joins it above Metal4. It is the only
-one of the 77 diodes of the top's repair rounds in run S8 that guards
-an SRAM pin.
+one of the 77 diodes of the top's repair rounds that guards an SRAM pin
+(runs S7 and S8, whose layouts are equal).
 
 Cause and what is open
 ----------------------
@@ -117,8 +117,8 @@ The stricter reading of its GDS (with the base lane merged) no longer shows
 bank 0's ``B_ADDR[1]`` and ``B_ADDR[5]``, but shows bank 0's ``A_ADDR[5]``
 at 268.6 from Metal3, a net that passed before the trial and now carries a
 diode that the route joins above Metal3. Diodes outside the banks'
-clearance are therefore no fix at the top. A diode there must stand at the
-pin, inside the clearance, or the route must join it on Metal2.
+clearance are therefore no fix at the top. A fix there needs the diode at
+the pin, inside the clearance, or a route that joins it below Metal3.
 
 =================================  ==========  ==========
 Top cell, stricter reading         run A1      trial A3
