@@ -82,9 +82,10 @@ Views
 
 You receive the views of the post-ECO assembly, the ECO'd lane and the top
 reassembled on it. ``make handoff`` writes them to ``build/handoff/`` from
-the final databases, and ``runs/handoff_manifest.rst`` lists every file
-with its size and SHA-256, the sign-off runs it comes from (verdict, release
-run or not, date of the report) and the commit. ``make signoff`` ends with
+the final databases and times them against sign-off, and
+``runs/handoff_manifest.rst`` lists every file with its size and SHA-256,
+the sign-off runs it comes from (verdict, release run or not, date of the
+report), the commit and the timing comparison. ``make signoff`` ends with
 ``make handoff``. A missing view fails it, and so does a view that differs
 from the file that the lane's or the top's sign-off run recorded.
 
@@ -102,13 +103,18 @@ from the file that the lane's or the top's sign-off run recorded.
        (``slow``, ``typ`` and ``fast``, for ``slow_1p08V_125C``,
        ``typ_1p20V_25C`` and ``fast_1p32V_m40C``)
    * - GDS
-     - layout of the lane, and of the top with the four lanes merged
+     - layout of the lane, and of the top with the four lanes merged, with
+       a fixed date
    * - netlist
-     - Verilog of the top after the ECO, with scan (``menard_top.v``)
+     - Verilog of the lane and of the top after the ECO, with scan
+       (``menard_lane.v``, ``menard_top.v``)
    * - SPEF
-     - extracted parasitics of each level, for each corner
+     - extracted parasitics of each level, for each corner, with a fixed
+       date
    * - SDC
-     - constraints of each level for the modes ``func`` and ``shift``
+     - constraints of each level for each mode and corner, which read no
+       other file (``menard_top_func_slow.sdc``, ``menard_lane_shift_fast.sdc``
+       and so on)
 
 Each timing model is written in a session that loads its corner alone, from
 the functional constraints without port drivers, and the 5% OCV derates are
@@ -116,9 +122,7 @@ added to its check arcs, since the model writer leaves them out. The SPEF of
 a level and corner is sign-off's own extraction where the sign-off run
 wrote one, else the flow's extraction scaled as sign-off scales it (1.12
 times the capacitance at slow, 0.88 at fast). The manifest names the source
-of each file. The SDC files read the sign-off command's ``sdc.tcl``, which
-sets the port budgets against the block's mean clock arrival, so you need
-that file to read them.
+of each file.
 
 The fast-corner Liberty of both levels is built with the SRAMs'
 ``fast_1p32V_m55C`` views, since the kit has no SRAM view at
@@ -131,6 +135,109 @@ Release 1.0 is the post-ECO assembly at SIGNOFF PASS: ``signoff run
 --release`` on the ECO'd lane and on its top, flat timing met across both
 levels, and the pre-ECO pair still at SIGNOFF PASS. The release runs write
 to ``build/signoff/release/``, and the manifest quotes their verdicts.
+
+Constraints
+-----------
+
+The files in ``constraints/`` are the ones that the flow and sign-off read.
+They source the sign-off command's ``sdc.tcl``, which measures the mean
+clock arrival of the layout and sets each port budget against the clock pin
+of the register nearest that mean. ``make handoff`` evaluates each file for
+each mode and corner as sign-off did, with the same mode settings, and
+writes the commands that resulted as plain SDC. The functional files
+therefore hold ``scan_en`` and ``test_mode`` at 0, and every port budget
+names its register with ``-reference_pin``. That register is the one that
+sign-off chose at the corner, read from its run folder. No register has its
+clock arrival within 2 ps of the mean at both slow and fast (the best one
+misses by 3.4 ps in the lane and, for ``core_clk``, by 13 ps in the top,
+from the arrivals in sign-off's run folders), so each corner has its own
+file. Sign-off also propagates every clock and times on-chip variation, and
+each file ends with ``set_propagated_clock`` and ``set_operating_conditions
+-analysis_type on_chip_variation`` for that. The reason of each exception
+is carried over from ``constraints/`` as the comment above it.
+
+Recovery, removal and clock gating checks are switched on in the timer,
+not in SDC. Keep them on, because the top's worst setup and hold paths are
+recovery and removal checks. OpenSTA times them by default
+(``sta_recovery_removal_checks_enabled``, ``sta_gated_clock_checks_enabled``).
+
+A session of your own reads the files as below, here for the top in
+functional mode at slow. Read the SPEF after the SDC, since a load that is
+set after the parasitics is not timed correctly until they are read again.
+
+.. code-block:: tcl
+
+   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty menard_lane_slow.lib
+   read_verilog menard_top.v
+   link_design menard_top
+   read_sdc menard_top_func_slow.sdc
+   read_spef menard_top_slow.spef
+   report_worst_slack -max
+
+The standard-cell Liberty that the flow and sign-off read is the copy in
+the IHP platform of OpenROAD-flow-scripts, revision 0.1.3. The kit's
+``libs.ref`` holds revision 0.1.4, whose tables differ, and the block is
+closed on 0.1.3 only. A plain OpenSTA run of run S8's hand-off with the
+0.1.4 files, outside ``make handoff``, gave these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level, mode, corner, check
+     - Revision 0.1.3 (sign-off)
+     - Revision 0.1.4
+     - Difference
+   * - top, func, slow, setup
+     - +0.101 ns
+     - -0.137 ns
+     - -0.238 ns
+   * - top, shift, fast, hold
+     - +0.052 ns
+     - +0.010 ns
+     - -0.042 ns
+   * - lane, func, slow, setup
+     - +0.432 ns
+     - +0.333 ns
+     - -0.099 ns
+   * - lane, func, fast, hold
+     - +0.055 ns
+     - +0.029 ns
+     - -0.026 ns
+
+Timing check
+------------
+
+``make handoff`` times every level, mode and corner in a plain OpenSTA
+session (``flow/handoff/timing.tcl``) that reads only the hand-off's
+netlist, SPEF and SDC, the lane's Liberty for the top, and the kit's
+Liberty files that sign-off read. Each worst setup and hold slack must lie
+within 2 ps of sign-off's figure for the same level, mode and corner. The
+step fails where one does not, and also where a sign-off report, figure or
+timing log is missing or cannot be read, or where a loaded net has no
+parasitics. On run S8's build every one of the 24 slacks agreed with
+sign-off to within 0.001 ps, and the manifest holds the table.
+
+``make handoff-fault`` shows the check failing. It times the lane in
+functional mode at slow with the setup uncertainty of ``core_clk`` raised
+from 0.25 to 0.26 ns, and passes only if the check reports the 10 ps
+difference.
+
+Fixed dates
+-----------
+
+The GDS and SPEF that the flow writes carry the date of their run, so two
+equal layouts would give different files. The hand-off copies set every
+BGNLIB and BGNSTR date of the GDS and the ``*DATE`` line of the SPEF to
+1970-01-01 00:00:00. ``make handoff`` compares each copy with its source
+outside those fields, and ``strmxor`` finds no difference between each GDS
+copy and its source. Two ``make handoff`` runs on run S8's build, the
+second with the top's views written again, gave equal SHA-256 values for
+every file. Copies made in the same way of the SPEF files of sign-off's
+first and release runs, which differ only in their dates, are equal
+(checked once, outside ``make handoff``).
 
 Power
 =====
