@@ -91,7 +91,8 @@ ci-top-early: $(BUILD)/menard_top/3_place.odb
 # thread counts add up to at most the machine's 15 cores:
 #   top flow 9, base lane sign-off 2, lane ECO and then its sign-off 4
 #   base top sign-off 7, base scripts 4, top ECO and then its sign-off 4
-#   base flat timing 2, scripts on the ECO'd assembly 4, release runs 4 and 5
+#   base flat timing 2, scripts on the ECO'd assembly 4 (the antenna reading 2
+#   of them), release runs 4 and 5
 SIGNOFF_LANE_JOBS ?= 2
 SIGNOFF_LANE_ECO_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 7
@@ -144,7 +145,7 @@ signoff:
 	wait $$scripts || status=1; \
 	wait $$top_eco || status=1; \
 	( $(call signoff_scripts,base,so-flat so-figures,flat) ) & flat=$$!; \
-	( $(call signoff_scripts,eco,$(SIGNOFF_BASE_SCRIPTS) so-flat so-figures,scripts_eco) ) & eco_scripts=$$!; \
+	( $(call signoff_scripts,eco,$(SIGNOFF_BASE_SCRIPTS) so-antenna so-flat so-figures,scripts_eco) ) & eco_scripts=$$!; \
 	( $(call signoff_config,menard_lane_eco,$(SIGNOFF_RELEASE_LANE_JOBS),--release --out $(BUILD)/signoff/release/menard_lane_eco,$(BUILD)/signoff/release/menard_lane_eco) ) & lane_release=$$!; \
 	( $(call signoff_config,menard_top_eco,$(SIGNOFF_RELEASE_TOP_JOBS),--release --out $(BUILD)/signoff/release/menard_top_eco,$(BUILD)/signoff/release/menard_top_eco) ) || status=1; \
 	wait $$lane_release || status=1; \

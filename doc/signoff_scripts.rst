@@ -91,6 +91,8 @@ read the base lane's.
      - ``so_clock_slew.py`` on the lane and on the top
    * - ``so-tm2``
      - ``so_tm2.py`` on the top GDS
+   * - ``so-antenna``
+     - ``so_antenna.py`` on the lane GDS and the top GDS, side by side
    * - ``so-loops``
      - ``so_loops.tcl`` on the lane, with sign-off's slow-corner SPEF
    * - ``so-figures``
@@ -237,6 +239,108 @@ over a projected run of more than 50 µm is a violation. The script also
 reads a DEF with its LEFs and the platform's ``sg13g2.map``, for a check
 before the GDS exists. It passes when there is TopMetal2 and no violation.
 
+Antenna reading
+===============
+
+The kit's antenna deck lets a diffusion anywhere on a net protect every
+gate on it, even where the two are joined only through a metal above the
+one being etched. ``so_antenna.py`` reads the final GDS of the lane
+(``menard_lane``) and of the top with its lanes merged (``menard_top``)
+with a stricter copy of that deck, in which a diffusion counts only on the
+part of the net that is joined at the layer under evaluation. The copy is
+made at each run in the work folder from the kit's ``antenna.drc``, so no
+kit file is kept in the repository:
+
+.. code-block:: sh
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd input=GDS -rd topcell=TOP -rd report=X.lyrdb -rd threads=1
+
+The first edit drops the deck's diode flag, so every gate is judged
+against the limits without a diode (Ant.b, 200 for the cumulative metal
+ratio). The second gives the diffusion to the net evaluation of each
+layer, and the third makes a layer's ratio 0 where a diffusion is joined
+at that layer. The last line points the copy at the kit's folder, where
+the deck reads its rule values. The script applies the edits one at a time
+and fails if one of them leaves the deck unchanged, because a new kit
+version would otherwise run the stock deck without notice.
+
+The two KLayout runs go side by side, one thread each, and each has a
+time-out (``SO_ANTENNA_TIMEOUT``, 3,600 s by default). The script then reads
+both ``.lyrdb`` reports. The two fingers of a gate are separate markers, and
+a marker is written for every layer from the first one over the limit up
+to TopMetal2, so the script joins them into one line for each gate. The
+line gives the position, the instance under it (from the instance names in
+the GDS), the highest cumulative ratio and the range of rules that flag it.
+A gate inside an SRAM is named by its macro, since the SRAM's GDS has no
+net names. Its pin can be found by extracting the SRAM's own GDS. In the
+top the deck reports a gate of the lane once, in the coordinates of
+``menard_lane``, and the line says that it stands for all four placements.
+
+The script fails when any gate is over the limit of its rule, when KLayout
+fails or times out, when a report is missing or has a line that it cannot
+read, and when a report lacks one of the deck's 31 categories (Ant.a to
+Ant.i) or has one that the script does not know. ``summary.txt`` in the
+work folder holds the worst ratio and the number of gates over the limit
+for each GDS. Reports and logs are under ``build/so/antenna`` (with the
+suffix ``_eco`` for the ECO'd assembly). The lane GDS is ``SO_LANE_GDS``
+and the top GDS ``SO_TOP_GDS``.
+
+.. code-block:: sh
+
+   make so-antenna SO_ASSEMBLY=eco
+
+The post-ECO layouts of run S8 fail. They were read by ``make so-antenna
+SO_ASSEMBLY=eco`` after that run, outside ``make signoff``, and the script
+found exactly the four gates of run A1 (``runs/antenna_reading.rst``).
+The pins are those of run A1, matched by ratio, and positions are in the
+coordinates of the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 18 10 14 12
+
+   * - Cell
+     - Instance
+     - Position (µm)
+     - Ratio
+     - First rule over
+     - Pin (run A1)
+   * - ``menard_lane``
+     - ``u_coder/u_fetch/u_greater_table/u_sram``
+     - (1,261.03, 87.93)
+     - 220.8
+     - Ant.b_Metal4
+     - ``B_ADDR[7]``
+   * - ``menard_lane``
+     - ``u_coder/u_fetch/u_greater_table/u_sram``
+     - (1,285.01, 92.17)
+     - 204.0
+     - Ant.b_Metal4
+     - ``B_ADDR[5]``
+   * - ``menard_top``
+     - ``u_buffer/g_bank[0].u_sram/u_sram``
+     - (2,883.99, 190.93)
+     - 234.4
+     - Ant.b_Metal3
+     - ``B_ADDR[1]``
+   * - ``menard_top``
+     - ``u_buffer/g_bank[0].u_sram/u_sram``
+     - (2,896.74, 182.53)
+     - 223.9
+     - Ant.b_Metal3
+     - ``B_ADDR[5]``
+
+The lane took 2.6 min and the top 9.8 min, side by side. The two lane
+gates are the only markers of the lane reading, and the top reading shows
+them again for the four lanes. The two bank gates are over the limit from
+Metal3 on (234.4 and 217.4 up to Metal3), so a diode for them counts only
+if it is joined at Metal3 or below. No layout has passed the script yet.
+The base assembly has not been read with it, and the whole of ``make
+so-faults`` has not been run since it was added.
+
 Coder loops
 ===========
 
@@ -295,6 +399,11 @@ design, never from the design files themselves, and requires the script to
 fail with the message given below. Two good inputs must pass, so that the
 checks are seen to separate good from bad.
 
+The antenna case reads the post-ECO GDS files in the build folder by
+default. The flows of run S8 build them again, so they hold that run's
+layouts until the flows change. From then on you must point the two
+variables at kept copies of run S8's layouts. The case takes about 10 min.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 47 35
@@ -333,6 +442,15 @@ checks are seen to separate good from bad.
      - the top with ``u_lane3`` moved 20 µm east, and sign-off reports with
        drops of 1.2% (lane) and 1.9% (top)
      - ``missed: channel u_lane2 to u_lane3`` and the top and total drop
+   * - ``so_antenna.py``
+     - a copy of the kit's ``antenna.drc`` with the diode flag's test
+       written as ``>=``, which the first edit no longer finds
+     - ``FAIL edit 'diode flag off'``
+   * - ``so_antenna.py``
+     - the post-ECO lane and top GDS of run S8
+       (``SO_FAULT_ANTENNA_LANE_GDS``, ``SO_FAULT_ANTENNA_TOP_GDS``)
+     - ``lane: 2 gates over the limit (220.8, 204.0); top: 4 gates over the
+       limit (234.4, 223.9, 220.8, 204.0)``
 
 What has been run
 =================
@@ -385,6 +503,9 @@ results, except for the flat timing figures given below.
 
 The same scripts passed on the post-ECO assembly (``SO_ASSEMBLY=eco``) in the
 same run, with flat timing within 0.001 ns of the figures above.
+
+``so_antenna.py`` was written after run S8 and was not part of it. Its
+reading of run S8's post-ECO layouts is given under `Antenna reading`_.
 
 Known problems found
 ====================

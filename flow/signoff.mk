@@ -29,6 +29,7 @@ SO_LANE_DIR ?= $(BUILD)/$(SO_LANE_CONFIG)
 SO_TOP_DIR ?= $(BUILD)/$(SO_TOP_CONFIG)
 SO_LANE_DB ?= $(SO_LANE_DIR)/6_final.odb
 SO_TOP_DB ?= $(SO_TOP_DIR)/6_final.odb
+SO_LANE_GDS ?= $(SO_LANE_DIR)/6_final.gds
 SO_TOP_GDS ?= $(SO_TOP_DIR)/6_final.gds
 SO_LANE_VIEWS ?= $(firstword $(patsubst %/menard_lane.lef,%,$(wildcard $(SO_LANE_DIR)/views/menard_lane.lef $(SO_LANE_DIR)/menard_lane.lef)) $(SO_LANE_DIR)/views)
 SO_LANE_FLOORPLAN ?= $(BUILD)/menard_lane/2_floorplan.odb
@@ -47,9 +48,12 @@ SO_FLAT_VIEWS = $(if $(filter-out build/menard_lane/views,$(SO_LANE_VIEWS)), --l
 SO_FLAT_SOURCE ?= signoff
 SO_FLAT_WORK ?= $(SO_DIR)/flat$(SO_SUFFIX)
 
-.PHONY: so-scripts so-scan so-fourstate so-flat so-flat-trial so-clock-slew so-tm2 so-loops so-figures so-faults
+.PHONY: so-scripts so-scan so-fourstate so-flat so-flat-trial so-clock-slew so-tm2 so-antenna so-loops so-figures so-faults
 
 # Every script, each to its verdict, then one verdict for all
+# The stricter antenna reading runs on the post-ECO assembly only. The
+# pre-ECO layouts stay as released, with the four SRAM gates over the ratio
+# that the ECO stages mend, and serve as its bad input in so-faults.
 SO_CHECKS := so-scan so-fourstate so-flat so-clock-slew so-tm2 so-loops so-figures
 so-scripts:
 	@failed=""; \
@@ -98,13 +102,25 @@ so-tm2:
 	@mkdir -p $(SO_DIR)/tm2$(SO_SUFFIX)
 	$(SO_PYTHON_KLAYOUT) scripts/so_tm2.py --gds $(SO_TOP_GDS) --report $(SO_DIR)/tm2$(SO_SUFFIX)/violations.txt
 
+# Antenna ratios of both layouts, with a diode counted only where it is
+# joined at the layer being etched
+SO_ANTENNA_TIMEOUT ?= 3600
+so-antenna:
+	$(SO_PYTHON_KLAYOUT) scripts/so_antenna.py --lane-gds $(SO_LANE_GDS) --top-gds $(SO_TOP_GDS) \
+	  --work $(SO_DIR)/antenna$(SO_SUFFIX) --jobs 2 --timeout $(SO_ANTENNA_TIMEOUT)
+
 # Figures that sign-off does not measure
 so-figures:
 	python3 scripts/so_figures.py --lane-floorplan $(SO_LANE_FLOORPLAN) --lane-db $(SO_LANE_DB) --top-db $(SO_TOP_DB) \
 	  --flat $(SO_FLAT_WORK)/func_slow/clock.txt --signoff-dir $(SO_SIGNOFF)$(SO_CONFIGS)
 
 # Every script on a bad input, where it must fail
+# The antenna case reads the pre-ECO layouts, which make builds as run S8
+# built them and which hold the same four gates as run S8's post-ECO ones.
+SO_FAULT_ANTENNA_LANE_GDS ?= $(BUILD)/menard_lane/6_final.gds
+SO_FAULT_ANTENNA_TOP_GDS ?= $(BUILD)/menard_top/6_final.gds
 so-faults:
 	SO_FAULTS_DIR=$(SO_DIR)/faults SO_FAULT_LANE_DB=$(SO_LANE_PLACED) \
 	  SO_FAULT_TOP_DB=$(SO_TOP_PLACED) SO_FAULT_LANE_FLOORPLAN=$(SO_LANE_FLOORPLAN) \
+	  SO_FAULT_ANTENNA_LANE_GDS=$(SO_FAULT_ANTENNA_LANE_GDS) SO_FAULT_ANTENNA_TOP_GDS=$(SO_FAULT_ANTENNA_TOP_GDS) \
 	  PYTHON_EXE=$(SO_PYTHON_KLAYOUT) sh scripts/so_faults.sh
