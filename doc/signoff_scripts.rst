@@ -337,9 +337,13 @@ The lane took 2.6 min and the top 9.8 min, side by side. The two lane
 gates are the only markers of the lane reading, and the top reading shows
 them again for the four lanes. The two bank gates are over the limit from
 Metal3 on (234.4 and 217.4 up to Metal3), so a diode for them counts only
-if it is joined at Metal3 or below. No layout has passed the script yet.
-The base assembly has not been read with it, and the whole of ``make
-so-faults`` has not been run since it was added.
+if it is joined at Metal3 or below.
+
+The pre-ECO layouts, which ``make`` builds as run S8 built them, give the
+same four gates with the same ratios (``make so-antenna SO_ASSEMBLY=base``,
+9.3 min), because the ECO did not touch those nets. The pre-ECO design stays
+as released, so the script runs in ``make signoff`` on the post-ECO assembly
+only.
 
 Coder loops
 ===========
@@ -399,10 +403,8 @@ design, never from the design files themselves, and requires the script to
 fail with the message given below. Two good inputs must pass, so that the
 checks are seen to separate good from bad.
 
-The antenna case reads the post-ECO GDS files in the build folder by
-default. The flows of run S8 build them again, so they hold that run's
-layouts until the flows change. From then on you must point the two
-variables at kept copies of run S8's layouts. The case takes about 10 min.
+The antenna case reads the pre-ECO GDS files in the build folder by
+default, which hold the four gates of run S8. The case takes about 10 min.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +449,7 @@ variables at kept copies of run S8's layouts. The case takes about 10 min.
        written as ``>=``, which the first edit no longer finds
      - ``FAIL edit 'diode flag off'``
    * - ``so_antenna.py``
-     - the post-ECO lane and top GDS of run S8
+     - the pre-ECO lane and top GDS, equal to run S8's
        (``SO_FAULT_ANTENNA_LANE_GDS``, ``SO_FAULT_ANTENNA_TOP_GDS``)
      - ``lane: 2 gates over the limit (220.8, 204.0); top: 4 gates over the
        limit (234.4, 223.9, 220.8, 204.0)``
