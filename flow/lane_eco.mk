@@ -88,16 +88,43 @@ $(LANE_ECO_DIR)/base.spef $(LANE_ECO_CORNERS:%=$(LANE_ECO_DIR)/base_%.spef) &: $
 	  $(LANE_ECO_TIME) $(LANE_ECO_OPENROAD) flow/lane_eco/extract.tcl > $(LANE_ECO_DIR)/reports/base_spef.log 2>&1 \
 	  || { tail -20 $(LANE_ECO_DIR)/reports/base_spef.log; exit 1; }
 
-# Patch, legalize, reroute, repair and fill the routed lane
-$(LANE_ECO_STAMPS)/6_final: $(LANE_ECO_BASE)/6_final.odb $(LANE_ECO_CORNERS:%=$(LANE_ECO_DIR)/base_%.spef) \
-  $(LANE_ECO_DIR)/compare/cones.txt $(LANE_ECO_DIR)/compare/names.txt flow/lane_eco/eco.tcl flow/lane/libs.tcl $(LANE_SDC) FORCE
+# Patch, repair and legalize the routed lane, and add the SRAM diodes
+$(LANE_ECO_STAMPS)/eco_patched: $(LANE_ECO_BASE)/6_final.odb $(LANE_ECO_CORNERS:%=$(LANE_ECO_DIR)/base_%.spef) \
+  $(LANE_ECO_DIR)/compare/cones.txt $(LANE_ECO_DIR)/compare/names.txt flow/lane_eco/eco.tcl flow/eco/procs.tcl \
+  flow/lane/libs.tcl $(LANE_SDC) FORCE
 	+@$(LANE_ECO_STAMP)
 
-$(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.def $(LANE_ECO_DIR)/6_final.v &: $(LANE_ECO_STAMPS)/6_final
+$(LANE_ECO_DIR)/eco_patched.odb $(LANE_ECO_DIR)/reports/eco_nets.txt &: $(LANE_ECO_STAMPS)/eco_patched
 	@echo "lane ECO: patch of the routed lane, log in $(LANE_ECO_DIR)/reports/eco.log"
 	$(LANE_ECO_TIME) $(LANE_ECO_OPENROAD) flow/lane_eco/eco.tcl > $(LANE_ECO_DIR)/reports/eco.log 2>&1 \
 	  || { tail -30 $(LANE_ECO_DIR)/reports/eco.log; exit 1; }
-	@grep "^eco: .*\(cells added\|budget\|router violations,\)" $(LANE_ECO_DIR)/reports/eco.log
+	@grep "^eco: .*\(cells added\|budget\|diodes at\|nets to route\)" $(LANE_ECO_DIR)/reports/eco.log
+
+# Route the changed nets with every other net's wires held
+ECO_ROUTE_ITERATIONS ?= 10
+$(LANE_ECO_STAMPS)/eco_routed: $(LANE_ECO_DIR)/eco_patched.odb $(LANE_ECO_DIR)/reports/eco_nets.txt \
+  flow/eco/route.tcl flow/eco/pass.tcl flow/eco/antenna.tcl flow/eco/procs.tcl FORCE
+	+@$(call stage_stamp,LANE_ECO_THREADS ECO_ROUTE_ITERATIONS FLOW_HOME PDK_ROOT)
+
+$(LANE_ECO_DIR)/eco_routed.odb $(LANE_ECO_DIR)/reports/eco_routed_nets.txt &: $(LANE_ECO_STAMPS)/eco_routed
+	@echo "lane ECO: routing with held wires, log in $(LANE_ECO_DIR)/reports/eco_route.log"
+	rm -rf $(LANE_ECO_DIR)/route
+	ECO_THREADS=$(LANE_ECO_THREADS) ECO_LAYERS=Metal2-Metal5 ECO_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15" \
+	  ECO_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_DIODE_PREFIX=eco_diode \
+	  $(LANE_ECO_TIME) tclsh flow/eco/route.tcl $(LANE_ECO_DIR)/eco_patched.odb $(LANE_ECO_DIR)/reports/eco_nets.txt \
+	  $(LANE_ECO_DIR)/eco_routed.odb $(LANE_ECO_DIR)/reports/eco_routed_nets.txt $(LANE_ECO_DIR)/route \
+	  > $(LANE_ECO_DIR)/reports/eco_route.log 2>&1 || { tail -30 $(LANE_ECO_DIR)/reports/eco_route.log; exit 1; }
+	@grep "^route: \(round\|antenna\|.*nets routed\)" $(LANE_ECO_DIR)/reports/eco_route.log
+
+# Fill and check the routed lane
+$(LANE_ECO_STAMPS)/6_final: $(LANE_ECO_DIR)/eco_routed.odb flow/lane_eco/finish.tcl flow/lane/libs.tcl FORCE
+	+@$(LANE_ECO_STAMP)
+
+$(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.def $(LANE_ECO_DIR)/6_final.v &: $(LANE_ECO_STAMPS)/6_final
+	@echo "lane ECO: fill and checks, log in $(LANE_ECO_DIR)/reports/eco_finish.log"
+	$(LANE_ECO_TIME) $(LANE_ECO_OPENROAD) flow/lane_eco/finish.tcl > $(LANE_ECO_DIR)/reports/eco_finish.log 2>&1 \
+	  || { tail -30 $(LANE_ECO_DIR)/reports/eco_finish.log; exit 1; }
+	@grep "^eco: .*antenna nets" $(LANE_ECO_DIR)/reports/eco_finish.log
 
 # Parasitics of the ECO'd lane
 $(LANE_ECO_STAMPS)/6_spef: $(LANE_ECO_DIR)/6_final.odb flow/lane_eco/extract.tcl flow/lane/libs.tcl FORCE
@@ -111,12 +138,14 @@ $(LANE_ECO_DIR)/6_final.spef $(LANE_ECO_CORNERS:%=$(LANE_ECO_DIR)/6_final_%.spef
 
 # Edit list against the signed-off lane
 # A failed list is kept under another name, so that the next run judges again.
-$(LANE_ECO_STAMPS)/edits: $(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_BASE)/6_final.odb flow/lane_eco/edits.tcl FORCE
+$(LANE_ECO_STAMPS)/edits: $(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_BASE)/6_final.odb $(LANE_ECO_DIR)/reports/eco_routed_nets.txt \
+  flow/lane_eco/edits.tcl flow/eco/procs.tcl FORCE
 	+@$(LANE_ECO_STAMP)
 
 $(LANE_ECO_DIR)/reports/eco_edits.txt: $(LANE_ECO_STAMPS)/edits
 	@echo "lane ECO: edit list against the base lane"
 	LANE_ECO_START=$(LANE_ECO_BASE)/6_final.odb LANE_ECO_DB=$(LANE_ECO_DIR)/6_final.odb LANE_ECO_REPORT=$@ \
+	  LANE_ECO_ROUTED=$(LANE_ECO_DIR)/reports/eco_routed_nets.txt \
 	  $(LANE_ECO_OPENROAD) flow/lane_eco/edits.tcl > $(LANE_ECO_DIR)/reports/edits.log 2>&1 \
 	  || { tail -5 $(LANE_ECO_DIR)/reports/edits.log; mv -f $@ $(@:.txt=_failed.txt); exit 1; }
 

@@ -1,6 +1,7 @@
 # Lane ECO on the signed-off database
 
 source flow/lane/libs.tcl
+source flow/eco/procs.tcl
 
 set base_build $::env(LANE_ECO_BASE)
 set compare $lane_build/compare
@@ -327,29 +328,6 @@ foreach inst $added {
 }
 global_connect
 
-# Legalize the given cells only
-# Every other cell is locked while the placer runs and gets its own status
-# back after it, so no base cell moves.
-proc legalize {movable} {
-  global block
-  set free {}
-  foreach inst $movable {
-    dict set free [$inst getName] 1
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $free [$inst getName]]} {
-      lappend held [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  check_placement -verbose
-}
 legalize $added
 
 # Time the patched lane on the base parasitics
@@ -390,11 +368,6 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 report_session "patched, after repair"
 
-# Start the incremental global route after the repairs
-# With it running, repairs ask the router for the changed nets' routes,
-# which stopped the top's repair round (GRT-0703).
-global_route -start_incremental
-
 # Legalize the cells that the patch and the repairs changed
 proc changed_cells {} {
   global block cells_before
@@ -416,6 +389,53 @@ foreach name [dict keys $changed] {
   }
 }
 
+proc add_diode {name term} {
+  global block diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation {*}[diode_spot $term]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$term getNet]
+  return $diode
+}
+
+# Put a diode beside each driven SRAM input
+# The stricter antenna reading of run A1 found read-address gates of the
+# greater-than-one table over the ratio, because their nets join the driver
+# only above Metal4. Clock pins and tied pins are left out.
+set sram_diodes {}
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+    if {!$driven} continue
+    lappend sram_diodes [add_diode sram_diode_[llength $sram_diodes] $term]
+    dict set sram_nets [$net getName] 1
+  }
+}
+global_connect
+legalize $sram_diodes
+set farthest 0
+foreach diode $sram_diodes {
+  foreach term [[[$diode findITerm A] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set box [$term getBBox]
+      lassign [$diode getLocation] x y
+      set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+puts [format "eco: %d diodes at SRAM inputs, farthest %.1f um from its pin" [llength $sram_diodes] $farthest]
+set changed [changed_cells]
+
 # Stop before routing when the edits are over the budget
 # The edit list after routing judges the final count, diodes included.
 set removed_count 0
@@ -432,152 +452,34 @@ if {$change_count > $budget} {
 }
 
 # Find the nets to reroute
-# A net is rerouted when its pins changed or one of its cells changed.
-set touched_nets {}
+# A net is rerouted when its pins changed or one of its cells changed. Each
+# goes into the routed list with its reason.
+set routed_reasons {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  foreach term [$net getITerms] {
-    if {[dict exists $changed [[$term getInst] getName]]} {
-      set touched 1
+  set reason {}
+  if {![dict exists $nets_before $name]} {
+    set reason "new net"
+  } elseif {[dict exists $sram_nets $name]} {
+    set reason "diode at an SRAM input"
+  } elseif {[dict get $nets_before $name] ne [net_pins $net]} {
+    set reason "pins changed"
+  } else {
+    foreach term [$net getITerms] {
+      if {[dict exists $changed [[$term getInst] getName]]} {
+        set reason "cell [plain [[$term getInst] getName]] changed"
+      }
     }
   }
-  if {$touched} {
-    lappend touched_nets $net
+  if {$reason ne {}} {
+    dict set routed_reasons $name $reason
   }
 }
+puts "eco: [dict size $changed] cells changed, [dict size $routed_reasons] nets to route"
 
-# Lay each touched net anew
-# The incremental global route follows only changes made after it starts,
-# so each such net is made again, with its name and pins, once it runs.
-set remade {}
-foreach net $touched_nets {
-  set name [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set copy [odb::dbNet_create $block "${name}_remade"]
-  $copy setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $copy setNonDefaultRule [$net getNonDefaultRule]
-  }
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $copy
-  }
-  foreach term [$net getBTerms] {
-    $term disconnect
-    $term connect $copy
-  }
-  odb::dbNet_destroy $net
-  $copy rename $name
-  lappend remade $name
-}
-puts "eco: [dict size $changed] cells changed, [llength $remade] nets laid anew"
-foreach name $remade {
-  puts "eco: laid anew [plain $name]"
-}
-global_route -end_incremental -verbose
-
-# Check that every net laid anew has a global route
-set missing {}
-foreach name $remade {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend missing $name
-  }
-}
-if {[llength $missing]} {
-  error "eco: [llength $missing] nets have no global route: [lrange $missing 0 9]"
-}
-
-# Route the changed nets
-proc route_changes {report} {
-  file delete -force $report
-  detailed_route -output_drc $report -save_guide_updates -verbose 1
-  set violations 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set violations [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
-    close $file
-  }
-  return $violations
-}
-set violations [route_changes $reports/eco_route_drc.rpt]
-puts "eco: $violations router violations"
-
-# Gate pins over the antenna ratio
-proc antenna_pins {report_file} {
-  check_antennas -report_file $report_file
-  set file [open $report_file]
-  set pins {}
-  set pin {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line]} {
-      set pin {}
-    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
-    } elseif {$pin ne {} && [string match *VIOLATED* $line]} {
-      dict set pins $pin 1
-    }
-  }
-  close $file
-  return [dict keys $pins]
-}
-
-# Put a diode beside each such pin and route again
-# A diode leaves its net's wires in place, and the router only joins it. A
-# rerouted net can break the rule again, so up to three rounds are run.
-set diode_count 0
-for {set round 1} {$round <= 3} {incr round} {
-  set pins [antenna_pins $reports/eco_antenna_round$round.rpt]
-  puts "eco: antenna round $round, [llength $pins] gate pins over the ratio"
-  if {![llength $pins]} break
-  global_route -start_incremental
-  set diodes {}
-  foreach pin $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-      error "eco: cannot split pin name $pin"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [find_instance [plain $inst_name]]
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
-    $diode setLocation {*}[$inst getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend diodes $diode
-    incr diode_count
-  }
-  global_connect
-  legalize $diodes
-  global_route -end_incremental
-  set violations [route_changes $reports/eco_route_drc.rpt]
-  puts "eco: $violations router violations after antenna round $round"
-}
-
-# Fill the rows
-# Only plain fill cells go in, since the kit's decap cells break Metal1
-# spacing (M1.b).
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Check macros, supply, antennas and routing
-check_macros eco
-check_supply eco
-set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "eco: $violations router violations, $antenna_nets antenna nets, $diode_count diodes"
-if {$violations || $antenna_nets} {
-  error "eco: the routed lane is not clean"
-}
-
-# Write the database, DEF and netlist
-# Extraction runs in a session of its own, since it drops the router's
-# patches.
-write_db $lane_build/6_final.odb
-write_def $lane_build/6_final.def
-write_verilog -remove_cells $fill_cells $lane_build/6_final.v
-puts "eco: wrote $lane_build/6_final.odb"
+# Write the patched lane and the nets to route
+# The routing stage routes these nets with every other net's wires held.
+write_net_list $reports/eco_nets.txt $routed_reasons
+write_db $lane_build/eco_patched.odb
+puts "eco: wrote $lane_build/eco_patched.odb"

@@ -1,0 +1,126 @@
+# ECO routing pass with held wires
+
+source flow/eco/procs.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set nets [read_net_list $::env(ECO_NETS)]
+set report $::env(ECO_REPORT)
+
+# Clear the wires of the nets to route
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "pass: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Clear the stored pin access
+# With held nets the router crashed while writing its access points back
+# over those read from the database (signal 11 in dbITerm::setAccessPoint),
+# so every access point is made anew.
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    $term clearPrefAccessPoints
+  }
+}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        $mpin clearPinAccess 0
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+
+# Hold every other routed net
+# The router reads every net's stored guides, and those of a held net
+# stopped it (DRT-0229), so they are cleared.
+set held {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+  $net clearGuides
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    continue
+  }
+  lappend held [list $net [hold_net $net]]
+}
+puts "pass: [dict size $nets] nets to route, [llength $held] nets held, $unrouted other nets without wires"
+
+# Route
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
+foreach {layers adjustment} $::env(ECO_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -verbose
+file delete -force $report
+detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
+
+# Give the held nets their wires back
+release_nets $held
+
+# Check that every routed net has wires
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "pass: net $name has no wires after routing"
+  }
+}
+
+# Name the held nets in the router's violations
+# A violation that names no held net, such as one between a routed net and
+# a macro, releases the held nets whose wires come within 1.5 um of it. A
+# clock net is never released, so the next pass leaves its wires alone.
+set violations [router_violations $report]
+set dbu [$block getDbUnitsPerMicron]
+set released {}
+proc release {name reason} {
+  global block nets released
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $nets $name] || [dict exists $released $name] || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  dict set released $name $reason
+  return 1
+}
+foreach violation $violations {
+  lassign $violation type layer x0 y0 x1 y1 names
+  set where "$type on $layer at ($x0, $y0)"
+  set count 0
+  foreach name $names {
+    set others [lmap other $names {expr {$other eq $name ? [continue] : [string map {\\ {}} $other]}}]
+    incr count [release $name "$where against [join $others {, }]"]
+  }
+  if {$count} continue
+  set margin [expr {round(1.5 * $dbu)}]
+  set low_x [expr {round($x0 * $dbu) - $margin}]
+  set low_y [expr {round($y0 * $dbu) - $margin}]
+  set high_x [expr {round($x1 * $dbu) + $margin}]
+  set high_y [expr {round($y1 * $dbu) + $margin}]
+  if {![info exists net_boxes]} {
+    set net_boxes {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set net_boxes [$net getName] [wire_box [$net getWire]]
+      }
+    }
+  }
+  dict for {name bounds} $net_boxes {
+    lassign $bounds box_low_x box_low_y box_high_x box_high_y
+    if {$box_low_x > $high_x || $box_high_x < $low_x || $box_low_y > $high_y || $box_high_y < $low_y} continue
+    if {![wire_meets [[$block findNet $name] getWire] $low_x $low_y $high_x $high_y]} continue
+    release $name "within 1.5 um of $where, [join [lmap item $names {string map {\\ {}} $item}] {, }]"
+  }
+}
+write_net_list $::env(ECO_RELEASED) $released
+puts "pass: [llength $violations] router violations, [dict size $released] held nets in them"
+
+write_db $::env(ECO_OUTPUT)
