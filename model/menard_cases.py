@@ -5,7 +5,7 @@ import random
 from dataclasses import dataclass
 from pathlib import Path
 
-from menard_lane import (COLUMNS, FRAME_PIXELS, RADIUS_COUNT, ArithmeticEncoder,
+from menard_lane import (COLUMNS, FRAME_PIXELS, RADIUS_COUNT, WORD_BITS, ArithmeticEncoder,
                          LaneConfig, LaneEncoder, is_key_frame, ring_map, suffix_of)
 from menard_packet import LANES
 
@@ -365,6 +365,125 @@ def flush_case():
     return Case("flush", config, 3, lanes)
 
 
+class TraceEncoder(TailEncoder):
+    # Keep what the packer sees of each bin: a completed word, its value, and a carry
+    def encode(self, bin_value, p0, p1, bypass_value=0, bypass_bits=0):
+        length, carries = self.length, len(self.carries)
+        super().encode(bin_value, p0, p1, bypass_value, bypass_bits)
+        complete = self.length // WORD_BITS > length // WORD_BITS
+        word = None
+        if complete:
+            shift = self.length - WORD_BITS * (self.length // WORD_BITS)
+            word = (self.code >> shift) & 0xFFFFFFFF
+        events = self.carries[carries:]
+        self.trace.append((complete, word, bool(events), any(event.into_done_word for event in events)))
+
+
+def light_copy(encoder, coder_class=TailEncoder):
+    # Copy only the state that coding more pixels of this frame changes
+    clone = copy.copy(encoder)
+    clone.counts = list(encoder.counts)
+    for name in ("zero_table", "greater_table"):
+        table = copy.copy(getattr(encoder, name))
+        table.p0, table.p1, table.valid = list(table.p0), list(table.p1), list(table.valid)
+        setattr(clone, name, table)
+    clone.coder = coder_class.copy_of(encoder.coder)
+    clone.coder.carries = []
+    clone.coder.trace = []
+    return clone
+
+
+def pending_words(coder):
+    # Complete words since the last one that is not all ones, and whether any complete word exists
+    whole = coder.length // WORD_BITS
+    words = coder.code >> (coder.length % WORD_BITS)
+    run = 0
+    while run < whole and (words >> (WORD_BITS * run)) & 0xFFFFFFFF == 0xFFFFFFFF:
+        run += 1
+    return run, whole > 0
+
+
+def word_queue(trace, ones, held_valid):
+    # Follow the packer's word queue, one bin a cycle with code_ready high. Give for each bin whether it
+    # is blocked, and the run and fill of the entry that it pushes with the entries left ahead of it.
+    queue = []
+    for complete, word, carry, carry_out in trace:
+        pop = bool(queue) and queue[0] == 1
+        if (complete or carry) and len(queue) == 2 and not pop:
+            yield True, None, ones
+            return
+        if queue:
+            queue[0] -= 1
+            if pop:
+                queue.pop(0)
+        entry = None
+        if carry_out and ones:
+            run = ones if complete and word != 0xFFFFFFFF else ones - 1
+            entry = (run, 0, len(queue))
+            ones = int(complete and word == 0xFFFFFFFF)
+        elif complete and not held_valid:
+            held_valid = True
+        elif complete and word == 0xFFFFFFFF:
+            ones += 1
+        elif complete:
+            entry = (ones, 1, len(queue))
+            ones = 0
+        if entry:
+            queue.append(entry[0] + 1)
+        yield False, entry, ones
+
+
+def blocked_bin(trace, ones, held_valid):
+    for index, (blocked, _, _) in enumerate(word_queue(trace, ones, held_valid)):
+        if blocked:
+            return index
+    return None
+
+
+def queued_zero_run(trace, ones, held_valid):
+    # A carry leaves zero fill words in the second queue entry while the first still has words to send
+    return any(entry and entry[0] and not entry[1] and entry[2]
+               for _, entry, _ in word_queue(trace, ones, held_valid))
+
+
+# The packer blocks this many bins before a frame's last bin, so that the stopped coder holds the
+# frame's last bin and the next frame's first in adjacent stages: the range and probability stages,
+# then the table read and the pixel slot. The probe that found them ran one bin a cycle.
+BLOCK_BINS = (4, 7)
+BLOCK_RUN = 16
+TAIL_COUNTS = (0, 0, 1, 2, 3, 255, 255, 128)
+
+
+def blocked_frame(encoder, rng, block_bins):
+    # Build a run of pending all-ones words, then a tail that fills the word queue behind it
+    draw = random.Random(rng.random())
+    for start in range(3200, 4000, 11):
+        trial = copy.deepcopy(encoder)
+        trial.begin_frame()
+        for pixel in range(FRAME_PIXELS - 40):
+            count = boundary_count(trial, pixel) if pixel >= start else None
+            if count is None:
+                count = skewed_count(draw) if draw.random() < 0.25 else 0
+            trial.encode_pixel(pixel, count)
+        snapshots = []
+        for pixel in range(FRAME_PIXELS - 40, FRAME_PIXELS - 2):
+            count = boundary_count(trial, pixel)
+            trial.encode_pixel(pixel, 0 if count is None else count)
+            snapshots.append((pixel, light_copy(trial), *pending_words(trial.coder)))
+        for last_steered, snapshot, ones, held_valid in snapshots:
+            if ones < BLOCK_RUN:
+                continue
+            for _ in range(60):
+                tail = light_copy(snapshot, TraceEncoder)
+                for pixel in range(last_steered + 1, FRAME_PIXELS - 1):
+                    tail.encode_pixel(pixel, draw.choice(TAIL_COUNTS))
+                tail.encode_pixel(FRAME_PIXELS - 1, 0)
+                block = blocked_bin(tail.coder.trace, ones, held_valid)
+                if block is not None and len(tail.coder.trace) - 1 - block == block_bins:
+                    return tail.counts
+    raise CaseError(f"no frame end blocks the packer {block_bins} bins before its last bin")
+
+
 def rings_case():
     # Reach ring 0 from every lane, with every ring edge crossing the outer lanes
     rng = random.Random(4110)
@@ -382,6 +501,97 @@ def rings_case():
             frames.append(counts)
         lanes.append(frames)
     return Case("rings", config, 2, lanes)
+
+
+QUEUE_RUN = 80
+
+
+def queued_carry_frame(encoder, rng):
+    # Queue a long run of all-ones words, then a carry over two all-ones words behind it
+    draw = random.Random(rng.random())
+    trial = copy.deepcopy(encoder)
+    trial.begin_frame()
+    pixel = 0
+    while pixel < 200:
+        trial.encode_pixel(pixel, skewed_count(draw) if draw.random() < 0.25 else 0)
+        pixel += 1
+
+    # Move the end of the run on when no tail reaches the carry
+    for _ in range(20):
+        while pending_words(trial.coder)[0] < QUEUE_RUN and pixel < 3000:
+            count = boundary_count(trial, pixel)
+            trial.encode_pixel(pixel, 0 if count is None else count)
+            pixel += 1
+        ones, held_valid = pending_words(trial.coder)
+        for _ in range(100):
+            tail = light_copy(trial, TraceEncoder)
+            position = pixel
+            for _ in range(draw.randint(1, 3)):
+                tail.encode_pixel(position, draw.choice(TAIL_COUNTS))
+                position += 1
+
+            # Steer back to the boundary, then towards a carry once two all-ones words follow the run
+            while position < pixel + 120:
+                steps = list(word_queue(tail.coder.trace, ones, held_valid))
+                entries = [entry for _, entry, _ in steps if entry]
+                if any(blocked for blocked, _, _ in steps) or len(entries) > 1:
+                    break
+                count = None
+                if entries and steps[-1][2] >= 2:
+                    count = steer_count(tail, position, 2)
+                if count is None:
+                    count = boundary_count(tail, position)
+                tail.encode_pixel(position, 0 if count is None else count)
+                position += 1
+                if queued_zero_run(tail.coder.trace, ones, held_valid):
+                    for index in range(position, FRAME_PIXELS):
+                        tail.counts[index] = skewed_count(draw) if draw.random() < 0.25 else 0
+                    return tail.counts
+        for _ in range(16):
+            count = boundary_count(trial, pixel)
+            trial.encode_pixel(pixel, 0 if count is None else count)
+            pixel += 1
+    raise CaseError("no carry over all-ones words queued behind a long run")
+
+
+def boundary_config():
+    # Put the beam centre below the matrix so that the last pixel of every lane lies in ring 9
+    center_x, center_y = 1272, 4080
+    radii = [(228 * (index + 1)) ** 2 for index in range(RADIUS_COUNT)]
+    config = LaneConfig(center_x, center_y, radii, 2)
+    for lane in range(LANES):
+        ring = ring_map(config, lane)[FRAME_PIXELS - 1]
+        if ring != 9:
+            raise CaseError(f"boundary case: the last pixel of lane {lane} lies in ring {ring}, not 9")
+    return config
+
+
+def quiet_last_pixel(counts):
+    # Give the last pixel no neighbours, so that its context is ring 9 with class 0 everywhere
+    for pixel in (FRAME_PIXELS - COLUMNS - 1, FRAME_PIXELS - 2, FRAME_PIXELS - 1):
+        counts[pixel] = 0
+    return counts
+
+
+def boundary_case():
+    rng = random.Random(4111)
+    config = boundary_config()
+    lanes = []
+    for lane in range(LANES):
+        encoder = LaneEncoder(config, lane)
+        frames = []
+
+        # Stop the coder on the first and third frame boundaries, and write back ring 9 before key frame 2
+        frames.append(blocked_frame(encoder, rng, BLOCK_BINS[0]))
+        encoder.encode_frame(frames[0])
+        frames.append(quiet_last_pixel([skewed_count(rng) if rng.random() < 0.25 else 0
+                                        for _ in range(FRAME_PIXELS)]))
+        encoder.encode_frame(frames[1])
+        frames.append(blocked_frame(encoder, rng, BLOCK_BINS[1]))
+        encoder.encode_frame(frames[2])
+        frames.append(queued_carry_frame(encoder, rng))
+        lanes.append(frames)
+    return Case("boundary", config, 4, lanes)
 
 
 # Previous counts that only the fourth class tells apart: exactly 2, exactly 3, above 3
@@ -435,6 +645,9 @@ PURPOSES = {
              "centre off the pixel grid and each radius on the distance of a pixel.",
     "rings": "A ring 0 of 37 pixels radius around a beam centre off the pixel grid, so that it reaches into "
              "every lane, with 40% hits inside it and 12% outside.",
+    "boundary": "Frames whose last bins meet a word queue that is full behind a run of all-ones words, so "
+                "that the coder stops with the last bin of a frame and the first of the next in adjacent "
+                "stages, a key frame after a last pixel in ring 9, and a carry queued behind a long run.",
 }
 
 CASES = {
@@ -448,6 +661,7 @@ CASES = {
     "carry": carry_case,
     "flush": flush_case,
     "rings": rings_case,
+    "boundary": boundary_case,
 }
 
 

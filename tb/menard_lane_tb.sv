@@ -554,6 +554,21 @@ module menard_lane_tb;
     wait_frames_done();
   endtask
 
+  // Follow the key1 case with frame ends that stop the coder across the boundary
+  task automatic run_key1();
+    configure_lane();
+    start_lane(1'b1, frame_count);
+    wait_frames_done();
+    $display("key1: %0d frames, %0d code words checked", frames_out, word_index);
+
+    case_name = "boundary";
+    load_case();
+    offer_limit = longint'(frame_count + 1) * FRAME_PIXELS;
+    configure_lane();
+    start_lane(1'b1, frame_count);
+    wait_frames_done();
+  endtask
+
   // Follow the carry case with frames that end on a long pending run of all-ones words
   task automatic run_carry();
     configure_lane();
@@ -646,6 +661,7 @@ module menard_lane_tb;
     // Run test
     case (test_name)
       "hold_limit": run_hold_limit();
+      "key1": run_key1();
       "reset": run_reset();
       "carry": run_carry();
       default: begin

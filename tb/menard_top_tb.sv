@@ -1126,6 +1126,12 @@ module menard_top_tb;
     start_acquisition(case_frames, case_key);
     finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
 
+    // Stop the coders across frame boundaries, then a key frame after a last pixel in ring 9
+    load_case("boundary");
+    configure_case();
+    start_acquisition(case_frames, case_key);
+    finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
+
     // Flush long pending runs of all-ones words at every frame end
     load_case("flush");
     configure_case();
