@@ -74,13 +74,8 @@ nets rerouted                               141, of them 14 with new pins
 fill cells added, removed or moved          25
 ==========================================  ==============================
 
-.. image:: lane_eco.png
-   :width: 100%
-
-*The ECO'd lane (run E1), drawn by* ``make lane-eco-picture`` *from the edit
-list. Green wires are the 14 nets whose pins changed, which run from the
-previous-frame registers under the north SRAM to the new cone in the middle
-band. Magenta wires are the nets that the router moved.*
+The 14 nets whose pins changed run from the previous-frame registers under
+the north SRAM to the new cone in the middle band.
 
 Timing
 ------
@@ -184,3 +179,116 @@ bar, the record among them::
    PASS  drc          3 of 3 items passed, 309 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS menard_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Runs E2 to E4: SRAM diodes and held wiring
+------------------------------------------
+
+Release 1.0 left two faults in this stage. The stricter antenna reading of
+run A1 found each lane's greater-than-one table ``B_ADDR[7]`` and
+``B_ADDR[5]`` over the ratio (``runs/antenna_reading.rst``), and the router
+rewrote the wires of 127 nets that the ECO did not touch, 96 of them clock
+nets (design review, findings 24 and 25). Runs E2 to E4 took run S8's
+routed lane (a copy of its build folder) through the changed stage, at
+three threads.
+
+The patch now puts an ``sg13g2_antennanp`` beside each driven SRAM input
+that is neither a clock nor tied, 164 diodes on 160 nets, and legalizes
+only them (the farthest ended 54.6 µm from its pin, since no row lies in
+the SRAMs' 10 µm halo). The nets to route are then those whose pins
+changed, with their reasons. Routing runs in sessions of its own
+(``flow/eco/route.tcl``). Each pass makes every other routed net special,
+with its own shapes as special wires, so the router cannot move it, routes
+the listed nets from scratch, and gives the held nets their wires back. A
+held net that the router names in a violation that it could not clear, or
+that runs within 1.5 µm of one, is routed too in the next pass, with more
+router iterations. A clock net is never released. Antenna rounds follow
+the same way. Two router faults had to be worked round: with held nets the
+router crashed while writing its access points over those stored in the
+database (signal 11 in ``dbITerm::setAccessPoint``), so each pass clears
+them, and a second global route in one session left guides that the
+detailed router refused (DRT-0218), so each pass is a session of its own.
+
+In run E2 one released net, the output of the input buffer of
+``cfg_data[17]``, was laid shorter, and the lane view's input hold margin at
+the top fell from 0.065 ns to 0.023 ns. That is under the top ECO's 0.05 ns
+margin, so the top would have needed a repair round. From run E3 on, the
+nets of the port paths (port nets and the nets beyond port buffers) are
+held like the clock nets.
+
+In run E3 the router reported no violation, but sign-off's routing and
+lvs checks found 25 markers, among them two shorts on Metal3
+(``delaynet_5_core_clk`` against ``u_prev_store/u_sram/net7099``). The
+path iterator that turned a held net into special wires had left out the
+router's rectangle patches (DEF ``RECT``), so the router could not see the
+clock net's Metal3 patch at its via stack and laid ``net7099`` into it.
+From run E4 on, each patch is read from the wire's own code and held too
+(``wire_rects`` in ``flow/eco/procs.tcl``). Run E4's routing::
+
+   route: round 0 pass 1, 174 nets routed, 22 violations, 32 held nets released
+   route: round 0 pass 2, 206 nets routed, 2 violations, 2 held nets released
+   route: round 0 pass 3, 208 nets routed, 0 violations, 0 held nets released
+   route: antenna round 1, 1 nets with new diodes
+   route: round 1 pass 1, 1 nets routed, 0 violations, 0 held nets released
+   route: antenna round 2, 0 nets with new diodes
+
+Of the 34 released nets, 21 tie off SRAM pins beside the diode nets' pins
+(BIST inputs and ``B_WEN``), and the rest are probability-stage nets near
+two SRAM read-address nets. The routing took about 13 minutes. The edit
+list (``reports/eco_edits.txt``):
+
+==========================================  ==========  ==========
+Figure                                      Run E1      Run E4
+==========================================  ==========  ==========
+functional change (added, removed)          4, 2        4, 2
+antenna diodes added                        0           165
+added, removed or resized (limit 517)       6           171
+cells moved                                 0           0
+nets rerouted                               141         200
+of them with changed pins                   14          175
+of them with unchanged pins                 127         25
+clock nets with changed wiring (of 735)     96          0
+fill cells added, removed or moved          25          558
+==========================================  ==========  ==========
+
+The edit list gives each rerouted net with unchanged pins with its reason
+(the violation that released it), and every clock net's segments and vias
+before and after, and it fails when a clock net's wiring changed. Of the 34
+released nets, 9 came out of the router with their old wires.
+
+======  ======  ============  ===========  ===========  ==========
+Mode    Corner  Setup before  Setup after  Hold before  Hold after
+======  ======  ============  ===========  ===========  ==========
+func    slow    +0.435        +0.357       +0.185       +0.182
+func    fast    +3.052        +3.070       +0.055       +0.053
+shift   slow    +5.769        +5.767       +0.185       +0.182
+shift   fast    +7.368        +7.368       +0.055       +0.053
+======  ======  ============  ===========  ===========  ==========
+
+The worst setup path after the ECO runs from ``u_coder/u_fetch/slot_ctx[3]``
+through the read-address buffers of the tables to ``read_entry_valid``.
+Two of its nets, ``net6448`` and ``net6446``, carry SRAM diodes and were
+laid anew around held wires, and they cost 78 ps against run E1. The coder
+loops read +4.330 and +2.017 ns at slow (+4.324 and +2.020 before).
+
+``signoff run signoff/menard_lane_eco.toml -j 4`` on run E4 took 423 s and
+passed every check that applies, frozen (9 of 9, the clock tree among
+them), routing, lvs, drc and antenna among them::
+
+   PASS  frozen       9 of 9 items passed, 83 s
+   PASS  routing      6 of 6 items passed, 123 s
+   PASS  lvs          11 of 11 items passed, 294 s
+   PASS  drc          3 of 3 items passed, 406 s
+   SIGNOFF PASS menard_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.35738 hold_slack_ns=0.052931 ...
+
+Its ``frozen`` figures count 4 cells added and 2 removed, since they leave
+the diodes out. The edit list counts them. This run is not a release run,
+and the whole ``make signoff`` of release 1.1 has not been run.
+
+.. image:: lane_eco.png
+   :width: 100%
+
+*The ECO'd lane of run E4, drawn by* ``make lane-eco-picture`` *from the
+edit list. Green wires are the 175 nets whose pins changed: the cone in the
+middle band and the SRAM input nets along the three SRAMs' pin edges.
+Magenta wires are the 25 nets that the router released and laid anew.*

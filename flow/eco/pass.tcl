@@ -82,10 +82,34 @@ foreach name [dict keys $nets] {
 set violations [router_violations $report]
 set dbu [$block getDbUnitsPerMicron]
 set released {}
+
+# Find the nets of the port paths
+# A block's timing views come from its port paths, so a net on a port, or on
+# the far side of a port buffer, is never released either. In run E2 the
+# released output net of the input buffer of cfg_data[17] lowered the lane
+# view's input hold margin at the top from 0.065 ns to 0.023 ns.
+set interface {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set interface [$net getName] 1
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    foreach other [$inst getITerms] {
+      set far [$other getNet]
+      if {$far ne "NULL" && ![$far isSpecial] && $far ne $net} {
+        dict set interface [$far getName] 1
+      }
+    }
+  }
+}
+
 proc release {name reason} {
-  global block nets released
+  global block nets released interface
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $nets $name] || [dict exists $released $name] || [$net getSigType] eq "CLOCK"} {
+  if {$net eq "NULL" || [dict exists $nets $name] || [dict exists $released $name] || [$net getSigType] eq "CLOCK"
+      || [dict exists $interface $name]} {
     return 0
   }
   dict set released $name $reason

@@ -72,9 +72,62 @@ proc hold_net {net} {
   odb::delete_dbWirePathShape $path_shape
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $paths
+  foreach rect [wire_rects $wire] {
+    odb::dbSBox_create $swire {*}$rect NONE
+  }
   $wire detach
   $net setSpecial
   return $wire
+}
+
+# Find a wire's rectangle patches: a list of {layer x0 y0 x1 y1}
+# The path iterator leaves out the router's patches (DEF RECT), and a held
+# net without them let the router lay another net into a Metal3 patch of a
+# clock net in run E3. Each patch is read from the wire's own code: its
+# offsets follow the last point, and the decoder gives its layer.
+proc wire_rects {wire} {
+  set layers {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 8} {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set rects {}
+  set x 0
+  set y 0
+  set points {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 0x1F}]
+    set value [$wire getData $index]
+    switch $opcode {
+      1 - 2 {
+        lassign [dict get $points $value] x y
+      }
+      4 {
+        set x $value
+      }
+      5 {
+        set y $value
+      }
+      14 {
+        set offsets [list $value]
+        for {set operand 0} {$operand < 3} {incr operand} {
+          lappend offsets [$wire getData [incr index]]
+        }
+        lassign $offsets low_x low_y high_x high_y
+        lappend rects [list [expr {$x + $low_x}] [expr {$y + $low_y}] [expr {$x + $high_x}] [expr {$y + $high_y}]]
+      }
+    }
+    dict set points $index [list $x $y]
+  }
+  if {[llength $rects] != [llength $layers]} {
+    error "wire_rects: [llength $rects] patches in the code, [llength $layers] in the decoder"
+  }
+  return [lmap rect $rects layer $layers {list $layer {*}$rect}]
 }
 
 # Give each held net its wire back
