@@ -16,6 +16,8 @@ help:
 	@echo "make bench     both testbenches through signoff"
 	@echo "make signoff   every level from a clean checkout, ECOs included, then the whole sign-off and the hand-off"
 	@echo "make handoff   hand-off views of the post-ECO assembly and runs/handoff_manifest.rst"
+	@echo "make handoff-fault  the hand-off timing check failing on a bad SDC"
+	@echo "make so-antenna SO_ASSEMBLY=eco  stricter antenna reading of the post-ECO layouts"
 
 # Reference model
 model:

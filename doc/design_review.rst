@@ -398,7 +398,8 @@ showed these faults.
        ``B_ADDR[5]`` (204.0) of each lane's greater-than-one table, and
        ``B_ADDR[1]`` (234.4) and ``B_ADDR[5]`` (223.9) of buffer bank 0.
        Their drivers, and bank 0's diode on ``B_ADDR[5]``, are joined only
-       above Metal4. The repair round placed that diode at the bank's
+       above the layer where the ratio passes 200 (Metal4 in the lane,
+       Metal3 at bank 0). The repair round placed that diode at the bank's
        origin, 345 µm west and 220 µm south of the pin. The kit's deck and sign-off's ``antenna`` check pass
        them.
      - medium
@@ -410,6 +411,82 @@ showed these faults.
        more from the pins, and one new marker appeared, so a top diode
        must stand inside the clearance.
      - Run A1 and trials A2 and A3 (``runs/antenna_reading.rst``)
+     - open
+
+Review of release 1.0
+=====================
+
+Release 1.0 (run S8) was read as a chip integrator would read it, from its
+records, scripts and constraints, and rebuilt once from a clean checkout at
+commit 183b188. The rebuild matched run S8 in every sign-off figure. These
+faults were found besides finding 24, and the fixes go into the ECO stages,
+the hand-off and the tests, so that the pre-ECO design stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 25
+     - The lane ECO's router rewrote the wires of 127 nets that the ECO did
+       not touch (run E1, and again in run S8), 96 of them clock-tree nets
+       near its work, so the signed-off clock tree's wiring changed.
+       ``[frozen]`` keeps the tree's cells, places and sinks, not its wires.
+     - medium
+     - The ECO stages route only the nets whose pins change, with every
+       other routed net held as a special net whose wires the router
+       cannot move (``flow/eco/``). A held net is released only where the
+       router names it in a violation that it cannot clear, or lies within
+       1.5 µm of one, and never when it is a clock net or on a port path.
+       The lane's edit list reports the rerouted nets by kind and every
+       clock net's segments and vias before and after, and fails when a
+       clock net's wiring changed.
+     - The lane ECO's edit list, runs E2 and E3 (``runs/lane_eco.rst``)
+     - fixed in run E3
+   * - 26
+     - The hand-off SDC files source the sign-off command's own
+       ``sdc.tcl``, which a chip integrator does not have, and the GDS and
+       SPEF carry the date of their run, so two equal builds give other
+       SHA-256 values.
+     - medium
+     - ``make handoff`` writes plain SDC for each level, mode and corner,
+       as sign-off evaluated the constraints, times the hand-off in a plain
+       OpenSTA session and fails beyond 2 ps from sign-off's slack, and
+       writes GDS and SPEF with a fixed date.
+     - ``make handoff``, ``make handoff-fault``, run H1
+       (``runs/handoff_check.rst``)
+     - fixed in run H1
+   * - 27
+     - Five surviving mutants are listed as not reached, two of them by
+       cases that the test plan itself describes: a key frame whose last
+       pixel before it lies in ring 9, and an all-ones run that ends a few
+       bins before a frame end under back-pressure.
+     - medium
+     - A ``boundary`` case in the key1 runs of both benches sets the beam
+       center so that every lane's last pixel before a key frame lies in
+       ring 9, and blocks the packer with an all-ones run a few bins before
+       a frame end. It kills the zero-table row 9 clear, both first-bin
+       flags and the FIFO last-flag mutant. The ``frames`` bit 10 mutant
+       stays not reached, and the word-queue fill mutant is shown
+       equivalent.
+     - Mutant draws at both levels on both class functions, default and
+       ``--seed 2`` (``tb/README.rst``)
+     - fixed: lane 29 and 30 of 30, top 29 and 27 of 30, against a bar of
+       26
+   * - 28
+     - The flow and sign-off read the standard-cell Liberty of the IHP
+       platform of OpenROAD-flow-scripts, revision 0.1.3, while the kit's
+       ``libs.ref`` holds revision 0.1.4. Timed with 0.1.4, run S8's
+       hand-off misses setup at the top by 0.137 ns (func, slow).
+     - medium
+     - None in the design. The integration notes state the revision that
+       the block is closed on. Closure on revision 0.1.4 was not tried.
+     - Run H1, a plain OpenSTA reading outside ``make handoff``
      - open
 
 Budgets that held

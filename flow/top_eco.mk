@@ -98,13 +98,24 @@ $(TOP_ECO_DIR)/5_5_repair.odb: $(TOP_ECO_STAMPS)/5_5_repair
 	  cp $(TOP_ECO_DIR)/5_5_base.odb $@; \
 	fi
 
+# Diodes at the bank pins, routed incrementally
+$(TOP_ECO_STAMPS)/5_6_diodes: $(TOP_ECO_DIR)/5_5_repair.odb flow/top_eco/diodes.tcl flow/eco/procs.tcl flow/top/libs.tcl \
+  $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
+	+@$(TOP_ECO_STAMP)
+
+$(TOP_ECO_DIR)/5_6_diodes.odb: $(TOP_ECO_STAMPS)/5_6_diodes
+	@echo "top ECO: diodes at the bank pins, log in $(TOP_ECO_DIR)/reports/5_6_diodes.log"
+	$(TOP_ECO_TIME) env TOP_DIODES_INPUT=5_5_repair TOP_DIODES_OUTPUT=5_6_diodes $(TOP_ECO_OPENROAD) flow/top_eco/diodes.tcl \
+	  > $(TOP_ECO_DIR)/reports/5_6_diodes.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_6_diodes.log; exit 1; }
+	@grep "^diodes: .*\(inputs\|added\|moved\|antenna nets\)" $(TOP_ECO_DIR)/reports/5_6_diodes.log
+
 # Fill, final checks, database, DEF, netlist and parasitics, as for the base top
-$(TOP_ECO_STAMPS)/6_final: $(TOP_ECO_DIR)/5_5_repair.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
+$(TOP_ECO_STAMPS)/6_final: $(TOP_ECO_DIR)/5_6_diodes.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
 	+@$(TOP_ECO_STAMP)
 
 $(TOP_ECO_DIR)/6_final.odb $(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.v $(TOP_ECO_DIR)/6_final.spef &: $(TOP_ECO_STAMPS)/6_final
 	@echo "top ECO: finishing"
-	$(TOP_ECO_TIME) env TOP_FINISH_INPUT=5_5_repair $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
+	$(TOP_ECO_TIME) env TOP_FINISH_INPUT=5_6_diodes $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
 	  || { tail -30 $(TOP_ECO_DIR)/reports/6_final.log; exit 1; }
 
 # Time the finished top on the new views

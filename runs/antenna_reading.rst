@@ -10,8 +10,9 @@ only on the part of the net that is joined at the layer under evaluation. The
 copy is made at run time from the kit's ``antenna.drc`` (three ``sed``
 substitutions that change how the deck counts diode area, and the deck's
 script folder set to the kit's), so no kit file is kept here. It is a reading
-beside sign-off, whose ``antenna`` check passed the same layouts, and it is not
-part of ``make signoff``.
+beside sign-off, whose ``antenna`` check passed the same layouts. It later
+became the project script ``make so-antenna`` (``doc/signoff_scripts.rst``),
+which runs in ``make signoff`` on the post-ECO assembly.
 
 Results
 -------
@@ -45,12 +46,17 @@ probing the net at the gate.
      - ``u_buffer/g_bank[0].u_sram/u_sram``
      - ``B_ADDR[1]``
      - 234.4
-     - Metal4 (71.6 up to Metal3)
+     - Metal3
    * - ``menard_top``
      - ``u_buffer/g_bank[0].u_sram/u_sram``
      - ``B_ADDR[5]``
      - 223.9
-     - Metal4 (71.6 up to Metal3)
+     - Metal3
+
+This record first gave Metal4 for the two bank gates, with a ratio of 71.6
+up to Metal3. The project script's reading of the same layouts marks both
+from Ant.b_Metal3 on (234.4 and 217.4 up to Metal3), and the table gives
+that reading.
 
 No standard-cell gate is over the limit, and no net that crosses a lane's
 edge is. Every marker is a read-address input of a two-port SRAM, driven by
@@ -127,3 +133,22 @@ bank SRAM gates over 200           2           1 (``A_ADDR[5]``, 268.6)
 standard-cell gates over 200       0           0
 router violations                  0           0
 =================================  ==========  ==========
+
+The fix in the ECO stages
+-------------------------
+
+The pre-ECO design stays as released, so the fix is in the ECO stages,
+and ``make so-antenna`` reads their layouts. The lane ECO puts a diode
+beside each driven SRAM input and runs antenna rounds after the route
+(runs E2 to E4, ``runs/lane_eco.rst``). The top ECO puts a diode at each
+driven bank input inside the banks' clearance and moves bank 0's
+``B_ADDR[5]`` repair diode to its pin (``runs/top_eco.rst``). Both route
+only the nets whose pins change, with every other net's wires held.
+
+Run A4 read run E4's lane GDS with ``scripts/so_antenna.py`` (2.7 min). It
+found no marker at all::
+
+   so_antenna: menard_lane         none                    0       0     2.7  build/menard_lane_eco/6_final.gds
+
+Trial A2's two standard-cell gates do not appear, since run E4 runs the
+antenna rounds that A2 left out (one round, one diode).

@@ -180,14 +180,14 @@ bar, the record among them::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS menard_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Runs E2 to E4: SRAM diodes and held wiring
+Runs E2 to E5: SRAM diodes and held wiring
 ------------------------------------------
 
 Release 1.0 left two faults in this stage. The stricter antenna reading of
 run A1 found each lane's greater-than-one table ``B_ADDR[7]`` and
 ``B_ADDR[5]`` over the ratio (``runs/antenna_reading.rst``), and the router
 rewrote the wires of 127 nets that the ECO did not touch, 96 of them clock
-nets (design review, findings 24 and 25). Runs E2 to E4 took run S8's
+nets (design review, findings 24 and 25). Runs E2 to E5 took run S8's
 routed lane (a copy of its build folder) through the changed stage, at
 three threads.
 
@@ -222,53 +222,78 @@ path iterator that turned a held net into special wires had left out the
 router's rectangle patches (DEF ``RECT``), so the router could not see the
 clock net's Metal3 patch at its via stack and laid ``net7099`` into it.
 From run E4 on, each patch is read from the wire's own code and held too
-(``wire_rects`` in ``flow/eco/procs.tcl``). Run E4's routing::
+(``wire_rects`` in ``flow/eco/procs.tcl``). Run E4 then routed clean, and
+``signoff run signoff/menard_lane_eco.toml -j 4`` on it gave SIGNOFF PASS
+(31 checks), with routing, lvs and the frozen clock tree passing.
 
-   route: round 0 pass 1, 174 nets routed, 22 violations, 32 held nets released
-   route: round 0 pass 2, 206 nets routed, 2 violations, 2 held nets released
-   route: round 0 pass 3, 208 nets routed, 0 violations, 0 held nets released
+Run E5 kept, in the first pass, the wires of each net that only gained a
+diode and asked the router to join the diode to them. The router joined
+only 21 of the 164, and 7 of those in two pieces, which the stage's own
+check (that a net's wires reach each of its diodes) did not see, since each
+piece does reach. Sign-off's routing and lvs checks found the 7 opens, and
+joining was dropped.
+
+Run E6 is the stage as it stands. Every listed net is laid from scratch.
+From the second pass on, a pass lays anew only the routed nets named in
+violations or missing a diode and the held nets that those violations
+release, and holds everything else::
+
+   route: round 0 pass 1, 174 nets routed, 22 violations, 32 held nets released, 19 to route again
+   route: round 0 pass 2, 51 nets routed, 4 violations, 10 held nets released, 4 to route again
+   route: round 0 pass 3, 14 nets routed, 1 violations, 1 held nets released, 1 to route again
+   route: round 0 pass 4, 2 nets routed, 0 violations, 0 held nets released, 0 to route again
    route: antenna round 1, 1 nets with new diodes
-   route: round 1 pass 1, 1 nets routed, 0 violations, 0 held nets released
+   route: round 1 pass 1, 1 nets routed, 0 violations, 0 held nets released, 0 to route again
    route: antenna round 2, 0 nets with new diodes
+   route: 216 nets routed, wrote build/menard_lane_eco/eco_routed.odb
 
-Of the 34 released nets, 21 tie off SRAM pins beside the diode nets' pins
-(BIST inputs and ``B_WEN``), and the rest are probability-stage nets near
-two SRAM read-address nets. The routing took about 13 minutes. The edit
-list (``reports/eco_edits.txt``):
+In run E4, 21 of the 34 released nets tie off SRAM pins beside the diode
+nets' pins (BIST inputs and ``B_WEN``), and the rest are probability-stage
+nets near two SRAM read-address nets. Run E6 released 43 nets of the same
+kinds. Its routing took about 15 minutes. The edit list
+(``reports/eco_edits.txt``):
 
 ==========================================  ==========  ==========
-Figure                                      Run E1      Run E4
+Figure                                      Run E1      Run E6
 ==========================================  ==========  ==========
 functional change (added, removed)          4, 2        4, 2
 antenna diodes added                        0           165
 added, removed or resized (limit 517)       6           171
 cells moved                                 0           0
-nets rerouted                               141         200
-of them with changed pins                   14          175
-of them with unchanged pins                 127         25
+nets rerouted                               141         209
+of them with changed pins                   14          174
+of them with unchanged pins                 127         35
 clock nets with changed wiring (of 735)     96          0
 fill cells added, removed or moved          25          558
 ==========================================  ==========  ==========
 
 The edit list gives each rerouted net with unchanged pins with its reason
 (the violation that released it), and every clock net's segments and vias
-before and after, and it fails when a clock net's wiring changed. Of the 34
-released nets, 9 came out of the router with their old wires.
+before and after, and it fails when a clock net's wiring changed. Of the 43
+released nets, 8 came out of the router with their old wires.
 
 ======  ======  ============  ===========  ===========  ==========
 Mode    Corner  Setup before  Setup after  Hold before  Hold after
 ======  ======  ============  ===========  ===========  ==========
-func    slow    +0.435        +0.357       +0.185       +0.182
-func    fast    +3.052        +3.070       +0.055       +0.053
-shift   slow    +5.769        +5.767       +0.185       +0.182
-shift   fast    +7.368        +7.368       +0.055       +0.053
+func    slow    +0.435        +0.359       +0.185       +0.120
+func    fast    +3.052        +3.071       +0.055       +0.033
+shift   slow    +5.769        +5.766       +0.185       +0.120
+shift   fast    +7.368        +7.367       +0.055       +0.033
 ======  ======  ============  ===========  ===========  ==========
 
 The worst setup path after the ECO runs from ``u_coder/u_fetch/slot_ctx[3]``
 through the read-address buffers of the tables to ``read_entry_valid``.
 Two of its nets, ``net6448`` and ``net6446``, carry SRAM diodes and were
-laid anew around held wires, and they cost 78 ps against run E1. The coder
-loops read +4.330 and +2.017 ns at slow (+4.324 and +2.020 before).
+laid anew around held wires, and the path lost 76 ps against the base lane. The coder
+loops read +4.333 and +2.016 ns at slow (+4.324 and +2.020 before).
+
+Hold fell to +0.033 ns at fast on ``A_DIN[1]`` of the greater-than-one
+table, whose net (``u_coder/net6327``) carries a diode and was laid anew
+shorter than before, against the SRAM's 0.33 ns hold time. Runs E4 and E5
+ended at +0.053 and +0.055 ns with the same stage, so the SRAM inputs'
+hold margin depends on how the router lays their nets. The stage repairs
+hold before routing only, and nothing repairs it after the route. This is
+listed as open.
 
 ``signoff run signoff/menard_lane_eco.toml -j 4`` on run E4 took 423 s and
 passed every check that applies, frozen (9 of 9, the clock tree among
@@ -288,7 +313,7 @@ and the whole ``make signoff`` of release 1.1 has not been run.
 .. image:: lane_eco.png
    :width: 100%
 
-*The ECO'd lane of run E4, drawn by* ``make lane-eco-picture`` *from the
-edit list. Green wires are the 175 nets whose pins changed: the cone in the
+*The ECO'd lane of run E6, drawn by* ``make lane-eco-picture`` *from the
+edit list. Green wires are the 174 nets whose pins changed: the cone in the
 middle band and the SRAM input nets along the three SRAMs' pin edges.
-Magenta wires are the 25 nets that the router released and laid anew.*
+Magenta wires are the 35 nets that the router released and laid anew.*

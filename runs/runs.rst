@@ -429,3 +429,53 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 routing-check markers, 0 antenna nets
      - 5.657 mm2 die
      - clean_signoff.rst
+   * - E2
+     - lane (ECO)
+     - ECO stage on a copy of run S8's build with a diode beside each driven SRAM input (164) and held wiring: 0 of 735 clock nets rewired, but a released input buffer net of ``cfg_data[17]`` lowered the lane view's input hold margin at the top to 0.023 ns, so the top ECO asked for a repair round
+     - +0.349 (flow extraction)
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router
+     - 857,075 die
+     - lane_eco.rst
+   * - E3
+     - lane (ECO)
+     - as E2 with the port-path nets held: the router reported 0 violations, but sign-off's routing and lvs checks found 25 markers, 2 of them Metal3 shorts into a held clock net's patch, since the held nets had lost their rectangle patches
+     - +0.357 (flow extraction)
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 25 routing-check markers, 2 LVS shorts
+     - 857,075 die
+     - lane_eco.rst
+   * - E4
+     - lane (ECO)
+     - as E3 with the patches held: 165 diodes, 171 of 517 cells changed, 0 of 735 clock nets rewired, 25 nets released by the router; whole sign-off of ``menard_lane_eco`` SIGNOFF PASS (31)
+     - +0.357 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (drc), 0 router, LVS clean
+     - 857,075 die
+     - lane_eco.rst
+   * - E5
+     - lane (ECO)
+     - as E4, with the diode nets first kept and joined to their diodes, and later passes laying anew only the nets in violations: 7 nets were joined in two pieces, which sign-off's routing and lvs checks found (SIGNOFF FAIL); joining was dropped
+     - +0.356 (flow extraction)
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 7 opens
+     - 857,075 die
+     - lane_eco.rst
+   * - E6
+     - lane (ECO)
+     - as E4, with later passes laying anew only the nets in violations and the nets they release (four passes, one antenna round): 165 diodes, 171 of 517 cells changed, 0 of 735 clock nets rewired, 35 nets with unchanged pins laid anew; hold at an SRAM data input fell to +0.033 ns
+     - +0.359 (flow extraction)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0 router
+     - 857,075 die
+     - lane_eco.rst

@@ -279,7 +279,7 @@ def signoff_session(arguments, level, mode, corner):
             raise HandoffError(f"no figure {key} in {shown(os.path.join(run, 'report.json'))}")
         slacks[check] = float(figures[key])
     return {"level": level, "mode": mode, "corner": corner, "config": config, "folder": folder,
-            "libraries": setting("libs"), "spef": setting("spef"), "helper": setting("helper"),
+            "libraries": setting("libs"), "spef": setting("spef"), "sdc_library": setting("helper"),
             "constraints": constraints[0], "settings": dict(zip(names[0::2], names[1::2])),
             "references": references, "signoff": slacks}
 
@@ -329,7 +329,7 @@ def write_sdc(arguments, session, recorded):
     title = f"Menard-CMP {session['level']}, {mode}, {session['corner']} corner"
     settings = " ".join(f"{key} {value}" for key, value in session["settings"].items())
     references = " ".join(f"{{{clock}}} {{{pin}}}" for clock, pin in sorted(session["references"].items()))
-    command = ["tclsh", SDC_WRITER, session["constraints"], target, title, settings, references, session["helper"]]
+    command = ["tclsh", SDC_WRITER, session["constraints"], target, title, settings, references, session["sdc_library"]]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     except (OSError, subprocess.TimeoutExpired) as error:

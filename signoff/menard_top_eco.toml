@@ -25,11 +25,13 @@ gds = "$top/6_final.gds"
 # rows end 2.94 um below the core of the database, so outline would differ.
 # A repair round on the new views would add, move or remove cells of its
 # own. Those it moves or removes are then listed under except, with the
-# round's reason.
+# round's reason. The diode stage moves one cell, the repair diode that the
+# base top's first round put at bank 0's origin for B_ADDR[5].
 [frozen]
 start = "$base_top/5_9_repair.odb"
 keep = ["outline", "pins", "placement"]
-reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
+except = ["routed_diode_5_3_repair_57"]
+reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them; routed_diode_5_3_repair_57 alone moves, from bank 0's origin to its pin B_ADDR[5], because the stricter antenna reading counts a diode only where the route joins it below the layer being etched"
 
 # Modes
 [[mode]]

@@ -7,6 +7,9 @@ set nets [read_net_list $::env(ECO_NETS)]
 set report $::env(ECO_REPORT)
 
 # Clear the wires of the nets to route
+# In run E5 a net that kept its wires for a new diode was joined to it in
+# two pieces, which only sign-off's routing and lvs checks found, so every
+# listed net is laid from scratch.
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -67,15 +70,27 @@ detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verb
 # Give the held nets their wires back
 release_nets $held
 
-# Check that every routed net has wires
+# Check that every routed net has wires, and reaches each diode on it
+# A net whose wires miss one of its diodes is laid anew in the next pass.
+set again {}
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     error "pass: net $name has no wires after routing"
   }
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    set box [$term getBBox]
+    if {![wire_meets [$net getWire] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      dict set again $name [dict get $nets $name]
+    }
+  }
 }
+puts "pass: [dict size $again] nets do not reach a diode of theirs"
 
-# Name the held nets in the router's violations
+
+# Name the nets in the router's violations
+# A routed net in a violation is routed again in the next pass.
 # A violation that names no held net, such as one between a routed net and
 # a macro, releases the held nets whose wires come within 1.5 um of it. A
 # clock net is never released, so the next pass leaves its wires alone.
@@ -118,6 +133,11 @@ proc release {name reason} {
 foreach violation $violations {
   lassign $violation type layer x0 y0 x1 y1 names
   set where "$type on $layer at ($x0, $y0)"
+  foreach name $names {
+    if {[dict exists $nets $name]} {
+      dict set again $name [dict get $nets $name]
+    }
+  }
   set count 0
   foreach name $names {
     set others [lmap other $names {expr {$other eq $name ? [continue] : [string map {\\ {}} $other]}}]
@@ -145,6 +165,7 @@ foreach violation $violations {
   }
 }
 write_net_list $::env(ECO_RELEASED) $released
+write_net_list $::env(ECO_AGAIN) $again
 puts "pass: [llength $violations] router violations, [dict size $released] held nets in them"
 
 write_db $::env(ECO_OUTPUT)

@@ -25,36 +25,41 @@ proc run_session {script log} {
 }
 
 # Route the listed nets, then repair antennas
-# Where a pass leaves violations against held nets, those nets are routed
-# too in the next pass, up to three passes, each with more router iterations
-# than the one before. Each antenna round's diodes are
+# Where a pass leaves violations, or a net whose wires miss one of its
+# diodes, the next pass lays anew only the routed nets in them and the held
+# nets that they release, and holds the rest, up to six passes, the first
+# three each with more router iterations than the one before. Each antenna round's diodes are
 # routed the same way, up to three rounds.
 set routed [read_net_list $nets_file]
 set to_route $routed
 for {set round 0} {$round <= 3} {incr round} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
     set stem $work/round${round}_pass$pass
     write_net_list $stem.nets $to_route
     set ::env(ECO_INPUT) $input
     set ::env(ECO_NETS) $stem.nets
     set ::env(ECO_REPORT) $stem.drc
     set ::env(ECO_RELEASED) $stem.released
+    set ::env(ECO_AGAIN) $stem.again
     set ::env(ECO_OUTPUT) $stem.odb
-    set ::env(ECO_ITERATIONS) [expr {$iterations * $pass}]
+    set ::env(ECO_ITERATIONS) [expr {$iterations * min($pass, 3)}]
     run_session flow/eco/pass.tcl $stem.log
     set input $stem.odb
     set violations [llength [router_violations $stem.drc]]
     set released [read_net_list $stem.released]
-    puts "route: round $round pass $pass, [dict size $to_route] nets routed, $violations violations, [dict size $released] held nets released"
+    set again [read_net_list $stem.again]
+    puts "route: round $round pass $pass, [dict size $to_route] nets routed, $violations violations, [dict size $released] held nets released, [dict size $again] to route again"
+    if {!$violations && ![dict size $again]} break
+    if {$pass == 6} break
+    set to_route $again
     dict for {name reason} $released {
       dict set routed $name "released by the router: $reason"
       dict set to_route $name "released by the router: $reason"
     }
-    if {!$violations || ![dict size $released]} break
   }
-  if {$violations} {
+  if {$violations || [dict size $again]} {
     write_net_list $routed_file $routed
-    error "route: $violations router violations left after round $round, see $stem.drc"
+    error "route: $violations router violations and [dict size $again] nets to route again left after round $round, see $stem.drc"
   }
 
   # Antenna round

@@ -1,6 +1,6 @@
 # Plain SDC for the hand-off
 
-lassign $argv constraints output title settings references helper
+lassign $argv constraints output title settings references sdc_library
 
 set file [open $constraints]
 set lines [split [read $file] \n]
@@ -40,9 +40,10 @@ proc record {frame command args} {
   return ""
 }
 
-# The helper is left out, and its arrival becomes a reference pin
+# The sign-off command's sdc.tcl is left out, and its arrival becomes a
+# reference pin
 proc sourced {frame path} {
-  if {$path ne $::helper} {
+  if {$path ne $::sdc_library} {
     error "line [dict get $frame line] sources $path, which the hand-off cannot carry"
   }
 }

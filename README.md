@@ -15,6 +15,19 @@ Every configuration gave SIGNOFF PASS, the post-ECO pair also in its release
 run, flat timing is met across both levels on both assemblies, and every
 project script passes.
 
+Since release 1.0, main carries the changes for release 1.1, which leave
+the pre-ECO design as released. The lane ECO puts a diode beside each
+driven SRAM input and routes only the nets whose pins change, with every
+other net's wires held, so no clock net's wiring changes. The top ECO puts
+a diode at each driven buffer bank input. `make so-antenna` reads the
+post-ECO layouts with a stricter antenna deck and runs in `make signoff`.
+The hand-off carries plain SDC, timed against sign-off in plain OpenSTA,
+and GDS and SPEF with a fixed date. The benches kill four more mutants.
+These were run stage by stage on a copy of run S8's build folder (runs
+E2 to E6, T-E1, A4 and H1 in `runs/runs.rst`). Release 1.1 needs one
+uninterrupted `make signoff` at its commit, which has not been run yet, so
+the targets table below still gives run S8.
+
 ![Routed top](runs/top_routed.png)
 
 *The routed top `menard_top` of run S8 (`runs/clean_signoff.rst`), 6.68 x
@@ -118,11 +131,13 @@ command, which is the project's sign-off and is required.
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
 | `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses |
-| `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, only new cells legalized and only changed nets rerouted, then its GDS, views, edit list and timing before and after |
-| `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
+| `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, a diode beside each driven SRAM input, only new cells legalized, only the nets whose pins change routed while every other net's wires are held, antenna rounds, then its GDS, views, edit list (cells and nets by kind, clock wiring before and after) and timing before and after |
+| `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, a diode at each driven buffer bank input inside the banks' clearance routed with every other net's wires held, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
-| `make handoff` | the hand-off views of the post-ECO assembly in `build/handoff/` and their manifest `runs/handoff_manifest.rst` |
+| `make handoff` | the hand-off views of the post-ECO assembly in `build/handoff/` (GDS and SPEF with a fixed date, plain SDC for each level, mode and corner), timed in plain OpenSTA against sign-off within 2 ps, and their manifest `runs/handoff_manifest.rst` |
+| `make handoff-fault` | the hand-off timing check on an SDC with 10 ps more setup uncertainty, which it must fail |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
+| `make so-antenna SO_ASSEMBLY=eco` | the stricter antenna reading (a diffusion counts only where it is joined at the layer being etched) of the post-ECO lane and top GDS, failing above a ratio of 200 |
 
 A stage reruns only when the content of its inputs or its settings (thread count,
 lane views, kit paths) change, so new file dates from a fresh checkout over a kept
