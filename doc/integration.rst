@@ -360,16 +360,17 @@ which writes them to ``build/menard_lane_eco``.
 The ECO changes the input of one register, ``u_context/px_ctx[2]``. In
 release 1.0 (run E1 in ``runs/lane_eco.rst``) it added 4 cells and removed 2
 of the lane's 17,253 placed cells, resized and moved none, and rerouted 141
-nets. From run E5 on, the ECO stage also puts a diode beside each of the
+nets. From run E6 on, the ECO stage also puts a diode beside each of the
 164 driven SRAM inputs, so that a stricter antenna reading passes, and
 routes only the nets whose pins change while every other net's wires are
 held. The changed cells are then the functional change (4 added, 2
-removed) and 167 diodes, 173 of the 517 that 3% allows. No clock net's
-wiring changes, 173 nets with changed pins are laid anew, and 25 other
+removed) and 165 diodes, 171 of the 517 that 3% allows. No clock net's
+wiring changes, 174 nets with changed pins are laid anew, and 35 other
 nets are released by the router with the violation that released each
 (``reports/eco_edits.txt``). Worst setup slack at the slow corner goes from
-+0.435 to +0.356 ns, and hold stays at +0.055 ns at fast. The
-probability and range loops have +4.328 and +2.017 ns of slack at the slow
++0.435 to +0.359 ns, and hold from +0.055 to +0.033 ns at fast, on an SRAM
+data input whose net was laid anew. The probability and range loops have
++4.333 and +2.016 ns of slack at the slow
 corner (+4.324 and +2.020 ns before). The top is then reassembled on the
 ECO'd lane and signed off flat again, and every view above is issued
 again.

@@ -295,20 +295,20 @@ hold margin depends on how the router lays their nets. The stage repairs
 hold before routing only, and nothing repairs it after the route. This is
 listed as open.
 
-``signoff run signoff/menard_lane_eco.toml -j 4`` on run E4 took 423 s and
-passed every check that applies, frozen (9 of 9, the clock tree among
-them), routing, lvs, drc and antenna among them::
+``signoff run signoff/menard_lane_eco.toml -j 4`` on run E6 passed every
+check that applies, frozen (9 of 9, the clock tree among them), routing,
+lvs, drc and antenna among them::
 
-   PASS  frozen       9 of 9 items passed, 83 s
-   PASS  routing      6 of 6 items passed, 123 s
-   PASS  lvs          11 of 11 items passed, 294 s
-   PASS  drc          3 of 3 items passed, 406 s
+   PASS  frozen       9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
    SIGNOFF PASS menard_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
-   figures: ... setup_slack_ns=0.35738 hold_slack_ns=0.052931 ...
 
-Its ``frozen`` figures count 4 cells added and 2 removed, since they leave
-the diodes out. The edit list counts them. This run is not a release run,
-and the whole ``make signoff`` of release 1.1 has not been run.
+It read setup +0.359 ns and hold +0.033 ns. Its ``frozen`` figures count 4
+cells added and 2 removed, since they leave the diodes out. The edit list
+counts them. Run E4 had passed the same way. This run is not a release
+run, and the whole ``make signoff`` of release 1.1 has not been run.
 
 .. image:: lane_eco.png
    :width: 100%

@@ -479,3 +479,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router
      - 857,075 die
      - lane_eco.rst
+   * - TE1
+     - top (ECO)
+     - ``make top-eco`` on run E6's lane in a copy of run S8's build: one repair round (the new views left 0.029 ns of lane input hold), 103 diodes at the bank pins inside the clearance, bank 0's ``B_ADDR[5]`` repair diode moved to its pin, incremental route with one antenna round
+     - +0.091 (flow extraction)
+     - 0
+     - +0.049 (flow extraction)
+     - 0
+     - 0 router, 0 antenna nets
+     - 5.657 mm2 die
+     - top_eco.rst
+   * - H1
+     - both
+     - ``make handoff`` on a copy of run S8's build with plain SDC per level, mode and corner: every worst setup and hold slack of plain OpenSTA within 0.001 ps of sign-off's; GDS and SPEF copies with a fixed date give equal hashes on two runs
+     - +0.101 (top, as sign-off)
+     - 0
+     - +0.052 (top, as sign-off)
+     - not run
+     - not run
+     - not run
+     - handoff_check.rst

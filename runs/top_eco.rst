@@ -134,3 +134,81 @@ Not run
 
 These runs were started by hand on run T24's databases, not by one
 ``make signoff`` of the four configurations, which has not been run whole.
+
+Run TE1: diodes at the bank pins
+--------------------------------
+
+The stricter antenna reading of run A1 found bank 0's ``B_ADDR[1]`` and
+``B_ADDR[5]`` over the ratio from Metal3 on, and trial A3 showed that
+diodes kept out of the banks' 15 µm clearance do not help
+(``runs/antenna_reading.rst``). Run TE1 is ``make top-eco`` on a copy of
+run S8's build folder with the ECO'd lane of run E6, at four threads.
+
+The new lane views lowered the lane input hold margin at the top, at
+``cfg_data[17]`` of lane 1, from +0.065 to +0.029 ns, under the stage's
+0.05 ns margin, so the stage ran its one repair round. The path's own nets
+in the lane did not change. Its neighbours' rerouting changed their
+coupling. The round sized or added one cell and laid 2 nets anew, with no
+router violation and no antenna pin::
+
+   repair yes
+     hold 0.029 ns on the new views, 0.052 ns on the base views, margin 0.05 ns
+   repair: 1 cells added or changed, 2 nets laid anew, 0 of them unrouted
+   repair: 0 router violations, 0 antenna nets
+
+The diode stage that follows (``flow/top_eco/diodes.tcl``) takes away the
+placement blockage over each bank's pin edge, legalizes only the diodes,
+and lays the blockage again. Each of the 108 driven bank inputs that has no
+diode within 20 µm of its pin gets one beside the pin, and a diode further
+away is moved to its pin. That moved ``routed_diode_5_3_repair_57``, which
+the base top's first repair round had put at bank 0's origin, 565 µm from
+``B_ADDR[5]``::
+
+   diodes: 108 driven bank inputs
+   diodes: moved routed_diode_5_3_repair_57 from 565.3 um to u_buffer/g_bank[0].u_sram/u_sram/B_ADDR[5]
+   diodes: 103 added, 1 moved, farthest 11.1 um from its pin
+
+The stage routes incrementally, as trial A3 and the top's repair rounds do,
+so the router joins each new diode to its net's wires. Holding every other
+net's wires, as the lane ECO does, was tried first. Above the banks, where
+each pin's net runs up on Metal2 and the clock trunks pass, the first pass
+left 33 violations, and releasing the held nets beside them grew the second
+pass to 74 violations with 301 nets released, so that way was dropped for
+the top.
+
+The incremental route of the 104 nets ended with no router violation. One
+antenna round put one diode at one gate pin and routed it again, and the
+check after it found none::
+
+   diodes: round 0, 0 router violations
+   diodes: antenna round 1, 1 gate pins over the ratio
+   diodes: round 1, 0 router violations
+   diodes: antenna round 2, 0 gate pins over the ratio
+   diodes: 0 router violations, 0 antenna nets, 1 diodes in antenna rounds
+
+The placement blockage over the clearance is not laid again, since
+``check_placement`` refuses a cell under a blockage, and only fill goes
+into those rows after this stage. The repair round took 250 s and the
+diode stage 1,281 s at four threads. The finished top on the new views,
+timed on the flow's extraction:
+
+============================  ==========  ==========
+Figure (ns)                   Run S8      Run TE1
+============================  ==========  ==========
+setup, worst                  +0.101      +0.091
+hold, worst                   +0.052      +0.049
+lane input hold               +0.065      +0.056
+lane output setup             +3.557      +3.557
+============================  ==========  ==========
+
+The lane cell in the merged GDS equals run E6's lane (no XOR difference).
+
+Sign-off's ``frozen`` check first failed on the ``[frozen]`` table, which
+listed the moved diode under ``except``::
+
+   FAIL  frozen       3 of 4 items passed, 168 s
+           fail listed: 1 frozen.except names that match no change: routed_diode_5_3_repair_57
+
+Its placement item leaves antenna diodes out, as its figures leave out the
+lane's new diodes, so the name came out of ``except``, and the stage's
+report (``reports/5_6_diodes.txt``) records the move.

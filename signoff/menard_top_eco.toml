@@ -25,13 +25,15 @@ gds = "$top/6_final.gds"
 # rows end 2.94 um below the core of the database, so outline would differ.
 # A repair round on the new views would add, move or remove cells of its
 # own. Those it moves or removes are then listed under except, with the
-# round's reason. The diode stage moves one cell, the repair diode that the
-# base top's first round put at bank 0's origin for B_ADDR[5].
+# round's reason. The diode stage also moves the repair diode that the base
+# top's first round put at bank 0's origin for B_ADDR[5]. The placement item
+# leaves antenna diodes out, as it does the lane's new ones (run TE1 failed
+# with that diode under except, as a name that matches no change), so the
+# move is recorded in the stage's report instead.
 [frozen]
 start = "$base_top/5_9_repair.odb"
 keep = ["outline", "pins", "placement"]
-except = ["routed_diode_5_3_repair_57"]
-reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them; routed_diode_5_3_repair_57 alone moves, from bank 0's origin to its pin B_ADDR[5], because the stricter antenna reading counts a diode only where the route joins it below the layer being etched"
+reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 
 # Modes
 [[mode]]

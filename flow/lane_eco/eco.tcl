@@ -327,7 +327,6 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 global_connect
-
 legalize $added
 
 # Time the patched lane on the base parasitics
@@ -389,6 +388,10 @@ foreach name [dict keys $changed] {
   }
 }
 
+# Put a diode beside each driven SRAM input
+# The stricter antenna reading of run A1 found read-address gates of the
+# greater-than-one table over the ratio, because their nets join the driver
+# only above Metal4. Clock pins and tied pins are left out.
 proc add_diode {name term} {
   global block diode_master
   set diode [odb::dbInst_create $block $diode_master $name]
@@ -397,11 +400,6 @@ proc add_diode {name term} {
   [$diode findITerm A] connect [$term getNet]
   return $diode
 }
-
-# Put a diode beside each driven SRAM input
-# The stricter antenna reading of run A1 found read-address gates of the
-# greater-than-one table over the ratio, because their nets join the driver
-# only above Metal4. Clock pins and tied pins are left out.
 set sram_diodes {}
 set sram_nets {}
 foreach inst [$block getInsts] {

@@ -73,7 +73,8 @@ puts "diodes: [llength $inputs] driven bank inputs"
 # Open the banks' clearance for the diodes
 # The placement blockage over each bank's pin edge keeps the first 15 um free
 # of cells, which held the diodes of trial A3 18 to 67 um from the pins, too
-# far to help. It is taken away while only the diodes move, then laid again.
+# far to help. It is taken away and not laid again: only the diodes move
+# here, and check_placement refuses a cell under a blockage.
 set clearances {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -126,11 +127,6 @@ foreach term $inputs {
 }
 global_connect
 legalize [concat $added $moved]
-
-# Lay the clearances again
-foreach box $clearances {
-  odb::dbBlockage_create $block {*}$box
-}
 
 # Report how far each diode stands from its pin
 set farthest 0

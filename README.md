@@ -24,7 +24,7 @@ post-ECO layouts with a stricter antenna deck and runs in `make signoff`.
 The hand-off carries plain SDC, timed against sign-off in plain OpenSTA,
 and GDS and SPEF with a fixed date. The benches kill four more mutants.
 These were run stage by stage on a copy of run S8's build folder (runs
-E2 to E6, T-E1, A4 and H1 in `runs/runs.rst`). Release 1.1 needs one
+E2 to E6, TE1, A4, A5 and H1 in `runs/runs.rst`). Release 1.1 needs one
 uninterrupted `make signoff` at its commit, which has not been run yet, so
 the targets table below still gives run S8.
 
@@ -86,10 +86,14 @@ after the freeze answers a `FRAME_COUNT` write above 32,768 with ERROR
 (design review, finding 16).
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
-applied to a copy, so `make` still rebuilds the signed-off design. The ECO'd
-lane changes 6 of its 17,253 placed cells and keeps both coder loops in one
-cycle (`runs/lane_eco.rst`). The top reassembled on it needs no repair round
-(`runs/top_eco.rst`).
+applied to a copy, so `make` still rebuilds the signed-off design. In
+release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
+both coder loops in one cycle (`runs/lane_eco.rst`), and the top
+reassembled on it needs no repair round (`runs/top_eco.rst`). With the
+changes since, the lane ECO changes 171 cells (the 6 and 165 diodes) and no
+clock net's wiring (run E6, `menard_lane_eco` SIGNOFF PASS on it), and the
+top ECO runs one repair round and puts 103 diodes at the bank pins (run
+TE1).
 
 Open:
 
@@ -104,17 +108,27 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* A stricter antenna reading than the kit's deck, which counts a diode or
-  driver only where it is joined at the layer being etched, finds four SRAM
-  read-address gates at cumulative ratios of 204 to 234 against 200, in each
-  lane's greater-than-one table and in buffer bank 0 (run A1,
-  `runs/antenna_reading.rst`, design review finding 24). Sign-off's
-  `antenna` check passes them. A diode beside each driven SRAM input
-  cleared the lane's two in a trial on a copy of the lane (A2). At the top,
-  diodes kept outside the banks' 15 um cell clearance did not (A3). Neither
-  is in the flows yet.
-* Mutants that survive are listed in the sign-off reports and the test plan
-  (`tb/README.rst`): one of 30 and two of 20 at each level.
+* Release 1.1 has not been signed off: the uninterrupted `make signoff` at
+  its commit has not been run. Its changes were run stage by stage on a copy
+  of run S8's build folder (runs E6, TE1, A5, H1).
+* The stricter antenna reading (finding 24) fails on the pre-ECO layouts,
+  which stay as released with four SRAM read-address gates at 204 to 234
+  against 200. The ECO stages mend them, and `make so-antenna` reads the
+  post-ECO layouts (`runs/antenna_reading.rst`).
+* The lane ECO lays SRAM input nets anew and repairs hold only before
+  routing. In run E6 hold at the greater-than-one table's `A_DIN[1]` fell
+  to +0.033 ns at fast, against +0.053 and +0.055 ns in runs E4 and E5.
+  Rerouted lane nets also moved the lane view's input hold at the top by up
+  to 36 ps through coupling, which the top ECO's repair round mends.
+* The top ECO's diode stage routes incrementally, not with held wires as the
+  lane ECO does, since holding diverged above the banks (`runs/top_eco.rst`).
+* The flow and sign-off read the platform's standard-cell Liberty revision
+  0.1.3. With the kit's revision 0.1.4 the top misses setup by 0.137 ns
+  (finding 28, `runs/handoff_check.rst`).
+* Mutants that survive are listed in the test plan (`tb/README.rst`): the
+  `frames` bit 10 mutant (not reached), and equivalent or timing-only ones.
+  The draws catch 29 and 30 of 30 in the lane and 29 and 27 of 30 at the
+  top, against a bar of 26.
 
 ## Using the repository
 
