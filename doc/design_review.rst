@@ -403,15 +403,19 @@ showed these faults.
        origin, 345 µm west and 220 µm south of the pin. The kit's deck and sign-off's ``antenna`` check pass
        them.
      - medium
-     - None yet. A diode beside each driven SRAM input pin in both levels'
-       flows, and repair diodes for a macro pin placed at the pin, need a
-       new build and sign-off of both levels. Trial A2 on a
-       copy of the lane removed both lane markers that way. At the top
-       (trial A3) the banks' 15 µm cell clearance kept most diodes 18 µm or
-       more from the pins, and one new marker appeared, so a top diode
-       must stand inside the clearance.
-     - Run A1 and trials A2 and A3 (``runs/antenna_reading.rst``)
-     - open
+     - In the ECO stages, so that the pre-ECO design stays as released.
+       The lane ECO puts a diode beside each driven SRAM input (164) and
+       runs antenna rounds, which place a macro pin's diode at the pin. The
+       top ECO puts a diode at each driven bank input inside the banks'
+       clearance (103) and moves bank 0's ``B_ADDR[5]`` repair diode from
+       the bank's origin to its pin. The stricter reading is the project
+       script ``so-antenna``, which fails above 200 and runs in ``make
+       signoff`` on the post-ECO assembly.
+     - Run A1, trials A2 and A3, runs E6, TE1 and A5
+       (``runs/antenna_reading.rst``), ``so-antenna`` failing on the
+       pre-ECO layouts
+     - fixed in runs E6 and TE1: ``so-antenna`` finds no marker in either
+       post-ECO layout (run A5). The release run is pending.
 
 Review of release 1.0
 =====================

@@ -345,6 +345,10 @@ same four gates with the same ratios (``make so-antenna SO_ASSEMBLY=base``,
 as released, so the script runs in ``make signoff`` on the post-ECO assembly
 only.
 
+The post-ECO layouts of runs E6 and TE1, whose ECO stages put diodes at
+the SRAM pins, pass with no marker at all (run A5 in
+``runs/antenna_reading.rst``, 4.1 and 15.8 min side by side).
+
 Coder loops
 ===========
 

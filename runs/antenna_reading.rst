@@ -140,10 +140,11 @@ The fix in the ECO stages
 The pre-ECO design stays as released, so the fix is in the ECO stages,
 and ``make so-antenna`` reads their layouts. The lane ECO puts a diode
 beside each driven SRAM input and runs antenna rounds after the route
-(runs E2 to E4, ``runs/lane_eco.rst``). The top ECO puts a diode at each
+(runs E2 to E6, ``runs/lane_eco.rst``). The top ECO puts a diode at each
 driven bank input inside the banks' clearance and moves bank 0's
-``B_ADDR[5]`` repair diode to its pin (``runs/top_eco.rst``). Both route
-only the nets whose pins change, with every other net's wires held.
+``B_ADDR[5]`` repair diode to its pin (``runs/top_eco.rst``). The lane
+ECO routes only the nets whose pins change, with every other net's wires
+held, and the top ECO routes its diodes' nets incrementally.
 
 Run A4 read run E4's lane GDS with ``scripts/so_antenna.py`` (2.7 min). It
 found no marker at all::
@@ -152,3 +153,22 @@ found no marker at all::
 
 Trial A2's two standard-cell gates do not appear, since run E4 runs the
 antenna rounds that A2 left out (one round, one diode).
+
+Run A5 is ``make so-antenna SO_ASSEMBLY=eco`` on the post-ECO layouts of
+runs E6 and TE1, the top with run E6's lane merged. Neither has a marker::
+
+   so_antenna: menard_lane         none                    0       0     4.1  build/menard_lane_eco/6_final.gds
+   so_antenna: menard_top          none                    0       0    15.8  build/menard_top_eco/6_final.gds
+   so_antenna: PASS
+
+=================================  ==========  ==========
+Stricter reading, gates over 200   run A1      run A5
+=================================  ==========  ==========
+lane SRAM gates                    2           0
+bank SRAM gates                    2           0
+standard-cell gates                0           0
+=================================  ==========  ==========
+
+The two runs took 4.1 and 15.8 minutes side by side, on a machine busy
+with sign-off runs. The pre-ECO layouts keep their four gates, and
+``make so-faults`` uses them as the script's bad input.

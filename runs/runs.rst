@@ -499,3 +499,23 @@ The record named in the last column has the report lines, cause and fix.
      - not run
      - not run
      - handoff_check.rst
+   * - A4
+     - lane
+     - ``so_antenna.py`` on run E4's lane GDS: no marker (run A1 had two SRAM gates over 200 in the lane)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - 0 antenna markers (stricter reading)
+     - not recorded
+     - antenna_reading.rst
+   * - A5
+     - both
+     - ``make so-antenna SO_ASSEMBLY=eco`` on runs E6 and TE1: no marker in the post-ECO lane or top (run A1 had four SRAM gates over 200)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - 0 antenna markers (stricter reading)
+     - not recorded
+     - antenna_reading.rst
