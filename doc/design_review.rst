@@ -442,16 +442,18 @@ the hand-off and the tests, so that the pre-ECO design stays as released.
        near its work, so the signed-off clock tree's wiring changed.
        ``[frozen]`` keeps the tree's cells, places and sinks, not its wires.
      - medium
-     - The ECO stages route only the nets whose pins change, with every
+     - The lane ECO routes only the nets whose pins change, with every
        other routed net held as a special net whose wires the router
-       cannot move (``flow/eco/``). A held net is released only where the
+       cannot move (``flow/eco/``). The top ECO routes its diode nets
+       incrementally, since holding diverged above the banks. A held net is released only where the
        router names it in a violation that it cannot clear, or lies within
        1.5 µm of one, and never when it is a clock net or on a port path.
        The lane's edit list reports the rerouted nets by kind and every
        clock net's segments and vias before and after, and fails when a
        clock net's wiring changed.
-     - The lane ECO's edit list, runs E2 and E3 (``runs/lane_eco.rst``)
-     - fixed in run E3
+     - The lane ECO's edit list, runs E2 to E6 (``runs/lane_eco.rst``)
+     - fixed in runs E4 and E6 (0 of 735 clock nets rewired), release
+       run pending
    * - 26
      - The hand-off SDC files source the sign-off command's own
        ``sdc.tcl``, which a chip integrator does not have, and the GDS and
@@ -464,7 +466,7 @@ the hand-off and the tests, so that the pre-ECO design stays as released.
        writes GDS and SPEF with a fixed date.
      - ``make handoff``, ``make handoff-fault``, run H1
        (``runs/handoff_check.rst``)
-     - fixed in run H1
+     - fixed in run H1, release run pending
    * - 27
      - Five surviving mutants are listed as not reached, two of them by
        cases that the test plan itself describes: a key frame whose last

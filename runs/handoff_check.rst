@@ -74,6 +74,18 @@ views had been written again, gave equal SHA-256 values for all 30 files
 the copies no longer depend on the date of the run, not that two builds
 lay out equally. The release run's manifest lists the files.
 
+After a rename inside the SDC writer, ``make handoff`` and ``make
+handoff-fault`` were run again on the same folder and gave the same
+slacks and the same caught fault. On the build of runs E6 and TE1,
+``make handoff`` stops before it writes anything, as it must, because the
+release runs in that folder are run S8's and do not match the new
+layouts::
+
+   handoff: FAIL build/menard_lane_eco/6_final.gds has changed since build/signoff/release/menard_lane_eco/report.json recorded it
+
+The hand-off of release 1.1 therefore comes from its ``make signoff``,
+which has not been run.
+
 Found on the way
 ----------------
 
