@@ -407,7 +407,10 @@ that run's. Points to note:
   answered with ERROR and changes nothing.
 * The layouts pass the kit's antenna deck and sign-off's ``antenna`` check.
   A stricter reading, which counts a diffusion only where it is joined at
-  the layer being etched, finds four SRAM read-address gates at cumulative
-  ratios of 204 to 234 against 200, two in each lane and two in buffer
-  bank 0 (``runs/antenna_reading.rst``). If your chip-level antenna check
-  reads the rule that way, these pins need diodes joined below Metal4.
+  the layer being etched, finds four SRAM read-address gates of release
+  1.0 at cumulative ratios of 204 to 234 against 200, two in each lane and
+  two in buffer bank 0 (``runs/antenna_reading.rst``). The ECO stages since
+  put a diode at each driven SRAM input of the lane and of both banks, and
+  ``make so-antenna`` finds no marker in the post-ECO layouts of runs E6
+  and TE1 (run A5). Release 1.1, which carries them, is not signed off
+  yet.
