@@ -70,6 +70,20 @@ figures come from the testbench runs inside each sign-off.
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed, lane cell XOR clean; SIGNOFF PASS, also with `--release`; setup +0.101 ns, hold +0.052 ns | S8 |
 | Clean `make signoff` | within about six hours | 3 h 29 min from an empty folder to the hand-off, uninterrupted | S8, `runs/clean_signoff.rst` |
 
+The changes since release 1.0 give these figures in stage runs on a copy
+of run S8's build folder. They are not a sign-off of release 1.1.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6, `reports/eco_edits.txt` |
+| Clock wiring kept by the lane ECO | no clock net rewired | 0 of 735 clock nets changed; 174 nets with changed pins and 35 released nets laid anew | E6 |
+| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (31 checks); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 |
+| Top on the ECO'd lane | SIGNOFF PASS, flat timing met | one repair round, 103 diodes at the bank pins; every check passed, split over three runs (drc and frozen each on its own), not one whole run; setup +0.091 ns, hold +0.048 ns | TE1 |
+| Flat timing, post-ECO assembly | 0 or better | setup +0.091 ns, hold +0.033 ns, both modes at slow and fast | TE1, `make so-flat` |
+| Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
+| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30, top 29 and 27 of 30 (default and `--seed 2`), both class functions | `tb/README.rst` |
+
 Timing at placement uses ideal clocks and placement parasitics. Sign-off
 figures use parasitics extracted from the routed layouts and the kit's SRAM
 Liberty, with the SRAMs' `fast_1p32V_m55C` view at the fast corner, since the
