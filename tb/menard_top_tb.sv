@@ -2031,6 +2031,53 @@ module menard_top_tb;
     end
   endtask
 
+  // Take a write at a given hclk edge after core_rst_n falls, with the reset still asserted
+  task automatic write_in_core_reset(input int edge_number, input real phase_ns);
+    string where;
+    string response;
+    bit refused;
+
+    write_okay(IRQ_ENABLE, 32'h1);
+    @(posedge hclk);
+    #(phase_ns);
+    where = $sformatf("write to IRQ_ENABLE taken at hclk edge %0d after core_rst_n fell %0.2f ns after an edge",
+                      edge_number, phase_ns);
+
+    fork
+      pulse_core_reset(RESET_NS);
+      begin
+        present_at_edge(edge_number);
+        if (core_rst_n) begin
+          fail($sformatf("%s: core_rst_n already high", where));
+        end
+        clear_transfers();
+        add_transfer(1'b1, IRQ_ENABLE, 32'h2);
+        run_list(1'b1);
+      end
+    join
+    refused = xfer_done[0] && xfer_error[0];
+    if (!xfer_done[0]) begin
+      response = "not completed";
+    end else if (refused) begin
+      response = "ERROR";
+    end else begin
+      response = "OKAY";
+    end
+    response = $sformatf("%s after %0d wait states", response, xfer_waits[0]);
+
+    // Read back after six idle cycles
+    repeat (6) @(posedge hclk);
+    #1;
+    clear_transfers();
+    add_transfer(1'b0, IRQ_ENABLE, 32'd0);
+    run_list(1'b1);
+    $display("%s: %s, then IRQ_ENABLE reads %s", where, response, describe(0));
+    if (!refused || !xfer_done[0] || xfer_error[0] || xfer_rdata[0] != 32'd0) begin
+      fail($sformatf("%s: %s, then IRQ_ENABLE reads %s, expected ERROR and OKAY 00000000", where, response,
+                     describe(0)));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
 
@@ -2066,6 +2113,15 @@ module menard_top_tb;
 
     // Sweep resets across one read and one write
     sweep_resets();
+
+    // Writes taken during a core reset
+    for (int edge_number = 4; edge_number >= 2; edge_number--) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        real phase = 0.5 + 4.75 * real'(quarter) + real'(next_random() % 475) / 100.0;
+        write_in_core_reset(edge_number, phase);
+      end
+    end
+    $display("core reset: writes taken at hclk edges 2 to 4 after the fall answered ERROR, IRQ_ENABLE at its reset value");
   endtask
 
   // Main sequence
