@@ -114,6 +114,24 @@ def litband_case():
     return Case("litband", beam_config(0), 4, lanes)
 
 
+KEYED_BAND_RADII = [173357, 417412, 468464, 657078, 833159, 1089182, 1220578, 1464681, 1628271,
+                    2159377, 2181084]
+KEYED_BAND_ROWS = [48, 96, 0, 96]
+
+
+def keyed_band_frame(first_row):
+    counts = [0] * FRAME_PIXELS
+    for pixel in range(first_row * COLUMNS, (first_row + 32) * COLUMNS):
+        counts[pixel] = 129 + pixel * 7 % 127
+    return counts
+
+
+def keyed_band_case(key_interval):
+    config = LaneConfig(1037, 1033, list(KEYED_BAND_RADII), key_interval)
+    lanes = [[keyed_band_frame(row) for row in KEYED_BAND_ROWS] for _ in range(LANES)]
+    return Case(f"litband_key{key_interval}", config, len(KEYED_BAND_ROWS), lanes)
+
+
 def disk_case():
     rng = random.Random(4103)
     order = sorted(((2 * x - 127) ** 2 + (2 * y - 127) ** 2, y, x)
@@ -632,6 +650,10 @@ def class_coverage(case, lane=CLASS_LANE):
 PURPOSES = {
     "workload": "25% occupancy in every lane with counts skewed towards 1 to 3, for throughput and activity.",
     "litband": "Rows 48 to 79 lit in all lanes, then a pair of frames lit at the end and the start, for buffer bursts.",
+    "litband_key1": "Rows 48 to 79 lit in all lanes with counts of 129 or more, then the last, the first and "
+                    "again the last 32 rows, with every frame a key frame.",
+    "litband_key2": "The frames of litband_key1 with K = 2, so that frame 2, which follows the last rows of "
+                    "frame 1, is a key frame.",
     "disk": "A centred disk of 4,096 hits, which loads the middle lanes most.",
     "key1": "Every frame a key frame, with the last pixels of a frame and the first of the next in context 176.",
     "counts": "Rows of fixed counts and alternating patterns, with the beam centre on a pixel. With four "
@@ -653,6 +675,8 @@ PURPOSES = {
 CASES = {
     "workload": workload_case,
     "litband": litband_case,
+    "litband_key1": lambda: keyed_band_case(1),
+    "litband_key2": lambda: keyed_band_case(2),
     "disk": disk_case,
     "key1": key1_case,
     "counts": counts_case,

@@ -1074,32 +1074,41 @@ module menard_top_tb;
     report_throughput("frame_cycles", 1'b1);
   endtask
 
-  task automatic run_litband();
-    longint worst = 0;
-
-    load_case("litband");
+  // Code one lit-band case and judge every frame that has a successor, the first one included
+  task automatic litband_frames(input string name, input string figure, inout string over);
+    load_case(name);
     configure_case();
     start_acquisition(case_frames, case_key);
     finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
 
-    // Judge every frame that has a successor, the first one included
     for (int f = 0; f + 1 < case_frames; f++) begin
       longint frame_worst = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         longint span = frame_start[lane][f + 1] - frame_start[lane][f];
-        $display("lane %0d frame %0d: %0d cycles", lane, f, span);
+        $display("%s lane %0d frame %0d: %0d cycles", name, lane, f, span);
         if (span > frame_worst) begin
           frame_worst = span;
         end
       end
-      $display("FIGURE litband_frame%0d_cycles %0d", f, frame_worst);
-      if (frame_worst > worst) begin
-        worst = frame_worst;
+      $display("FIGURE %s_frame%0d_cycles %0d", figure, f, frame_worst);
+      if (frame_worst > FRAME_LIMIT) begin
+        over = {over, $sformatf(", %s frame %0d %0d", name, f, frame_worst)};
       end
     end
+  endtask
+
+  task automatic run_litband();
+    string over = "";
+
+    litband_frames("litband", "litband", over);
     report_throughput("litband_steady_frame_cycles", 1'b0);
-    if (worst > FRAME_LIMIT) begin
-      fail($sformatf("litband frame took %0d cycles, limit %0d", worst, FRAME_LIMIT));
+
+    // Key frames, every frame and then every second one
+    litband_frames("litband_key1", "litband_key1", over);
+    litband_frames("litband_key2", "litband_key2", over);
+
+    if (over != "") begin
+      fail($sformatf("lit-band frames over the limit of %0d cycles%s", FRAME_LIMIT, over));
     end
   endtask
 
