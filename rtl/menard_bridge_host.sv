@@ -32,13 +32,8 @@ module menard_bridge_host (
     ANSWER
   } state_t;
 
-  // Let a new access wait four cycles for a core that has just left reset. Two core_clk and up to three
-  // hclk edges pass between the release of core_rst_n and core_alive.
-  localparam logic [2:0] PATIENCE = 3'd4;
-
-  state_t     state;
-  logic [2:0] patience;
-  logic       acknowledge_sync;
+  state_t state;
+  logic   acknowledge_sync;
   logic   core_alive;
   logic   launch;
   logic   refuse;
@@ -63,8 +58,9 @@ module menard_bridge_host (
     .data_out (core_alive)
   );
 
-  // Refuse while the core stays in reset, and abort a waiting request at once
-  assign refuse = access_valid && !core_alive && ((state == IDLE && patience == 3'd0) || state == WAIT);
+  // Refuse every access while the core is seen in reset, in any state, so that nothing taken under a
+  // core reset crosses after it. A waiting request is dropped in the same cycle.
+  assign refuse = access_valid && !core_alive;
   assign launch = state == IDLE && access_valid && core_alive && !acknowledge_sync;
 
   assign access_done = refuse || state == ANSWER;
@@ -73,17 +69,10 @@ module menard_bridge_host (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      patience <= PATIENCE;
       request <= 1'b0;
       answer_error <= 1'b0;
       access_rdata <= '0;
     end else begin
-      if (state != IDLE || !access_valid || refuse) begin
-        patience <= PATIENCE;
-      end else if (patience != 3'd0) begin
-        patience <= patience - 3'd1;
-      end
-
       case (state)
         IDLE: begin
           if (launch) begin
