@@ -354,12 +354,14 @@ follow the same rules:
   deliver whole frames in raster order of the column group, 4,096 counts a
   frame, with no marker between frames.
 * ``pix_ready`` can be 0 in any cycle. It is 0 in reset, before the first
-  START, after the lane has accepted its last frame, in the second cycle of a
-  nonzero count, for a few cycles at each frame boundary, and under
-  back-pressure.
+  START, after the lane has accepted its last frame, for a few cycles at each
+  frame boundary, and under back-pressure.
+* ``pix_ready`` is 0 for one cycle for each nonzero count, up to 15 cycles
+  after the count is accepted, because the front end is elastic. Two nonzero
+  counts can therefore be accepted in consecutive cycles.
 
-In steady state with no back-pressure, a lane accepts a zero count every
-cycle and a nonzero count every second cycle.
+In steady state with no back-pressure, a lane accepts ``z`` zero counts and
+``m`` nonzero counts in ``z + 2m`` cycles, to within 15 cycles.
 
 Output port
 ===========
@@ -477,7 +479,7 @@ The slave checks a transfer in this order:
      - ERROR, no wait states
      - none
    * - The AHB side sees the core domain in reset
-     - ERROR
+     - ERROR, one wait state
      - none
    * - Address not in the register map
      - ERROR
@@ -655,6 +657,10 @@ LANE_FRAMES and BUFFER_LEVEL
 LANE_FRAMES[i] counts the frames of lane ``i`` whose last word has been
 written into the buffer since the last START. It wraps at 2^16. BUFFER_LEVEL
 is the number of words written into the buffer and not yet read out of it.
+BUFFER_LEVEL does not count the up to five words that the drain has read
+from the buffer and not yet delivered, the word on ``out_data`` included.
+The merger writes only while two words are free, so a full buffer holds
+1,023 or 1,024 words.
 
 Acquisition
 ===========
@@ -771,7 +777,11 @@ flops. It is a level and stays 1 until the cause is cleared or disabled.
    * - Bit
      - Set when
    * - DONE
-     - the sequencer returns to idle at the end of an acquisition
+     - the sequencer returns to idle at the end of an acquisition. STATUS.BUSY
+       falls one ``core_clk`` cycle, and DONE is set two cycles, after the
+       buffer takes the last word of the final frames. After a STOP that
+       comes when those words are already in the buffer, both follow the
+       stop sequence, within 14 cycles of the STOP write.
    * - FRAME
      - each lane has one more complete frame in the buffer than the last time
        FRAME was set, that is when frame ``f`` of all four lanes is in the

@@ -176,11 +176,12 @@ The context of a pixel combines three values:
 * ``prev`` is the count at ``(y, c)`` in the previous frame of this lane, read
   from the previous-frame store. It is taken as 0 in a key frame.
 
-The previous-frame class is ``min(prev, 2)`` and the neighbour class is
-``min(3, min(left, 2) + min(above, 2))``. The context index ``ctx`` is
-``16*ring + 4*prev_class + neighbour_class``, which is the bit field
-``{ring[3:0], prev_class[1:0], neighbour_class[1:0]}``. The 144 contexts that
-are used all lie below index 192.
+The previous-frame class is ``min(prev, 3)`` in the released post-ECO lane
+(192 contexts) and ``min(prev, 2)`` in the pre-ECO design (144 contexts). The
+neighbour class is ``min(3, min(left, 2) + min(above, 2))``. The context index
+``ctx`` is ``16*ring + 4*prev_class + neighbour_class``, which is the bit field
+``{ring[3:0], prev_class[1:0], neighbour_class[1:0]}``. The contexts that are
+used all lie below index 192.
 
 The previous-frame store holds 512 words of 64 bits. The count of pixel ``p``
 is in bits ``8*(p&7)+7`` down to ``8*(p&7)`` of word ``p >> 3``. Each frame,
@@ -346,8 +347,9 @@ that a read issued earlier cannot have seen is forwarded into stage U. This
 includes a read and a write of one context in one cycle.
 
 The front end, from I to C, is elastic with valid/ready between its stages.
-The pixel port stalls for the second cycle of a nonzero pixel, for the wait at
-a frame boundary, and for back-pressure from the code port.
+The pixel port stalls for one cycle for each nonzero pixel, up to 15 cycles
+after the pixel is accepted, as the elastic front end fills. It also stalls
+for the wait at a frame boundary and for back-pressure from the code port.
 
 Throughput
 ==========
@@ -481,7 +483,9 @@ different frames, and the next acquisition would join columns of different
 exposures. STOP therefore works as follows:
 
 #. The sequencer raises ``ctl_hold``. Each lane stops at its next frame
-   boundary and reports ``sts_held``.
+   boundary and reports ``sts_held``. A lane can still accept the first
+   pixel of a frame up to six ``core_clk`` cycles after the register file
+   takes the STOP write.
 #. When all four lanes report ``sts_held``, with a wait that covers the strip
    latency so that no value from before the hold is used, it reads the four
    ``sts_frames``.
@@ -875,15 +879,14 @@ flops.
 ECO readiness
 =============
 
-After sign-off, a fourth previous-frame class (0, 1, 2 and 3 or more) will be
-added as an ECO on the signed-off lane database, which raises the contexts
-from 144 to 192. The design is prepared for it. The store already keeps 8-bit
-counts, the context index already has two bits for the class, the tables have
-256 entries and both valid arrays cover all 256 indexes. The highest index
-becomes 191. The ECO changes only the class function from ``min(prev, 2)`` to
-``min(prev, 3)`` in stage C, outside both coder loops. That is a few dozen
-cells, well inside 3% of a lane (about 450 of the estimated 15,000 cells). The
-outline, the pins and the macro placement stay as they are.
+The fourth previous-frame class (0, 1, 2 and 3 or more) is added as an ECO
+on the signed-off lane database, which raises the contexts from 144 to 192.
+The design is prepared for it. The store keeps 8-bit counts, the context
+index has two bits for the class, the tables have 256 entries and both valid
+arrays cover all 256 indexes. The highest index is 191. The ECO changes only
+the class function from ``min(prev, 2)`` to ``min(prev, 3)`` in stage C,
+outside both coder loops, and the outline, the pins and the macro placement
+stay as they are. The integration notes give the cells that it changes.
 
 Design rules
 ============
