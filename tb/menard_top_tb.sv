@@ -2072,7 +2072,7 @@ module menard_top_tb;
     end else begin
       response = "OKAY";
     end
-    response = $sformatf("%s after %0d wait states", response, xfer_waits[0]);
+    response = $sformatf("%s after %0d cycles with hready low", response, xfer_waits[0]);
 
     // Read back after six idle cycles
     repeat (6) @(posedge hclk);
