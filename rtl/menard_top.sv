@@ -1,7 +1,7 @@
 // Menard-CMP top level
 
 module menard_top #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 14
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
