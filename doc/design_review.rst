@@ -169,10 +169,13 @@ Findings
        excess is 1,024 words a band, twice the planned figure, and two
        adjoining bands give about 5,500 cycles, over the limit.
      - high
-     - ``FIFO_DEPTH`` is 12, the smallest even depth at which the litband
-       run passes (5,141 cycles, against 5,269 at 10 and 5,442 at 8). The
-       arithmetic is in the specification, section Throughput.
-     - ``menard_top_tb`` litband (with the adjoining pair of frames)
+     - ``FIFO_DEPTH`` is 14, the smallest depth at which the litband run
+       passes with the adjoining pair coded at KEY_INTERVAL 0, 1 and 2
+       (5,130 cycles, against 5,224 at 12 and 5,214 at 13 as key frames,
+       and 5,269 at 10 and 5,442 at 8 without). The arithmetic is in the
+       specification, section Throughput.
+     - ``menard_top_tb`` litband (with the adjoining pair of frames, also
+       as key frames)
      - passed
 
 Findings after the first full pass

@@ -177,8 +177,10 @@ until the matching valid or response signal says so.
      - scan chain outputs
      - not specified
 
-``FIFO_DEPTH`` is the only parameter of ``menard_top`` (default 8, range 4 to
-16). It sets the depth of each lane's FIFO in the merger.
+``FIFO_DEPTH`` is the only parameter of ``menard_top`` (default 14, range 4 to
+16). It sets the depth of each lane's FIFO in the merger. A smaller depth
+misses the limit of 5,200 cycles a frame in lit bands (specification, section
+Throughput).
 
 Lane ports
 ==========

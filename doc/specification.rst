@@ -405,6 +405,11 @@ cycle over the drain:
      - 1.33
      - 683 words
      - 1,365 words
+   * - 14
+     - 7
+     - 1.29
+     - 585 words
+     - 1,170 words
    * - 16
      - 8
      - 1.25
@@ -420,13 +425,16 @@ cycle and overflows the buffer even in a single band. At a depth of 16 the
 excess just equals the buffer, so the margin rests on the payload rate
 staying below 0.25 words a cycle.
 
-``FIFO_DEPTH`` (4 to 16) is therefore chosen from the ``litband`` run of the
-top testbench, which includes the adjoining pair, as the smallest depth at
-which that run passes. It is 12. The run took 5,442 cycles for the second
-frame of the adjoining pair at a depth of 8, 5,269 at 10 and 5,141 at 12.
-The buffer does fill at 12 (1,365 excess words), but the stall is shared by
-the two frames of the pair and both stay under the limit. The run record
-*Merger FIFO depth* under ``runs/`` has the figures.
+A key frame restarts the probability estimates of both tables, so the same
+band costs more code bits when it is coded as a key frame, and the buffer's
+excess grows. ``FIFO_DEPTH`` (4 to 16) is therefore chosen from the
+``litband`` run of the top testbench, which codes the adjoining pair with
+KEY_INTERVAL 0, 1 and 2, as the smallest depth at which that run passes. It
+is 14. Without key frames the second frame of the pair took 5,442 cycles at a
+depth of 8, 5,269 at 10 and 5,141 at 12. As a key frame it took 5,224 at 12,
+5,214 at 13 and 5,130 at 14. The buffer does fill at 14 (1,170 excess words),
+but the stall is shared by the two frames of the pair and both stay under the
+limit. The run record *Merger FIFO depth* under ``runs/`` has the figures.
 
 Frames denser than 25% slow the lanes through back-pressure, and no data is
 lost.

@@ -69,6 +69,16 @@ The record named in the last column has the report lines, cause and fix.
      - n/a
      - n/a
      - fifo_depth.rst
+   * - FIFO K
+     - top
+     - RTL bench, lit-band frames as key frames (K = 1 and 2), FIFO_DEPTH 12 to 16, and 120 random ring programmings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fifo_depth.rst
    * - T1
      - top
      - first placement
