@@ -1075,7 +1075,7 @@ module menard_top_tb;
   endtask
 
   // Code one lit-band case and judge every frame that has a successor, the first one included
-  task automatic litband_frames(input string name, input string figure, inout string over);
+  task automatic litband_frames(input string name, inout string over);
     load_case(name);
     configure_case();
     start_acquisition(case_frames, case_key);
@@ -1090,7 +1090,7 @@ module menard_top_tb;
           frame_worst = span;
         end
       end
-      $display("FIGURE %s_frame%0d_cycles %0d", figure, f, frame_worst);
+      $display("FIGURE %s_frame%0d_cycles %0d", name, f, frame_worst);
       if (frame_worst > FRAME_LIMIT) begin
         over = {over, $sformatf(", %s frame %0d %0d", name, f, frame_worst)};
       end
@@ -1100,12 +1100,12 @@ module menard_top_tb;
   task automatic run_litband();
     string over = "";
 
-    litband_frames("litband", "litband", over);
+    litband_frames("litband", over);
     report_throughput("litband_steady_frame_cycles", 1'b0);
 
     // Key frames, every frame and then every second one
-    litband_frames("litband_key1", "litband_key1", over);
-    litband_frames("litband_key2", "litband_key2", over);
+    litband_frames("litband_key1", over);
+    litband_frames("litband_key2", over);
 
     if (over != "") begin
       fail($sformatf("lit-band frames over the limit of %0d cycles%s", FRAME_LIMIT, over));
@@ -2123,7 +2123,8 @@ module menard_top_tb;
     // Sweep resets across one read and one write
     sweep_resets();
 
-    // Writes taken during a core reset
+    // Writes taken during a core reset. The fall stays 0.5 ns clear of an hclk edge, since four hclk
+    // periods last only 56 ps longer than the reset and the fourth edge must come before the release.
     for (int edge_number = 4; edge_number >= 2; edge_number--) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
         real phase = 0.5 + 4.75 * real'(quarter) + real'(next_random() % 475) / 100.0;
