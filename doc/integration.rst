@@ -396,9 +396,9 @@ that run's. Points to note:
   before the clock, because at the top the end lanes' clocks arrive up to
   0.4 ns after the top's flops. A top that places its lanes differently must
   keep its lane clock lateness within that margin.
-* ``FIFO_DEPTH`` is 12, the smallest even depth at which the lit-band run
-  keeps every frame under 5,200 cycles. The top is therefore larger than the
-  planned 12,000 cells (19,154 after synthesis).
+* ``FIFO_DEPTH`` is 14, the smallest depth at which the lit-band run, with
+  the adjoining frames also coded as key frames, keeps every frame under
+  5,200 cycles. The top is therefore larger than the planned 12,000 cells.
 * Each pixel port of the top has one buffer in the row between the lanes
   and the north edge, fixed under its pin. The repairs leave these
   buffers and their nets alone.
