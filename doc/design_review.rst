@@ -498,6 +498,54 @@ the hand-off and the tests, so that the pre-ECO design stays as released.
      - Run H1, a plain OpenSTA reading outside ``make handoff``
      - open
 
+Top faults after release 1.0
+============================
+
+Two faults of the top's RTL were shown after release 1.0, in the pre-ECO and
+the post-ECO assembly alike. Both fixes change the top, so the top is laid
+out anew and both assemblies are signed off again. The lane does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 29
+     - A write to IRQ_ENABLE taken at the second to fourth rising ``hclk``
+       edge after ``core_rst_n`` falls, with an 80 ns core reset, is
+       answered OKAY after 8 to 10 wait states and is served after the
+       reset (IRQ_ENABLE reads 2). The host side of the bridge let a new
+       access wait four cycles for a core that had just left reset, and
+       launched it when the core came back within them.
+     - high
+     - The host side refuses every access with ERROR, after one wait
+       state, in every cycle in which its synchronizer shows the core in
+       reset, whatever the state of the bridge (commit 667da01).
+     - ``menard_top_tb`` resets: the write at the second, third and fourth
+       edge, with the fall in each quarter of the ``hclk`` cycle, and its
+       read-back
+     - fixed in the RTL and the bench, release run pending
+   * - 30
+     - The lit-band frames coded as key frames (KEY_INTERVAL 1 and 2) take
+       up to 5,224 cycles at ``FIFO_DEPTH`` 12 for the second frame of the
+       adjoining pair. The depth had been sized on a litband case with
+       KEY_INTERVAL 0, whose pair is never a key frame, and a key frame
+       restarts both tables' estimates, so the band costs more code bits.
+     - high
+     - ``FIFO_DEPTH`` is 14, the smallest depth at which the litband run
+       passes with the pair coded at KEY_INTERVAL 0, 1 and 2 (5,130
+       cycles). 120 random centred ring programmings of the same frames at
+       KEY_INTERVAL 1 to 4 stay at or under 5,130 cycles at 14
+       (``runs/fifo_depth.rst``).
+     - ``menard_top_tb`` litband with the cases ``litband_key1`` and
+       ``litband_key2``
+     - fixed in the RTL and the bench, release run pending
+
 Budgets that held
 =================
 
