@@ -612,6 +612,55 @@ def boundary_case():
     return Case("boundary", config, 4, lanes)
 
 
+# Lane 2 has sent exactly seven words of each frame when it is held before this pixel, and two remain
+PAIR_PAUSE_PIXEL = 104 * COLUMNS
+PAIR_SENT_WORDS = 7
+PAIR_FRAMES = 10
+
+
+def sent_words(encoder):
+    # Words that the packer has sent, since it holds the last complete word and counts all-ones words
+    run, any_complete = pending_words(encoder.coder)
+    if not any_complete:
+        return 0
+    return encoder.coder.length // WORD_BITS - 1 - run
+
+
+def paired_frame(encoder, rng):
+    # Draw sparse hits before the pause until the frame sends seven words there and ends in nine.
+    # The eighth word is complete at the pause with no bit after it, so the packer still holds it.
+    for _ in range(4000):
+        counts = [0] * FRAME_PIXELS
+        for pixel in rng.sample(range(PAIR_PAUSE_PIXEL - 300), rng.randint(4, 24)):
+            counts[pixel] = 1 if rng.random() < 0.7 else 2
+        trial = copy.deepcopy(encoder)
+        trial.begin_frame()
+        for pixel in range(PAIR_PAUSE_PIXEL):
+            trial.encode_pixel(pixel, counts[pixel])
+        if trial.coder.length != (PAIR_SENT_WORDS + 1) * WORD_BITS:
+            continue
+        if sent_words(trial) != PAIR_SENT_WORDS:
+            continue
+        for pixel in range(PAIR_PAUSE_PIXEL, FRAME_PIXELS):
+            trial.encode_pixel(pixel, counts[pixel])
+        if len(trial.end_frame()) == PAIR_SENT_WORDS + 2:
+            return counts
+    raise CaseError(f"pair case: no frame {encoder.frame_number} of lane 2 sends seven words at the pause "
+                    f"and ends in nine")
+
+
+def pair_case():
+    rng = random.Random(4112)
+    config = LaneConfig()
+    lanes = [[band_frame(rng, 0, 31) for _ in range(PAIR_FRAMES)] for _ in range(LANES)]
+    encoder = LaneEncoder(config, 2)
+    lanes[2] = []
+    for _ in range(PAIR_FRAMES):
+        lanes[2].append(paired_frame(encoder, rng))
+        encoder.encode_frame(lanes[2][-1])
+    return Case("pair", config, PAIR_FRAMES, lanes)
+
+
 # Previous counts that only the fourth class tells apart: exactly 2, exactly 3, above 3
 PREVIOUS_KINDS = {2: "2", 3: "3", 4: "above 3"}
 CLASS_CASE = "counts"
@@ -670,6 +719,8 @@ PURPOSES = {
     "boundary": "Frames whose last bins meet a word queue that is full behind a run of all-ones words, so "
                 "that the coder stops with the last bin of a frame and the first of the next in adjacent "
                 "stages, a key frame after a last pixel in ring 9, and a carry queued behind a long run.",
+    "pair": "Counts of 129 to 255 in rows 0 to 31 of lanes 0, 1 and 3. Lane 2 has sent exactly seven words of "
+            "each frame before pixel 3,328 (row 104) and sends the last two after it.",
 }
 
 CASES = {
@@ -686,6 +737,7 @@ CASES = {
     "flush": flush_case,
     "rings": rings_case,
     "boundary": boundary_case,
+    "pair": pair_case,
 }
 
 

@@ -14,6 +14,8 @@ module menard_top_tb;
   localparam real HCLK_HALF_NS = 10.007;
   localparam real RESET_NS = 80.0;
   localparam int FRAME_LIMIT = 5200;
+  localparam int PAIR_PAUSE_PIXEL = 3328;
+  localparam int PAIR_SENT_WORDS = 7;
 
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -1221,9 +1223,9 @@ module menard_top_tb;
     finish_acquisition(case_frames, longint'(case_frames + 2) * 8000);
   endtask
 
-  function automatic bit lanes_backed_up(input longint cycles);
+  function automatic bit lanes_backed_up(input longint cycles, input bit [3:0] lanes = 4'hF);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (stall_run[lane] < cycles) begin
+      if (lanes[lane] && stall_run[lane] < cycles) begin
         return 1'b0;
       end
     end
@@ -1263,6 +1265,66 @@ module menard_top_tb;
     ready_mode = READY_RANDOM;
     start_acquisition(case_frames, case_key);
     finish_acquisition(case_frames, longint'(case_frames + 2) * 9000);
+  endtask
+
+  // Lane 2 of the pair case is too sparse to fill its FIFO, so only the other lanes back up
+  task automatic wait_dense_lanes_backed_up();
+    longint begin_cycle = cycle;
+    while (!lanes_backed_up(200, 4'b1011)) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 20000) begin
+        fail("lanes 0, 1 and 3 did not back up with the serializer held off");
+      end
+    end
+  endtask
+
+  // Hold lane 2 after seven words of a frame, fill the buffer from the other lanes, then send its last two
+  task automatic pair_frame_end(input int frame);
+    longint base = longint'(frame) * FRAME_PIXELS;
+    int sent = frame == 0 ? 0 : frame_word_end[2][frame - 1];
+    longint begin_cycle = cycle;
+
+    // Send seven words of lane 2 while the other lanes finish their last frame
+    ready_mode = READY_ALWAYS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_limit[lane] = base;
+    end
+    offer_limit[2] = base + PAIR_PAUSE_PIXEL;
+    source_on = 4'hF;
+    while (accepted[2] != offer_limit[2] || lane_word[2] < sent + PAIR_SENT_WORDS) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 20000) begin
+        fail($sformatf("lane 2 took %0d pixels and delivered %0d words of frame %0d", accepted[2] - base,
+                       lane_word[2] - sent, frame));
+      end
+    end
+    repeat (100) @(posedge core_clk);
+    if (lane_word[2] != sent + PAIR_SENT_WORDS) begin
+      fail($sformatf("lane 2 delivered %0d words of frame %0d before pixel %0d, expected %0d", lane_word[2] - sent,
+                     frame, PAIR_PAUSE_PIXEL, PAIR_SENT_WORDS));
+    end
+
+    // Fill the buffer and the other FIFOs
+    ready_mode = READY_HELD_LOW;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 2) begin
+        offer_limit[lane] = base + FRAME_PIXELS;
+      end
+    end
+    wait_dense_lanes_backed_up();
+
+    // Send the last two words of lane 2, which wait while no grant can follow
+    offer_limit[2] = base + FRAME_PIXELS;
+    begin_cycle = cycle;
+    while (accepted[2] != offer_limit[2]) begin
+      @(posedge core_clk);
+      if (cycle - begin_cycle > 20000) begin
+        fail($sformatf("lane 2 did not finish frame %0d with the buffer full", frame));
+      end
+    end
+    repeat (300) @(posedge core_clk);
+    $display("lane 2 ended frame %0d in two words behind a full buffer, cycle %0d", frame, cycle);
+    ready_mode = READY_ALWAYS;
   endtask
 
   task automatic run_arbiter();
@@ -1322,6 +1384,36 @@ module menard_top_tb;
     ready_percent = 10;
     ready_mode = READY_RANDOM;
     finish_acquisition(3, 5 * 20000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d stall cycles beyond the nonzero counts", lane, stall_cycles[lane] - nonzero_pixels[lane]);
+    end
+
+    // End every lane 2 frame in two words behind a full buffer. Nine words a frame over two passes put
+    // the last word second in each of the 19 FIFO entries.
+    load_case("pair");
+    configure_case();
+    gap_percent = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_mode = READY_ALWAYS;
+      start_acquisition(case_frames, case_key, 4'h0);
+      for (int frame = 0; frame < case_frames; frame++) begin
+        pair_frame_end(frame);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        offer_limit[lane] = longint'(case_frames + 1) * FRAME_PIXELS;
+      end
+      finish_acquisition(case_frames, longint'(case_frames + 2) * 20000);
+    end
+
+    // Throttle dense rows with sparse pixels, so that the coders stop with empty stages behind suffix bins
+    configure_case(1);
+    gap_percent = 80;
+    ready_mode = READY_HELD_LOW;
+    start_acquisition(1, case_key);
+    wait_dense_lanes_backed_up();
+    ready_percent = 10;
+    ready_mode = READY_RANDOM;
+    finish_acquisition(1, 60000);
     for (int lane = 0; lane < LANES; lane++) begin
       $display("lane %0d: %0d stall cycles beyond the nonzero counts", lane, stall_cycles[lane] - nonzero_pixels[lane]);
     end
