@@ -15,18 +15,23 @@ Every configuration gave SIGNOFF PASS, the post-ECO pair also in its release
 run, flat timing is met across both levels on both assemblies, and every
 project script passes.
 
-Since release 1.0, main carries the changes for release 1.1, which leave
-the pre-ECO design as released. The lane ECO puts a diode beside each
-driven SRAM input and routes only the nets whose pins change, with every
-other net's wires held, so no clock net's wiring changes. The top ECO puts
-a diode at each driven buffer bank input. `make so-antenna` reads the
-post-ECO layouts with a stricter antenna deck and runs in `make signoff`.
-The hand-off carries plain SDC, timed against sign-off in plain OpenSTA,
-and GDS and SPEF with a fixed date. The benches kill four more mutants.
-These were run stage by stage on a copy of run S8's build folder (runs
-E2 to E6, TE1, A4, A5 and H1 in `runs/runs.rst`). Release 1.1 needs one
-uninterrupted `make signoff` at its commit, which has not been run yet, so
-the targets table below still gives run S8.
+Since release 1.0, main carries the changes for release 1.1. Two faults of
+the top's RTL are mended in both assemblies (design review, findings 29 and
+30). The bus bridge served a write that it had taken during a short core
+reset after the reset ended, where it must answer ERROR, and lit-band frames
+coded as key frames took up to 5,224 cycles at `FIFO_DEPTH` 12, so
+`FIFO_DEPTH` is now 14 (`runs/fifo_depth.rst`). The top is therefore laid
+out anew and both assemblies are signed off again. The lane does not
+change. The lane ECO puts a diode beside each driven SRAM input and routes
+only the nets whose pins change, with every other net's wires held, so no
+clock net's wiring changes. The top ECO puts a diode at each driven buffer
+bank input. `make so-antenna` reads the post-ECO layouts with a stricter
+antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
+timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
+date. Release 1.1 is not signed off yet: its uninterrupted `make signoff`
+(run S9, at commit dbee2e5) has not finished, so the targets table below
+gives run S8 for the layout and sign-off figures, and the RTL figures of
+commit dbee2e5.
 
 ![Routed top](runs/top_routed.png)
 
@@ -46,7 +51,7 @@ figures come from the testbench runs inside each sign-off.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Frame time at 25% occupancy | at most 5,200 cycles | 5,124 cycles | S8, `menard_top_tb` workload |
-| Lit-band frames (review finding 8) | at most 5,200 cycles | 5,141 cycles | S8, `menard_top_tb` litband, FIFO_DEPTH 12 |
+| Lit-band frames (review findings 8 and 30) | at most 5,200 cycles | 5,130 cycles at FIFO_DEPTH 14, with the adjoining pair at KEY_INTERVAL 0, 1 and 2; release 1.0 (FIFO_DEPTH 12) takes 5,141 without key frames and misses with them (5,224) | `menard_top_tb` litband at commit dbee2e5; S8 for release 1.0 |
 | Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | S8, `menard_top_tb` disk |
 | Lossless on every test frame | exact | every case decodes, both class functions | `make model`, `make eco-src` |
 | Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | S8 |
@@ -70,19 +75,24 @@ figures come from the testbench runs inside each sign-off.
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | no repair round needed, lane cell XOR clean; SIGNOFF PASS, also with `--release`; setup +0.101 ns, hold +0.052 ns | S8 |
 | Clean `make signoff` | within about six hours | 3 h 29 min from an empty folder to the hand-off, uninterrupted | S8, `runs/clean_signoff.rst` |
 
-The changes since release 1.0 give these figures in stage runs on a copy
-of run S8's build folder. They are not a sign-off of release 1.1.
+The changes since release 1.0 give these figures. Rows E6, A5 and H1 are
+stage runs on a copy of run S8's build folder, and row TE1 reassembled
+release 1.0's top, which the new top layout replaces. Rows S9 come from the
+release run of release 1.1, which has not finished. None of them is a
+sign-off of release 1.1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6, `reports/eco_edits.txt` |
+| Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
+| ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
 | Clock wiring kept by the lane ECO | no clock net rewired | 0 of 735 clock nets changed; 174 nets with changed pins and 35 released nets laid anew | E6 |
-| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (31 checks); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 |
+| ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (29 checks in S9); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 and S9 |
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | one repair round, 103 diodes at the bank pins; every check passed, split over three runs (drc and frozen each on its own), not one whole run; setup +0.091 ns, hold +0.048 ns | TE1 |
 | Flat timing, post-ECO assembly | 0 or better | setup +0.091 ns, hold +0.033 ns, both modes at slow and fast | TE1, `make so-flat` |
 | Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30, top 29 and 27 of 30 (default and `--seed 2`), both class functions | `tb/README.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30 (draws of the test plan; lane RTL and bench unchanged since); top 29 and 27 of 30, control 20 and 18 of 20 (default and `--seed 2`), both class functions, at commit 0aeb7a4 | `tb/README.rst` |
+| Top line and branch coverage | 90% | 99.4% and 99.2%, both class functions | commit 0aeb7a4, `tb/README.rst` |
 
 Timing at placement uses ideal clocks and placement parasitics. Sign-off
 figures use parasitics extracted from the routed layouts and the kit's SRAM
@@ -122,9 +132,13 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 has not been signed off: the uninterrupted `make signoff` at
-  its commit has not been run. Its changes were run stage by stage on a copy
-  of run S8's build folder (runs E6, TE1, A5, H1).
+* Release 1.1 has not been signed off: its uninterrupted `make signoff`
+  (run S9, commit dbee2e5) has not finished. Its lane, the lane's sign-off,
+  the lane ECO and the ECO'd lane's sign-off passed, with the ECO figures
+  of stage run E6 (`runs/clean_signoff.rst`).
+* Release 1.0 carries the two top faults of findings 29 and 30: a write
+  taken during a short core reset is served after it, and lit-band key
+  frames take up to 5,224 cycles.
 * The stricter antenna reading (finding 24) fails on the pre-ECO layouts,
   which stay as released with four SRAM read-address gates at 204 to 234
   against 200. The ECO stages mend them, and `make so-antenna` reads the
