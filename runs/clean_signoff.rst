@@ -631,3 +631,77 @@ committed from this run (commit 2185b9f, no tracked file changed).
 
 Run S8 is the uninterrupted run from empty that run S7 was not. Its worst
 paths are those of run S7 above.
+
+Run S9: make signoff from empty at commit dbee2e5
+-------------------------------------------------
+
+The release run of release 1.1, started at 05:51 UTC in a fresh clone with
+an empty build folder, at the pinned thread counts. Commit dbee2e5 carries
+the two top mends of design review findings 29 and 30 (the bridge refuses
+every access while it sees the core in reset, and ``FIFO_DEPTH`` is 14),
+and the ECO, antenna and hand-off changes of runs E6, TE1, A5 and H1. The
+CI check and the trial placements below ran beside it, niced.
+
+==========================================  ===========  ===========
+Step                                        time (UTC)   after start
+==========================================  ===========  ===========
+start at commit dbee2e5 --record            05:51        0
+lane built                                  06:22        31 min
+menard_lane SIGNOFF PASS (28 checks)        06:46        55 min
+lane ECO built                              06:56        1 h 05 min
+menard_lane_eco SIGNOFF PASS (29 checks)    07:07        1 h 16 min
+==========================================  ===========  ===========
+
+The lane and the ECO'd lane repeated their earlier figures: the lane at
+setup +0.435 ns and hold +0.055 ns as in run S8, and the ECO'd lane at
+setup +0.359 ns and hold +0.033 ns, with the edit list of run E6 (171 of
+517 cells, 0 of 735 clock nets rewired, 35 released nets).
+
+The new top did not close. Its stages, at the slow corner:
+
+================================  ==========  ==========  =========  =========
+Stage (extracted unless noted)    setup       TNS         hold       router
+================================  ==========  ==========  =========  =========
+placed (ideal clocks)             -1.099 ns   -5.49 ns    n/a        n/a
+after the clock tree              -1.092 ns   -7.53 ns    +0.039 ns  n/a
+global route (estimated)          -0.143 ns   -0.28 ns    +0.052 ns  n/a
+routed top (4,487 s)              -0.449 ns   -3.49 ns    -0.109 ns  0
+after round 1 (resizer)           -0.870 ns   -7.08 ns    +0.032 ns  6
+after round 2 (resizer)           -0.743 ns   -1.98 ns    +0.043 ns  6
+after round 3 (check)             -0.381 ns   -0.83 ns    +0.050 ns  2
+================================  ==========  ==========  =========  =========
+
+Run S8, the same flow on the top with ``FIFO_DEPTH`` 12, had read -0.232 ns
+placed, +0.052 ns at global route and +0.101 ns after its rounds. The
+detailed route took 4,487 s against 3,284 s, most of it in one round of a
+single worker on the last 95 markers.
+
+Every worst path after the rounds runs from the read pointers of lane 1's
+FIFO to the merger's word registers::
+
+   Startpoint: u_merger/g_fifo[1].u_fifo/second_pointer[3]$_DFFE_PN0P_
+   Endpoint: u_merger/word1_q[22]$_DFF_P_
+        8    0.321    2.022    1.583    6.294 ^ u_merger/g_fifo[1].u_fifo/fanout6544/X (sg13g2_buf_1)
+        1    0.112    1.517    1.567    9.229 ^ u_merger/g_fifo[1].u_fifo/_2700_/Y (sg13g2_nor4_2)
+
+The placement shows why. The merger's word registers, CRC and current
+header lie east of bank 1 (x = 4,410 to 4,880 um), its frame numbers, key
+phases, frame counts and half of the next header west of bank 0 (x = 465 to
+1,270 um), pulled there by the register file and the sequencer, and each
+FIFO lies toward its lane. The read multiplexer of FIFO 1 (19 entries now,
+17 before) therefore drives nets of 0.1 to 0.3 pF across both banks, and
+the rounds' buffers on those nets are laid with detours (a FIFO 1 net ran
+into bank 0's VSS pin on Metal4 at x = 3,081 um in round 2, a short). Each
+resizer round mended some paths and lengthened others.
+
+A trial placement in a scratch copy of the build (not committed) held the
+merger's header, word and frame logic, the CRC and the sequencer in a
+region east of bank 1. It placed at -0.510 ns (TNS -3.08 ns) against
+-1.099 ns, but read -8.03 ns before repair at global route, and the global
+router then stopped::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (502, 28) usage=65535 limit=3100
+
+The region was dropped. Closing the top at ``FIFO_DEPTH`` 14 needs the
+merger's FIFO read side and word registers brought together, in the
+placement or in the RTL, and is open.

@@ -529,3 +529,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 antenna markers (stricter reading)
      - not recorded
      - antenna_reading.rst
+   * - S9
+     - both
+     - ``make signoff`` from empty at commit dbee2e5 (release 1.1 run): lane, lane ECO and both lane sign-offs pass; the new top (``FIFO_DEPTH`` 14) misses setup through its repair rounds, FIFO 1's read side to the word registers across both banks
+     - -0.381 (top, after round 3)
+     - -0.83
+     - +0.050
+     - 0 (global route)
+     - 2 router violations after round 3
+     - not recorded
+     - clean_signoff.rst
