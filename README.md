@@ -28,10 +28,11 @@ clock net's wiring changes. The top ECO puts a diode at each driven buffer
 bank input. `make so-antenna` reads the post-ECO layouts with a stricter
 antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
 timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 is not signed off yet: its uninterrupted `make signoff`
-(run S9, at commit dbee2e5) has not finished, so the targets table below
-gives run S8 for the layout and sign-off figures, and the RTL figures of
-commit dbee2e5.
+date. Release 1.1 is not signed off. In its release run (S9, `make signoff`
+from empty at commit dbee2e5) the lane and the ECO'd lane signed off again,
+but the new top misses setup after its repair rounds (-0.381 ns after the
+third), so the targets table below gives run S8 for the layout and
+sign-off figures, and the RTL figures of commit dbee2e5.
 
 ![Routed top](runs/top_routed.png)
 
@@ -55,8 +56,8 @@ figures come from the testbench runs inside each sign-off.
 | Centred disk (a figure, not a limit) | about 6,070 cycles | 6,051 cycles | S8, `menard_top_tb` disk |
 | Lossless on every test frame | exact | every case decodes, both class functions | `make model`, `make eco-src` |
 | Lane size | about 15,000 cells | 13,278 after synthesis, 17,253 placed and routed | S8 |
-| Top size (FIFO_DEPTH 12) | about 12,000 cells | 19,154 after synthesis | S8 |
-| All cells | about 72,000 | 72,266 (4 x 13,278 + 19,154) after synthesis | S8 |
+| Top size | about 12,000 cells | 20,347 after synthesis at FIFO_DEPTH 14 (19,154 at 12 in release 1.0) | S9 synthesis report (S8) |
+| All cells | about 72,000 | 73,459 (4 x 13,278 + 20,347) after synthesis (72,266 in release 1.0) | S9 (S8) |
 | Lane utilization at the floorplan | 52% | 51.8% | S8, `make so-figures` |
 | Die area, lane and top (goals) | at most 857,100 and 5,657,500 um2 | 857,075 and 5,657,444 um2 | S8 sign-off `goals` |
 | Lane placed setup, slow corner | WNS no worse than -0.43 ns | +0.84 ns worst slack | `runs/lane_placement.rst` run 3 |
@@ -84,6 +85,7 @@ sign-off of release 1.1.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
+| Top placed setup, slow corner | WNS no worse than -0.43 ns | missed: -1.099 ns (TNS -5.49 ns); -0.143 ns after global route, -0.381 ns after three repair rounds | S9 |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
 | Clock wiring kept by the lane ECO | no clock net rewired | 0 of 735 clock nets changed; 174 nets with changed pins and 35 released nets laid anew | E6 |
 | ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (29 checks in S9); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 and S9 |
@@ -132,10 +134,16 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 has not been signed off: its uninterrupted `make signoff`
-  (run S9, commit dbee2e5) has not finished. Its lane, the lane's sign-off,
-  the lane ECO and the ECO'd lane's sign-off passed, with the ECO figures
-  of stage run E6 (`runs/clean_signoff.rst`).
+* Release 1.1 is not signed off. In run S9 the lane, the lane ECO and
+  both lane sign-offs passed, with the figures of runs S8 and E6, but the
+  top at `FIFO_DEPTH` 14 placed at -1.099 ns (the specification's bar is
+  -0.43 ns) and stood at -0.381 ns after three repair rounds
+  (`runs/clean_signoff.rst`). Its worst paths run from lane 1's FIFO read
+  pointers to the merger's word registers east of the banks, across both
+  banks, because the placer splits the merger between the register file's
+  end and the CRC. A region for the merger's logic placed at -0.510 ns but
+  stopped the global router. Closing the top needs the FIFO read side and
+  the word registers brought together, in placement or in the RTL.
 * Release 1.0 carries the two top faults of findings 29 and 30: a write
   taken during a short core reset is served after it, and lit-band key
   frames take up to 5,224 cycles.
