@@ -156,7 +156,15 @@ if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]
             || [dict exists $buffered [$net getName]]} continue
-        set slew [expr {[get_property $pin slew_max] * 1e9}]
+        # Read the slew in the user's unit, ns
+        # Scaled by 1e9 as if in seconds, every pin read as slow, and every
+        # driver of this kind on a path within 0.05 ns got a buffer in each
+        # pass: in run S9's fourth round a nor2_2 on FIFO 1's read path got
+        # four buf_4 in a row, and the top fell from -0.381 to -1.585 ns.
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+          error "repair: no slew at [get_full_name $pin]"
+        }
         if {$slew < 0.6} continue
         lassign [$inst getLocation] x y
         set buffer_name "sized_buffer_${output}_[dict size $buffered]"
