@@ -669,6 +669,7 @@ routed top (4,487 s)              -0.449 ns   -3.49 ns    -0.109 ns  0
 after round 1 (resizer)           -0.870 ns   -7.08 ns    +0.032 ns  6
 after round 2 (resizer)           -0.743 ns   -1.98 ns    +0.043 ns  6
 after round 3 (check)             -0.381 ns   -0.83 ns    +0.050 ns  2
+after round 4 (check), final      -1.585 ns   -1.58 ns    +0.044 ns  36
 ================================  ==========  ==========  =========  =========
 
 Run S8, the same flow on the top with ``FIFO_DEPTH`` 12, had read -0.232 ns
@@ -702,6 +703,37 @@ router then stopped::
 
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (502, 28) usage=65535 limit=3100
 
-The region was dropped. Closing the top at ``FIFO_DEPTH`` 14 needs the
-merger's FIFO read side and word registers brought together, in the
-placement or in the RTL, and is open.
+The region was dropped.
+
+The fourth round ended at 10:38 with one endpoint over, at -1.585 ns, and
+every other one above +0.40 ns. Its path shows a fault of the sizing rounds
+themselves: each gate without a stronger variant carries up to four
+``sg13g2_buf_4`` in a row, one from each of the round's passes::
+
+   1    0.006    0.074    0.086    4.972 ^ u_merger/g_fifo[1].u_fifo/_2441_/Y (sg13g2_nor2_2)
+   1    0.010    0.044    0.161    5.133 ^ u_merger/g_fifo[1].u_fifo/sized_buffer_5_9_repair_3111411/X (sg13g2_buf_4)
+   1    0.007    0.039    0.138    5.271 ^ u_merger/g_fifo[1].u_fifo/sized_buffer_5_9_repair_1811398/X (sg13g2_buf_4)
+   1    0.007    0.040    0.135    5.406 ^ u_merger/g_fifo[1].u_fifo/sized_buffer_5_9_repair_1211392/X (sg13g2_buf_4)
+   1    0.009    0.042    0.138    5.544 ^ u_merger/g_fifo[1].u_fifo/sized_buffer_5_9_repair_611386/X (sg13g2_buf_4)
+
+The rounds buffer such a driver only where its output slew is 0.6 ns or
+more, and they read the slew with ``get_property ... slew_max`` scaled by
+1e9. That property is already in ns (it read 0.078 for the pin above in a
+session on the S9 database), so every pin passed as slow. The scale was
+removed, and the script now stops where the property is not a number.
+
+The same two rounds were run again with the mended script on copies of the
+S9 databases (scratch folder, same threads, same lane views):
+
+==================================  ==========  =========  ==========
+Round on the S9 input               setup       hold       router
+==================================  ==========  =========  ==========
+round 3, as run in S9               -0.381 ns   +0.050 ns  2
+round 3, mended script              -0.267 ns   +0.050 ns  11
+==================================  ==========  =========  ==========
+
+In the mended round 3 the first pass sized up or buffered 18 drivers (6
+buffers) and the second found none to change. Its worst path is again on
+FIFO 1's read side, through an ``sg13g2_o21ai_1`` that the round's reroute
+left driving 115 fF at a 1.7 ns slew, the kind of net that the fourth round
+buffers.

@@ -304,6 +304,23 @@ if {[llength $missing]} {
 }
 puts "repair: every one of the [llength $remade] nets laid anew has a global route"
 
+# Keep the rerouted nets off the banks' Metal4
+# A bank's Metal4 is its supply stripes and obstructions with 0.26 um gaps,
+# yet the incremental routes dropped Metal5 vias into the pin edge of bank 0
+# and shorted VSS there (run S9's second round, and the fourth round of its
+# rerun with the mended sizing). The obstructions last for this stage only.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set bank_obstructions {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend bank_obstructions [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "repair: Metal4 held over [llength $bank_obstructions] banks"
+if {[llength $bank_obstructions] != 2} {
+  error "repair: expected two buffer banks, found [llength $bank_obstructions]"
+}
+
 # Route the changed nets
 set drc_report $build/reports/${output}_drc.rpt
 file delete -force $drc_report
@@ -344,5 +361,6 @@ set summary [open $build/reports/${output}_violations.txt w]
 puts $summary "router violations $violations"
 puts $summary "antenna nets $antenna_nets"
 close $summary
+foreach obstruction $bank_obstructions { odb::dbObstruction_destroy $obstruction }
 write_db $build/$output.odb
 puts "repair: wrote $build/$output.odb"
