@@ -737,3 +737,60 @@ buffers) and the second found none to change. Its worst path is again on
 FIFO 1's read side, through an ``sg13g2_o21ai_1`` that the round's reroute
 left driving 115 fF at a 1.7 ns slew, the kind of net that the fourth round
 buffers.
+
+Run S10: make signoff at commits ffbef3b and e94513d
+-----------------------------------------------------
+
+The release run of release 1.1 after the two mends of the top's repair
+rounds above. It was started at 14:40 UTC at commit ffbef3b (sizing rounds
+read the slew in ns) in a fresh clone with an empty build folder, at the
+pinned thread counts. The lane, the lane ECO, both lane sign-offs and the
+top up to its detailed route repeated run S9 exactly: the placed, clock-tree
+and global-route reports of the top are byte for byte those of S9, and the
+route ended with 0 router violations as there.
+
+The rerun of S9's fourth round then showed the shorts to bank 0's VSS, so
+the Metal4 obstruction over the banks was committed (e94513d), the run was
+stopped 2 minutes into the top's first repair round, the clone was moved to
+e94513d, and ``make signoff SIGNOFF_RECORD=--record`` was started again at
+16:28 in the same build folder. Only the stages whose inputs changed ran
+again: every top repair round and what follows. The lane and the ECO'd lane
+were not rebuilt, since none of their inputs changed, and both were signed
+off again in the second part.
+
+==========================================  ===========
+Step                                        time (UTC)
+==========================================  ===========
+start at commit ffbef3b --record            14:40
+lane built                                  15:10
+menard_lane SIGNOFF PASS (28 checks)        15:33
+lane ECO built                              15:37
+menard_lane_eco SIGNOFF PASS (29 checks)    15:45
+stopped in the top's first repair round     16:27
+start again at commit e94513d --record      16:28
+menard_lane_eco SIGNOFF PASS (29 checks)    16:39
+menard_lane SIGNOFF PASS (28 checks)        16:51
+==========================================  ===========
+
+The top's stages, at the slow corner:
+
+================================  ==========  ==========  =========  =========
+Stage (extracted unless noted)    setup       TNS         hold       router
+================================  ==========  ==========  =========  =========
+placed (ideal clocks)             -1.099 ns   -5.49 ns    n/a        n/a
+after the clock tree              -1.092 ns   -7.53 ns    +0.039 ns  n/a
+global route (estimated)          -0.143 ns   -0.28 ns    +0.052 ns  n/a
+routed top (3,624 s)              -0.449 ns   -3.49 ns    -0.109 ns  0
+after round 1 (resizer)           -0.831 ns   -6.83 ns    +0.008 ns  0
+after round 2 (resizer)           -2.380 ns   -11.99 ns   +0.011 ns  0
+after round 3 (check, sizing)     +0.101 ns   0           +0.035 ns  0
+round 4 (check)                   goes on as it is
+================================  ==========  ==========  =========  =========
+
+With Metal4 held over the banks, no round left a router violation (S9: 6,
+6, 2 and 36). The second resizer round again gave ``fanout6544`` on FIFO 1's
+read side a ``sg13g2_buf_1`` driving 518 fF at a 3.3 ns slew (9 slew and 1
+capacitance violations), and the sizing round, now changing only slow
+drivers, sized up or buffered 44 drivers (12 buffers) in one pass and ended
+at +0.101 ns. The placed top still misses the -0.43 ns bar of design review
+finding 12 (-1.099 ns), and the rounds, not the placement, close it.

@@ -532,10 +532,20 @@ The record named in the last column has the report lines, cause and fix.
    * - S9
      - both
      - ``make signoff`` from empty at commit dbee2e5 (release 1.1 run): lane, lane ECO and both lane sign-offs pass; the new top (``FIFO_DEPTH`` 14) misses setup through its repair rounds, FIFO 1's read side to the word registers across both banks
-     - -0.381 (top, after round 3)
-     - -0.83
-     - +0.050
+     - -0.381 after round 3, -1.585 after round 4 (top; the sizing rounds read the slew 1e9 too high)
+     - -0.83, -1.58
+     - +0.050, +0.044
      - 0 (global route)
-     - 2 router violations after round 3
+     - 2 router violations after round 3, 36 after round 4
+     - not recorded
+     - clean_signoff.rst
+   * - S10
+     - both
+     - ``make signoff`` at commit ffbef3b from empty, resumed at e94513d from the top's repair rounds (release 1.1 run): lane, lane ECO and both lane sign-offs pass; the top closes in its third repair round
+     - +0.101 (top, after round 3)
+     - 0
+     - +0.035
+     - 0 (global route)
+     - 0 router violations in every round
      - not recorded
      - clean_signoff.rst
