@@ -794,3 +794,28 @@ capacitance violations), and the sizing round, now changing only slow
 drivers, sized up or buffered 44 drivers (12 buffers) in one pass and ended
 at +0.101 ns. The placed top still misses the -0.43 ns bar of design review
 finding 12 (-1.099 ns), and the rounds, not the placement, close it.
+
+The top's sign-off (``signoff run signoff/menard_top.toml --record``, 18:58)
+failed two checks and passed the other 27::
+
+   FAIL  slack        39 of 40 items passed, 166 s
+           fail pending/setup/*: nothing fails under the pending row menard_top:slack:setup/*: remove the row
+   FAIL  clocks       14 of 16 items passed, 279 s
+           fail slew/func/typ_1p20V_25C: 155.92 ps (at most 150), u_merger/g_fifo[1].u_fifo/g_entry[15].data_q[16]$_DFF_P_/CLK; 3 of 4660 pins over
+
+The first is the pending row of run S9's setup miss, which the run's commit
+still carried: every setup and hold item of the top passed. The row is
+removed. The second is a miss of the layout. The gated clock of FIFO 1's
+entry 15 (``clknet_3_5_0`` of its ``entry_clk``) is one ``sg13g2_buf_16``
+leaf at x = 2,882 um, y = 268 um, whose five sinks lie from x = 2,326 to
+2,882 um and y = 95 to 268 um, on both sides of bank 0's west end. Entry
+15's flops are split across the bank's corner, so the leaf's wire runs round
+it. The clock tree stage builds this leaf, and no flow stage holds clock pins
+to sign-off's 150 ps at the typical corner (the SDC sets no clock-path
+slew limit, so ``so-clock-slew`` reports that it has no limit to check).
+The miss stands in ``signoff/pending`` with its figure. It needs the
+entry's flops kept on one side of the bank at placement, or the leaf split,
+and a new run of the top.
+
+The reassembled top, its sign-off, flat timing and the hand-off were still
+running when this record was written.
