@@ -819,3 +819,6 @@ and a new run of the top.
 
 The reassembled top, its sign-off, flat timing and the hand-off were still
 running when this record was written.
+
+``runs/top_routed_s10.png`` is run S10's routed top, drawn by ``make
+top-png`` from its GDS.

@@ -28,17 +28,18 @@ clock net's wiring changes. The top ECO puts a diode at each driven buffer
 bank input. `make so-antenna` reads the post-ECO layouts with a stricter
 antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
 timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 is not signed off yet. Its first release run (S9, at
-commit dbee2e5) ended with the top at -1.585 ns, because the top's sizing
-rounds read the driver slew 1e9 too high and stacked buffers on FIFO 1's
-read path, and its repair rounds left shorts to bank 0's VSS on Metal4.
-Both are mended in the repair rounds. In the second release run (S10, at
-commit e94513d from the top's repair rounds on) the lane and the ECO'd lane
-signed off again and the top closed at +0.101 ns setup and +0.035 ns hold
-after its third repair round with no router violation
-(`runs/clean_signoff.rst`). Until S10's sign-off of the top and of the
-post-ECO assembly is recorded here, the targets table below gives run S8 for
-the layout and sign-off figures, and the RTL figures of commit dbee2e5.
+date. Release 1.1 is not signed off. Its first release run (S9, at commit
+dbee2e5) ended with the top at -1.585 ns, because the top's sizing rounds
+read the driver slew 1e9 too high and stacked buffers on FIFO 1's read
+path, and its repair rounds left shorts to bank 0's VSS on Metal4. Both are
+mended in the repair rounds. In the second release run (S10, at commit
+e94513d from the top's repair rounds on) the lane and the ECO'd lane signed
+off again, and the top closed setup and hold (+0.101 ns and +0.035 ns) with
+no router violation, but its sign-off fails the clock slew limit at the
+typical corner on one gated-clock leaf of FIFO 1 (155.92 ps against 150 ps,
+3 of 4,660 clock pins), so `menard_top` is not signed off
+(`runs/clean_signoff.rst`). The targets table below gives run S8 for the
+layout and sign-off figures, and the RTL figures of commit dbee2e5.
 
 ![Routed top](runs/top_routed.png)
 
@@ -92,6 +93,7 @@ from the release runs of release 1.1. None of them is a sign-off of release
 |---|---|---|---|
 | Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | missed: -1.099 ns (TNS -5.49 ns); -0.143 ns after global route, +0.101 ns and hold +0.035 ns after three repair rounds | S9 and S10 |
+| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, setup +0.101 ns and hold +0.035 ns met; the clock slew at typ misses (155.92 ps against 150 ps on 3 pins) and the run's commit still carried the pending setup row | S10 |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
 | Clock wiring kept by the lane ECO | no clock net rewired | 0 of 735 clock nets changed; 174 nets with changed pins and 35 released nets laid anew | E6 |
 | ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (29 checks in S9); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 and S9 |
@@ -140,7 +142,9 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 is not signed off yet (run S10 above). The top at
+* Release 1.1 is not signed off (run S10 above). The clock tree leaf of
+  FIFO 1's entry 15 drives flops on both sides of bank 0's west end and
+  misses sign-off's clock slew limit at the typical corner. The top at
   `FIFO_DEPTH` 14 still places at -1.099 ns against the specification's bar
   of -0.43 ns, because the placer splits the merger between the register
   file's end and the CRC, so lane 1's FIFO read side drives nets across
