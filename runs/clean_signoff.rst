@@ -817,8 +817,31 @@ The miss stands in ``signoff/pending`` with its figure. It needs the
 entry's flops kept on one side of the bank at placement, or the leaf split,
 and a new run of the top.
 
-The reassembled top, its sign-off, flat timing and the hand-off were still
-running when this record was written.
+The rest of the run:
+
+==========================================  ===========
+Step                                        time (UTC)
+==========================================  ===========
+top built                                   17:54
+so-scripts (scan, four-state, clock slew,   17:56
+TopMetal2, loops) PASS on the lane and top
+top ECO built (no repair round needed)      18:37
+menard_top SIGNOFF FAIL (slack, clocks)     18:58
+menard_top_eco SIGNOFF FAIL (slack, clocks) 19:41
+so-flat and so-figures PASS, pre-ECO        19:45
+menard_lane_eco release run SIGNOFF PASS    19:46
+==========================================  ===========
+
+The reassembled top fails the same two checks (the clock slew at 155.93
+ps on the same three pins) and passes the other 28. Flat timing of the
+pre-ECO assembly is met in both modes at slow and fast (func: setup
++0.101 ns, hold +0.105 ns at slow and +0.035 ns at fast; shift: hold
++0.034 ns at fast), and the IR drop is 0.03% in the lane, 0.18% in the top
+and 0.22% together. The project scripts of the post-ECO assembly (among
+them its flat timing), the release run of the reassembled top and the
+hand-off were still running when the session ended, so they are not
+recorded. The sign-off record file ``runs/signoff.csv`` was not taken from
+this run, since it holds release 1.0's figures.
 
 ``runs/top_routed_s10.png`` is run S10's routed top, drawn by ``make
 top-png`` from its GDS.
