@@ -839,7 +839,7 @@ pre-ECO assembly is met in both modes at slow and fast (func: setup
 +0.034 ns at fast), and the IR drop is 0.03% in the lane, 0.18% in the top
 and 0.22% together. The project scripts of the post-ECO assembly (among
 them its flat timing), the release run of the reassembled top and the
-hand-off were still running when the session ended, so they are not
+hand-off were still running when this record was written, so they are not
 recorded. The sign-off record file ``runs/signoff.csv`` was not taken from
 this run, since it holds release 1.0's figures.
 
