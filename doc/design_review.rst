@@ -503,7 +503,7 @@ Top faults after release 1.0
 
 Two faults of the top's RTL were shown after release 1.0, in the pre-ECO and
 the post-ECO assembly alike. Both fixes change the top, so the top is laid
-out anew and both assemblies are signed off again. The lane does not change.
+out anew and both assemblies need sign-off again. The lane does not change.
 
 .. list-table::
    :header-rows: 1

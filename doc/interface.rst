@@ -862,9 +862,10 @@ Requests that meet
    * - A register read while the hardware changes the register
      - The value of one ``core_clk`` cycle, not a mix of two.
    * - A core reset during an AHB transfer
-     - ERROR, unless the acknowledge has already reached the AHB side, in
-       which case OKAY. A write that was done is then cleared by the reset
-       like the other registers.
+     - ERROR if the AHB side sees the reset before the OKAY begins, even
+       where the core has already served the transfer; otherwise OKAY. A
+       write that was done is then cleared by the reset like the other
+       registers.
    * - ``hresetn`` during an AHB transfer
      - The response is lost with the bus. The core side drops a request it
        has not yet served, so a write is done once or not at all. The first

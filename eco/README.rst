@@ -8,9 +8,9 @@ keeps its width (``{ring[3:0], prev[1:0], neighbour[1:0]}``), and its highest
 value stays 191. The store, the pipeline, the loops, the ports, the registers,
 the ID value and the packet format do not change.
 
-The signed-off design in ``rtl/``, ``tb/`` and ``tests/cases/`` stays as it
-is, so that ``make`` rebuilds the signed-off lane and top unchanged. The ECO is
-applied to a copy instead.
+The design in ``rtl/``, ``tb/`` and ``tests/cases/`` stays without the ECO,
+so that ``make`` builds the pre-ECO lane and top as well as the ECO'd ones. The
+ECO is applied to a copy instead.
 
 Patches
 =======

@@ -21,7 +21,7 @@ the top's RTL are mended in both assemblies (design review, findings 29 and
 reset after the reset ended, where it must answer ERROR, and lit-band frames
 coded as key frames took up to 5,224 cycles at `FIFO_DEPTH` 12, so
 `FIFO_DEPTH` is now 14 (`runs/fifo_depth.rst`). The top is therefore laid
-out anew and both assemblies are signed off again. The lane does not
+out anew, and both assemblies need sign-off again. The lane does not
 change. The lane ECO puts a diode beside each driven SRAM input and routes
 only the nets whose pins change, with every other net's wires held, so no
 clock net's wiring changes. The top ECO puts a diode at each driven buffer
@@ -115,12 +115,15 @@ Closed: the specification (`doc/`), the reference model and its cases, the RTL
 of both levels, both testbenches with every run passing, mutants and coverage,
 the constraints of both modes, both levels to GDS, the ECO and the reassembled
 top, flat timing on both assemblies, and the hand-off views with their
-manifest (`runs/handoff_manifest.rst`). The RTL is frozen. The one change
-after the freeze answers a `FRAME_COUNT` write above 32,768 with ERROR
-(design review, finding 16).
+manifest (`runs/handoff_manifest.rst`). The RTL is frozen. It carries three
+changes since the freeze, all in the top: a `FRAME_COUNT` write above
+32,768 is answered ERROR (design review, finding 16), the bus bridge
+refuses every transfer while it sees the core reset (finding 29), and
+`FIFO_DEPTH` is 14 (finding 30).
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
-applied to a copy, so `make` still rebuilds the signed-off design. In
+applied to a copy, so `make` builds the design without it as well as with
+it. Both are release 1.1, which is not signed off (see above). In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
