@@ -160,9 +160,9 @@ $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
 # Further rounds only where the extraction after the last one misses
-# TOP_REPAIRED is the last round's database, which the finishing stage and
-# the reassembled top start from.
-TOP_REPAIRED := 5_9_repair
+# TOP_REPAIRED is the database after the last round and the clock leaf stage,
+# which the finishing stage and the reassembled top start from.
+TOP_REPAIRED := 5_11_clock
 # Each checks its input on a fresh extraction and either repairs it or copies
 # it on unchanged.
 define top_repair_check_round
@@ -198,6 +198,29 @@ $$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
 endef
 $(eval $(call top_repair_check_round,5_5_repair,5_6,5_7_repair))
 $(eval $(call top_repair_check_round,5_7_repair,5_8,5_9_repair))
+
+# Clock leaves against sign-off's slew limit at the typical corner
+# The rounds work at the slow and fast corners. This stage times the clock
+# pins at typ_1p20V_25C on a fresh extraction and moves the driver of any
+# leaf with a pin over 140 ps to its sinks, or copies the database on.
+$(TOP_STAMPS)/5_10_extract: $(TOP_DIR)/5_9_repair.odb flow/top/extract.tcl flow/top/libs.tcl $(TOP_LANE_TIMING) FORCE
+	+@$(TOP_STAMP)
+
+$(TOP_DIR)/5_9_repair.spef $(TOP_DIR)/5_9_repair_slow.spef $(TOP_DIR)/5_9_repair_fast.spef &: $(TOP_STAMPS)/5_10_extract
+	@echo "top: extraction of 5_9_repair"
+	$(TOP_TIME) env TOP_EXTRACT_STEM=5_9_repair $(TOP_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/reports/5_10_extract.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/5_10_extract.log; exit 1; }
+
+$(TOP_STAMPS)/5_11_clock: $(TOP_DIR)/5_9_repair.odb $(TOP_DIR)/5_9_repair.spef flow/top/clock_leaves.tcl $(TOP_SDC) \
+  $(TOP_LANE_TYP_LIB) FORCE
+	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$(TOP_DIR)/5_11_clock.odb: $(TOP_STAMPS)/5_11_clock
+	@echo "top: clock leaves of 5_9_repair at the typical corner"
+	$(TOP_TIME) env $(TOP_ENV) TOP_LANE_TYP_LIB=$(TOP_LANE_TYP_LIB) TOP_CLOCK_INPUT=5_9_repair TOP_CLOCK_OUTPUT=5_11_clock \
+	  TOP_CLOCK_DRC=$(TOP_DIR)/reports/5_9_repair_drc.rpt openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init \
+	  flow/top/clock_leaves.tcl > $(TOP_DIR)/reports/5_11_clock.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_11_clock.log; exit 1; }
+	@cat $(TOP_DIR)/reports/5_11_clock_clock.txt
 
 # Fill, final checks, database, DEF and netlist
 $(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
