@@ -31,7 +31,7 @@ gds = "$top/6_final.gds"
 # with that diode under except, as a name that matches no change), so the
 # move is recorded in the stage's report instead.
 [frozen]
-start = "$base_top/5_9_repair.odb"
+start = "$base_top/5_11_clock.odb"
 keep = ["outline", "pins", "placement"]
 reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 
