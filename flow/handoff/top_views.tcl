@@ -86,7 +86,11 @@ proc check_margins {} {
     if {[get_full_name $port] in {core_clk hclk}} continue
     foreach rf {rise fall} {
       foreach {check side} {hold min setup max} {
-        foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        # Take several paths, since the worst can end at an unclocked pin
+        # The reset's set_max_delay also times the lane input diodes, and at
+        # the fast corner of run S11 the worst path from core_rst_n ended at
+        # one, which has no check arc in the view.
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 50 -endpoint_path_count 1] {
           set arrival [get_property [lindex [get_property $end points] 0] arrival]
           set slack [get_property $end slack]
           set clock [get_property $end endpoint_clock]
