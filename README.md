@@ -28,22 +28,24 @@ clock net's wiring changes. The top ECO puts a diode at each driven buffer
 bank input. `make so-antenna` reads the post-ECO layouts with a stricter
 antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
 timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 is not signed off. Its first release run (S9, at commit
-dbee2e5) ended with the top at -1.585 ns, because the top's sizing rounds
-read the driver slew 1e9 too high and stacked buffers on FIFO 1's read
-path, and its repair rounds left shorts to bank 0's VSS on Metal4. Both are
-mended in the repair rounds. In the second release run (S10, at commit
-e94513d from the top's repair rounds on) the lane and the ECO'd lane signed
-off again, and the top closed setup and hold (+0.101 ns and +0.035 ns) with
-no router violation, but its sign-off fails the clock slew limit at the
-typical corner on one gated-clock leaf of FIFO 1 (155.92 ps against 150 ps,
-3 of 4,660 clock pins), so `menard_top` is not signed off
-(`runs/clean_signoff.rst`). The targets table below gives run S8 for the
-layout and sign-off figures, and the RTL figures of commit dbee2e5.
+date. Release 1.1 is not signed off. In its release run S11 (commit
+5f29a75, continuing run S10's build folder, `runs/clean_signoff.rst`) every
+configuration gives SIGNOFF PASS: `menard_lane` (28 checks), `menard_top`
+(29), `menard_lane_eco` (29, and 30 in its release run) and
+`menard_top_eco` (30, after its frozen start was named anew at commit
+925371e). The top meets setup and hold (+0.101 ns, +0.034 ns) and the clock
+slew limit at the typical corner (135.96 ps against 150 ps), since a clock
+leaf stage after the repair rounds moves a leaf driver that stood far from
+its flops. Flat timing of the pre-ECO assembly is met (+0.101 ns, +0.034 ns).
+The project's stricter antenna reading (`make so-antenna`) fails on the
+post-ECO top with two fanout buffer gates at 200.6 and 200.5 against 200,
+which runs S10 and S11 share, so release 1.1 is not signed off
+(`signoff/pending`). The targets table below gives run S8 for the layout
+and sign-off figures, and the second table those of release 1.1.
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` of run S8 (`runs/clean_signoff.rst`), 6.68 x
+*The routed top `menard_top` of run S11 (`runs/clean_signoff.rst`), 6.68 x
 0.85 mm: the four lanes in a row along the north edge, each with its
 previous-frame SRAM at the top and its two context tables at the bottom, and
 the strip along the south edge with the two buffer banks at the centre and
@@ -93,7 +95,10 @@ from the release runs of release 1.1. None of them is a sign-off of release
 |---|---|---|---|
 | Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | missed: -1.099 ns (TNS -5.49 ns); -0.143 ns after global route, +0.101 ns and hold +0.035 ns after three repair rounds | S9 and S10 |
-| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, setup +0.101 ns and hold +0.035 ns met; the clock slew at typ misses (155.92 ps against 150 ps on 3 pins) and the run's commit still carried the pending setup row | S10 |
+| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.101 ns, hold +0.034 ns, worst clock pin 135.96 ps at typ (S10: 155.92 ps, FAIL) | S11 |
+| Top on the ECO'd lane, release 1.1 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks), no repair round needed | S11, rerun at commit 925371e |
+| Top size, release 1.1 | about 12,000 cells | 20,347 after synthesis, 31,417 placed and routed | S11, `make so-figures` |
+| Stricter antenna reading, release 1.1 | no gate above 200 | missed: two fanout buffer gates of the post-ECO top at 200.6 and 200.5 | S10 and S11, `make so-antenna` |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
 | Clock wiring kept by the lane ECO | no clock net rewired | 0 of 735 clock nets changed; 174 nets with changed pins and 35 released nets laid anew | E6 |
 | ECO'd lane | SIGNOFF PASS, loops one cycle | SIGNOFF PASS (29 checks in S9); setup +0.359 ns, hold +0.033 ns; loops +4.333 and +2.016 ns | E6 and S9 |
@@ -145,9 +150,13 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 is not signed off (run S10 above). The clock tree leaf of
-  FIFO 1's entry 15 drives flops on both sides of bank 0's west end and
-  misses sign-off's clock slew limit at the typical corner. The top at
+* Release 1.1 is not signed off (run S11 above). The stricter antenna
+  reading finds two gates over 200 in the post-ECO top: a fanout buffer 571
+  um from its net's nearest repair diode, which that reading counts only
+  from the layer that joins it, and one whose net's only diffusion is its
+  driver's, joined above Metal3, at 199.87 by the router's own count. The
+  top ECO's diode stage puts diodes only at the bank inputs and at gates
+  that the router's check flags. The top at
   `FIFO_DEPTH` 14 still places at -1.099 ns against the specification's bar
   of -0.43 ns, because the placer splits the merger between the register
   file's end and the CRC, so lane 1's FIFO read side drives nets across
