@@ -549,3 +549,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations in every round
      - not recorded
      - clean_signoff.rst
+   * - C1
+     - top
+     - clock leaf stage on a copy of S10's last round
+     - +0.101
+     - 0
+     - +0.035
+     - 0 (incremental)
+     - 0 router violations
+     - not recorded
+     - clean_signoff.rst
+   * - S11
+     - top
+     - ``make signoff`` at commit 5f29a75 in S10's build folder (release 1.1 run): every configuration SIGNOFF PASS, worst clock pin 135.96 ps at typ; so-antenna fails on the post-ECO top
+     - +0.101 (top), +0.099 (flat, post-ECO)
+     - 0
+     - +0.034 (top), +0.032 (flat, post-ECO)
+     - 0 (incremental)
+     - 0 router violations
+     - not recorded
+     - clean_signoff.rst
