@@ -97,7 +97,7 @@ from the release runs of release 1.1. None of them is a sign-off of release
 | Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | missed: -1.099 ns (TNS -5.49 ns); -0.143 ns after global route, +0.101 ns and hold +0.035 ns after three repair rounds | S9 and S10 |
 | Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.101 ns, hold +0.034 ns, worst clock pin 135.96 ps at typ (S10: 155.92 ps, FAIL) | S11 |
-| Top on the ECO'd lane, release 1.1 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks), no repair round needed; flat setup +0.099 ns, hold +0.032 ns, both modes at slow and fast | S11, rerun at commit 925371e |
+| Top on the ECO'd lane, release 1.1 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks, 31 in its release run), no repair round needed; flat setup +0.099 ns, hold +0.032 ns, both modes at slow and fast | S11, rerun at commit 925371e |
 | Top size, release 1.1 | about 12,000 cells | 20,347 after synthesis, 31,417 placed and routed | S11, `make so-figures` |
 | Stricter antenna reading, release 1.1 | no gate above 200 | missed: two fanout buffer gates of the post-ECO top at 200.6 and 200.5 | S10 and S11, `make so-antenna` |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
