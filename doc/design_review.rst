@@ -529,7 +529,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
      - ``menard_top_tb`` resets: the write at the second, third and fourth
        edge, with the fall in each quarter of the ``hclk`` cycle, and its
        read-back
-     - fixed in the RTL and the bench. The new top is not signed off: in run S10 it meets setup and hold but misses the clock slew limit at typ on one FIFO clock leaf
+     - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS in run S11, and the post-ECO top fails only the stricter antenna reading (two gates at 200.6 and 200.5)
    * - 30
      - The lit-band frames coded as key frames (KEY_INTERVAL 1 and 2) take
        up to 5,224 cycles at ``FIFO_DEPTH`` 12 for the second frame of the
@@ -544,7 +544,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
        (``runs/fifo_depth.rst``).
      - ``menard_top_tb`` litband with the cases ``litband_key1`` and
        ``litband_key2``
-     - fixed in the RTL and the bench. The top at depth 14 meets setup and hold in run S10 (+0.101 ns, +0.035 ns) but misses the clock slew limit at typ on one FIFO clock leaf, so it is not signed off
+     - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top, which fails only the stricter antenna reading
 
 Budgets that held
 =================
