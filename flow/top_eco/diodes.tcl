@@ -125,8 +125,34 @@ foreach term $inputs {
     lappend added $diode
   }
 }
+
+# Put a diode beside each gate that is near the limit without its diodes
+# The pins come from flow/top_eco/antenna_margin.tcl, in a session of its own.
+set file [open $::env(TOP_MARGIN_PINS)]
+set margin_pins [lsearch -all -inline -not -exact [split [read $file] \n] {}]
+close $file
+set margin_diodes {}
+foreach pin $margin_pins {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+    error "diodes: cannot split pin name $pin"
+  }
+  set inst [$block findInst [plain $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+    error "diodes: no pin $pin"
+  }
+  set term [$inst findITerm $term_name]
+  set diode [odb::dbInst_create $block $diode_master margin_diode_[llength $margin_diodes]]
+  $diode setLocation {*}[diode_spot $term]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$term getNet]
+  lappend margin_diodes $diode
+}
+puts "diodes: [llength $margin_diodes] beside gates near the limit without their diodes"
 global_connect
-legalize [concat $added $moved]
+legalize [concat $added $moved $margin_diodes]
 
 # Report how far each diode stands from its pin
 set farthest 0
@@ -222,6 +248,7 @@ set file [open $reports/${output}.txt w]
 puts $file "bank inputs [llength $inputs]"
 puts $file "diodes added [llength $added]"
 puts $file "diodes moved [llength $moved]"
+puts $file "diodes beside gates near the limit [llength $margin_diodes]"
 puts $file "antenna round diodes $round_diodes"
 puts $file [format "farthest diode %.1f um" $farthest]
 puts $file "router violations $violations"
