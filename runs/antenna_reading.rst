@@ -172,3 +172,55 @@ standard-cell gates                0           0
 The two runs took 4.1 and 15.8 minutes side by side, on a machine busy
 with sign-off runs. The pre-ECO layouts keep their four gates, and
 ``make so-faults`` uses them as the script's bad input.
+
+Run A6: gates near the limit in the reassembled top
+---------------------------------------------------
+
+Release 1.1 lays the top out anew, and in its runs S10 and S11 the stricter
+reading found two standard-cell gates over 200 in the reassembled top,
+where the router's check finds none::
+
+   so_antenna: top: gate at (2871.01, 277.91) in menard_top, u_merger/g_fifo[1].u_fifo/fanout7733 (sg13g2_buf_1): 200.6, Ant.b_Metal3 to Ant.b_TopMetal2, limit 200
+   so_antenna: top: gate at (5152.92, 296.65) in menard_top, fanout6216 (sg13g2_buf_1): 200.5, Ant.b_Metal4 to Ant.b_TopMetal2, limit 200
+
+Both gates sit just under the limit by the router's count, and the
+stricter reading differs from it in which diffusion it counts. The net of
+``fanout6216`` has two repair diodes, both beside other gates 571 µm away,
+and they count only from the layer that joins them. The net of
+``fanout7733`` has no diode, and its only diffusion is its driver's, joined
+above Metal3, where the router's check reads 199.87. The top ECO's diode
+stage covered only the bank inputs and the gates that the router's check
+flags.
+
+The stage now runs ``flow/top_eco/antenna_margin.tcl`` first, in a session
+of its own. It takes every diode off its net, runs ``check_antennas
+-verbose`` and lists each gate pin whose cumulative ratio is over 98% of the
+required one and that has no diode within 20 µm. The diode stage then puts
+a diode beside each listed pin, with the bank diodes, before the
+incremental route. On run S11's last top ECO round (``5_5_repair``)::
+
+   margin: 324179 ratios read, 102 gate pins over 98% of the limit without diodes, 10 with no diode within 20 um
+   diodes: 10 beside gates near the limit without their diodes
+   diodes: 103 added, 1 moved, farthest 11.1 um from its pin
+   diodes: 0 router violations, 0 antenna nets, 1 diodes in antenna rounds
+
+Both failing gates are among the ten. Run A6 is that stage, the finishing
+and ``make so-antenna SO_ASSEMBLY=eco`` in run S11's build folder, with
+the clone at commit d120c0f. The top ECO's other stages were not run
+again, since their inputs did not change. The stricter reading finds no
+marker::
+
+   so_antenna: menard_lane         none                    0       0     4.1  build/menard_lane_eco/6_final.gds
+   so_antenna: menard_top          none                    0       0    14.4  build/menard_top_eco/6_final.gds
+   so_antenna: PASS
+
+=================================  ==========  ==========
+Reassembled top                    run S11     run A6
+=================================  ==========  ==========
+standard-cell gates over 200       2           0
+diodes beside gates near 200       0           10
+router violations                  0           0
+setup, slow (flow's extraction)    +0.0994 ns  +0.0985 ns
+hold, fast (flow's extraction)     +0.0333 ns  +0.0326 ns
+fanout limit misses (flow)         1           2
+=================================  ==========  ==========

@@ -202,7 +202,7 @@ command, which is the project's sign-off and is required.
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
 | `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses |
 | `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, a diode beside each driven SRAM input, only new cells legalized, only the nets whose pins change routed while every other net's wires are held, antenna rounds, then its GDS, views, edit list (cells and nets by kind, clock wiring before and after) and timing before and after |
-| `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, a diode at each driven buffer bank input inside the banks' clearance routed with every other net's wires held, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
+| `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, a diode at each driven buffer bank input inside the banks' clearance and beside each gate that stands over 98% of the antenna limit without its diodes, routed incrementally, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
 | `make handoff` | the hand-off views of the post-ECO assembly in `build/handoff/` (GDS and SPEF with a fixed date, plain SDC for each level, mode and corner), timed in plain OpenSTA against sign-off within 2 ps, and their manifest `runs/handoff_manifest.rst` |
 | `make handoff-fault` | the hand-off timing check on an SDC with 10 ps more setup uncertainty, which it must fail |
