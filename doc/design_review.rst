@@ -418,7 +418,9 @@ showed these faults.
        (``runs/antenna_reading.rst``), ``so-antenna`` failing on the
        pre-ECO layouts
      - fixed in runs E6 and TE1: ``so-antenna`` finds no marker in either
-       post-ECO layout (run A5). The release run is pending.
+       post-ECO layout (run A5). On release 1.1's new top the top ECO also
+       puts a diode beside each gate over 98% of the limit without its
+       diodes, and ``so-antenna`` finds no marker (run A6).
 
 Review of release 1.0
 =====================
@@ -455,8 +457,8 @@ the hand-off and the tests, so that the pre-ECO design stays as released.
        clock net's segments and vias before and after, and fails when a
        clock net's wiring changed.
      - The lane ECO's edit list, runs E2 to E6 (``runs/lane_eco.rst``)
-     - fixed in runs E4 and E6 (0 of 735 clock nets rewired), release
-       run pending
+     - fixed in runs E4 and E6 (0 of 735 clock nets rewired); the ECO'd
+       lane of release 1.1 gives SIGNOFF PASS in its release run (run S11)
    * - 26
      - The hand-off SDC files source the sign-off command's own
        ``sdc.tcl``, which a chip integrator does not have, and the GDS and
@@ -469,7 +471,8 @@ the hand-off and the tests, so that the pre-ECO design stays as released.
        writes GDS and SPEF with a fixed date.
      - ``make handoff``, ``make handoff-fault``, run H1
        (``runs/handoff_check.rst``)
-     - fixed in run H1, release run pending
+     - fixed in run H1; ``make handoff`` writes release 1.1's hand-off in
+       run A6 (``runs/handoff_manifest.rst``)
    * - 27
      - Five surviving mutants are listed as not reached, two of them by
        cases that the test plan itself describes: a key frame whose last
@@ -529,7 +532,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
      - ``menard_top_tb`` resets: the write at the second, third and fourth
        edge, with the fall in each quarter of the ``hclk`` cycle, and its
        read-back
-     - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS in run S11, and the post-ECO top fails only the stricter antenna reading (two gates at 200.6 and 200.5)
+     - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS (run S11 and, for the reassembled top with its diodes beside gates near the antenna limit, run A6), and the stricter antenna reading finds no gate over 200 (run A6)
    * - 30
      - The lit-band frames coded as key frames (KEY_INTERVAL 1 and 2) take
        up to 5,224 cycles at ``FIFO_DEPTH`` 12 for the second frame of the
@@ -544,7 +547,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
        (``runs/fifo_depth.rst``).
      - ``menard_top_tb`` litband with the cases ``litband_key1`` and
        ``litband_key2``
-     - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top, which fails only the stricter antenna reading
+     - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top in run A6 (+0.098 ns, +0.031 ns)
 
 Budgets that held
 =================

@@ -206,7 +206,9 @@ incremental route. On run S11's last top ECO round (``5_5_repair``)::
 
 Both failing gates are among the ten. Run A6 is that stage, the finishing
 and ``make so-antenna SO_ASSEMBLY=eco`` in run S11's build folder, with
-the clone at commit d120c0f. The top ECO's other stages were not run
+the clone at commit f26dfaa and the files of commits d120c0f and 73f2e82
+(the margin session, the diode stage and its make rule) in its working
+tree. The top ECO's other stages were not run
 again, since their inputs did not change. The stricter reading finds no
 marker::
 
@@ -224,3 +226,23 @@ setup, slow (flow's extraction)    +0.0994 ns  +0.0985 ns
 hold, fast (flow's extraction)     +0.0333 ns  +0.0326 ns
 fanout limit misses (flow)         1           2
 =================================  ==========  ==========
+
+The sign-off of run A6 followed in the same build folder, with the clone
+moved to commit 7b44167, whose flow files are those above.
+``signoff run signoff/menard_top_eco.toml -j 6 --record`` gave SIGNOFF
+PASS with 30 checks (setup +0.0985 ns, hold +0.0314 ns, 604,284 µm² of
+cells) and wrote ``runs/signoff.csv``, and its release run (``--release``,
+5 jobs) gave SIGNOFF PASS with 31 checks. ``make so-scripts
+SO_ASSEMBLY=eco`` with scan, four-state, clock slew, TopMetal2, loops, the
+stricter antenna reading, flat timing and the figures passed, and ``make
+handoff`` wrote ``runs/handoff_manifest.rst``. Flat timing of the post-ECO
+assembly::
+
+   so_flat: mode   corner  setup WNS  setup TNS  hold WNS  hold TNS unannotated
+   so_flat: func   slow        0.098      0.000     0.120     0.000           0
+   so_flat: func   fast        2.927      0.000     0.033     0.000           0
+   so_flat: shift  slow       25.685      0.000     0.120     0.000           0
+   so_flat: shift  fast       28.226      0.000     0.031     0.000           0
+
+The reassembled top has 31,531 placed and routed cells (``make
+so-figures``), against 31,520 in run S11.

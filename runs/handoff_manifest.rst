@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-29 03:30 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2026-12-29 14:49 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -7,7 +7,7 @@ Hand-off manifest
 
 The hand-off views of the post-ECO assembly, the lane ``menard_lane_eco`` and the top
 ``menard_top_eco``, as ``make handoff`` wrote them to ``build/handoff/``. They were
-written at commit ``925371e2c8bcb604054a4944104d3c89de3fd435``, with 2 tracked files changed in the working tree. The sizes are in bytes.
+written at commit ``7b44167666f44e8946f5ae70edeb20daac7cd074``, with 1 tracked files changed in the working tree. The sizes are in bytes.
 
 Sign-off runs
 =============
@@ -28,8 +28,8 @@ Sign-off runs
      - 1 of these views, all equal
    * - ``menard_top_eco``
      - PASS
-     - no
-     - 2026-12-28 23:23 UTC
+     - yes
+     - 2026-12-29 14:46 UTC
      - 6 of these views, all equal
 
 The sign-off run log begins: ``2026-12-28T20:45:27Z start at commit 5f29a75 --record``.
@@ -84,23 +84,23 @@ corner.
      - top abstract (``build/handoff_views/menard_top.lef``)
    * - ``menard_top_slow.lib``
      - 136,592
-     - ``d1a0ea691e330b81eb017fded5db8f75c835f3923cfa3cb871a72eccf3bab2c8``
+     - ``5c89f89c3e1498fcada7027c0f839ffce662d6e246cbdcdc1ef785a09124aa98``
      - top timing view, slow (``build/handoff_views/menard_top_slow.lib``)
    * - ``menard_top_typ.lib``
      - 136,590
-     - ``42d3624750ed51b1f4f34382e988693c5be1c31194df7140846d5a3962e629e1``
+     - ``0056b7e5fd6cedae70c7c84fb82312cff8c2ac371f7981550356b963cf2dc61c``
      - top timing view, typ (``build/handoff_views/menard_top_typ.lib``)
    * - ``menard_top_fast.lib``
      - 136,593
-     - ``2b12deffccdb2722cba38533599e1ac165cbf9b293b0e7f9a1b90f0391447256``
+     - ``31f8393b73aec241e689a4d08473db376c8fc62487e73157a7aee273d932f87a``
      - top timing view, fast (``build/handoff_views/menard_top_fast.lib``)
    * - ``menard_top.gds``
-     - 71,317,004
-     - ``07ac7cd775aebf673cd4776a62f46d505153ddce3c8852e9b0bacbafdda9b868``
+     - 71,361,870
+     - ``7c5b0c1911a145d03eb107c02d71fb7bfa8726d3f33d41e5c2767170f1b93ca8``
      - top layout, lanes merged, 452 dates set to 1970-01-01 00:00:00 (``build/menard_top_eco/6_final.gds``)
    * - ``menard_top.v``
-     - 6,618,808
-     - ``43aa7ec7bcc7fdfc7e9e2ceb84d597f0e0ba93b3412548ace154276e37ecf30a``
+     - 6,619,485
+     - ``74b18781fb2ed7f53482c60925b4941597cc26466800e6cc407d8b3188ec49a7``
      - top netlist with scan (``build/menard_top_eco/6_final.v``)
    * - ``menard_lane_slow.spef``
      - 16,097,106
@@ -115,16 +115,16 @@ corner.
      - ``95d124d13a901a9f972a97404a804654a0ddc7d4a707821c2e7121c510f5ebe1``
      - lane parasitics, fast, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_lane_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_top_slow.spef``
-     - 38,923,951
-     - ``a2c6685b011022ece4938b2940fb10cdc646f11e681ab46bc65963a06f2a9972``
+     - 38,969,728
+     - ``d7a57dfd4392e858c6dff045aee74307d6af72236a5b47aa53dad34acb85f728``
      - top parasitics, slow, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_top_typ.spef``
-     - 38,923,948
-     - ``92d7346bc6b5d16790a9856dc40536e75bdcbb2a5f8a119ed75d1d9f0f0e03e9``
+     - 38,969,725
+     - ``3073ef2637411026f91fa18403cdafce89d0fdc8873666791f981462af742bc1``
      - top parasitics, typ, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_top_fast.spef``
-     - 38,923,951
-     - ``0b0570d9022509d51208b75af1f62b56a8e38035b15ec29768b77c44c8d5fe53``
+     - 38,969,728
+     - ``a239186be6c08d0b6d31ca7e9a021fd7995863c733636405c6f4f4d98edf36ad``
      - top parasitics, fast, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_lane_func_slow.sdc``
      - 5,373
@@ -152,27 +152,27 @@ corner.
      - lane constraints, shift, fast (``constraints/menard_lane_shift.sdc``)
    * - ``menard_top_func_slow.sdc``
      - 6,903
-     - ``6f1f82387c269673f8284845197e5ead3eee25c5b3ebf312e7f722b5cd769466``
+     - ``a6f3c23a1bd1f0b420521656c2f4ad3c291c60a041995a067feccbee04767ec6``
      - top constraints, func, slow (``constraints/menard_top.sdc``)
    * - ``menard_top_func_typ.sdc``
-     - 7,084
-     - ``161a6d39c0dca4d0335c6ea747a51e63e812010878ab3760c6e93b46ca39f1e7``
+     - 6,902
+     - ``e5a0adcda2c5143bfb335689efbe908138cbc7b7d1dd457a488793a2e725323e``
      - top constraints, func, typ (``constraints/menard_top.sdc``)
    * - ``menard_top_func_fast.sdc``
-     - 7,052
-     - ``cea942ec8efa434258e8fc9fb0c27c2911f85f6d964bc61d45b1a2a03a8b1275``
+     - 7,062
+     - ``a457f1b0ac51e34d157ffc01f5e66e8155c50f0d9c40f8b028f3b5c257df9def``
      - top constraints, func, fast (``constraints/menard_top.sdc``)
    * - ``menard_top_shift_slow.sdc``
      - 4,287
-     - ``4ebcfe9db539bb75b3813a211ae00711da1134a59e87cd5c66b8ec8442aa5352``
+     - ``e2ad6d68f96cb2f57c4e35ce0e00ff0d06d2597d417cd98ec801b1950ccd211e``
      - top constraints, shift, slow (``constraints/menard_top_shift.sdc``)
    * - ``menard_top_shift_typ.sdc``
-     - 4,356
-     - ``9d9ec7a9d6958062290c3763a82d8c57f07174b6202fc43e9124670f92106806``
+     - 4,286
+     - ``73d010e4e6bb09b795ff2caa4b553be89f6ca79674cd3978f45d5d6a3981df68``
      - top constraints, shift, typ (``constraints/menard_top_shift.sdc``)
    * - ``menard_top_shift_fast.sdc``
-     - 4,332
-     - ``9cb31b2e5eb3f91b3a0a499a89c84bb1bb8e89b9c13a3c0ddf73da7fcbdcc518``
+     - 4,342
+     - ``9c505e2dc35a40691cd517d12e7a5de7d87f5ded2928f0c878bce4c232ec0294``
      - top constraints, shift, fast (``constraints/menard_top_shift.sdc``)
 
 Timing of the views
@@ -201,18 +201,18 @@ lane  shift typ    setup +6.842868     +6.842869      +0.001
 lane  shift typ    hold  +0.129059     +0.129059      +0.000
 lane  shift fast   setup +7.395356     +7.395357      +0.001
 lane  shift fast   hold  +0.033173     +0.033173      +0.000
-top   func  slow   setup +0.099384     +0.099384      +0.000
-top   func  slow   hold  +0.148835     +0.148835      +0.000
-top   func  typ    setup +2.017048     +2.017048      +0.000
-top   func  typ    hold  +0.117713     +0.117713      +0.000
-top   func  fast   setup +2.947875     +2.947875      +0.000
-top   func  fast   hold  +0.033301     +0.033301      +0.000
-top   shift slow   setup +25.652936    +25.652937     +0.001
-top   shift slow   hold  +0.148855     +0.148855      +0.000
-top   shift typ    setup +27.315048    +27.315049     +0.001
-top   shift typ    hold  +0.117695     +0.117695      +0.000
-top   shift fast   setup +28.246699    +28.246700     +0.001
-top   shift fast   hold  +0.032121     +0.032121      +0.000
+top   func  slow   setup +0.098469     +0.098469      +0.000
+top   func  slow   hold  +0.126964     +0.126964      +0.000
+top   func  typ    setup +2.018220     +2.018220      +0.000
+top   func  typ    hold  +0.115327     +0.115327      +0.000
+top   func  fast   setup +2.948501     +2.948501      +0.000
+top   func  fast   hold  +0.032591     +0.032591      +0.000
+top   shift slow   setup +25.656245    +25.656246     +0.001
+top   shift slow   hold  +0.126983     +0.126983      +0.000
+top   shift typ    setup +27.316020    +27.316020     +0.000
+top   shift typ    hold  +0.115320     +0.115320      +0.000
+top   shift fast   setup +28.247324    +28.247325     +0.001
+top   shift fast   hold  +0.031408     +0.031408      +0.000
 ===== ===== ====== ===== ============= ============== ===============
 
 The kit's Liberty read with them, the files that sign-off read:

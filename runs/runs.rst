@@ -569,3 +569,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations
      - not recorded
      - clean_signoff.rst
+   * - A6
+     - top
+     - top ECO diode stage on S11's folder with a diode beside each of the 10 gates over 98% of the antenna limit without diodes; ``menard_top_eco`` SIGNOFF PASS (30 checks, 31 in its release run), so-antenna and the post-ECO scripts pass, hand-off written
+     - +0.0985 (top), +0.098 (flat, post-ECO)
+     - 0
+     - +0.0314 (top), +0.031 (flat, post-ECO)
+     - 0 (incremental)
+     - 0 router violations, 0 antenna markers (stricter reading)
+     - 604,284 cells
+     - antenna_reading.rst

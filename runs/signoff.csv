@@ -84,16 +84,16 @@ menard_top_eco,bench_stall_cycles_lane1,8194
 menard_top_eco,bench_stall_cycles_lane2,8194
 menard_top_eco,bench_stall_cycles_lane3,8194
 menard_top_eco,bench_stall_cycles_total,32774
-menard_top_eco,cell_area_um2,604224
+menard_top_eco,cell_area_um2,604284
 menard_top_eco,core_area_um2,5.53965e+06
 menard_top_eco,die_area_um2,5.65744e+06
 menard_top_eco,excepted_endpoints,394
 menard_top_eco,exceptions,24
-menard_top_eco,hold_slack_ns,0.032121
+menard_top_eco,hold_slack_ns,0.031408
 menard_top_eco,max_delays_ns,68.5
 menard_top_eco,period_ns,8.5
-menard_top_eco,power_mw,100.664
-menard_top_eco,setup_slack_ns,0.099384
+menard_top_eco,power_mw,100.665
+menard_top_eco,setup_slack_ns,0.098469
 menard_top_eco,synth_cells,20347
 menard_top_eco,timed_endpoints,20912
-menard_top_eco,wire_length_um,3.17806e+06
+menard_top_eco,wire_length_um,3.17879e+06
