@@ -16,14 +16,14 @@ SRAM, so they are clocked 0.44 to 0.48 ns ahead of the flops within 150 um.
 Register latency is 1.93 to 2.27 ns at the slow corner and 0.86 to 1.04 ns at
 the fast one. Hold repair added 108 buffers.
 
-====================  ==========  ============  =============  ========  ==========
-Stage                 Run time    Worst setup   Worst hold     Overflow  Violations
-====================  ==========  ============  =============  ========  ==========
-clock tree            43 s        +0.72 ns      +0.05 ns       n/a       n/a
-global route          about 4 min +0.477 ns     +0.051 ns      0         n/a
-detailed route        about 34 min n/a          n/a            n/a       4,389 to 0
-finish (repair)       15 min      +0.81 ns      -0.03 ns (1)   n/a       0
-====================  ==========  ============  =============  ========  ==========
+===============  ============  ===========  ============  ========  ==========
+Stage            Run time      Worst setup  Worst hold    Overflow  Violations
+===============  ============  ===========  ============  ========  ==========
+clock tree       43 s          +0.72 ns     +0.05 ns      n/a       n/a
+global route     about 4 min   +0.477 ns    +0.051 ns     0         n/a
+detailed route   about 34 min  n/a          n/a           n/a       4,389 to 0
+finish (repair)  15 min        +0.81 ns     -0.03 ns (1)  n/a       0
+===============  ============  ===========  ============  ========  ==========
 
 (1) ``test_mode`` to a reset removal check, which exists only because the
 flow leaves ``test_mode`` free; sign-off holds it constant in both modes.
