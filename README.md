@@ -21,14 +21,14 @@ the top's RTL are mended in both assemblies (design review, findings 29 and
 reset after the reset ended, where it must answer ERROR, and lit-band frames
 coded as key frames took up to 5,224 cycles at `FIFO_DEPTH` 12, so
 `FIFO_DEPTH` is now 14 (`runs/fifo_depth.rst`). The top is therefore laid
-out anew, and both assemblies are signed off again. The lane does not
+out anew, and both assemblies pass sign-off again. The lane does not
 change. The lane ECO puts a diode beside each driven SRAM input and routes
 only the nets whose pins change, with every other net's wires held, so no
 clock net's wiring changes. The top ECO puts a diode at each driven buffer
 bank input. `make so-antenna` reads the post-ECO layouts with a stricter
 antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
 timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 is signed off on run S11's build folder (commit
+date. Release 1.1 passes every sign-off on run S11's build folder (commit
 5f29a75, continuing run S10's, `runs/clean_signoff.rst`) with the top
 ECO's diode stage run again (run A6, commit 7b44167,
 `runs/antenna_reading.rst`). Every configuration gives SIGNOFF PASS:
@@ -42,8 +42,9 @@ that stood far from its flops. Flat timing is met on both assemblies
 ns in run A6), the stricter antenna reading finds no gate over 200 in the
 post-ECO lane and top, since the top ECO now puts a diode beside each gate
 over 98% of the limit without its diodes, and the hand-off is written
-(`runs/handoff_manifest.rst`). Release 1.1 has not yet been built in one
-run from an empty build folder. The targets table below gives run S8 for the layout
+(`runs/handoff_manifest.rst`). The design counts as signed off when one
+`make signoff` from a clean checkout gives this, and release 1.1 has not
+yet been built in one run from an empty build folder. The targets table below gives run S8 for the layout
 and sign-off figures, and the second table those of release 1.1.
 
 ![Routed top](runs/top_routed.png)
@@ -91,8 +92,8 @@ figures come from the testbench runs inside each sign-off.
 The changes since release 1.0 give these figures. Rows E6, A5 and H1 are
 stage runs on a copy of run S8's build folder, and row TE1 reassembled
 release 1.0's top, which the new top layout replaces. Rows S9 and S10 come
-from the release runs of release 1.1 before it was signed off, and rows S11
-and A6 from its sign-off.
+from the release runs of release 1.1 before it passed, and rows S11 and A6
+from the runs in which every configuration passed.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -131,7 +132,7 @@ refuses every transfer while it sees the core reset (finding 29), and
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` builds the design without it as well as with
-it. Both are release 1.1, which is signed off (see above). In
+it. Both are release 1.1, which passes every sign-off (see above). In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
@@ -154,9 +155,10 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 is signed off on a build folder that three runs made in
-  turn (S10 from empty, S11 and A6 each running only the stages whose
-  inputs changed), not in one run from an empty folder.
+* Release 1.1 passes every sign-off on a build folder that three runs
+  made in turn (S10 from empty, S11 and A6 each running only the stages
+  whose inputs changed), not in one `make signoff` from an empty folder,
+  so it is not yet signed off as one run.
 * The top at
   `FIFO_DEPTH` 14 still places at -1.099 ns against the specification's bar
   of -0.43 ns, because the placer splits the merger between the register
