@@ -532,7 +532,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
      - ``menard_top_tb`` resets: the write at the second, third and fourth
        edge, with the fall in each quarter of the ``hclk`` cycle, and its
        read-back
-     - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS (run S11 and, for the reassembled top with its diodes beside gates near the antenna limit, run A6), and the stricter antenna reading finds no gate over 200 (run A6)
+     - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS (run S11 and, for the reassembled top with its diodes beside gates near the antenna limit, run A6), and the stricter antenna reading finds no gate over 200 (run A6). Run S12 signs off both assemblies in one run from an empty build folder
    * - 30
      - The lit-band frames coded as key frames (KEY_INTERVAL 1 and 2) take
        up to 5,224 cycles at ``FIFO_DEPTH`` 12 for the second frame of the
@@ -547,7 +547,7 @@ out anew and both assemblies need sign-off again. The lane does not change.
        (``runs/fifo_depth.rst``).
      - ``menard_top_tb`` litband with the cases ``litband_key1`` and
        ``litband_key2``
-     - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top in run A6 (+0.098 ns, +0.031 ns)
+     - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top in run A6 (+0.098 ns, +0.031 ns); run S12 repeats both from an empty build folder
 
 Budgets that held
 =================

@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-29 14:49 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2026-12-29 19:24 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -24,15 +24,15 @@ Sign-off runs
    * - ``menard_lane_eco``
      - PASS
      - yes
-     - 2026-12-28 22:26 UTC
+     - 2026-12-29 19:07 UTC
      - 1 of these views, all equal
    * - ``menard_top_eco``
      - PASS
      - yes
-     - 2026-12-29 14:46 UTC
+     - 2026-12-29 19:20 UTC
      - 6 of these views, all equal
 
-The sign-off run log begins: ``2026-12-28T20:45:27Z start at commit 5f29a75 --record``.
+The sign-off run log begins: ``2026-12-29T14:31:38Z start at commit 7b44167 --record``.
 
 Views
 =====

@@ -579,3 +579,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna markers (stricter reading)
      - 604,284 cells
      - antenna_reading.rst
+   * - S12
+     - both
+     - ``make signoff SIGNOFF_RECORD=--record`` at commit 7b44167 from an empty build folder (release 1.1 in one run, 4 h 53 min): every configuration SIGNOFF PASS, also both release runs, every project script PASS, hand-off written; layouts and record equal to S11 and A6
+     - +0.101 (top), +0.098 (flat, post-ECO)
+     - 0
+     - +0.034 (top), +0.031 (flat, post-ECO)
+     - 0 (global route)
+     - 0 router violations, 0 antenna markers (stricter reading)
+     - 604,284 cells (post-ECO top)
+     - clean_signoff.rst

@@ -28,23 +28,22 @@ clock net's wiring changes. The top ECO puts a diode at each driven buffer
 bank input. `make so-antenna` reads the post-ECO layouts with a stricter
 antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
 timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 passes every sign-off on run S11's build folder (commit
-5f29a75, continuing run S10's, `runs/clean_signoff.rst`) with the top
-ECO's diode stage run again (run A6, commit 7b44167,
-`runs/antenna_reading.rst`). Every configuration gives SIGNOFF PASS:
+date. Release 1.1 is signed off in run S12, one uninterrupted `make
+signoff` from an empty build folder at commit 7b44167, which took 4 h 53
+min (`runs/clean_signoff.rst`). Every configuration gives SIGNOFF PASS:
 `menard_lane` (28 checks), `menard_top` (29), `menard_lane_eco` (29, and
-30 in its release run) in run S11, and `menard_top_eco` (30, and 31 in its
-release run) in run A6. The top meets setup and hold (+0.101 ns, +0.034
-ns) and the clock slew limit at the typical corner (135.96 ps against 150
-ps), since a clock leaf stage after the repair rounds moves a leaf driver
-that stood far from its flops. Flat timing is met on both assemblies
-(pre-ECO +0.101 ns and +0.034 ns in run S11, post-ECO +0.098 ns and +0.031
-ns in run A6), the stricter antenna reading finds no gate over 200 in the
-post-ECO lane and top, since the top ECO now puts a diode beside each gate
-over 98% of the limit without its diodes, and the hand-off is written
-(`runs/handoff_manifest.rst`). The design counts as signed off when one
-`make signoff` from a clean checkout gives this, and release 1.1 has not
-yet been built in one run from an empty build folder. The targets table below gives run S8 for the layout
+30 in its release run) and `menard_top_eco` (30, and 31 in its release
+run), and every project script passes. The top meets setup and hold
+(+0.101 ns, +0.034 ns) and the clock slew limit at the typical corner
+(135.96 ps against 150 ps), since a clock leaf stage after the repair
+rounds moves a leaf driver that stood far from its flops. Flat timing is
+met on both assemblies (pre-ECO +0.101 ns and +0.034 ns, post-ECO +0.098
+ns and +0.031 ns). The stricter antenna reading finds no gate over 200 in
+the post-ECO lane and top, since the top ECO puts a diode beside each gate
+over 98% of the limit without its diodes as well as at the bank inputs.
+The hand-off is written (`runs/handoff_manifest.rst`). Run S12 built the
+same layouts as runs S10, S11 and A6, which had made the build folder in
+turn. The targets table below gives run S8 for the layout
 and sign-off figures, and the second table those of release 1.1.
 
 ![Routed top](runs/top_routed.png)
@@ -92,15 +91,17 @@ figures come from the testbench runs inside each sign-off.
 The changes since release 1.0 give these figures. Rows E6, A5 and H1 are
 stage runs on a copy of run S8's build folder, and row TE1 reassembled
 release 1.0's top, which the new top layout replaces. Rows S9 and S10 come
-from the release runs of release 1.1 before it passed, and rows S11 and A6
-from the runs in which every configuration passed.
+from the release runs of release 1.1 before it passed, rows S11 and A6
+from the runs in which every configuration first passed, and row S12 from
+its sign-off in one run from an empty folder.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane sign-off, setup and hold | 0 or better | SIGNOFF PASS (28 checks); +0.435 ns, +0.055 ns, as in S8 | S9 |
 | Top placed setup, slow corner | WNS no worse than -0.43 ns | missed: -1.099 ns (TNS -5.49 ns); -0.143 ns after global route, +0.101 ns and hold +0.035 ns after three repair rounds | S9 and S10 |
 | Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.101 ns, hold +0.034 ns, worst clock pin 135.96 ps at typ (S10: 155.92 ps, FAIL) | S11 |
-| Top on the ECO'd lane, release 1.1 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks, 31 in its release run), no repair round needed, 10 diodes beside gates near the antenna limit; flat setup +0.098 ns, hold +0.031 ns, both modes at slow and fast | A6, on S11's folder |
+| Top on the ECO'd lane, release 1.1 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks, 31 in its release run), no repair round needed, 10 diodes beside gates near the antenna limit; flat setup +0.098 ns, hold +0.031 ns, both modes at slow and fast | A6 and S12 |
+| Clean `make signoff`, release 1.1 | within about six hours | 4 h 53 min from an empty folder to the hand-off, uninterrupted, every configuration and script passing | S12, `runs/clean_signoff.rst` |
 | Top size, release 1.1 | about 12,000 cells | 20,347 after synthesis, 31,417 placed and routed, 31,531 reassembled on the ECO'd lane | S11 and A6, `make so-figures` |
 | Stricter antenna reading, release 1.1 | no gate above 200 | no marker in the post-ECO lane or top (S10 and S11: two fanout buffer gates of the post-ECO top at 200.6 and 200.5) | A6, `make so-antenna` |
 | ECO changed cells | at most 3% of 17,253 (517) | 4 added and 2 removed (the function), 165 diodes: 171 | E6 and S9, `reports/eco_edits.txt` |
@@ -132,7 +133,7 @@ refuses every transfer while it sees the core reset (finding 29), and
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` builds the design without it as well as with
-it. Both are release 1.1, which passes every sign-off (see above). In
+it. Both are release 1.1, which is signed off (run S12). In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
@@ -155,10 +156,6 @@ Open:
   S7 and S8 built equal layouts from the same flow files. Run S6, whose flow
   files differed only in the check stage, had routed differently before
   that stage, for a reason not found.
-* Release 1.1 passes every sign-off on a build folder that three runs
-  made in turn (S10 from empty, S11 and A6 each running only the stages
-  whose inputs changed), not in one `make signoff` from an empty folder,
-  so it is not yet signed off as one run.
 * The top at
   `FIFO_DEPTH` 14 still places at -1.099 ns against the specification's bar
   of -0.43 ns, because the placer splits the merger between the register
