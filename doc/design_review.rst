@@ -531,7 +531,10 @@ out anew and both assemblies need sign-off again. The lane does not change.
        reset, whatever the state of the bridge (commit 667da01).
      - ``menard_top_tb`` resets: the write at the second, third and fourth
        edge, with the fall in each quarter of the ``hclk`` cycle, and its
-       read-back
+       read-back. With the host side as it was before commit 667da01, at
+       commit 140be87, ``make bench-top`` fails this case: the write
+       taken at edge 4 gets OKAY after 8 cycles with ``hready`` low, and
+       IRQ_ENABLE then reads 2 where ERROR and 0 are expected
      - fixed in the RTL and the bench. Both assemblies of the new top give SIGNOFF PASS (run S11 and, for the reassembled top with its diodes beside gates near the antenna limit, run A6), and the stricter antenna reading finds no gate over 200 (run A6). Run S12 signs off both assemblies in one run from an empty build folder
    * - 30
      - The lit-band frames coded as key frames (KEY_INTERVAL 1 and 2) take
