@@ -131,7 +131,7 @@ The fast-corner Liberty of both levels is built with the SRAMs'
 The lane port budgets that the lane was closed against are in the
 specification, section Lane port budgets.
 
-Release 1.0 is the post-ECO assembly at SIGNOFF PASS: ``signoff run
+Release 1.1 is the post-ECO assembly at SIGNOFF PASS: ``signoff run
 --release`` on the ECO'd lane and on its top, flat timing met across both
 levels, and the pre-ECO pair still at SIGNOFF PASS. The release runs write
 to ``build/signoff/release/``, and the manifest quotes their verdicts.
@@ -382,15 +382,16 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-Release 1.0 is the post-ECO assembly of run S8 (``runs/clean_signoff.rst``),
+Release 1.1 is the post-ECO assembly of run S12 (``runs/clean_signoff.rst``),
 one uninterrupted ``make signoff`` from an empty build folder at commit
-2185b9f. In that run ``menard_lane``, ``menard_top``, ``menard_lane_eco``
+7b44167. In that run ``menard_lane``, ``menard_top``, ``menard_lane_eco``
 and ``menard_top_eco`` gave SIGNOFF PASS at every corner and mode, the
-post-ECO pair also with ``signoff run --release``, and flat timing across
-both levels was met on both assemblies. The top reads setup +0.101 ns and
-hold +0.052 ns, and the lane +0.435 ns and +0.055 ns (+0.432 ns and
-+0.055 ns after the ECO). The views in ``runs/handoff_manifest.rst`` are
-that run's. Points to note:
+post-ECO pair also with ``signoff run --release``. The lane reads setup
++0.435 ns and hold +0.055 ns (+0.359 ns and +0.033 ns after the ECO), and
+the top +0.101 ns and +0.034 ns (+0.098 ns and +0.031 ns after the ECO),
+from ``runs/signoff.csv``. Flat timing across both levels (``make so-flat``)
+is met on both assemblies with the same worst slacks as the top. The views
+in ``runs/handoff_manifest.rst`` come from that run. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns
   before the clock, because at the top the end lanes' clocks arrive up to
@@ -407,10 +408,7 @@ that run's. Points to note:
   answered with ERROR and changes nothing.
 * The layouts pass the kit's antenna deck and sign-off's ``antenna`` check.
   A stricter reading, which counts a diffusion only where it is joined at
-  the layer being etched, finds four SRAM read-address gates of release
-  1.0 at cumulative ratios of 204 to 234 against 200, two in each lane and
-  two in buffer bank 0 (``runs/antenna_reading.rst``). The ECO stages since
-  put a diode at each driven SRAM input of the lane and of both banks, and
-  ``make so-antenna`` finds no marker in the post-ECO layouts of runs E6
-  and TE1 (run A5). Release 1.1, which carries them, is not signed off
-  yet.
+  the layer being etched, is run by ``make so-antenna``
+  (``runs/antenna_reading.rst``). The ECO stages put a diode at each driven
+  SRAM input of the lane and of both buffer banks, and ``make so-antenna``
+  finds no marker in the post-ECO layouts of the signed-off release.
