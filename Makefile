@@ -17,7 +17,7 @@ help:
 	@echo "make signoff   every level from a clean checkout, ECOs included, then the whole sign-off and the hand-off"
 	@echo "make handoff   hand-off views of the post-ECO assembly and runs/handoff_manifest.rst"
 	@echo "make handoff-fault  the hand-off timing check failing on a bad SDC"
-	@echo "make so-antenna SO_ASSEMBLY=eco  stricter antenna reading of the post-ECO layouts"
+	@echo "make so-antenna [SO_ASSEMBLY=eco] stricter antenna reading of the layouts"
 
 # Reference model
 model:
@@ -92,7 +92,8 @@ ci-top-early: $(BUILD)/menard_top/3_place.odb
 # Steps that do not depend on each other run side by side, in groups whose
 # thread counts add up to at most the machine's 15 cores:
 #   top flow 9, base lane sign-off 2, lane ECO and then its sign-off 4
-#   base top sign-off 7, base scripts 4, top ECO and then its sign-off 4
+#   base top sign-off 7, base scripts 4 (the antenna reading 2 of them), top
+#   ECO and then its sign-off 4
 #   base flat timing 2, scripts on the ECO'd assembly 4 (the antenna reading 2
 #   of them), release runs 4 and 5
 SIGNOFF_LANE_JOBS ?= 2
@@ -123,7 +124,7 @@ signoff_scripts = $(MAKE) --no-print-directory so-scripts SO_ASSEMBLY=$(1) SO_CH
 signoff_flow = $(MAKE) $(1) > $(BUILD)/signoff/$(1).txt 2>&1 \
   || { $(call signoff_step,$(2) failed: $(BUILD)/signoff/$(1).txt); exit 1; }; $(call signoff_step,$(2) built)
 
-SIGNOFF_BASE_SCRIPTS := so-scan so-fourstate so-clock-slew so-tm2 so-loops
+SIGNOFF_BASE_SCRIPTS := so-scan so-fourstate so-clock-slew so-tm2 so-loops so-antenna
 
 signoff:
 	@mkdir -p $(BUILD)/signoff/release $(SO_DIR)
@@ -147,7 +148,7 @@ signoff:
 	wait $$scripts || status=1; \
 	wait $$top_eco || status=1; \
 	( $(call signoff_scripts,base,so-flat so-figures,flat) ) & flat=$$!; \
-	( $(call signoff_scripts,eco,$(SIGNOFF_BASE_SCRIPTS) so-antenna so-flat so-figures,scripts_eco) ) & eco_scripts=$$!; \
+	( $(call signoff_scripts,eco,$(SIGNOFF_BASE_SCRIPTS) so-flat so-figures,scripts_eco) ) & eco_scripts=$$!; \
 	( $(call signoff_config,menard_lane_eco,$(SIGNOFF_RELEASE_LANE_JOBS),--release --out $(BUILD)/signoff/release/menard_lane_eco,$(BUILD)/signoff/release/menard_lane_eco) ) & lane_release=$$!; \
 	( $(call signoff_config,menard_top_eco,$(SIGNOFF_RELEASE_TOP_JOBS),--release --out $(BUILD)/signoff/release/menard_top_eco,$(BUILD)/signoff/release/menard_top_eco) ) || status=1; \
 	wait $$lane_release || status=1; \

@@ -89,7 +89,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/4_cts
 	  || { tail -30 $(LANE_DIR)/reports/4_cts.log; exit 1; }
 
 # Global and detailed routing
-$(LANE_STAMPS)/5_route: $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/libs.tcl $(LANE_SDC) FORCE
+$(LANE_STAMPS)/5_route: $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/libs.tcl flow/eco/procs.tcl $(LANE_SDC) FORCE
 	+@$(LANE_STAMP)
 
 $(LANE_DIR)/5_route.odb: $(LANE_STAMPS)/5_route

@@ -51,10 +51,7 @@ SO_FLAT_WORK ?= $(SO_DIR)/flat$(SO_SUFFIX)
 .PHONY: so-scripts so-scan so-fourstate so-flat so-flat-trial so-clock-slew so-tm2 so-antenna so-loops so-figures so-faults
 
 # Every script, each to its verdict, then one verdict for all
-# The stricter antenna reading runs on the post-ECO assembly only. The
-# pre-ECO layouts stay as released, with the four SRAM gates over the ratio
-# that the ECO stages mend, and serve as its bad input in so-faults.
-SO_CHECKS := so-scan so-fourstate so-flat so-clock-slew so-tm2 so-loops so-figures
+SO_CHECKS := so-scan so-fourstate so-flat so-clock-slew so-tm2 so-loops so-antenna so-figures
 so-scripts:
 	@failed=""; \
 	for check in $(SO_CHECKS); do \

@@ -160,9 +160,9 @@ $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
 # Further rounds only where the extraction after the last one misses
-# TOP_REPAIRED is the database after the last round and the clock leaf stage,
-# which the finishing stage and the reassembled top start from.
-TOP_REPAIRED := 5_11_clock
+# TOP_REPAIRED is the database after the last round, the clock leaf stage and
+# the diode stage, which the finishing stage and the reassembled top start from.
+TOP_REPAIRED := 5_12_diodes
 # Each checks its input on a fresh extraction and either repairs it or copies
 # it on unchanged.
 define top_repair_check_round
@@ -221,6 +221,26 @@ $(TOP_DIR)/5_11_clock.odb: $(TOP_STAMPS)/5_11_clock
 	  TOP_CLOCK_DRC=$(TOP_DIR)/reports/5_9_repair_drc.rpt openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init \
 	  flow/top/clock_leaves.tcl > $(TOP_DIR)/reports/5_11_clock.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_11_clock.log; exit 1; }
 	@cat $(TOP_DIR)/reports/5_11_clock_clock.txt
+
+# Diodes at the bank pins and beside gates near the antenna limit
+# The kit's rule counts a diode only from the layer that joins it, which the
+# router's check does not, so each driven bank input gets a diode at its pin,
+# inside the banks' clearance, and each gate near the limit one beside it.
+# Only the diodes move, and their nets are routed incrementally.
+$(TOP_STAMPS)/5_12_diodes: $(TOP_DIR)/5_11_clock.odb flow/top/diodes.tcl flow/top/antenna_margin.tcl flow/eco/procs.tcl \
+  flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+
+$(TOP_DIR)/5_12_diodes.odb: $(TOP_STAMPS)/5_12_diodes
+	@echo "top: gates near the antenna limit without their diodes"
+	$(TOP_TIME) env TOP_DIODES_INPUT=5_11_clock TOP_MARGIN_PINS=$(TOP_DIR)/reports/5_12_margin_pins.txt $(TOP_OPENROAD) \
+	  flow/top/antenna_margin.tcl > $(TOP_DIR)/reports/5_12_margin.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_12_margin.log; exit 1; }
+	@grep "^margin: .*ratios read" $(TOP_DIR)/reports/5_12_margin.log
+	@echo "top: diodes at the bank pins and those gates, log in $(TOP_DIR)/reports/5_12_diodes.log"
+	$(TOP_TIME) env $(TOP_ENV) TOP_DIODES_INPUT=5_11_clock TOP_DIODES_OUTPUT=5_12_diodes TOP_MARGIN_PINS=$(TOP_DIR)/reports/5_12_margin_pins.txt \
+	  openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/diodes.tcl \
+	  > $(TOP_DIR)/reports/5_12_diodes.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_12_diodes.log; exit 1; }
+	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_DIR)/reports/5_12_diodes.log
 
 # Fill, final checks, database, DEF and netlist
 $(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE

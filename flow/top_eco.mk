@@ -99,18 +99,18 @@ $(TOP_ECO_DIR)/5_5_repair.odb: $(TOP_ECO_STAMPS)/5_5_repair
 	fi
 
 # Diodes at the bank pins, routed incrementally
-$(TOP_ECO_STAMPS)/5_6_diodes: $(TOP_ECO_DIR)/5_5_repair.odb flow/top_eco/diodes.tcl flow/top_eco/antenna_margin.tcl \
+$(TOP_ECO_STAMPS)/5_6_diodes: $(TOP_ECO_DIR)/5_5_repair.odb flow/top/diodes.tcl flow/top/antenna_margin.tcl \
   flow/eco/procs.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
 	+@$(TOP_ECO_STAMP)
 
 $(TOP_ECO_DIR)/5_6_diodes.odb: $(TOP_ECO_STAMPS)/5_6_diodes
 	@echo "top ECO: gates near the antenna limit without their diodes"
 	$(TOP_ECO_TIME) env TOP_DIODES_INPUT=5_5_repair TOP_MARGIN_PINS=$(TOP_ECO_DIR)/reports/5_6_margin_pins.txt $(TOP_ECO_OPENROAD) \
-	  flow/top_eco/antenna_margin.tcl > $(TOP_ECO_DIR)/reports/5_6_margin.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_6_margin.log; exit 1; }
+	  flow/top/antenna_margin.tcl > $(TOP_ECO_DIR)/reports/5_6_margin.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_6_margin.log; exit 1; }
 	@grep "^margin: .*ratios read" $(TOP_ECO_DIR)/reports/5_6_margin.log
 	@echo "top ECO: diodes at the bank pins and those gates, log in $(TOP_ECO_DIR)/reports/5_6_diodes.log"
 	$(TOP_ECO_TIME) env TOP_DIODES_INPUT=5_5_repair TOP_DIODES_OUTPUT=5_6_diodes TOP_MARGIN_PINS=$(TOP_ECO_DIR)/reports/5_6_margin_pins.txt \
-	  $(TOP_ECO_OPENROAD) flow/top_eco/diodes.tcl \
+	  $(TOP_ECO_OPENROAD) flow/top/diodes.tcl \
 	  > $(TOP_ECO_DIR)/reports/5_6_diodes.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_6_diodes.log; exit 1; }
 	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_ECO_DIR)/reports/5_6_diodes.log
 

@@ -25,13 +25,13 @@ gds = "$top/6_final.gds"
 # rows end 2.94 um below the core of the database, so outline would differ.
 # A repair round on the new views would add, move or remove cells of its
 # own. Those it moves or removes are then listed under except, with the
-# round's reason. The diode stage also moves the repair diode that the base
-# top's first round put at bank 0's origin for B_ADDR[5]. The placement item
-# leaves antenna diodes out, as it does the lane's new ones (run TE1 failed
-# with that diode under except, as a name that matches no change), so the
-# move is recorded in the stage's report instead.
+# round's reason. The diode stage can move a diode of the base top to a
+# bank pin. The placement item leaves antenna diodes out, as it does the
+# lane's new ones (run TE1 failed with such a diode under except, as a name
+# that matches no change), so a move is recorded in the stage's report
+# instead.
 [frozen]
-start = "$base_top/5_11_clock.odb"
+start = "$base_top/5_12_diodes.odb"
 keep = ["outline", "pins", "placement"]
 reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 

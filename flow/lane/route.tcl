@@ -35,6 +35,57 @@ foreach term [$block getBTerms] {
   incr diodes
 }
 puts "route: $diodes input diodes"
+
+# Protect the gates behind the input pins
+# A diode counts only from the layer that joins it to the gate, so the
+# diode at the pin does not cover a gate that the route reaches on a lower
+# layer first. Each gate on an input net gets a diode beside it.
+source [file dirname [info script]]/../eco/procs.tcl
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+}
+proc add_diode {name term} {
+  global block diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation {*}[diode_spot $term]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$term getNet]
+  return $diode
+}
+set gate_diodes 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT"} continue
+  foreach gate [[$term getNet] getITerms] {
+    if {![$gate isInputSignal] || [is_diode [$gate getInst]]} continue
+    add_diode gate_diode_$gate_diodes $gate
+    incr gate_diodes
+  }
+}
+puts "route: $gate_diodes diodes beside the gates of input nets"
+
+# Protect the SRAM inputs
+# The SRAM's own wire takes up to 41% of the ratio, and its read-address
+# gates went over the limit where the route joined the driver only above
+# Metal4. Each driven SRAM input gets a diode beside its pin, outside the pin
+# edge. Clock pins and tied pins are left out.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+    if {!$driven} continue
+    add_diode sram_diode_$sram_diodes $term
+    incr sram_diodes
+  }
+}
+puts "route: $sram_diodes diodes at SRAM inputs"
 global_connect
 detailed_placement
 check_placement -verbose

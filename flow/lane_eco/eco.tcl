@@ -414,7 +414,16 @@ foreach inst [$block getInsts] {
       }
     }
     if {!$driven} continue
-    lappend sram_diodes [add_diode sram_diode_[llength $sram_diodes] $term]
+
+    # Skip an input that the base lane's routing stage gave its diode
+    set guarded 0
+    foreach other [$net getITerms] {
+      if {[string match sram_diode_* [[$other getInst] getName]]} {
+        set guarded 1
+      }
+    }
+    if {$guarded} continue
+    lappend sram_diodes [add_diode eco_sram_diode_[llength $sram_diodes] $term]
     dict set sram_nets [$net getName] 1
   }
 }

@@ -70,13 +70,30 @@ foreach bank $banks {
 }
 puts "diodes: [llength $inputs] driven bank inputs"
 
+# Find the inputs without a diode beside them
+set unguarded {}
+foreach term $inputs {
+  set near 0
+  foreach other [[$term getNet] getITerms] {
+    set inst [$other getInst]
+    if {[is_diode $inst] && [distance_um $inst $term] <= 20.0} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    lappend unguarded $term
+  }
+}
+puts "diodes: [llength $unguarded] bank inputs without a diode within 20 um"
+
 # Open the banks' clearance for the diodes
 # The placement blockage over each bank's pin edge keeps the first 15 um free
 # of cells, which held the diodes of trial A3 18 to 67 um from the pins, too
 # far to help. It is taken away and not laid again: only the diodes move
 # here, and check_placement refuses a cell under a blockage.
+# A top whose own flow put these diodes in has no clearance left.
 set clearances {}
-foreach blockage [$block getBlockages] {
+foreach blockage [expr {[llength $unguarded] ? [$block getBlockages] : {}}] {
   set box [$blockage getBBox]
   foreach bank $banks {
     set edge [$bank getBBox]
@@ -87,29 +104,32 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
-if {[llength $clearances] != 2} {
+if {[llength $unguarded] && [llength $clearances] != 2} {
   error "diodes: found [llength $clearances] bank clearances, not 2"
 }
 
 # Put a diode at each input
 # A diode on the net more than 20 um from the pin, such as a repair diode
-# that was put at the bank's origin, is moved to the pin and serves it.
+# that was put at the bank's origin, is moved to the pin and serves it. A
+# diode within 20 um of another gate on the net stays with that gate.
 set added {}
 set moved {}
-foreach term $inputs {
+foreach term $unguarded {
   set net [$term getNet]
-  set near 0
   set far {}
   foreach other [$net getITerms] {
     set inst [$other getInst]
-    if {![is_diode $inst]} continue
-    if {[distance_um $inst $term] <= 20.0} {
-      set near 1
-    } else {
+    if {![is_diode $inst] || $inst in $moved} continue
+    set serving 0
+    foreach gate [$net getITerms] {
+      if {[$gate isInputSignal] && ![is_diode [$gate getInst]] && $gate ne $term && [distance_um $inst $gate] <= 20.0} {
+        set serving 1
+      }
+    }
+    if {!$serving} {
       lappend far $inst
     }
   }
-  if {$near} continue
   set pin "[plain [[$term getInst] getName]]/[[$term getMTerm] getName]"
   if {[llength $far]} {
     set diode [lindex $far 0]
@@ -118,7 +138,7 @@ foreach term $inputs {
     $diode setPlacementStatus PLACED
     lappend moved $diode
   } else {
-    set diode [odb::dbInst_create $block $diode_master bank_diode_[llength $added]]
+    set diode [odb::dbInst_create $block $diode_master bank_diode_${output}_[llength $added]]
     $diode setLocation {*}[diode_spot $term]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -127,7 +147,7 @@ foreach term $inputs {
 }
 
 # Put a diode beside each gate that is near the limit without its diodes
-# The pins come from flow/top_eco/antenna_margin.tcl, in a session of its own.
+# The pins come from flow/top/antenna_margin.tcl, in a session of its own.
 set file [open $::env(TOP_MARGIN_PINS)]
 set margin_pins [lsearch -all -inline -not -exact [split [read $file] \n] {}]
 close $file
@@ -144,7 +164,7 @@ foreach pin $margin_pins {
     error "diodes: no pin $pin"
   }
   set term [$inst findITerm $term_name]
-  set diode [odb::dbInst_create $block $diode_master margin_diode_[llength $margin_diodes]]
+  set diode [odb::dbInst_create $block $diode_master margin_diode_${output}_[llength $margin_diodes]]
   $diode setLocation {*}[diode_spot $term]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$term getNet]
@@ -188,7 +208,7 @@ foreach name [lmap diode $moved {[[$diode findITerm A] getNet] getName}] {
 proc route_diodes {round} {
   global reports output
   global_route -end_incremental -allow_congestion -verbose
-  set report $reports/${output}_route_drc.rpt
+  set report $reports/${output}_drc.rpt
   file delete -force $report
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
   set violations [llength [router_violations $report]]
@@ -258,6 +278,10 @@ puts $file "Moved cells as the frozen check names them"
 foreach diode $moved {
   puts $file "  [plain [$diode getName]]"
 }
+close $file
+set file [open $reports/${output}_violations.txt w]
+puts $file "router violations $violations"
+puts $file "antenna nets $antenna_nets"
 close $file
 puts "diodes: $violations router violations, $antenna_nets antenna nets, $round_diodes diodes in antenna rounds"
 if {$violations || $antenna_nets} {
