@@ -408,7 +408,10 @@ in ``runs/handoff_manifest.rst`` come from that run. Points to note:
   answered with ERROR and changes nothing.
 * The layouts pass the kit's antenna deck and sign-off's ``antenna`` check.
   A stricter reading, which counts a diffusion only where it is joined at
-  the layer being etched, is run by ``make so-antenna``
-  (``runs/antenna_reading.rst``). The ECO stages put a diode at each driven
-  SRAM input of the lane and of both buffer banks, and ``make so-antenna``
-  finds no marker in the post-ECO layouts of the signed-off release.
+  the layer being etched, is run by ``make so-antenna`` on both assemblies
+  (``runs/antenna_reading.rst``). The lane has a diode at each input pin,
+  beside each gate that an input net drives and at each driven SRAM input.
+  The top has a diode at each driven input of both buffer banks and beside
+  each gate that is over 98% of the limit without its diodes. The lane's
+  abstract gives no antenna area for its inputs, so a top built on it
+  must be read with the lane's GDS merged, as ``make so-antenna`` does.

@@ -290,64 +290,16 @@ and the top GDS ``SO_TOP_GDS``.
 
 .. code-block:: sh
 
+   make so-antenna
    make so-antenna SO_ASSEMBLY=eco
 
-The post-ECO layouts of run S8 fail. They were read by ``make so-antenna
-SO_ASSEMBLY=eco`` after that run, outside ``make signoff``, and the script
-found exactly the four gates of run A1 (``runs/antenna_reading.rst``).
-The pins are those of run A1, matched by ratio, and positions are in the
-coordinates of the cell.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 32 18 10 14 12
-
-   * - Cell
-     - Instance
-     - Position (µm)
-     - Ratio
-     - First rule over
-     - Pin (run A1)
-   * - ``menard_lane``
-     - ``u_coder/u_fetch/u_greater_table/u_sram``
-     - (1,261.03, 87.93)
-     - 220.8
-     - Ant.b_Metal4
-     - ``B_ADDR[7]``
-   * - ``menard_lane``
-     - ``u_coder/u_fetch/u_greater_table/u_sram``
-     - (1,285.01, 92.17)
-     - 204.0
-     - Ant.b_Metal4
-     - ``B_ADDR[5]``
-   * - ``menard_top``
-     - ``u_buffer/g_bank[0].u_sram/u_sram``
-     - (2,883.99, 190.93)
-     - 234.4
-     - Ant.b_Metal3
-     - ``B_ADDR[1]``
-   * - ``menard_top``
-     - ``u_buffer/g_bank[0].u_sram/u_sram``
-     - (2,896.74, 182.53)
-     - 223.9
-     - Ant.b_Metal3
-     - ``B_ADDR[5]``
-
-The lane took 2.6 min and the top 9.8 min, side by side. The two lane
-gates are the only markers of the lane reading, and the top reading shows
-them again for the four lanes. The two bank gates are over the limit from
-Metal3 on (234.4 and 217.4 up to Metal3), so a diode for them counts only
-if it is joined at Metal3 or below.
-
-The pre-ECO layouts, which ``make`` builds as run S8 built them, give the
-same four gates with the same ratios (``make so-antenna SO_ASSEMBLY=base``,
-9.3 min), because the ECO did not touch those nets. The pre-ECO design stays
-as released, so the script runs in ``make signoff`` on the post-ECO assembly
-only.
-
-The post-ECO layouts of runs E6 and TE1, whose ECO stages put diodes at
-the SRAM pins, pass with no marker at all (run A5 in
-``runs/antenna_reading.rst``, 4.1 and 15.8 min side by side).
+``make signoff`` runs it on both assemblies. The flows that it holds to
+the limit put a diode beside every gate that the rule is known to catch:
+at each input pin of the lane and beside each gate that an input net
+drives, at each driven SRAM input of the lane and of both buffer banks,
+and beside each gate of the routed top whose ratio is over 98% of the
+limit without its diodes. A gate that the reading still finds is a fault of the layout, to
+be mended in the flow that made it.
 
 Coder loops
 ===========
@@ -407,8 +359,8 @@ design, never from the design files themselves, and requires the script to
 fail with the message given below. Two good inputs must pass, so that the
 checks are seen to separate good from bad.
 
-The antenna case reads the pre-ECO GDS files in the build folder by
-default, which hold the four gates of run S8. The case takes about 10 min.
+The antenna cases write their own one-gate samples and take a few
+seconds.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +405,11 @@ default, which hold the four gates of run S8. The case takes about 10 min.
        written as ``>=``, which the first edit no longer finds
      - ``FAIL edit 'diode flag off'``
    * - ``so_antenna.py``
-     - the pre-ECO lane and top GDS, equal to run S8's
-       (``SO_FAULT_ANTENNA_LANE_GDS``, ``SO_FAULT_ANTENNA_TOP_GDS``)
-     - ``lane: 2 gates over the limit (220.8, 204.0); top: 4 gates over the
-       limit (234.4, 223.9, 220.8, 204.0)``
+     - ``so_antenna_sample.py``: one gate of 0.13 µm² under a Metal3 line
+       of 40 µm², whose 1 µm² diode is joined only through Metal4 (the
+       kit's deck passes it); with the diode joined at Metal1 it must pass
+     - ``lane: 1 gates over the limit (315.2); top: 1 gates over the limit
+       (315.2)``
 
 What has been run
 =================
@@ -511,7 +464,7 @@ The same scripts passed on the post-ECO assembly (``SO_ASSEMBLY=eco``) in the
 same run, with flat timing within 0.001 ns of the figures above.
 
 ``so_antenna.py`` was written after run S8 and was not part of it. Its
-reading of run S8's post-ECO layouts is given under `Antenna reading`_.
+results on later runs are in ``runs/antenna_reading.rst``.
 
 Known problems found
 ====================

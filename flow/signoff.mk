@@ -112,12 +112,7 @@ so-figures:
 	  --flat $(SO_FLAT_WORK)/func_slow/clock.txt --signoff-dir $(SO_SIGNOFF)$(SO_CONFIGS)
 
 # Every script on a bad input, where it must fail
-# The antenna case reads the pre-ECO layouts, which make builds as run S8
-# built them and which hold the same four gates as run S8's post-ECO ones.
-SO_FAULT_ANTENNA_LANE_GDS ?= $(BUILD)/menard_lane/6_final.gds
-SO_FAULT_ANTENNA_TOP_GDS ?= $(BUILD)/menard_top/6_final.gds
 so-faults:
 	SO_FAULTS_DIR=$(SO_DIR)/faults SO_FAULT_LANE_DB=$(SO_LANE_PLACED) \
 	  SO_FAULT_TOP_DB=$(SO_TOP_PLACED) SO_FAULT_LANE_FLOORPLAN=$(SO_LANE_FLOORPLAN) \
-	  SO_FAULT_ANTENNA_LANE_GDS=$(SO_FAULT_ANTENNA_LANE_GDS) SO_FAULT_ANTENNA_TOP_GDS=$(SO_FAULT_ANTENNA_TOP_GDS) \
 	  PYTHON_EXE=$(SO_PYTHON_KLAYOUT) sh scripts/so_faults.sh

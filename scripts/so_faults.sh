@@ -6,8 +6,6 @@ out=${SO_FAULTS_DIR:-build/so/faults}
 lane_db=${SO_FAULT_LANE_DB:-build/menard_lane/3_place.odb}
 top_db=${SO_FAULT_TOP_DB:-build/menard_top/3_place.odb}
 lane_floorplan=${SO_FAULT_LANE_FLOORPLAN:-build/menard_lane/2_floorplan.odb}
-antenna_lane_gds=${SO_FAULT_ANTENNA_LANE_GDS:-build/menard_lane/6_final.gds}
-antenna_top_gds=${SO_FAULT_ANTENNA_TOP_GDS:-build/menard_top/6_final.gds}
 python_klayout=${PYTHON_EXE:-python3}
 rm -rf "$out"
 mkdir -p "$out"
@@ -50,7 +48,7 @@ expect_pass() {
   fi
 }
 
-for file in "$lane_db" "$top_db" "$lane_floorplan" "$antenna_lane_gds" "$antenna_top_gds"; do
+for file in "$lane_db" "$top_db" "$lane_floorplan"; do
   [ -f "$file" ] || { echo "so-faults: $file is missing"; exit 1; }
 done
 
@@ -109,16 +107,23 @@ expect tm2-planted-pairs "FAIL 2 TM2.bR violations" "$python_klayout" scripts/so
 "$python_klayout" scripts/so_tm2_sample.py --clean --out "$out/tm2/clean.gds" > "$out/tm2/clean_sample.log" 2>&1
 expect_pass tm2-clean-sample "$python_klayout" scripts/so_tm2.py --gds "$out/tm2/clean.gds"
 
-# Antenna: a kit deck that the edits no longer fit, then the pre-ECO layouts
+# Antenna: a kit deck that the edits no longer fit, a gate whose diode is
+# joined only at Metal4, and the same gate with its diode joined at Metal1
 mkdir -p "$out/antenna"
+"$python_klayout" scripts/so_antenna_sample.py --out "$out/antenna/late.gds" > "$out/antenna/late_sample.log" 2>&1
+"$python_klayout" scripts/so_antenna_sample.py --clean --out "$out/antenna/early.gds" > "$out/antenna/early_sample.log" 2>&1
 sed 's/area(d) > 0.16 ? 1 : 0/area(d) >= 0.16 ? 1 : 0/' \
   "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc" > "$out/antenna/changed_kit.drc"
 expect antenna-changed-deck "FAIL edit 'diode flag off'" \
   "$python_klayout" scripts/so_antenna.py --deck "$out/antenna/changed_kit.drc" \
-    --lane-gds "$antenna_lane_gds" --top-gds "$antenna_top_gds" --work "$out/antenna/changed_deck"
-expect antenna-pre-eco-layouts "FAIL lane: 2 gates over the limit (220.8, 204.0); top: 4 gates over the limit (234.4, 223.9, 220.8, 204.0)" \
-  "$python_klayout" scripts/so_antenna.py --lane-gds "$antenna_lane_gds" --top-gds "$antenna_top_gds" \
-    --work "$out/antenna/pre_eco" --jobs 2
+    --lane-gds "$out/antenna/late.gds" --top-gds "$out/antenna/late.gds" \
+    --lane-cell antenna_sample --top-cell antenna_sample --work "$out/antenna/changed_deck"
+expect antenna-late-diode "FAIL lane: 1 gates over the limit (315.2); top: 1 gates over the limit (315.2)" \
+  "$python_klayout" scripts/so_antenna.py --lane-gds "$out/antenna/late.gds" --top-gds "$out/antenna/late.gds" \
+    --lane-cell antenna_sample --top-cell antenna_sample --work "$out/antenna/late"
+expect_pass antenna-early-diode \
+  "$python_klayout" scripts/so_antenna.py --lane-gds "$out/antenna/early.gds" --top-gds "$out/antenna/early.gds" \
+    --lane-cell antenna_sample --top-cell antenna_sample --work "$out/antenna/early"
 
 # Figures: a wide channel and drops beyond each share
 mkdir -p "$out/figures"

@@ -93,32 +93,22 @@ set overflow [route_globally $build/reports/5_1_congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first_repair
 
-# Repair once more on the final global route
+# Repair once more on the final global route, then route every net again
 # The full route after the repair moves wires, and in run T20 it left setup
 # -0.197 ns and hold -0.090 ns (scan data pins of the links). A second repair
-# here, with an incremental route, met both (+0.03 and +0.05 ns in a trial).
-# The full route also detours nets around the merger above the banks: in run
-# T24 a buf_1 there drove 463 fF at a slew of 2.9 ns, and the round without a
-# slew and load repair ended at -0.505 ns. With it, the round read -0.108 ns.
-global_route -start_incremental
+# here met both (+0.03 and +0.05 ns in a trial). The full route also detours
+# nets around the merger above the banks: in run T24 a buf_1 there drove
+# 463 fF at a slew of 2.9 ns, and the round without a slew and load repair
+# ended at -0.505 ns. With it, the round read -0.108 ns.
+# The repair runs without the incremental router, which stopped its first
+# setup move with an edge usage of 65531 (GRT-0228, an underflow at gcell
+# 669, 2) on run S13's placement, also with pin swaps left out. A full
+# route of the repaired cells follows, as after the first repair.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose
-set output [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $output -> second_overflow]} {
-  error "route: no congestion report from the incremental global route"
-}
-
-# Route everything again if the incremental route overflows
-# In run T24 it left one Metal3 overflow above the banks, which a full route
-# of the same cells cleared.
-if {$second_overflow} {
-  puts "route: incremental global route overflows by $second_overflow, routing every net again"
-  set second_overflow [route_globally $build/reports/5_1_congestion_second.rpt]
-}
+set second_overflow [route_globally $build/reports/5_1_congestion_second.rpt]
 set overflow [expr {$overflow + $second_overflow}]
 estimate_parasitics -global_routing
 
