@@ -552,6 +552,50 @@ out anew and both assemblies need sign-off again. The lane does not change.
        ``litband_key2``
      - fixed in the RTL and the bench. The top at depth 14 gives SIGNOFF PASS in run S11 (+0.101 ns, +0.034 ns), and so does the reassembled top in run A6 (+0.098 ns, +0.031 ns); run S12 repeats both from an empty build folder
 
+Antenna faults of the pre-ECO layouts
+=====================================
+
+Release 1.1 left its pre-ECO lane and top without the diodes of finding
+24, which only the ECO stages put in, and ``so-antenna`` read only the
+post-ECO layouts. The pre-ECO pair is signed off and handed over as well,
+so its layouts must meet the rule too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 31
+     - The stricter reading of release 1.1's pre-ECO GDS, with the metal
+       and gates inside the SRAMs, finds SRAM address gates over the
+       cumulative ratio of 200: ``B_ADDR[7]`` of each lane's
+       greater-than-one table (222, Metal4), and at the top bank 1's
+       ``B_ADDR[5]`` (260, Metal3) and bank 0's ``A_ADDR[4]`` (252),
+       ``B_ADDR[6]`` (252, Metal3) and ``A_ADDR[7]`` (251, Metal4). The
+       SRAM's own wire takes up to 41% of the limit, and ``repair_antennas``
+       leaves some of these even with a ratio margin of 45. These figures
+       were reported with the layouts of commit 932f350 and were not read
+       again by ``so-antenna`` before the fix.
+     - high
+     - The base flows put the ECO stages' diodes in. The lane's routing
+       stage puts a diode at each input pin, beside each gate that an input
+       net drives and at each driven SRAM input before the global route.
+       The top runs the margin and bank-pin diode stage
+       (``flow/top/diodes.tcl``) on its routed database before finishing,
+       which the top ECO then starts from. ``so-antenna`` runs in ``make
+       signoff`` on both assemblies, and its fault case is a one-gate
+       sample whose diode is joined only through Metal4.
+     - ``so-antenna`` on both assemblies in ``make signoff``, and
+       ``so-faults``
+     - open: in run S13 the stricter reading finds no gate over 200 in
+       the pre-ECO lane or top, and the lane gives SIGNOFF PASS, but the
+       top misses hold after its clock leaf stage (``signoff/pending``)
+
 Budgets that held
 =================
 

@@ -357,23 +357,20 @@ they are, and the loops stay one cycle. The ECO may change at most 3% of the
 lane's cells. You build the ECO'd lane and its views with ``make lane-eco``,
 which writes them to ``build/menard_lane_eco``.
 
-The ECO changes the input of one register, ``u_context/px_ctx[2]``. In
-release 1.0 (run E1 in ``runs/lane_eco.rst``) it added 4 cells and removed 2
-of the lane's 17,253 placed cells, resized and moved none, and rerouted 141
-nets. From run E6 on, the ECO stage also puts a diode beside each of the
-164 driven SRAM inputs, so that a stricter antenna reading passes, and
-routes only the nets whose pins change while every other net's wires are
-held. The changed cells are then the functional change (4 added, 2
-removed) and 165 diodes, 171 of the 517 that 3% allows. No clock net's
-wiring changes, 174 nets with changed pins are laid anew, and 35 other
-nets are released by the router with the violation that released each
-(``reports/eco_edits.txt``). Worst setup slack at the slow corner goes from
-+0.435 to +0.359 ns, and hold from +0.055 to +0.033 ns at fast, on an SRAM
-data input whose net was laid anew. The probability and range loops have
-+4.333 and +2.016 ns of slack at the slow
-corner (+4.324 and +2.020 ns before). The top is then reassembled on the
-ECO'd lane and signed off flat again, and every view above is issued
-again.
+The ECO changes the input of one register, ``u_context/px_ctx[2]``. It adds
+4 cells and removes 2 of the lane's 17,477 placed cells, and puts a diode at
+each of the 9 driven SRAM inputs that the signed-off lane leaves without
+one, since the patch changes their nets. That is 15 changed cells of the
+524 that 3% allows, and no cell is resized or moved (run S13,
+``reports/eco_edits.txt``). Only the nets whose pins change are routed, with
+every other net's wires held: 23 nets with changed pins and 12 nets that
+the router released with a violation are laid anew, and no clock net's
+wiring changes. Worst setup slack at the slow corner goes from +0.545 to
++0.655 ns, and hold at fast from +0.055 to +0.053 ns. The probability and
+range loops have +4.273 and +1.998 ns of slack at the slow corner, as
+before the ECO.
+The top is then reassembled on the ECO'd lane and signed off flat again,
+and every view above is issued again.
 
 The ports, the registers and the packet format do not change. The code words
 do, and nothing in a packet tells the two versions apart, so the decoder on
@@ -382,15 +379,13 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-Release 1.1 is the post-ECO assembly of run S12 (``runs/clean_signoff.rst``),
-one uninterrupted ``make signoff`` from an empty build folder at commit
-7b44167. In that run ``menard_lane``, ``menard_top``, ``menard_lane_eco``
-and ``menard_top_eco`` gave SIGNOFF PASS at every corner and mode, the
-post-ECO pair also with ``signoff run --release``. The lane reads setup
-+0.435 ns and hold +0.055 ns (+0.359 ns and +0.033 ns after the ECO), and
-the top +0.101 ns and +0.034 ns (+0.098 ns and +0.031 ns after the ECO),
-from ``runs/signoff.csv``. Flat timing across both levels (``make so-flat``)
-is met on both assemblies with the same worst slacks as the top. The views
+Release 1.2 adds antenna diodes to the pre-ECO lane and top and is not
+signed off. In run S13 (``runs/clean_signoff.rst``) ``menard_lane`` and
+``menard_lane_eco`` give SIGNOFF PASS (setup +0.545 ns and hold +0.055 ns,
++0.655 ns and +0.053 ns after the ECO), but the
+top misses hold by 0.297 ns at fast and one capacitance limit by 0.26 fF
+(``signoff/pending``). Release 1.1, the post-ECO assembly of run S12 at
+commit 7b44167, is the last release at SIGNOFF PASS, and the views
 in ``runs/handoff_manifest.rst`` come from that run. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns

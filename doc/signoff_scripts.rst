@@ -356,7 +356,7 @@ Failure demonstrations
 ``make so-faults`` runs ``scripts/so_faults.sh``. It writes each bad input
 under ``build/so/faults/`` from the placed databases or from a copy of the
 design, never from the design files themselves, and requires the script to
-fail with the message given below. Two good inputs must pass, so that the
+fail with the message given below. Three good inputs must pass, so that the
 checks are seen to separate good from bad.
 
 The antenna cases write their own one-gate samples and take a few

@@ -12,7 +12,7 @@ substitutions that change how the deck counts diode area, and the deck's
 script folder set to the kit's), so no kit file is kept here. It is a reading
 beside sign-off, whose ``antenna`` check passed the same layouts. It later
 became the project script ``make so-antenna`` (``doc/signoff_scripts.rst``),
-which runs in ``make signoff`` on the post-ECO assembly.
+which runs in ``make signoff`` on both assemblies.
 
 Results
 -------
@@ -246,3 +246,61 @@ assembly::
 
 The reassembled top has 31,531 placed and routed cells (``make
 so-figures``), against 31,520 in run S11.
+
+Run S13: diodes in the pre-ECO flows
+------------------------------------
+
+Release 1.1's pre-ECO layouts carried none of the diodes above, and
+``make signoff`` read only the post-ECO ones. A reading of the pre-ECO GDS
+of commit 932f350 with the same deck edits, with the SRAMs' own metal and
+gates, found five SRAM address gates over 200 (figures as reported with
+those layouts; this project did not read them again before the fix):
+
+=====================================================  ========  ============
+Gate (pin)                                             ratio     first layer
+=====================================================  ========  ============
+lane, greater-than-one table ``B_ADDR[7]``             222       Metal4
+top, bank 1 ``B_ADDR[5]``                              260       Metal3
+top, bank 0 ``A_ADDR[4]``                              252       Metal3
+top, bank 0 ``B_ADDR[6]``                              252       Metal3
+top, bank 0 ``A_ADDR[7]``                              251       Metal4
+=====================================================  ========  ============
+
+The base flows now put the diodes in themselves. The lane's routing stage
+(``flow/lane/route.tcl``) adds, before the global route, a diode at each
+input pin (69), beside each gate that an input net drives (70) and at each
+driven SRAM input (164), so that a new route cannot move the fault to
+another input net. The top's routed database goes through the margin and
+bank-pin diode stage (``flow/top/diodes.tcl``, stage ``5_12_diodes``)
+before finishing, and the top ECO starts from that database. The lane ECO
+now adds a diode only at SRAM inputs that the base lane left without one
+(9, on the nets that the patch changes).
+
+Run S13 is ``make signoff SIGNOFF_RECORD=--record`` on these flows
+(``runs/clean_signoff.rst``). Its lane was read at once, beside the top's
+flow, with ``scripts/so_antenna.py`` on the pre-ECO and the post-ECO lane
+GDS::
+
+   so_antenna: menard_lane         none                    0       0     3.4  build/menard_lane/6_final.gds
+   so_antenna: menard_lane         none                    0       0     3.3  build/menard_lane_eco/6_final.gds
+   so_antenna: PASS
+
+The base scripts of run S13 then read the pre-ECO lane and top, with the
+top's diode stage in (108 diodes at the bank inputs, farthest 11.5 µm from
+its pin, and 10 beside gates near the limit)::
+
+   so_antenna: menard_lane         none                    0       0     4.5  build/menard_lane/6_final.gds
+   so_antenna: menard_top          none                    0       0    13.7  build/menard_top/6_final.gds
+   so_antenna: PASS
+
+=================================  ===============  ==========
+Pre-ECO layouts, gates over 200    commit 932f350   run S13
+=================================  ===============  ==========
+lane SRAM gates                    1 (reported)     0
+bank SRAM gates                    4 (reported)     0
+standard-cell gates                not reported     0
+=================================  ===============  ==========
+
+That top missed hold at sign-off (``runs/clean_signoff.rst``), so its
+layout is not the released one, and the top built by the corrected flow
+has not been read yet.

@@ -589,3 +589,13 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations, 0 antenna markers (stricter reading)
      - 604,284 cells (post-ECO top)
      - clean_signoff.rst
+   * - S13
+     - both
+     - ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at commit 5a44db4 (diodes in the pre-ECO flows), stopped by GRT-0228 in the top's global route, resumed at d123f46: both lanes SIGNOFF PASS, the stricter antenna reading finds no gate over 200 in the pre-ECO lane and top; the top fails hold after its clock leaf stage and one capacitance limit, resumed again at 3bedd1f with a check round after that stage
+     - +0.545 (lane), +0.045 (top)
+     - 0
+     - +0.055 (lane), -0.297 (top, fast)
+     - 0 (global route)
+     - 0 router violations, 0 antenna markers (stricter reading, pre-ECO)
+     - 603,070 cells (post-ECO top)
+     - clean_signoff.rst

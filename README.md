@@ -15,40 +15,36 @@ Every configuration gave SIGNOFF PASS, the post-ECO pair also in its release
 run, flat timing is met across both levels on both assemblies, and every
 project script passes.
 
-Since release 1.0, main carries the changes for release 1.1. Two faults of
-the top's RTL are mended in both assemblies (design review, findings 29 and
-30). The bus bridge served a write that it had taken during a short core
-reset after the reset ended, where it must answer ERROR, and lit-band frames
-coded as key frames took up to 5,224 cycles at `FIFO_DEPTH` 12, so
-`FIFO_DEPTH` is now 14 (`runs/fifo_depth.rst`). The top is therefore laid
-out anew, and both assemblies pass sign-off again. The lane does not
-change. The lane ECO puts a diode beside each driven SRAM input and routes
-only the nets whose pins change, with every other net's wires held, so no
-clock net's wiring changes. The top ECO puts a diode at each driven buffer
-bank input. `make so-antenna` reads the post-ECO layouts with a stricter
-antenna deck and runs in `make signoff`. The hand-off carries plain SDC,
-timed against sign-off in plain OpenSTA, and GDS and SPEF with a fixed
-date. Release 1.1 is signed off in run S12, one uninterrupted `make
-signoff` from an empty build folder at commit 7b44167, which took 4 h 53
-min (`runs/clean_signoff.rst`). Every configuration gives SIGNOFF PASS:
-`menard_lane` (28 checks), `menard_top` (29), `menard_lane_eco` (29, and
-30 in its release run) and `menard_top_eco` (30, and 31 in its release
-run), and every project script passes. The top meets setup and hold
-(+0.101 ns, +0.034 ns) and the clock slew limit at the typical corner
-(135.96 ps against 150 ps), since a clock leaf stage after the repair
-rounds moves a leaf driver that stood far from its flops. Flat timing is
-met on both assemblies (pre-ECO +0.101 ns and +0.034 ns, post-ECO +0.098
-ns and +0.031 ns). The stricter antenna reading finds no gate over 200 in
-the post-ECO lane and top, since the top ECO puts a diode beside each gate
-over 98% of the limit without its diodes as well as at the bank inputs.
-The hand-off is written (`runs/handoff_manifest.rst`). Run S12 built the
-same layouts as runs S10, S11 and A6, which had made the build folder in
-turn. The targets table below gives run S8 for the layout
-and sign-off figures, and the second table those of release 1.1.
+Release 1.1 mended two faults of the top's RTL in both assemblies (design
+review, findings 29 and 30): the bus bridge served a write that it had
+taken during a short core reset, and lit-band frames coded as key frames
+took up to 5,224 cycles at `FIFO_DEPTH` 12, so `FIFO_DEPTH` is 14
+(`runs/fifo_depth.rst`). The lane ECO routes only the nets whose pins
+change, with every other net's wires held, so no clock net's wiring
+changes. The hand-off carries plain SDC, timed against sign-off in plain
+OpenSTA, and GDS and SPEF with a fixed date.
+
+Release 1.2 puts the antenna diodes into the pre-ECO flows as well
+(finding 31). The lane gets a diode at each input pin, beside each gate
+that an input net drives and at each driven SRAM input, and the routed
+top a diode at each driven buffer bank input and beside each gate over 98%
+of the limit without its diodes. `make so-antenna`, a stricter antenna
+reading that counts a diode only from the layer that joins it, runs in
+`make signoff` on both assemblies. Release 1.2 is not signed off. In run S13
+(`make signoff` at commit d123f46, `runs/clean_signoff.rst`) both lanes give
+SIGNOFF PASS (lane setup +0.545 ns and hold +0.055 ns, +0.655 ns and
++0.053 ns after the ECO), and the stricter reading finds no gate over 200 in
+the lane or the top, but the top misses hold by 0.297 ns at fast into one
+FIFO entry whose clock leaf driver the clock stage moved, and one SRAM
+output is at 64.26 fF against 64 fF. Both are listed in `signoff/pending`.
+The top flow now checks and repairs the layout once more after the clock
+leaf and diode stages, and that flow has not yet been run to sign-off.
+Release 1.1 (run S12, commit 7b44167) is the last release at SIGNOFF PASS,
+with the antenna faults of its pre-ECO layouts that finding 31 lists.
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` of run S11 (`runs/clean_signoff.rst`), 6.68 x
+*The routed top `menard_top` of run S13 (`runs/clean_signoff.rst`), 6.68 x
 0.85 mm: the four lanes in a row along the north edge, each with its
 previous-frame SRAM at the top and its two context tables at the bottom, and
 the strip along the south edge with the two buffer banks at the centre and
@@ -93,7 +89,7 @@ stage runs on a copy of run S8's build folder, and row TE1 reassembled
 release 1.0's top, which the new top layout replaces. Rows S9 and S10 come
 from the release runs of release 1.1 before it passed, rows S11 and A6
 from the runs in which every configuration first passed, and row S12 from
-its sign-off in one run from an empty folder.
+its sign-off in one run from an empty folder. Rows S13 are release 1.2.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -110,6 +106,9 @@ its sign-off in one run from an empty folder.
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | one repair round, 103 diodes at the bank pins; every check passed, split over three runs (drc and frozen each on its own), not one whole run; setup +0.091 ns, hold +0.048 ns | TE1 |
 | Flat timing, post-ECO assembly | 0 or better | setup +0.091 ns, hold +0.033 ns, both modes at slow and fast | TE1, `make so-flat` |
 | Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
+| Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks) +0.655 ns, +0.053 ns, 15 changed cells of 524 | S13 |
+| Top sign-off, release 1.2 | SIGNOFF PASS | missed: hold -0.297 ns at fast into FIFO 1's entry 18 after the clock leaf stage, and 64.26 fF against 64 fF at bank 0's `B_DOUT[19]` | S13, `signoff/pending` |
+| Stricter antenna reading, pre-ECO layouts, release 1.2 | no gate above 200 | no marker in the lane or top (release 1.1: five SRAM address gates at 222 to 260, as reported) | S13, `make so-antenna` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30 (draws of the test plan; lane RTL and bench unchanged since); top 29 and 27 of 30, control 20 and 18 of 20 (default and `--seed 2`), both class functions, at commit 0aeb7a4 | `tb/README.rst` |
 | Top line and branch coverage | 90% | 99.4% and 99.2%, both class functions | commit 0aeb7a4, `tb/README.rst` |
@@ -166,10 +165,10 @@ Open:
 * Release 1.0 carries the two top faults of findings 29 and 30: a write
   taken during a short core reset is served after it, and lit-band key
   frames take up to 5,224 cycles.
-* The stricter antenna reading (finding 24) fails on the pre-ECO layouts,
-  which stay as released with four SRAM read-address gates at 204 to 234
-  against 200. The ECO stages mend them, and `make so-antenna` reads the
-  post-ECO layouts (`runs/antenna_reading.rst`).
+* Release 1.2's top of run S13 misses hold (-0.297 ns at fast) and one
+  capacitance limit (64.26 fF against 64 fF), as `signoff/pending` lists,
+  and the check round added after its clock leaf and diode stages has not
+  been run to sign-off.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
   routing. In run E6 hold at the greater-than-one table's `A_DIN[1]` fell
   to +0.033 ns at fast, against +0.053 and +0.055 ns in runs E4 and E5.
@@ -199,14 +198,14 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses |
-| `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, a diode beside each driven SRAM input, only new cells legalized, only the nets whose pins change routed while every other net's wires are held, antenna rounds, then its GDS, views, edit list (cells and nets by kind, clock wiring before and after) and timing before and after |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the lane gets a diode at each input pin, beside each gate of an input net and at each driven SRAM input before routing; the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses, and last gets a diode at each driven buffer bank input and beside each gate over 98% of the antenna limit without its diodes |
+| `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, a diode at each driven SRAM input that has none, only new cells legalized, only the nets whose pins change routed while every other net's wires are held, antenna rounds, then its GDS, views, edit list (cells and nets by kind, clock wiring before and after) and timing before and after |
 | `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, a diode at each driven buffer bank input inside the banks' clearance and beside each gate that stands over 98% of the antenna limit without its diodes, routed incrementally, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
 | `make handoff` | the hand-off views of the post-ECO assembly in `build/handoff/` (GDS and SPEF with a fixed date, plain SDC for each level, mode and corner), timed in plain OpenSTA against sign-off within 2 ps, and their manifest `runs/handoff_manifest.rst` |
 | `make handoff-fault` | the hand-off timing check on an SDC with 10 ps more setup uncertainty, which it must fail |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
-| `make so-antenna SO_ASSEMBLY=eco` | the stricter antenna reading (a diffusion counts only where it is joined at the layer being etched) of the post-ECO lane and top GDS, failing above a ratio of 200 |
+| `make so-antenna`, `make so-antenna SO_ASSEMBLY=eco` | the stricter antenna reading (a diffusion counts only where it is joined at the layer being etched) of the pre-ECO or post-ECO lane and top GDS, failing above a ratio of 200 |
 
 A stage reruns only when the content of its inputs or its settings (thread count,
 lane views, kit paths) change, so new file dates from a fresh checkout over a kept
