@@ -160,10 +160,9 @@ $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
 # Further rounds only where the extraction after the last one misses
-# TOP_REPAIRED is the database after the last round, the clock leaf stage, the
-# diode stage and the check round after them, which the finishing stage and
-# the reassembled top start from.
-TOP_REPAIRED := 5_14_repair
+# TOP_REPAIRED is the database after the last round, the clock leaf stage and
+# the diode stage, which the finishing stage and the reassembled top start from.
+TOP_REPAIRED := 5_12_diodes
 # Each checks its input on a fresh extraction and either repairs it or copies
 # it on unchanged.
 define top_repair_check_round
@@ -242,12 +241,6 @@ $(TOP_DIR)/5_12_diodes.odb: $(TOP_STAMPS)/5_12_diodes
 	  openroad -threads $(TOP_ROUTE_THREADS) -exit -no_init flow/top/diodes.tcl \
 	  > $(TOP_DIR)/reports/5_12_diodes.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_12_diodes.log; exit 1; }
 	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_DIR)/reports/5_12_diodes.log
-
-# Check the moved clock leaves and the diodes
-# A leaf driver that the clock stage moves changes its flops' clock arrival,
-# and in run S13 a move of 560 um left hold misses of up to 0.30 ns at fast
-# into g_entry[18] of FIFO 1, which no stage after it timed.
-$(eval $(call top_repair_check_round,5_12_diodes,5_13,5_14_repair))
 
 # Fill, final checks, database, DEF and netlist
 $(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE

@@ -301,6 +301,6 @@ bank SRAM gates                    4 (reported)     0
 standard-cell gates                not reported     0
 =================================  ===============  ==========
 
-That top missed hold at sign-off (``runs/clean_signoff.rst``), so its
-layout is not the released one, and the top built by the corrected flow
-has not been read yet.
+That top missed hold at sign-off (``runs/clean_signoff.rst``), so release
+1.2 is not signed off. The top of run S13b, with a further repair round,
+also had no marker (15.0 min), and missed setup at sign-off.

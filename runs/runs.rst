@@ -591,11 +591,21 @@ The record named in the last column has the report lines, cause and fix.
      - clean_signoff.rst
    * - S13
      - both
-     - ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at commit 5a44db4 (diodes in the pre-ECO flows), stopped by GRT-0228 in the top's global route, resumed at d123f46: both lanes SIGNOFF PASS, the stricter antenna reading finds no gate over 200 in the pre-ECO lane and top; the top fails hold after its clock leaf stage and one capacitance limit, resumed again at 3bedd1f with a check round after that stage
+     - ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at commit 5a44db4 (diodes in the pre-ECO flows), stopped by GRT-0228 in the top's global route, resumed at d123f46: both lanes SIGNOFF PASS, the stricter antenna reading finds no gate over 200 in the pre-ECO lane and top; the top fails hold after its clock leaf stage and one capacitance limit, the check round of run S13b was taken out again
      - +0.545 (lane), +0.045 (top)
      - 0
      - +0.055 (lane), -0.297 (top, fast)
      - 0 (global route)
      - 0 router violations, 0 antenna markers (stricter reading, pre-ECO)
      - 603,070 cells (post-ECO top)
+     - clean_signoff.rst
+   * - S13b
+     - top
+     - run S13 resumed at commit 3bedd1f with a check and repair round after the clock leaf and diode stages: hold met, both lanes SIGNOFF PASS again, no stricter antenna marker; setup missed after the round's incremental reroute, and the round was taken out again
+     - -2.097 (top)
+     - -19.52
+     - met (top)
+     - 0 (incremental)
+     - 0 router violations; 9 slew and 2 capacitance misses at sign-off
+     - not recorded
      - clean_signoff.rst

@@ -37,8 +37,9 @@ SIGNOFF PASS (lane setup +0.545 ns and hold +0.055 ns, +0.655 ns and
 the lane or the top, but the top misses hold by 0.297 ns at fast into one
 FIFO entry whose clock leaf driver the clock stage moved, and one SRAM
 output is at 64.26 fF against 64 fF. Both are listed in `signoff/pending`.
-The top flow now checks and repairs the layout once more after the clock
-leaf and diode stages, and that flow has not yet been run to sign-off.
+A check and repair round after the clock leaf and diode stages met hold
+in run S13b but its incremental reroute left setup at -2.097 ns, so it was
+taken out again, and `make` builds the top of run S13.
 Release 1.1 (run S12, commit 7b44167) is the last release at SIGNOFF PASS,
 with the antenna faults of its pre-ECO layouts that finding 31 lists.
 
@@ -167,8 +168,9 @@ Open:
   frames take up to 5,224 cycles.
 * Release 1.2's top of run S13 misses hold (-0.297 ns at fast) and one
   capacitance limit (64.26 fF against 64 fF), as `signoff/pending` lists,
-  and the check round added after its clock leaf and diode stages has not
-  been run to sign-off.
+  since the clock leaf stage moves a leaf driver and nothing times hold
+  after it. A repair round there (run S13b) traded the hold miss for
+  setup -2.097 ns through detoured nets, the hazard of finding 22.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
   routing. In run E6 hold at the greater-than-one table's `A_DIN[1]` fell
   to +0.033 ns at fast, against +0.053 and +0.055 ns in runs E4 and E5.
