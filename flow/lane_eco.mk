@@ -172,7 +172,9 @@ $(LANE_ECO_DIR)/6_final.gds: $(LANE_ECO_STAMPS)/6_gds
 	  || { tail -30 $(LANE_ECO_DIR)/reports/6_gds.log; exit 1; }
 
 # Abstract and timing views, one corner a session
-$(LANE_ECO_STAMPS)/abstract_lef: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.tcl flow/lane/libs.tcl FORCE
+# They wait for the timing table, which fails where the ECO'd lane misses,
+# so that no top is assembled on such a lane.
+$(LANE_ECO_STAMPS)/abstract_lef: $(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/reports/eco_timing.txt flow/lane/abstract.tcl flow/lane/libs.tcl FORCE
 	+@$(LANE_ECO_STAMP)
 
 $(LANE_ECO_VIEWS)/menard_lane.lef: $(LANE_ECO_STAMPS)/abstract_lef
@@ -181,7 +183,8 @@ $(LANE_ECO_VIEWS)/menard_lane.lef: $(LANE_ECO_STAMPS)/abstract_lef
 	LANE_VIEW=lef LANE_ABSTRACT_DB=$(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_TIME) $(LANE_ECO_OPENROAD) flow/lane/abstract.tcl \
 	  > $(LANE_ECO_DIR)/reports/abstract_lef.log 2>&1 || { tail -30 $(LANE_ECO_DIR)/reports/abstract_lef.log; exit 1; }
 
-$(LANE_VIEW_CORNERS:%=$(LANE_ECO_STAMPS)/abstract_%): $(LANE_ECO_STAMPS)/abstract_%: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.tcl \
+$(LANE_VIEW_CORNERS:%=$(LANE_ECO_STAMPS)/abstract_%): $(LANE_ECO_STAMPS)/abstract_%: $(LANE_ECO_DIR)/6_final.odb \
+  $(LANE_ECO_DIR)/reports/eco_timing.txt flow/lane/abstract.tcl \
   flow/lane/libs.tcl $(LANE_SDC) FORCE
 	+@$(LANE_ECO_STAMP)
 

@@ -160,44 +160,70 @@ $(eval $(call top_repair_round,5_route,5_2,5_3_repair,5_2_route_drc.rpt))
 $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 
 # Further rounds only where the extraction after the last one misses
-# TOP_REPAIRED is the database after the last round, the clock leaf stage and
-# the diode stage, which the finishing stage and the reassembled top start from.
-TOP_REPAIRED := 5_12_diodes
-# Each checks its input on a fresh extraction and either repairs it or copies
-# it on unchanged.
-define top_repair_check_round
-$$(TOP_STAMPS)/$(2)_extract: $$(TOP_DIR)/$(1).odb flow/top/extract.tcl flow/top/libs.tcl $$(TOP_LANE_TIMING) FORCE
-	+@$$(TOP_STAMP)
+# Each extracts its input and checks it against sign-off's limits, and
+# either repairs it or copies it on unchanged. A repair that the check calls
+# for without a setup miss leaves setup alone. The same rounds serve the top
+# reassembled on the ECO'd lane. Arguments: the prefix of the level's
+# variables (TOP or TOP_ECO), the input stem, the label, the output stem.
+TOP_TIMING = $(TOP_LANE_TIMING)
+TOP_CHECK_ENV = $(TOP_ENV)
+TOP_CHECK_THREADS = $(TOP_ROUTE_THREADS)
+TOP_NAME := top
 
-$$(TOP_DIR)/$(1).spef $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef &: $$(TOP_STAMPS)/$(2)_extract
-	@echo "top: extraction of $(1)"
-	$$(TOP_TIME) env TOP_EXTRACT_STEM=$(1) $$(TOP_OPENROAD) flow/top/extract.tcl > $$(TOP_DIR)/reports/$(2)_extract.log 2>&1 \
-	  || { tail -30 $$(TOP_DIR)/reports/$(2)_extract.log; exit 1; }
+define top_check
+$$($(1)_STAMPS)/$(3)_extract: $$($(1)_DIR)/$(2).odb flow/top/extract.tcl flow/top/libs.tcl $$($(1)_TIMING) FORCE
+	+@$$($(1)_STAMP)
 
-$$(TOP_STAMPS)/$(3): $$(TOP_DIR)/$(1).odb $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef \
-  flow/top/check.tcl flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$(TOP_LANE_TIMING) FORCE
-	+@$$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
+$$($(1)_DIR)/$(2).spef $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef &: $$($(1)_STAMPS)/$(3)_extract
+	@echo "$$($(1)_NAME): extraction of $(2)"
+	$$($(1)_TIME) env $$($(1)_CHECK_ENV) TOP_EXTRACT_STEM=$(2) openroad -threads $$($(1)_CHECK_THREADS) -exit -no_init \
+	  flow/top/extract.tcl > $$($(1)_DIR)/reports/$(3)_extract.log 2>&1 || { tail -30 $$($(1)_DIR)/reports/$(3)_extract.log; exit 1; }
 
-$$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
-	@echo "top: check of $(1) on its extraction"
-	$$(TOP_TIME) env TOP_CHECK_INPUT=$(1) TOP_CHECK_REPORT=$$(TOP_DIR)/reports/$(2)_check.txt $$(TOP_OPENROAD) \
-	  flow/top/check.tcl > $$(TOP_DIR)/reports/$(2)_check.log 2>&1 || { tail -30 $$(TOP_DIR)/reports/$(2)_check.log; exit 1; }
-	@cat $$(TOP_DIR)/reports/$(2)_check.txt
-	@if grep -q '^repair yes' $$(TOP_DIR)/reports/$(2)_check.txt; then \
-	  echo "top: repair of $(1)"; \
-	  $$(TOP_TIME) env $$(TOP_ENV) TOP_REPAIR_SETUP=sizing TOP_REPAIR_INPUT=$(1) TOP_REPAIR_OUTPUT=$(3) TOP_REPAIR_DRC=$$(TOP_DIR)/reports/$(1)_check_drc.rpt \
-	    openroad -threads $$(TOP_ROUTE_THREADS) -exit -no_init flow/top/repair.tcl > $$(TOP_DIR)/reports/$(3).log 2>&1 \
-	    || { tail -30 $$(TOP_DIR)/reports/$(3).log; exit 1; }; \
+$$($(1)_STAMPS)/$(3)_check: $$($(1)_DIR)/$(2).odb $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef \
+  flow/top/check.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
+	+@$$($(1)_STAMP)
+
+$$($(1)_DIR)/reports/$(3)_check.txt: $$($(1)_STAMPS)/$(3)_check
+	@echo "$$($(1)_NAME): check of $(2) on its extraction"
+	$$($(1)_TIME) env $$($(1)_CHECK_ENV) TOP_CHECK_INPUT=$(2) TOP_CHECK_REPORT=$$@ openroad -threads $$($(1)_CHECK_THREADS) -exit -no_init \
+	  flow/top/check.tcl > $$($(1)_DIR)/reports/$(3)_check.log 2>&1 || { tail -30 $$($(1)_DIR)/reports/$(3)_check.log; exit 1; }
+	@cat $$@
+endef
+
+define top_round
+$$($(1)_STAMPS)/$(4): $$($(1)_DIR)/reports/$(3)_check.txt $$($(1)_DIR)/$(2).odb $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef \
+  flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
+	+@$$($(1)_STAMP)
+
+$$($(1)_DIR)/$(4).odb: $$($(1)_STAMPS)/$(4)
+	@if grep -q '^repair yes' $$($(1)_DIR)/reports/$(3)_check.txt; then \
+	  setup=none; if grep -q '^  setup ' $$($(1)_DIR)/reports/$(3)_check.txt; then setup=sizing; fi; \
+	  echo "$$($(1)_NAME): repair of $(2), setup repair $$$$setup"; \
+	  $$($(1)_TIME) env $$($(1)_CHECK_ENV) TOP_REPAIR_SETUP=$$$$setup TOP_REPAIR_INPUT=$(2) TOP_REPAIR_OUTPUT=$(4) \
+	    TOP_REPAIR_DRC=$$($(1)_DIR)/reports/$(2)_check_drc.rpt openroad -threads $$($(1)_CHECK_THREADS) -exit -no_init \
+	    flow/top/repair.tcl > $$($(1)_DIR)/reports/$(4).log 2>&1 || { tail -30 $$($(1)_DIR)/reports/$(4).log; exit 1; }; \
+	  grep "^repair:" $$($(1)_DIR)/reports/$(4).log; \
 	else \
-	  echo "top: $(1) goes on as it is"; \
-	  rm -f $$(TOP_DIR)/reports/$(3)_drc.rpt; \
-	  if [ -f $$(TOP_DIR)/reports/$(1)_drc.rpt ]; then cp $$(TOP_DIR)/reports/$(1)_drc.rpt $$(TOP_DIR)/reports/$(3)_drc.rpt; fi; \
-	  cp $$(TOP_DIR)/reports/$(1)_violations.txt $$(TOP_DIR)/reports/$(3)_violations.txt; \
-	  cp $$(TOP_DIR)/$(1).odb $$@; \
+	  echo "$$($(1)_NAME): $(2) goes on as it is"; \
+	  rm -f $$($(1)_DIR)/reports/$(4)_drc.rpt; \
+	  if [ -f $$($(1)_DIR)/reports/$(2)_drc.rpt ]; then cp $$($(1)_DIR)/reports/$(2)_drc.rpt $$($(1)_DIR)/reports/$(4)_drc.rpt; fi; \
+	  cp $$($(1)_DIR)/reports/$(2)_violations.txt $$($(1)_DIR)/reports/$(4)_violations.txt; \
+	  cp $$($(1)_DIR)/$(2).odb $$@; \
 	fi
 endef
-$(eval $(call top_repair_check_round,5_5_repair,5_6,5_7_repair))
-$(eval $(call top_repair_check_round,5_7_repair,5_8,5_9_repair))
+
+# The last check stops the flow where the database still misses
+define top_gate
+$$($(1)_DIR)/reports/$(3)_gate.txt: $$($(1)_DIR)/reports/$(3)_check.txt
+	@if grep -q '^repair yes' $$<; then \
+	  echo "$$($(1)_NAME): $(2) still misses on its extraction after the last round, so the flow stops here"; exit 1; fi
+	cp $$< $$@
+endef
+
+$(eval $(call top_check,TOP,5_5_repair,5_6))
+$(eval $(call top_round,TOP,5_5_repair,5_6,5_7_repair))
+$(eval $(call top_check,TOP,5_7_repair,5_8))
+$(eval $(call top_round,TOP,5_7_repair,5_8,5_9_repair))
 
 # Clock leaves against sign-off's slew limit at the typical corner
 # The rounds work at the slow and fast corners. This stage times the clock
@@ -242,8 +268,23 @@ $(TOP_DIR)/5_12_diodes.odb: $(TOP_STAMPS)/5_12_diodes
 	  > $(TOP_DIR)/reports/5_12_diodes.log 2>&1 || { tail -30 $(TOP_DIR)/reports/5_12_diodes.log; exit 1; }
 	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_DIR)/reports/5_12_diodes.log
 
+# Check rounds after the clock leaf and diode stages
+# Both stages move cells and reroute nets after the rounds above: in run S13
+# the leaf driver of FIFO 1's entry 18 moved 560 um, and that entry's scan
+# inputs missed hold by 0.297 ns at sign-off. TOP_REPAIRED is the database
+# that passed the last check, which the finishing stage and the reassembled
+# top start from.
+$(eval $(call top_check,TOP,5_12_diodes,5_13))
+$(eval $(call top_round,TOP,5_12_diodes,5_13,5_14_repair))
+$(eval $(call top_check,TOP,5_14_repair,5_15))
+$(eval $(call top_round,TOP,5_14_repair,5_15,5_16_repair))
+$(eval $(call top_check,TOP,5_16_repair,5_17))
+$(eval $(call top_gate,TOP,5_16_repair,5_17))
+TOP_REPAIRED := 5_16_repair
+TOP_GATE := $(TOP_DIR)/reports/5_17_gate.txt
+
 # Fill, final checks, database, DEF and netlist
-$(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
+$(TOP_STAMPS)/6_final: $(TOP_DIR)/$(TOP_REPAIRED).odb $(TOP_GATE) flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_LANE_TIMING) FORCE
 	+@$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_STAMPS)/6_final

@@ -114,13 +114,24 @@ $(TOP_ECO_DIR)/5_6_diodes.odb: $(TOP_ECO_STAMPS)/5_6_diodes
 	  > $(TOP_ECO_DIR)/reports/5_6_diodes.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/reports/5_6_diodes.log; exit 1; }
 	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_ECO_DIR)/reports/5_6_diodes.log
 
+# Check rounds after the repair and diode stages, as for the base top
+TOP_ECO_CHECK_ENV = $(call top_eco_env,$(TOP_ECO_LANE_VIEWS),$(TOP_ECO_DIR))
+TOP_ECO_CHECK_THREADS = $(TOP_ECO_THREADS)
+TOP_ECO_NAME := top ECO
+$(eval $(call top_check,TOP_ECO,5_6_diodes,5_7))
+$(eval $(call top_round,TOP_ECO,5_6_diodes,5_7,5_8_repair))
+$(eval $(call top_check,TOP_ECO,5_8_repair,5_9))
+$(eval $(call top_round,TOP_ECO,5_8_repair,5_9,5_10_repair))
+$(eval $(call top_check,TOP_ECO,5_10_repair,5_11))
+$(eval $(call top_gate,TOP_ECO,5_10_repair,5_11))
+
 # Fill, final checks, database, DEF, netlist and parasitics, as for the base top
-$(TOP_ECO_STAMPS)/6_final: $(TOP_ECO_DIR)/5_6_diodes.odb flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
+$(TOP_ECO_STAMPS)/6_final: $(TOP_ECO_DIR)/5_10_repair.odb $(TOP_ECO_DIR)/reports/5_11_gate.txt flow/top/finish.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
 	+@$(TOP_ECO_STAMP)
 
 $(TOP_ECO_DIR)/6_final.odb $(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.v $(TOP_ECO_DIR)/6_final.spef &: $(TOP_ECO_STAMPS)/6_final
 	@echo "top ECO: finishing"
-	$(TOP_ECO_TIME) env TOP_FINISH_INPUT=5_6_diodes $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
+	$(TOP_ECO_TIME) env TOP_FINISH_INPUT=5_10_repair $(TOP_ECO_OPENROAD) flow/top/finish.tcl > $(TOP_ECO_DIR)/reports/6_final.log 2>&1 \
 	  || { tail -30 $(TOP_ECO_DIR)/reports/6_final.log; exit 1; }
 
 # Time the finished top on the new views

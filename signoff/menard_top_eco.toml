@@ -31,7 +31,7 @@ gds = "$top/6_final.gds"
 # that matches no change), so a move is recorded in the stage's report
 # instead.
 [frozen]
-start = "$base_top/5_12_diodes.odb"
+start = "$base_top/5_16_repair.odb"
 keep = ["outline", "pins", "placement"]
 reason = "the top is reassembled on the ECO'd lane, so die, core, pins and every placed cell, the four lanes and both buffer banks among them, stay where the signed-off top has them"
 

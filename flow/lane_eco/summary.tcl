@@ -12,16 +12,24 @@ foreach state {before after} {
       foreach line [split [read $file] \n] {
         if {[regexp {^(\w+_ns) (-?[0-9.]+)$} $line -> name value]} {
           set figure($state,$mode,$corner,$name) $value
+        } elseif {[regexp {^(max_\w+_violations) ([0-9]+)$} $line -> name value]} {
+          set figure($state,$mode,$corner,$name) $value
         }
       }
       close $file
-      foreach name {setup_ns hold_ns} {
+      set names {setup_ns hold_ns max_slew_violations max_capacitance_violations max_fanout_violations}
+      foreach name $names {
         if {![info exists figure($state,$mode,$corner,$name)]} {
           error "summary: no $name in $directory/${state}_${mode}_$corner.txt"
         }
       }
-      if {$state eq "after" && ($figure(after,$mode,$corner,setup_ns) < 0 || $figure(after,$mode,$corner,hold_ns) < 0)} {
-        lappend failed "$mode $corner"
+      if {$state eq "after"} {
+        foreach name $names {
+          set value $figure(after,$mode,$corner,$name)
+          if {([string match *_ns $name] && $value < 0) || (![string match *_ns $name] && $value > 0)} {
+            lappend failed "$mode $corner $name $value"
+          }
+        }
       }
     }
   }
@@ -40,6 +48,15 @@ foreach mode {func shift} {
   }
 }
 puts $file ""
+puts $file "Pins over their slew, capacitance and fanout limits after the ECO"
+puts $file [format "%-6s %-6s %6s %12s %7s" mode corner slew capacitance fanout]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    puts $file [format "%-6s %-6s %6d %12d %7d" $mode $corner $figure(after,$mode,$corner,max_slew_violations) \
+      $figure(after,$mode,$corner,max_capacitance_violations) $figure(after,$mode,$corner,max_fanout_violations)]
+  }
+}
+puts $file ""
 puts $file "Coder loops, worst setup slack from their registers back to them (func)"
 puts $file [format "%-30s %-6s %8s %8s" loop corner before after]
 foreach {loop name} {probability_loop_ns "probability (u_prob/update_*)" range_loop_ns "range (u_range/range_q*)"} {
@@ -50,5 +67,5 @@ foreach {loop name} {probability_loop_ns "probability (u_prob/update_*)" range_l
 close $file
 puts "summary: $output"
 if {[llength $failed]} {
-  error "summary: the ECO'd lane misses timing in [join $failed {, }]"
+  error "summary: the ECO'd lane misses in [join $failed {, }]"
 }

@@ -45,6 +45,10 @@ set figures [list \
 if {$mode eq "func"} {
   lappend figures probability_loop_ns [loop_slack u_coder/u_prob/update_*] range_loop_ns [loop_slack u_coder/u_range/range_q*]
 }
+set limits [list \
+  max_slew_violations [sta::max_slew_violation_count] \
+  max_capacitance_violations [sta::max_capacitance_violation_count] \
+  max_fanout_violations [sta::max_fanout_violation_count]]
 set file [open $::env(LANE_ECO_REPORT) w]
 puts $file "database $database"
 puts $file "mode $mode"
@@ -52,7 +56,13 @@ puts $file "corner $corner"
 foreach {name value} $figures {
   puts $file [format "%s %.3f" $name [expr {$value * 1e9}]]
 }
+foreach {name value} $limits {
+  puts $file "$name $value"
+}
 close $file
+foreach {name value} $limits {
+  puts "timing: $mode $corner $name $value"
+}
 foreach {name value} $figures {
   puts [format "timing: %s %s %s %.3f" $mode $corner $name [expr {$value * 1e9}]]
 }

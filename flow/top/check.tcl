@@ -22,8 +22,55 @@ report_stage ${input}_extracted
 # -2.35 ns. Only the extraction after the round shows this.
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set slew_violations [sta::max_slew_violation_count]
-set capacitance_violations [sta::max_capacitance_violation_count]
+set fanout_violations [sta::max_fanout_violation_count]
+
+# Count slews and loads near their limits
+# Sign-off extracts the finished layout itself and read 64.26 fF at bank 0's
+# B_DOUT[19] against its 64 fF limit in run S13, where this check counted no
+# miss. A pin therefore misses here within 1% of its slew limit and within 2%
+# of its capacitance limit. The limits are the libraries' own, at the SRAM
+# pins too. The report lists the worst pins by slack, so it must reach a
+# slack beyond the margin of its largest limit.
+proc near_limit_count {check margin} {
+  set count 1000
+  sta::redirect_string_begin
+  report_check_types -$check -max_count $count -digits 5
+  set text [sta::redirect_string_end]
+  set rows 0
+  set misses {}
+  set worst {}
+  set header 0
+  set largest_limit 0.0
+  set last_slack 0.0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line]} continue
+    if {$line eq [string map {_ { }} $check]} {
+      set header 1
+      continue
+    }
+    if {[regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)( \((VIOLATED|MET)\))?$} $line -> pin limit value slack]} {
+      error "check: unparsed line in the $check report: $line"
+    }
+    incr rows
+    set last_slack $slack
+    set largest_limit [expr {max($largest_limit, $limit)}]
+    if {$value > $limit * (1.0 - $margin)} {
+      lappend misses $pin
+      if {$worst eq {}} { set worst [format "%s %.5f of %.5f" $pin $value $limit] }
+    }
+  }
+  if {!$header} {
+    error "check: no $check section in the report"
+  }
+  if {$rows == $count && $last_slack < $margin * $largest_limit} {
+    error "check: the $count worst pins by $check slack end inside the margin, so more may be near the limit"
+  }
+  puts "check: $check, [llength $misses] pins within [expr {$margin * 100}]% of their limit of $rows read[expr {$worst eq {} ? {} : ", worst $worst"}]"
+  return [llength $misses]
+}
+set slew_violations [near_limit_count max_slew 0.01]
+set capacitance_violations [near_limit_count max_capacitance 0.02]
 # Router violations left by the input's own detailed route also call for a
 # round, which lays their nets anew: in run S5 the third round ended with 10
 # and the fourth with 1 (a Metal5 short), and with its timing met the top
@@ -60,8 +107,9 @@ if {$router_violations > 0} { lappend reasons "$router_violations router violati
 if {$check_violations > 0} { lappend reasons "$check_violations violations in the routing check" }
 if {$setup < 0} { lappend reasons [format "setup %.3f ns" $setup] }
 if {$hold < 0} { lappend reasons [format "hold %.3f ns" $hold] }
-if {$slew_violations > 0} { lappend reasons "$slew_violations pins over their slew limit" }
-if {$capacitance_violations > 0} { lappend reasons "$capacitance_violations pins over their capacitance limit" }
+if {$slew_violations > 0} { lappend reasons "$slew_violations pins over or within 1% of their slew limit" }
+if {$capacitance_violations > 0} { lappend reasons "$capacitance_violations pins over or within 2% of their capacitance limit" }
+if {$fanout_violations > 0} { lappend reasons "$fanout_violations pins over their fanout limit" }
 
 # Write the decision
 set report $::env(TOP_CHECK_REPORT)
@@ -72,6 +120,7 @@ puts $file [format "setup_ns %.4f" $setup]
 puts $file [format "hold_ns %.4f" $hold]
 puts $file "max_slew_violations $slew_violations"
 puts $file "max_capacitance_violations $capacitance_violations"
+puts $file "max_fanout_violations $fanout_violations"
 puts $file "router_violations $router_violations"
 puts $file "check_violations $check_violations"
 close $file
