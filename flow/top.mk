@@ -33,7 +33,7 @@ TOP_STAMP = $(call stage_stamp,TOP_THREADS TOP_LANE_VIEWS FLOW_HOME PDK_ROOT)
 # Every stage reads the lane's timing views
 TOP_LANE_TIMING := $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-gate-fault top-views top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -345,6 +345,22 @@ top-check-fault: $(TOP_DIR)/3_place.odb
 	  && grep -q "FAIL  one row above the lanes" $(TOP_DIR)/reports/check_fault.log \
 	  || { echo "top-check-fault: the check missed a planted fault"; cat $(TOP_DIR)/reports/check_fault.log; exit 1; }
 	@echo "top-check-fault: the check failed on each planted fault, as it must"
+
+# The last check on a copy whose FIFO 1 entry 18 gets its clock through four
+# delay cells must stop the flow on hold
+top-gate-fault: $(TOP_GATE)
+	@echo "top-gate-fault: four delay cells before the clock pins of FIFO 1's entry 18 in a copy of $(TOP_REPAIRED)"
+	TOP_FAULT_INPUT=$(TOP_REPAIRED) TOP_FAULT_OUTPUT=gate_fault $(TOP_OPENROAD) flow/top/gate_fault.tcl \
+	  > $(TOP_DIR)/reports/gate_fault.log 2>&1 || { tail -20 $(TOP_DIR)/reports/gate_fault.log; exit 1; }
+	for corner in slow fast; do cp $(TOP_DIR)/$(TOP_REPAIRED)_$$corner.spef $(TOP_DIR)/gate_fault_$$corner.spef; done
+	cp $(TOP_DIR)/reports/$(TOP_REPAIRED)_violations.txt $(TOP_DIR)/reports/gate_fault_violations.txt
+	env $(TOP_CHECK_ENV) TOP_CHECK_INPUT=gate_fault TOP_CHECK_REPORT=$(TOP_DIR)/reports/gate_fault_check.txt \
+	  openroad -threads $(TOP_CHECK_THREADS) -exit -no_init flow/top/check.tcl > $(TOP_DIR)/reports/gate_fault_check.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/reports/gate_fault_check.log; exit 1; }
+	@cat $(TOP_DIR)/reports/gate_fault_check.txt
+	@grep -q '^repair yes' $(TOP_DIR)/reports/gate_fault_check.txt && grep -q '^  hold -' $(TOP_DIR)/reports/gate_fault_check.txt \
+	  || { echo "top-gate-fault: the last check passed a late clock at FIFO 1's entry 18"; exit 1; }
+	@echo "top-gate-fault: the last check found the hold miss and would stop the flow, as it must"
 
 top-clean:
 	rm -rf $(TOP_DIR)
