@@ -269,11 +269,11 @@ $(TOP_DIR)/5_12_diodes.odb: $(TOP_STAMPS)/5_12_diodes
 	@grep "^diodes: .*\(inputs\|added\|moved\|near the limit\|antenna nets\)" $(TOP_DIR)/reports/5_12_diodes.log
 
 # Check rounds after the clock leaf and diode stages
-# Both stages move cells and reroute nets after the rounds above: in run S13
-# the leaf driver of FIFO 1's entry 18 moved 560 um, and that entry's scan
-# inputs missed hold by 0.297 ns at sign-off. TOP_REPAIRED is the database
-# that passed the last check, which the finishing stage and the reassembled
-# top start from.
+# Both stages move cells and reroute nets after the rounds above, and a
+# moved clock leaf driver shifts the clock arrival at its flops, so each is
+# timed again on a fresh extraction, and so is each repair that this calls
+# for. TOP_REPAIRED is the database that passed the last check, which the
+# finishing stage and the reassembled top start from.
 $(eval $(call top_check,TOP,5_12_diodes,5_13))
 $(eval $(call top_round,TOP,5_12_diodes,5_13,5_14_repair))
 $(eval $(call top_check,TOP,5_14_repair,5_15))

@@ -25,10 +25,9 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set fanout_violations [sta::max_fanout_violation_count]
 
 # Count slews and loads near their limits
-# Sign-off extracts the finished layout itself and read 64.26 fF at bank 0's
-# B_DOUT[19] against its 64 fF limit in run S13, where this check counted no
-# miss. A pin therefore misses here within 1% of its slew limit and within 2%
-# of its capacitance limit. The limits are the libraries' own, at the SRAM
+# Sign-off extracts the finished layout itself, after fill, so its loads and
+# slews differ a little from this extraction's. A pin therefore misses here
+# within 1% of its slew limit and within 2% of its capacitance limit. The limits are the libraries' own, at the SRAM
 # pins too. The report lists the worst pins by slack, so it must reach a
 # slack beyond the margin of its largest limit.
 proc near_limit_count {check margin} {

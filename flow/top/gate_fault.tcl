@@ -7,8 +7,8 @@ read_db $build/$input.odb
 set block [ord::get_db_block]
 
 # Find the clock net of FIFO 1's entry 18
-# The clock leaf stage of run S13 moved this entry's leaf driver 560 um, and
-# its scan inputs then missed hold by 0.297 ns at sign-off.
+# Its scan inputs are fed by flops on other clock leaves, so a late clock
+# here shows as a hold miss at those inputs.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match {u_merger/g_fifo\[1\].u_fifo/g_entry\[18\].*} [$inst getName]]} continue

@@ -123,9 +123,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # stronger drivers: a driver with a stronger variant in the kit is sized up,
 # and one without gets a buffer beside it. Pin swapping is left out
 # everywhere, since it crashed first.
-# A check round whose check found setup met leaves setup alone: in run S13b
-# such a round, called for a hold miss, sized up 26 drivers on FIFO 1's read
-# path, and the reroute of their 81 nets left setup at -2.097 ns.
+# A check round whose check found setup met leaves setup alone: sizing
+# drivers up in a round called for hold reroutes their nets, and detours in
+# that reroute can cost more setup than the sizing gains.
 if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 } elseif {$::env(TOP_REPAIR_SETUP) eq "none"} {
