@@ -18,6 +18,9 @@ help:
 	@echo "make handoff   hand-off views of the post-ECO assembly and runs/handoff_manifest.rst"
 	@echo "make handoff-fault  the hand-off timing check failing on a bad SDC"
 	@echo "make so-antenna [SO_ASSEMBLY=eco] stricter antenna reading of the layouts"
+	@echo "make top-gate-fault  the top flow's last check failing on a late clock at one FIFO entry"
+	@echo "make top-gate-s13    the top flow's check failing on the database of run S13 (commit de175e3), built in build/s13"
+	@echo "make lane-eco-summary-fault  the lane ECO's timing table failing on a capacitance miss"
 
 # Reference model
 model:

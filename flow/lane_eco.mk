@@ -22,7 +22,7 @@ LANE_ECO_CASES := $(foreach state,before after,$(foreach mode,func shift,$(forea
 LANE_ECO_BEFORE := $(filter before_%,$(LANE_ECO_CASES))
 LANE_ECO_AFTER := $(filter after_%,$(LANE_ECO_CASES))
 
-.PHONY: lane-eco lane-eco-synth lane-eco-picture lane-eco-clean
+.PHONY: lane-eco lane-eco-synth lane-eco-summary-fault lane-eco-picture lane-eco-clean
 
 lane-eco: $(LANE_ECO_DIR)/reports/eco_edits.txt $(LANE_ECO_DIR)/6_final.gds $(LANE_ECO_DIR)/reports/eco_timing.txt \
   $(foreach view,menard_lane.lef menard_lane_slow.lib menard_lane_typ.lib menard_lane_fast.lib,$(LANE_ECO_VIEWS)/$(view))
@@ -221,6 +221,20 @@ $(LANE_ECO_AFTER:%=$(LANE_ECO_DIR)/reports/timing/%.txt): $(LANE_ECO_DIR)/report
 # Table of both, which fails when the ECO'd lane misses
 $(LANE_ECO_DIR)/reports/eco_timing.txt: $(LANE_ECO_CASES:%=$(LANE_ECO_DIR)/reports/timing/%.txt) flow/lane_eco/summary.tcl
 	tclsh flow/lane_eco/summary.tcl $(LANE_ECO_DIR)/reports/timing $@ || { mv -f $@ $(@:.txt=_failed.txt); exit 1; }
+
+# The table on a copy of the figures with one capacitance miss after the ECO
+# at the fast corner in functional mode must fail
+lane-eco-summary-fault: $(LANE_ECO_CASES:%=$(LANE_ECO_DIR)/reports/timing/%.txt)
+	rm -rf $(LANE_ECO_DIR)/summary_fault && mkdir -p $(LANE_ECO_DIR)/summary_fault
+	cp $^ $(LANE_ECO_DIR)/summary_fault/
+	sed -i 's/^max_capacitance_violations 0$$/max_capacitance_violations 1/' $(LANE_ECO_DIR)/summary_fault/after_func_fast.txt
+	grep -q '^max_capacitance_violations 1$$' $(LANE_ECO_DIR)/summary_fault/after_func_fast.txt
+	@if tclsh flow/lane_eco/summary.tcl $(LANE_ECO_DIR)/summary_fault $(LANE_ECO_DIR)/summary_fault/table.txt \
+	  > $(LANE_ECO_DIR)/summary_fault/summary.log 2>&1; then \
+	  echo "lane-eco-summary-fault: the table passed a capacitance miss"; exit 1; fi
+	@grep "misses in func fast max_capacitance_violations 1" $(LANE_ECO_DIR)/summary_fault/summary.log \
+	  || { echo "lane-eco-summary-fault: the table failed for another reason"; cat $(LANE_ECO_DIR)/summary_fault/summary.log; exit 1; }
+	@echo "lane-eco-summary-fault: the table failed on the capacitance miss, as it must"
 
 # Picture of the changed cells and wires
 # The GUI draws it without a display through Qt's offscreen platform.

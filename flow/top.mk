@@ -33,7 +33,7 @@ TOP_STAMP = $(call stage_stamp,TOP_THREADS TOP_LANE_VIEWS FLOW_HOME PDK_ROOT)
 # Every stage reads the lane's timing views
 TOP_LANE_TIMING := $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-gate-fault top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-gate-fault top-gate-s13 top-views top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -361,6 +361,34 @@ top-gate-fault: $(TOP_GATE)
 	@grep -q '^repair yes' $(TOP_DIR)/reports/gate_fault_check.txt && grep -q '^  hold -' $(TOP_DIR)/reports/gate_fault_check.txt \
 	  || { echo "top-gate-fault: the last check passed a late clock at FIFO 1's entry 18"; exit 1; }
 	@echo "top-gate-fault: the last check found the hold miss and would stop the flow, as it must"
+
+# The last check on the database of run S13
+# Run S13's flow (commit de175e3) sends its diode stage's database to
+# finishing with no check after its clock leaf and diode stages, and that top
+# missed hold at sign-off. This target builds that database on this build's
+# lane in its own folder, from the commit's files, and requires this flow's
+# check on a fresh extraction of it to report the hold miss and call for a
+# repair, which would stop the flow at its last check.
+TOP_S13_COMMIT := de175e3
+TOP_S13_DIR ?= $(BUILD)/s13
+TOP_S13_TOP = $(abspath $(TOP_S13_DIR))/build/menard_top
+
+top-gate-s13: $(TOP_LANE_LEF) $(TOP_LANE_TIMING)
+	@echo "top-gate-s13: the top of commit $(TOP_S13_COMMIT) to its diode stage in $(TOP_S13_DIR), log in $(TOP_S13_DIR)/build.log"
+	mkdir -p $(TOP_S13_DIR)/src $(TOP_S13_DIR)/build
+	git archive $(TOP_S13_COMMIT) | tar -x -C $(TOP_S13_DIR)/src
+	ln -sfn $(abspath $(TOP_S13_DIR))/build $(TOP_S13_DIR)/src/build
+	$(MAKE) -C $(TOP_S13_DIR)/src BUILD=build TOP_LANE_DIR=$(abspath $(TOP_LANE_DIR)) build/menard_top/5_12_diodes.odb \
+	  > $(TOP_S13_DIR)/build.log 2>&1 || { tail -30 $(TOP_S13_DIR)/build.log; exit 1; }
+	env $(TOP_CHECK_ENV) TOP_BUILD=$(TOP_S13_TOP) TOP_EXTRACT_STEM=5_12_diodes openroad -threads $(TOP_CHECK_THREADS) -exit -no_init \
+	  flow/top/extract.tcl > $(TOP_S13_DIR)/extract.log 2>&1 || { tail -20 $(TOP_S13_DIR)/extract.log; exit 1; }
+	env $(TOP_CHECK_ENV) TOP_BUILD=$(TOP_S13_TOP) TOP_CHECK_INPUT=5_12_diodes TOP_CHECK_REPORT=$(TOP_S13_DIR)/check.txt \
+	  openroad -threads $(TOP_CHECK_THREADS) -exit -no_init flow/top/check.tcl > $(TOP_S13_DIR)/check.log 2>&1 \
+	  || { tail -20 $(TOP_S13_DIR)/check.log; exit 1; }
+	@cat $(TOP_S13_DIR)/check.txt
+	@grep -q '^repair yes' $(TOP_S13_DIR)/check.txt && grep -q '^  hold -' $(TOP_S13_DIR)/check.txt \
+	  || { echo "top-gate-s13: the check passed run S13's database"; exit 1; }
+	@echo "top-gate-s13: the check found run S13's hold miss and would stop the flow, as it must"
 
 top-clean:
 	rm -rf $(TOP_DIR)
