@@ -45,6 +45,11 @@ set figures [list \
 if {$mode eq "func"} {
   lappend figures probability_loop_ns [loop_slack u_coder/u_prob/update_*] range_loop_ns [loop_slack u_coder/u_range/range_q*]
 }
+# The counts below crash (signal 11 in sta::CheckFanouts::check) unless a
+# report of the limits comes first, so the report goes before them.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limit_report [sta::redirect_string_end]
 set limits [list \
   max_slew_violations [sta::max_slew_violation_count] \
   max_capacitance_violations [sta::max_capacitance_violation_count] \

@@ -22,7 +22,6 @@ report_stage ${input}_extracted
 # -2.35 ns. Only the extraction after the round shows this.
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set fanout_violations [sta::max_fanout_violation_count]
 
 # Count slews and loads near their limits
 # Sign-off extracts the finished layout itself, after fill, so its loads and
@@ -65,11 +64,15 @@ proc near_limit_count {check margin} {
   if {$rows == $count && $last_slack < $margin * $largest_limit} {
     error "check: the $count worst pins by $check slack end inside the margin, so more may be near the limit"
   }
-  puts "check: $check, [llength $misses] pins within [expr {$margin * 100}]% of their limit of $rows read[expr {$worst eq {} ? {} : ", worst $worst"}]"
+  puts "check: $check, [llength $misses] pins [expr {$margin > 0 ? "within [expr {$margin * 100}]% of" : "over"}] their limit of $rows read[expr {$worst eq {} ? {} : ", worst $worst"}]"
   return [llength $misses]
 }
 set slew_violations [near_limit_count max_slew 0.01]
 set capacitance_violations [near_limit_count max_capacitance 0.02]
+# The fanout count is read from the same report, since
+# sta::max_fanout_violation_count crashes (signal 11 in
+# sta::CheckFanouts::check) when no report of the limits came before it.
+set fanout_violations [near_limit_count max_fanout 0.0]
 # Router violations left by the input's own detailed route also call for a
 # round, which lays their nets anew: in run S5 the third round ended with 10
 # and the fourth with 1 (a Metal5 short), and with its timing met the top
