@@ -24,13 +24,29 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # Count slews and loads near their limits
-# Sign-off extracts the finished layout itself, after fill, so its loads and
-# slews differ a little from this extraction's. A pin therefore misses here
-# within 1% of its slew limit and within 2% of its capacitance limit. The limits are the libraries' own, at the SRAM
+# Sign-off extracts the finished layout itself, and at a bank output its load
+# reads up to about 5% more than this extraction's. A pin therefore misses
+# here within 1% of its slew limit and within 5% of its capacitance limit,
+# which the repair's margins of 20% take up. The limits are the libraries' own, at the SRAM
 # pins too. The report lists the worst pins by slack, so it must reach a
 # slack beyond the margin of its largest limit.
+# Loads of a driver pin other than antenna diodes
+# The diode stage puts diodes beside gates near the antenna limit, on nets
+# whose fanout the repairs had set; a diode is no logic load.
+proc logic_fanout {pin} {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {$net eq {}} {
+    error "check: no net at $pin"
+  }
+  set count 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} { incr count }
+  }
+  return $count
+}
+
 proc near_limit_count {check margin} {
-  set count 1000
+  set count 5000
   sta::redirect_string_begin
   report_check_types -$check -max_count $count -digits 5
   set text [sta::redirect_string_end]
@@ -47,12 +63,22 @@ proc near_limit_count {check margin} {
       continue
     }
     if {[regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)( \((VIOLATED|MET)\))?$} $line -> pin limit value slack]} {
+    # A fanout row that misses gives no slack, only (VIOLATED)
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+(-?[0-9.]+))?(\s+\((VIOLATED|MET)\))?$} $line -> pin limit value - slack]} {
       error "check: unparsed line in the $check report: $line"
+    }
+    if {$slack eq {}} {
+      if {$check ne "max_fanout"} {
+        error "check: no slack in the $check report: $line"
+      }
+      set slack [expr {$limit - $value}]
     }
     incr rows
     set last_slack $slack
     set largest_limit [expr {max($largest_limit, $limit)}]
+    if {$check eq "max_fanout" && $value > $limit} {
+      set value [logic_fanout $pin]
+    }
     if {$value > $limit * (1.0 - $margin)} {
       lappend misses $pin
       if {$worst eq {}} { set worst [format "%s %.5f of %.5f" $pin $value $limit] }
@@ -68,7 +94,7 @@ proc near_limit_count {check margin} {
   return [llength $misses]
 }
 set slew_violations [near_limit_count max_slew 0.01]
-set capacitance_violations [near_limit_count max_capacitance 0.02]
+set capacitance_violations [near_limit_count max_capacitance 0.05]
 # The fanout count is read from the same report, since
 # sta::max_fanout_violation_count crashes (signal 11 in
 # sta::CheckFanouts::check) when no report of the limits came before it.
@@ -110,7 +136,7 @@ if {$check_violations > 0} { lappend reasons "$check_violations violations in th
 if {$setup < 0} { lappend reasons [format "setup %.3f ns" $setup] }
 if {$hold < 0} { lappend reasons [format "hold %.3f ns" $hold] }
 if {$slew_violations > 0} { lappend reasons "$slew_violations pins over or within 1% of their slew limit" }
-if {$capacitance_violations > 0} { lappend reasons "$capacitance_violations pins over or within 2% of their capacitance limit" }
+if {$capacitance_violations > 0} { lappend reasons "$capacitance_violations pins over or within 5% of their capacitance limit" }
 if {$fanout_violations > 0} { lappend reasons "$fanout_violations pins over their fanout limit" }
 
 # Write the decision
