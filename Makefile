@@ -55,7 +55,7 @@ coverage:
 # of a chain that would rerun. A stamp keeps the inputs last seen, not those of
 # the last build, so an input changed and restored before a build still reruns
 # its stage once.
-stage_stamp = sh scripts/stage_inputs.sh $@ $(foreach name,$(1),--setting '$(name)=$($(name))') $(filter-out FORCE,$^)
+stage_stamp = sh scripts/stage_inputs.sh $@ $(foreach name,$(1),--setting '$(name)=$($(name))') $(2) $(filter-out FORCE,$^)
 
 FORCE:
 

@@ -28,7 +28,8 @@ TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(TOP_LANE_LEF) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -threads $(TOP_THREADS) -exit -no_init
 TOP_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_DIR)/reports/run_times.txt
 TOP_STAMPS := $(TOP_DIR)/stamps
-TOP_STAMP = $(call stage_stamp,TOP_THREADS TOP_LANE_VIEWS FLOW_HOME PDK_ROOT)
+TOP_STAMP_NAMES := TOP_THREADS TOP_LANE_VIEWS FLOW_HOME PDK_ROOT
+TOP_STAMP = $(call stage_stamp,$(TOP_STAMP_NAMES))
 
 # Every stage reads the lane's timing views
 TOP_LANE_TIMING := $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
@@ -164,7 +165,11 @@ $(eval $(call top_repair_round,5_3_repair,5_4,5_5_repair,5_3_repair_drc.rpt))
 # either repairs it or copies it on unchanged. A repair that the check calls
 # for without a setup miss leaves setup alone. The same rounds serve the top
 # reassembled on the ECO'd lane. Arguments: the prefix of the level's
-# variables (TOP or TOP_ECO), the input stem, the label, the output stem.
+# variables (TOP or TOP_ECO), the input stem, the label, the output stem, and
+# the slew and load margins of the repair in percent (20 20 where empty).
+# The rounds after the clock leaf and diode stages repair with the check's
+# margins (TOP_LATE_MARGINS), and so change only the pins that it counts.
+TOP_LATE_MARGINS := 1 5
 TOP_TIMING = $(TOP_LANE_TIMING)
 TOP_CHECK_ENV = $(TOP_ENV)
 TOP_CHECK_THREADS = $(TOP_ROUTE_THREADS)
@@ -193,13 +198,13 @@ endef
 define top_round
 $$($(1)_STAMPS)/$(4): $$($(1)_DIR)/reports/$(3)_check.txt $$($(1)_DIR)/$(2).odb $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef \
   flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
-	+@$$($(1)_STAMP)
+	+@$$(call stage_stamp,$$($(1)_STAMP_NAMES),$(if $(5),--setting 'margins=$(5)'))
 
 $$($(1)_DIR)/$(4).odb: $$($(1)_STAMPS)/$(4)
 	@if grep -q '^repair yes' $$($(1)_DIR)/reports/$(3)_check.txt; then \
 	  setup=none; if grep -q '^  setup ' $$($(1)_DIR)/reports/$(3)_check.txt; then setup=sizing; fi; \
 	  echo "$$($(1)_NAME): repair of $(2), setup repair $$$$setup"; \
-	  $$($(1)_TIME) env $$($(1)_CHECK_ENV) TOP_REPAIR_SETUP=$$$$setup TOP_REPAIR_INPUT=$(2) TOP_REPAIR_OUTPUT=$(4) \
+	  $$($(1)_TIME) env $$($(1)_CHECK_ENV) TOP_REPAIR_SETUP=$$$$setup TOP_REPAIR_MARGINS='$(or $(5),20 20)' TOP_REPAIR_INPUT=$(2) TOP_REPAIR_OUTPUT=$(4) \
 	    TOP_REPAIR_DRC=$$($(1)_DIR)/reports/$(2)_check_drc.rpt openroad -threads $$($(1)_CHECK_THREADS) -exit -no_init \
 	    flow/top/repair.tcl > $$($(1)_DIR)/reports/$(4).log 2>&1 || { tail -30 $$($(1)_DIR)/reports/$(4).log; exit 1; }; \
 	  grep "^repair:" $$($(1)_DIR)/reports/$(4).log; \
@@ -275,9 +280,9 @@ $(TOP_DIR)/5_12_diodes.odb: $(TOP_STAMPS)/5_12_diodes
 # for. TOP_REPAIRED is the database that passed the last check, which the
 # finishing stage and the reassembled top start from.
 $(eval $(call top_check,TOP,5_12_diodes,5_13))
-$(eval $(call top_round,TOP,5_12_diodes,5_13,5_14_repair))
+$(eval $(call top_round,TOP,5_12_diodes,5_13,5_14_repair,$(TOP_LATE_MARGINS)))
 $(eval $(call top_check,TOP,5_14_repair,5_15))
-$(eval $(call top_round,TOP,5_14_repair,5_15,5_16_repair))
+$(eval $(call top_round,TOP,5_14_repair,5_15,5_16_repair,$(TOP_LATE_MARGINS)))
 $(eval $(call top_check,TOP,5_16_repair,5_17))
 $(eval $(call top_gate,TOP,5_16_repair,5_17))
 TOP_REPAIRED := 5_16_repair

@@ -9,7 +9,8 @@ TOP_ECO_LANE_GDS ?= $(TOP_ECO_LANE)/6_final.gds
 TOP_ECO_BASE_VIEWS ?= $(TOP_LANE_VIEWS)
 TOP_ECO_THREADS ?= 4
 TOP_ECO_STAMPS := $(TOP_ECO_DIR)/stamps
-TOP_ECO_STAMP = $(call stage_stamp,TOP_ECO_THREADS TOP_ECO_BASE TOP_ECO_LANE FLOW_HOME PDK_ROOT)
+TOP_ECO_STAMP_NAMES := TOP_ECO_THREADS TOP_ECO_BASE TOP_ECO_LANE FLOW_HOME PDK_ROOT
+TOP_ECO_STAMP = $(call stage_stamp,$(TOP_ECO_STAMP_NAMES))
 TOP_ECO_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(TOP_ECO_DIR)/reports/run_times.txt
 top_eco_env = TOP_BUILD=$(2) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(1)/menard_lane.lef \
   TOP_LANE_SLOW_LIB=$(1)/menard_lane_slow.lib TOP_LANE_FAST_LIB=$(1)/menard_lane_fast.lib
@@ -119,9 +120,9 @@ TOP_ECO_CHECK_ENV = $(call top_eco_env,$(TOP_ECO_LANE_VIEWS),$(TOP_ECO_DIR))
 TOP_ECO_CHECK_THREADS = $(TOP_ECO_THREADS)
 TOP_ECO_NAME := top ECO
 $(eval $(call top_check,TOP_ECO,5_6_diodes,5_7))
-$(eval $(call top_round,TOP_ECO,5_6_diodes,5_7,5_8_repair))
+$(eval $(call top_round,TOP_ECO,5_6_diodes,5_7,5_8_repair,$(TOP_LATE_MARGINS)))
 $(eval $(call top_check,TOP_ECO,5_8_repair,5_9))
-$(eval $(call top_round,TOP_ECO,5_8_repair,5_9,5_10_repair))
+$(eval $(call top_round,TOP_ECO,5_8_repair,5_9,5_10_repair,$(TOP_LATE_MARGINS)))
 $(eval $(call top_check,TOP_ECO,5_10_repair,5_11))
 $(eval $(call top_gate,TOP_ECO,5_10_repair,5_11))
 

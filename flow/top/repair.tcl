@@ -112,7 +112,18 @@ foreach inst [$block getInsts] {
 # trial on run T20 with 5% left a fanout buffer at 350 fF against 300, and
 # the trial above read 0.034 ns less setup slack and 0.022 ns less hold slack
 # extracted than in the session.
-repair_design -slew_margin 20 -cap_margin 20
+# The rounds after the clock leaf and diode stages pass the check's own
+# margins, so that they change only the pins that the check counts, since
+# each net that such a round lays anew may detour above the banks.
+set slew_margin 20
+set cap_margin 20
+if {[info exists ::env(TOP_REPAIR_MARGINS)]} {
+  if {![regexp {^([0-9]+) ([0-9]+)$} $::env(TOP_REPAIR_MARGINS) -> slew_margin cap_margin]} {
+    error "repair: TOP_REPAIR_MARGINS must be two percentages, not '$::env(TOP_REPAIR_MARGINS)'"
+  }
+}
+puts "repair: slew margin $slew_margin%, load margin $cap_margin%"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup with the resizer in the first two rounds, and by sizing up
 # drivers in the later ones
