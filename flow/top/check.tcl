@@ -24,10 +24,10 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # Count slews and loads near their limits
-# Sign-off extracts the finished layout itself, and at a bank output its load
-# reads up to about 5% more than this extraction's. A pin therefore misses
+# Sign-off extracts the finished layout itself, after fill, so a pin misses
 # here within 1% of its slew limit and within 5% of its capacitance limit,
-# which the repair's margins of 20% take up. The limits are the libraries' own, at the SRAM
+# which the repairs' margins take up. The counts come from the reports of the
+# limits, which list the SRAM pins too. The limits are the libraries' own, at the SRAM
 # pins too. The report lists the worst pins by slack, so it must reach a
 # slack beyond the margin of its largest limit.
 # Loads of a driver pin other than antenna diodes

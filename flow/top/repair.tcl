@@ -123,7 +123,77 @@ if {[info exists ::env(TOP_REPAIR_MARGINS)]} {
   }
 }
 puts "repair: slew margin $slew_margin%, load margin $cap_margin%"
+
+# Nets over their fanout limit only through antenna diodes
+# The diode stages put diodes on nets whose fanout the repairs had set. A
+# diode is no logic load, and the flow's check and sign-off count no miss
+# there, but repair_design would split such a net with a buffer, and the
+# incremental route may lay the new nets as detours above the banks. These
+# nets are held from repair_design only.
+proc diode_fanout_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)(\s+-?[0-9]+)?\s+\(VIOLATED\)$} $line -> pin limit fanout]} {
+      error "repair: unparsed line in the fanout report: $line"
+    }
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq {}} {
+      error "repair: no net at $pin"
+    }
+    set logic 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} { incr logic }
+    }
+    if {$logic <= $limit} { lappend nets $net }
+  }
+  return $nets
+}
+set held_nets [diode_fanout_nets]
+foreach net $held_nets { set_dont_touch $net }
+puts "repair: [llength $held_nets] nets over their fanout limit only through diodes, held from repair_design"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net $held_nets { unset_dont_touch $net }
+
+# SRAM outputs near their load limit
+# repair_design leaves a net that an SRAM output drives over or near the
+# pin's load limit as it is, so each SRAM output within the check's margin
+# of 5% gets a buffer at the pin, which then drives the net's loads.
+proc sram_load_pins {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 5000 -digits 5
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+      error "repair: unparsed line in the capacitance report: $line"
+    }
+    if {$value <= $limit * (1.0 - $margin)} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq {}} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    lappend found $sta_pin
+  }
+  return $found
+}
+set sram_buffers 0
+foreach sta_pin [sram_load_pins 0.05] {
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    error "repair: no location for [get_full_name $sta_pin]"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $sta_pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "sram_buffer_${output}_$sram_buffers"
+  incr sram_buffers
+  puts "repair: buffer at [get_full_name $sta_pin]"
+}
+puts "repair: $sram_buffers SRAM outputs within 5% of their load limit buffered"
 
 # Repair setup with the resizer in the first two rounds, and by sizing up
 # drivers in the later ones
