@@ -593,8 +593,68 @@ so its layouts must meet the rule too.
      - ``so-antenna`` on both assemblies in ``make signoff``, and
        ``so-faults``
      - open: in run S13 the stricter reading finds no gate over 200 in
-       the pre-ECO lane or top, and the lane gives SIGNOFF PASS, but the
-       top misses hold after its clock leaf stage (``signoff/pending``)
+       the pre-ECO lane or top, and the lane gives SIGNOFF PASS (also in
+       run S14), but no top of release 1.2 has passed sign-off (finding 32,
+       ``signoff/pending``)
+
+Layout changes after the last timed repair
+==========================================
+
+The top flow's clock leaf and diode stages move cells and reroute nets
+after the rounds that time and repair the routed top. A layout that they
+change must be timed again before it is finished and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 29 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 32
+     - The top of commit de175e3 misses hold at sign-off by 0.297 ns at
+       fast (-0.142 ns at slow, -0.262 ns at typ) at the scan inputs of
+       FIFO 1's ``g_entry[18]``, whose clock leaf driver the clock leaf
+       stage moved 560 µm, and one SRAM output, bank 0's ``B_DOUT[19]``,
+       is at 64.26 fF against its 64 fF limit, a load that the diode stage
+       adds to. Nothing timed the layout after the clock leaf and diode
+       stages. A check round after them that repaired the hold miss left
+       setup at -2.097 ns: its ``repair_design`` split two nets that were
+       over their fanout limit of 8 only through the diodes, and the
+       incremental route laid the new nets as detours above the banks, up
+       to 430 fF (finding 22). ``repair_design`` leaves the SRAM output as
+       it is.
+     - high
+     - Each stage that changes the routed top after the last repair round
+       is followed by two check rounds (a fresh extraction, the check
+       against the libraries' limits at every pin, SRAM pins included, a
+       repair round where it misses) and a last check that stops the flow
+       where the database still misses. The check counts slews within 1%
+       and loads within 5% of their limits, read from the reports of the
+       limits, and drivers with more logic loads than their fanout limit,
+       antenna diodes not counted. A repair round holds nets that are over
+       their fanout limit only through diodes from ``repair_design``, and
+       puts a buffer at each SRAM output within 5% of its load limit. A
+       round called without a setup miss leaves setup alone, and the
+       rounds after the clock leaf and diode stages repair slew and load
+       with the check's margins. The reassembled top gets the same after
+       its repair and diode stages, and the lane ECO's timing table fails
+       on a slew, load or fanout miss as well as on negative slack.
+     - ``make top-gate-fault`` (four delay cells before the clock pins of
+       ``g_entry[18]``), ``make top-gate-s13`` (the diode stage's database
+       of commit de175e3), ``make lane-eco-summary-fault``, and ``make
+       signoff``
+     - open: in run S14 the last check stopped the flow at setup -0.743 ns
+       with ``B_DOUT[19]`` at 64.54 fF, since that run's rounds still
+       split the diode-only fanout nets and left the SRAM output. With the
+       rounds of commit c70d0e2 the diode-stage database of commit de175e3
+       passes the last check after one round (trial G4, setup +0.049 ns,
+       hold +0.053 ns). No top with these rounds has been finished or
+       signed off, and ``make top-gate-fault`` has not run, since it needs a
+       top that passed its last check
 
 Budgets that held
 =================

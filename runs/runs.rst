@@ -609,3 +609,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations; 9 slew and 2 capacitance misses at sign-off
      - not recorded
      - clean_signoff.rst
+   * - S14
+     - both
+     - ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at commit bcb5495 (top check of 3929647 from before its first round), with check rounds and a last check after the top's clock leaf and diode stages: both lanes SIGNOFF PASS; the top flow stopped at its last check, so nothing that needs the top ran (a first start at fc0f877 stopped on a crash in the lane ECO's timing)
+     - +0.545 (lane), -0.743 (top, last check)
+     - not recorded
+     - +0.055 (lane), +0.046 (top, last check)
+     - 0 (global route)
+     - 0 router violations; ``B_DOUT[19]`` 64.54 fF of 64 at the last check
+     - not recorded
+     - clean_signoff.rst
+   * - G1 to G4
+     - top
+     - the late check rounds from the diode-stage database of commit de175e3 (run S13's flow) on run S14's first lane: G1 at 3929647 and G2 at f535ee4 stopped at the last check; G3 with diode-only fanout nets held met setup and hold; G4 (c70d0e2) also buffers SRAM outputs within 5% of their limit and passed the last check after one round
+     - -1.048 (G1), +0.049 (G4)
+     - not recorded
+     - +0.053 (G4)
+     - 0 (incremental)
+     - 0 router violations
+     - not recorded
+     - clean_signoff.rst

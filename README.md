@@ -25,21 +25,25 @@ changes. The hand-off carries plain SDC, timed against sign-off in plain
 OpenSTA, and GDS and SPEF with a fixed date.
 
 Release 1.2 puts the antenna diodes into the pre-ECO flows as well
-(finding 31). The lane gets a diode at each input pin, beside each gate
-that an input net drives and at each driven SRAM input, and the routed
-top a diode at each driven buffer bank input and beside each gate over 98%
-of the limit without its diodes. `make so-antenna`, a stricter antenna
-reading that counts a diode only from the layer that joins it, runs in
-`make signoff` on both assemblies. Release 1.2 is not signed off. In run S13
-(`make signoff` at commit d123f46, `runs/clean_signoff.rst`) both lanes give
-SIGNOFF PASS (lane setup +0.545 ns and hold +0.055 ns, +0.655 ns and
-+0.053 ns after the ECO), and the stricter reading finds no gate over 200 in
-the lane or the top, but the top misses hold by 0.297 ns at fast into one
-FIFO entry whose clock leaf driver the clock stage moved, and one SRAM
-output is at 64.26 fF against 64 fF. Both are listed in `signoff/pending`.
-A check and repair round after the clock leaf and diode stages met hold
-in run S13b but its incremental reroute left setup at -2.097 ns, so it was
-taken out again, and `make` builds the top of run S13.
+(finding 31) and times the top again after each stage that changes its
+layout after the last repair round (finding 32). The lane gets a diode at
+each input pin, beside each gate that an input net drives and at each
+driven SRAM input, and the routed top a diode at each driven buffer bank
+input and beside each gate over 98% of the limit without its diodes.
+`make so-antenna`, a stricter antenna reading that counts a diode only from
+the layer that joins it, runs in `make signoff` on both assemblies. The top
+flow follows its clock leaf and diode stages with two check rounds and a
+last check that stops the flow where the database still misses, and so
+does the top ECO after its repair and diode stages.
+
+Release 1.2 is not signed off, and no top of it has reached sign-off. In
+run S14 (`make signoff` from an empty build folder, `runs/clean_signoff.rst`)
+both lanes give SIGNOFF PASS (lane setup +0.545 ns and hold +0.055 ns,
++0.655 ns and +0.053 ns after the ECO), and the top flow stopped at its last
+check with setup at -0.743 ns and bank 0's `B_DOUT[19]` at 64.54 fF against
+64 fF, so nothing that needs the top ran. The repair rounds have changed
+since (commit c70d0e2): on run S13's diode-stage database they pass the last
+check after one round (trial G4).
 Release 1.1 (run S12, commit 7b44167) is the last release at SIGNOFF PASS,
 with the antenna faults of its pre-ECO layouts that finding 31 lists.
 
@@ -90,7 +94,7 @@ stage runs on a copy of run S8's build folder, and row TE1 reassembled
 release 1.0's top, which the new top layout replaces. Rows S9 and S10 come
 from the release runs of release 1.1 before it passed, rows S11 and A6
 from the runs in which every configuration first passed, and row S12 from
-its sign-off in one run from an empty folder. Rows S13 are release 1.2.
+its sign-off in one run from an empty folder. Rows S13, S14, G1 and G4 are release 1.2.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -107,8 +111,9 @@ its sign-off in one run from an empty folder. Rows S13 are release 1.2.
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | one repair round, 103 diodes at the bank pins; every check passed, split over three runs (drc and frozen each on its own), not one whole run; setup +0.091 ns, hold +0.048 ns | TE1 |
 | Flat timing, post-ECO assembly | 0 or better | setup +0.091 ns, hold +0.033 ns, both modes at slow and fast | TE1, `make so-flat` |
 | Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
-| Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks) +0.655 ns, +0.053 ns, 15 changed cells of 524 | S13 |
-| Top sign-off, release 1.2 | SIGNOFF PASS | missed: hold -0.297 ns at fast into FIFO 1's entry 18 after the clock leaf stage, and 64.26 fF against 64 fF at bank 0's `B_DOUT[19]` | S13, `signoff/pending` |
+| Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks) +0.655 ns, +0.053 ns, 15 changed cells of 524 | S13 and S14 |
+| Top sign-off, release 1.2 | SIGNOFF PASS | not reached: the top flow stops at its last check, setup -0.743 ns and `B_DOUT[19]` 64.54 fF against 64 fF after two check rounds (S14); run S13, with no check after the clock leaf and diode stages, missed hold by 0.297 ns at fast and the same pin at 64.26 fF at sign-off | S14 and S13, `signoff/pending` |
+| Late check rounds on run S13's diode-stage database | last check passes | passed after one round at commit c70d0e2: setup +0.049 ns, hold +0.053 ns, no slew, load or fanout miss (rounds of S14's commit: setup -1.048 ns, flow stopped) | G4 and G1, `runs/clean_signoff.rst` |
 | Stricter antenna reading, pre-ECO layouts, release 1.2 | no gate above 200 | no marker in the lane or top (release 1.1: five SRAM address gates at 222 to 260, as reported) | S13, `make so-antenna` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30 (draws of the test plan; lane RTL and bench unchanged since); top 29 and 27 of 30, control 20 and 18 of 20 (default and `--seed 2`), both class functions, at commit 0aeb7a4 | `tb/README.rst` |
@@ -123,9 +128,11 @@ kit has none at `fast_1p32V_m40C`.
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL
 of both levels, both testbenches with every run passing, mutants and coverage,
-the constraints of both modes, both levels to GDS, the ECO and the reassembled
-top, flat timing on both assemblies, and the hand-off views with their
-manifest (`runs/handoff_manifest.rst`). The RTL is frozen. It carries three
+the constraints of both modes, and the lane to GDS with its ECO (release
+1.2, runs S13 and S14). Release 1.1's top, reassembled top, flat timing on
+both assemblies and hand-off views with their manifest
+(`runs/handoff_manifest.rst`) were closed in run S12; for release 1.2 they
+are open (below). The RTL is frozen. It carries three
 changes since the freeze, all in the top: a `FRAME_COUNT` write above
 32,768 is answered ERROR (design review, finding 16), the bus bridge
 refuses every transfer while it sees the core reset (finding 29), and
@@ -133,7 +140,8 @@ refuses every transfer while it sees the core reset (finding 29), and
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` builds the design without it as well as with
-it. Both are release 1.1, which is signed off (run S12). In
+it. `make` builds release 1.2, which is not signed off: its top flow stops
+at its last check in run S14. In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
@@ -166,11 +174,21 @@ Open:
 * Release 1.0 carries the two top faults of findings 29 and 30: a write
   taken during a short core reset is served after it, and lit-band key
   frames take up to 5,224 cycles.
-* Release 1.2's top of run S13 misses hold (-0.297 ns at fast) and one
-  capacitance limit (64.26 fF against 64 fF), as `signoff/pending` lists,
-  since the clock leaf stage moves a leaf driver and nothing times hold
-  after it. A repair round there (run S13b) traded the hold miss for
-  setup -2.097 ns through detoured nets, the hazard of finding 22.
+* Release 1.2's top is not signed off (`signoff/pending`). The clock leaf
+  stage moves the leaf driver of FIFO 1's entry 18 by 558 um, which misses
+  hold by 0.297 ns until the check rounds after it repair it, and the diode
+  stage takes bank 0's `B_DOUT[19]` to 64.26 fF against its 64 fF limit.
+  In run S14 the check rounds' repairs split nets that were over their
+  fanout limit only through diodes, the incremental route detoured the new
+  nets, and the last check stopped the flow at setup -0.743 ns (finding
+  32). With the rounds of commit c70d0e2, run S13's diode-stage database
+  passes the last check after one round (trial G4), but no `make signoff`
+  from an empty folder has run at that commit, so neither top, flat
+  timing, the release runs nor the hand-off of release 1.2 is signed off.
+  `make top-gate-fault` has not run, since it needs a top that passed its
+  last check.
+* Release 1.1 carries the antenna faults of its pre-ECO layouts that
+  finding 31 lists.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
   routing. In run E6 hold at the greater-than-one table's `A_DIN[1]` fell
   to +0.033 ns at fast, against +0.053 and +0.055 ns in runs E4 and E5.
