@@ -140,8 +140,9 @@ refuses every transfer while it sees the core reset (finding 29), and
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` builds the design without it as well as with
-it. `make` builds release 1.2, which is not signed off: its top flow stops
-at its last check in run S14. In
+it. `make` builds release 1.2, which is not signed off: in run S14, at
+commit bcb5495, its top flow stopped at its last check, and no `make
+signoff` has run at the present repair rounds. In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
@@ -155,8 +156,9 @@ Open:
 
 * The top closes only through repair rounds. The resizer rounds can lose
   slack to detours of the nets that they lay anew (run S6: -0.099 ns to
-  -1.337 ns in its second round), and the sizing rounds that follow have
-  mended that in every run so far (design review, finding 22). The second
+  -1.337 ns in its second round), and the sizing rounds that follow
+  mended that in every run up to S13 (design review, finding 22), but not
+  in run S14's rounds after the clock leaf and diode stages (finding 32). The second
   round's incremental route leaves 3 TopMetal1 spacing markers over bank 0's
   north edge, which the router's own count misses. The whole-top routing
   check in the check rounds finds them and a third round clears them (runs
