@@ -652,9 +652,10 @@ change must be timed again before it is finished and signed off.
        split the diode-only fanout nets and left the SRAM output. With the
        rounds of commit c70d0e2 the diode-stage database of commit de175e3
        passes the last check after one round (trial G4, setup +0.049 ns,
-       hold +0.053 ns). No top with these rounds has been finished or
-       signed off, and ``make top-gate-fault`` has not run, since it needs a
-       top that passed its last check
+       hold +0.053 ns), and run S14's diode-stage database through them
+       (trial T1) meets hold and every capacitance limit at sign-off. No
+       top built from an empty folder with these rounds has been signed
+       off, and ``make top-gate-fault`` has not run
 
 Budgets that held
 =================

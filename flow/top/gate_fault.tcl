@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # here shows as a hold miss at those inputs.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match {u_merger/g_fifo\[1\].u_fifo/g_entry\[18\].*} [$inst getName]]} continue
+  # The database escapes the brackets of hierarchical names
+  if {![string match {u_merger/g_fifo\[1\].u_fifo/g_entry\[18\].*} [string map {\\ {}} [$inst getName]]]} continue
   set clock [$inst findITerm CLK]
   if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend flops $clock }
 }
