@@ -653,9 +653,9 @@ change must be timed again before it is finished and signed off.
        rounds of commit c70d0e2 the diode-stage database of commit de175e3
        passes the last check after one round (trial G4, setup +0.049 ns,
        hold +0.053 ns), and run S14's diode-stage database through them
-       (trial T1) meets hold and every capacitance limit at sign-off. No
+       (trial T1) meets every check of sign-off but the pending rows. No
        top built from an empty folder with these rounds has been signed
-       off, and ``make top-gate-fault`` has not run
+       off. ``make top-gate-fault`` on T1's top finds hold -1.966 ns
 
 Budgets that held
 =================

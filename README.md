@@ -44,8 +44,9 @@ check with setup at -0.743 ns and bank 0's `B_DOUT[19]` at 64.54 fF against
 64 fF, so nothing that needs the top ran. The repair rounds have changed
 since (commit c70d0e2): on run S13's diode-stage database they pass the last
 check after one round (trial G4), and run S14's diode-stage database through
-them (trial T1) meets hold and every capacitance limit at sign-off, with no
-stricter antenna marker; that sign-off had not ended its drc check.
+them (trial T1) meets every check of sign-off (setup +0.045 ns, hold
++0.046 ns, drc and lvs) but the two pending rows that it no longer needs,
+with no stricter antenna marker.
 Release 1.1 (run S12, commit 7b44167) is the last release at SIGNOFF PASS,
 with the antenna faults of its pre-ECO layouts that finding 31 lists.
 
@@ -116,7 +117,7 @@ its sign-off in one run from an empty folder. Rows S13, S14, G1 and G4 are relea
 | Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
 | Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks) +0.655 ns, +0.053 ns, 15 changed cells of 524 | S13 and S14 |
 | Top sign-off, release 1.2 | SIGNOFF PASS | not reached: the top flow stops at its last check, setup -0.743 ns and `B_DOUT[19]` 64.54 fF against 64 fF after two check rounds (S14); run S13, with no check after the clock leaf and diode stages, missed hold by 0.297 ns at fast and the same pin at 64.26 fF at sign-off | S14 and S13, `signoff/pending` |
-| Top through the present late rounds, from run S14's diode-stage database | SIGNOFF PASS | no verdict: every check that ended passed, hold and capacitance included, save the two stale pending rows; drc not ended; stricter antenna reading no marker | T1, `runs/clean_signoff.rst` |
+| Top through the present late rounds, from run S14's diode-stage database | SIGNOFF PASS | SIGNOFF FAIL only on the two pending rows that nothing fails under; 28 checks passed, setup +0.045 ns, hold +0.046 ns; stricter antenna reading no marker | T1, `runs/clean_signoff.rst` |
 | Late check rounds on run S13's diode-stage database | last check passes | passed after one round at commit c70d0e2: setup +0.049 ns, hold +0.053 ns, no slew, load or fanout miss (rounds of S14's commit: setup -1.048 ns, flow stopped) | G4 and G1, `runs/clean_signoff.rst` |
 | Stricter antenna reading, pre-ECO layouts, release 1.2 | no gate above 200 | no marker in the lane or top (release 1.1: five SRAM address gates at 222 to 260, as reported) | S13, `make so-antenna` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
@@ -191,8 +192,7 @@ Open:
   passes the last check after one round (trial G4), but no `make signoff`
   from an empty folder has run at that commit, so neither top, flat
   timing, the release runs nor the hand-off of release 1.2 is signed off.
-  `make top-gate-fault` has not run, since it needs a top that passed its
-  last check.
+  `make top-gate-fault` passed on trial T1's top (hold -1.966 ns found).
 * Release 1.1 carries the antenna faults of its pre-ECO layouts that
   finding 31 lists.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
