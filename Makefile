@@ -20,6 +20,7 @@ help:
 	@echo "make so-antenna [SO_ASSEMBLY=eco] stricter antenna reading of the layouts"
 	@echo "make top-gate-fault  the top flow's last check failing on a late clock at one FIFO entry"
 	@echo "make top-gate-s13    the top flow's check failing on the database of run S13 (commit de175e3), built in build/s13"
+	@echo "make top-round-loads a round on the second repair round of commit f6f1970, built in build/loads, clearing its two flop loads"
 	@echo "make lane-eco-summary-fault  the lane ECO's timing table failing on a capacitance miss"
 
 # Reference model

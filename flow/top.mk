@@ -34,7 +34,7 @@ TOP_STAMP = $(call stage_stamp,$(TOP_STAMP_NAMES))
 # Every stage reads the lane's timing views
 TOP_LANE_TIMING := $(TOP_LANE_SLOW_LIB) $(TOP_LANE_FAST_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-gate-fault top-gate-s13 top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-png top-check top-check-fault top-gate-fault top-gate-s13 top-round-loads top-views top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -149,7 +149,7 @@ $$(TOP_DIR)/$(1).spef $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef &: $
 	  || { tail -30 $$(TOP_DIR)/reports/$(2)_extract.log; exit 1; }
 
 $$(TOP_STAMPS)/$(3): $$(TOP_DIR)/$(1).odb $$(TOP_DIR)/$(1)_slow.spef $$(TOP_DIR)/$(1)_fast.spef \
-  flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$(TOP_LANE_TIMING) FORCE
+  flow/top/repair.tcl flow/top/limits.tcl flow/top/libs.tcl $$(TOP_SDC) $$(TOP_LANE_TIMING) FORCE
 	+@$$(call stage_stamp,TOP_ROUTE_THREADS FLOW_HOME PDK_ROOT)
 
 $$(TOP_DIR)/$(3).odb: $$(TOP_STAMPS)/$(3)
@@ -185,7 +185,7 @@ $$($(1)_DIR)/$(2).spef $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef &
 	  flow/top/extract.tcl > $$($(1)_DIR)/reports/$(3)_extract.log 2>&1 || { tail -30 $$($(1)_DIR)/reports/$(3)_extract.log; exit 1; }
 
 $$($(1)_STAMPS)/$(3)_check: $$($(1)_DIR)/$(2).odb $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef \
-  flow/top/check.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
+  flow/top/check.tcl flow/top/limits.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
 	+@$$($(1)_STAMP)
 
 $$($(1)_DIR)/reports/$(3)_check.txt: $$($(1)_STAMPS)/$(3)_check
@@ -197,7 +197,7 @@ endef
 
 define top_round
 $$($(1)_STAMPS)/$(4): $$($(1)_DIR)/reports/$(3)_check.txt $$($(1)_DIR)/$(2).odb $$($(1)_DIR)/$(2)_slow.spef $$($(1)_DIR)/$(2)_fast.spef \
-  flow/top/repair.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
+  flow/top/repair.tcl flow/top/limits.tcl flow/top/libs.tcl $$(TOP_SDC) $$($(1)_TIMING) FORCE
 	+@$$(call stage_stamp,$$($(1)_STAMP_NAMES),$(if $(5),--setting 'margins=$(5)'))
 
 $$($(1)_DIR)/$(4).odb: $$($(1)_STAMPS)/$(4)
@@ -394,6 +394,55 @@ top-gate-s13: $(TOP_LANE_LEF) $(TOP_LANE_TIMING)
 	@grep -q '^repair yes' $(TOP_S13_DIR)/check.txt && grep -q '^  hold -' $(TOP_S13_DIR)/check.txt \
 	  || { echo "top-gate-s13: the check passed run S13's database"; exit 1; }
 	@echo "top-gate-s13: the check found run S13's hold miss and would stop the flow, as it must"
+
+# A round on the database of commit f6f1970's second repair round
+# At that commit the rounds left two flop outputs within 5% of their load
+# limit, whose routed nets carry about twice their placement estimate, and
+# the top flow stopped at its last check on them. This target builds that
+# database from the commit's files and lane in its own folder, requires the
+# check on it to count both pins, runs this flow's round on it and requires
+# the check after the round to count neither. TOP_LOADS_SCRIPT names the
+# round's script and TOP_LOADS_LABEL its output, so the commit's own round
+# can be run the same way and must fail.
+TOP_LOADS_COMMIT := f6f1970
+TOP_LOADS_DIR ?= $(BUILD)/loads
+TOP_LOADS_TOP = $(abspath $(TOP_LOADS_DIR))/build/menard_top
+TOP_LOADS_SCRIPT ?= flow/top/repair.tcl
+TOP_LOADS_LABEL ?= round
+TOP_LOADS_PINS := 'u_buffer/bank_write_address[3]$$_DFF_P_/Q' 'g_link[1].u_link/g_up[1].code_data_q[13]$$_DFF_P_/Q'
+TOP_LOADS_ENV = $(TOP_CHECK_ENV) TOP_BUILD=$(TOP_LOADS_TOP)
+
+top-round-loads:
+	@echo "top-round-loads: the top of commit $(TOP_LOADS_COMMIT) to its second repair round in $(TOP_LOADS_DIR), log in $(TOP_LOADS_DIR)/build.log"
+	mkdir -p $(TOP_LOADS_DIR)/src $(TOP_LOADS_DIR)/build
+	test -f $(TOP_LOADS_DIR)/src/Makefile || git archive $(TOP_LOADS_COMMIT) | tar -x -C $(TOP_LOADS_DIR)/src
+	ln -sfn $(abspath $(TOP_LOADS_DIR))/build $(TOP_LOADS_DIR)/src/build
+	$(MAKE) -C $(TOP_LOADS_DIR)/src BUILD=build build/menard_top/5_5_repair.odb \
+	  > $(TOP_LOADS_DIR)/build.log 2>&1 || { tail -30 $(TOP_LOADS_DIR)/build.log; exit 1; }
+	@echo "top-round-loads: extraction and check of 5_5_repair"
+	env $(TOP_LOADS_ENV) TOP_EXTRACT_STEM=5_5_repair openroad -threads $(TOP_CHECK_THREADS) -exit -no_init \
+	  flow/top/extract.tcl > $(TOP_LOADS_DIR)/extract_5_5_repair.log 2>&1 || { tail -20 $(TOP_LOADS_DIR)/extract_5_5_repair.log; exit 1; }
+	env $(TOP_LOADS_ENV) TOP_CHECK_INPUT=5_5_repair TOP_CHECK_REPORT=$(TOP_LOADS_DIR)/check_5_5_repair.txt \
+	  openroad -threads $(TOP_CHECK_THREADS) -exit -no_init flow/top/check.tcl > $(TOP_LOADS_DIR)/check_5_5_repair.log 2>&1 \
+	  || { tail -20 $(TOP_LOADS_DIR)/check_5_5_repair.log; exit 1; }
+	@cat $(TOP_LOADS_DIR)/check_5_5_repair.txt
+	@for pin in $(TOP_LOADS_PINS); do tr -d '\\' < $(TOP_LOADS_DIR)/check_5_5_repair.txt | grep -qF "near_limit max_capacitance $$pin " \
+	  || { echo "top-round-loads: the check on 5_5_repair does not count $$pin, so the database is not the one of the fault"; exit 1; }; done
+	@echo "top-round-loads: round $(TOP_LOADS_LABEL) by $(TOP_LOADS_SCRIPT)"
+	setup=none; if grep -q '^  setup ' $(TOP_LOADS_DIR)/check_5_5_repair.txt; then setup=sizing; fi; \
+	env $(TOP_LOADS_ENV) TOP_REPAIR_SETUP=$$setup TOP_REPAIR_MARGINS='20 20' TOP_REPAIR_INPUT=5_5_repair TOP_REPAIR_OUTPUT=$(TOP_LOADS_LABEL) \
+	  TOP_REPAIR_DRC=$(TOP_LOADS_TOP)/reports/5_5_repair_check_drc.rpt openroad -threads $(TOP_CHECK_THREADS) -exit -no_init \
+	  $(TOP_LOADS_SCRIPT) > $(TOP_LOADS_DIR)/$(TOP_LOADS_LABEL).log 2>&1 || { tail -30 $(TOP_LOADS_DIR)/$(TOP_LOADS_LABEL).log; exit 1; }
+	@grep "^repair:" $(TOP_LOADS_DIR)/$(TOP_LOADS_LABEL).log
+	env $(TOP_LOADS_ENV) TOP_EXTRACT_STEM=$(TOP_LOADS_LABEL) openroad -threads $(TOP_CHECK_THREADS) -exit -no_init \
+	  flow/top/extract.tcl > $(TOP_LOADS_DIR)/extract_$(TOP_LOADS_LABEL).log 2>&1 || { tail -20 $(TOP_LOADS_DIR)/extract_$(TOP_LOADS_LABEL).log; exit 1; }
+	env $(TOP_LOADS_ENV) TOP_CHECK_INPUT=$(TOP_LOADS_LABEL) TOP_CHECK_REPORT=$(TOP_LOADS_DIR)/check_$(TOP_LOADS_LABEL).txt \
+	  openroad -threads $(TOP_CHECK_THREADS) -exit -no_init flow/top/check.tcl > $(TOP_LOADS_DIR)/check_$(TOP_LOADS_LABEL).log 2>&1 \
+	  || { tail -20 $(TOP_LOADS_DIR)/check_$(TOP_LOADS_LABEL).log; exit 1; }
+	@cat $(TOP_LOADS_DIR)/check_$(TOP_LOADS_LABEL).txt
+	@for pin in $(TOP_LOADS_PINS); do if tr -d '\\' < $(TOP_LOADS_DIR)/check_$(TOP_LOADS_LABEL).txt | grep -qF " $$pin "; then \
+	  echo "top-round-loads: $$pin is still near its limit after the round"; exit 1; fi; done
+	@echo "top-round-loads: neither flop output is near its load limit after the round"
 
 top-clean:
 	rm -rf $(TOP_DIR)

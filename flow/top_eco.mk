@@ -81,7 +81,7 @@ $(eval $(call top_eco_timing,5_5_new_views,$(TOP_ECO_DIR)/5_5_base.odb,$(TOP_ECO
 # One repair round, only where the new views call for it
 $(TOP_ECO_STAMPS)/5_5_repair: $(TOP_ECO_DIR)/5_5_base.odb $(TOP_ECO_DIR)/5_5_base_slow.spef $(TOP_ECO_DIR)/5_5_base_fast.spef \
   $(TOP_ECO_DIR)/reports/5_5_base_views_figures.txt $(TOP_ECO_DIR)/reports/5_5_new_views_figures.txt \
-  $(TOP_ECO_DIR)/reports/lane_abstract.txt flow/top_eco/decide.tcl flow/top/repair.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
+  $(TOP_ECO_DIR)/reports/lane_abstract.txt flow/top_eco/decide.tcl flow/top/repair.tcl flow/top/limits.tcl flow/top/libs.tcl $(TOP_SDC) $(TOP_ECO_TIMING) FORCE
 	+@$(TOP_ECO_STAMP)
 
 $(TOP_ECO_DIR)/5_5_repair.odb: $(TOP_ECO_STAMPS)/5_5_repair

@@ -1,6 +1,7 @@
 # Top timing check of a repaired database
 
 source flow/top/libs.tcl
+source flow/top/limits.tcl
 set input $::env(TOP_CHECK_INPUT)
 read_db $build/$input.odb
 set ::clock_tree_built 1
@@ -26,71 +27,19 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 # Count slews and loads near their limits
 # Sign-off extracts the finished layout itself, after fill, so a pin misses
 # here within 1% of its slew limit and within 5% of its capacitance limit,
-# which the repairs' margins take up. The counts come from the reports of the
-# limits, which list the SRAM pins too. The limits are the libraries' own, at the SRAM
-# pins too. The report lists the worst pins by slack, so it must reach a
-# slack beyond the margin of its largest limit.
-# Loads of a driver pin other than antenna diodes
-# The diode stage puts diodes beside gates near the antenna limit, on nets
-# whose fanout the repairs had set; a diode is no logic load.
-proc logic_fanout {pin} {
-  set net [get_nets -quiet -of_objects [get_pins $pin]]
-  if {$net eq {}} {
-    error "check: no net at $pin"
-  }
-  set count 0
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} { incr count }
-  }
-  return $count
-}
-
+# which the repairs' margins take up. The limits are the libraries' own, at
+# the SRAM pins too.
+set near_pins {}
 proc near_limit_count {check margin} {
-  set count 5000
-  sta::redirect_string_begin
-  report_check_types -$check -max_count $count -digits 5
-  set text [sta::redirect_string_end]
-  set rows 0
-  set misses {}
+  global near_pins
+  lassign [near_limit_pins $check $margin] rows misses
   set worst {}
-  set header 0
-  set largest_limit 0.0
-  set last_slack 0.0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line]} continue
-    if {$line eq [string map {_ { }} $check]} {
-      set header 1
-      continue
-    }
-    if {[regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
-    # A fanout row that misses gives no slack, only (VIOLATED)
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+(-?[0-9.]+))?(\s+\((VIOLATED|MET)\))?$} $line -> pin limit value - slack]} {
-      error "check: unparsed line in the $check report: $line"
-    }
-    if {$slack eq {}} {
-      if {$check ne "max_fanout"} {
-        error "check: no slack in the $check report: $line"
-      }
-      set slack [expr {$limit - $value}]
-    }
-    incr rows
-    set last_slack $slack
-    set largest_limit [expr {max($largest_limit, $limit)}]
-    if {$check eq "max_fanout" && $value > $limit} {
-      set value [logic_fanout $pin]
-    }
-    if {$value > $limit * (1.0 - $margin)} {
-      lappend misses $pin
-      if {$worst eq {}} { set worst [format "%s %.5f of %.5f" $pin $value $limit] }
-    }
-  }
-  if {!$header} {
-    error "check: no $check section in the report"
-  }
-  if {$rows == $count && $last_slack < $margin * $largest_limit} {
-    error "check: the $count worst pins by $check slack end inside the margin, so more may be near the limit"
+  if {[llength $misses]} {
+    lassign [lindex $misses 0] pin limit value
+    set worst [format "%s %.5f of %.5f" $pin $value $limit]
   }
   puts "check: $check, [llength $misses] pins [expr {$margin > 0 ? "within [expr {$margin * 100}]% of" : "over"}] their limit of $rows read[expr {$worst eq {} ? {} : ", worst $worst"}]"
+  foreach miss $misses { lappend near_pins [list $check {*}$miss] }
   return [llength $misses]
 }
 set slew_violations [near_limit_count max_slew 0.01]
@@ -151,5 +100,6 @@ puts $file "max_capacitance_violations $capacitance_violations"
 puts $file "max_fanout_violations $fanout_violations"
 puts $file "router_violations $router_violations"
 puts $file "check_violations $check_violations"
+foreach row $near_pins { puts $file "near_limit [join $row { }]" }
 close $file
 puts "check: $input [expr {[llength $reasons] ? "needs another round: [join $reasons {, }]" : "is clean"}]"

@@ -1,6 +1,7 @@
 # Top repair of the routed database
 
 source flow/top/libs.tcl
+source flow/top/limits.tcl
 set input $::env(TOP_REPAIR_INPUT)
 set output $::env(TOP_REPAIR_OUTPUT)
 read_db $build/$input.odb
@@ -158,42 +159,102 @@ puts "repair: [llength $held_nets] nets over their fanout limit only through dio
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 foreach net $held_nets { unset_dont_touch $net }
 
-# SRAM outputs near their load limit
-# repair_design leaves a net that an SRAM output drives over or near the
-# pin's load limit as it is, so each SRAM output within the check's margin
-# of 5% gets a buffer at the pin, which then drives the net's loads.
-proc sram_load_pins {margin} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -max_count 5000 -digits 5
-  set text [sta::redirect_string_end]
-  set found {}
-  foreach line [split $text \n] {
-    if {![regexp {\((VIOLATED|MET)\)$} $line]} continue
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
-      error "repair: unparsed line in the capacitance report: $line"
+# Buffer each driver whose net reads near a limit
+# repair_design plans its buffers on each net's Steiner estimate. A net
+# whose routed wire is about twice that estimate, or whose driver is an SRAM
+# output, passes through it unchanged even where the extraction reads it at
+# its limit (run S14's flop outputs at 297 and 291 of 300 fF, and bank 0's
+# B_DOUT[19] at 64.3 of 64 fF). So every driver whose net the check would
+# count, with its margins of 1% on slew and 5% on load, gets a buffer. An
+# SRAM output gets it at the pin. Any other driver has the buffer's own load
+# limit, so the buffer goes halfway to its far loads and drives only those,
+# and each part carries about half the wire.
+set near_limit_buffers 0
+proc near_limit_drivers {} {
+  set drivers {}
+  foreach {check margin} {max_capacitance 0.05 max_slew 0.01} {
+    lassign [near_limit_pins $check $margin] rows found
+    foreach row $found {
+      lassign $row name limit value
+      set pin [sta::find_pin $name]
+      if {$pin in {{} NULL}} {
+        puts "repair: $name at $value of $limit on $check is a port, left to the check"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq {}} {
+        error "repair: no net at $name"
+      }
+      set driver [sta::net_driver_pins $net]
+      if {[llength $driver] != 1} {
+        puts "repair: [get_full_name $net] at $name has [llength $driver] driver pins, left to the check"
+        continue
+      }
+      dict set drivers [get_full_name $driver] [list $driver $net "$check $name $value of $limit"]
     }
-    if {$value <= $limit * (1.0 - $margin)} continue
-    set sta_pin [get_pins -quiet $pin]
-    if {$sta_pin eq {}} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    lappend found $sta_pin
   }
-  return $found
+  return $drivers
 }
-set sram_buffers 0
-foreach sta_pin [sram_load_pins 0.05] {
-  set iterm [sta::sta_to_db_pin $sta_pin]
-  lassign [$iterm getAvgXY] ok x y
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   if {!$ok} {
-    error "repair: no location for [get_full_name $sta_pin]"
+    error "repair: no location for [get_full_name $pin]"
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $sta_pin] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "sram_buffer_${output}_$sram_buffers"
-  incr sram_buffers
-  puts "repair: buffer at [get_full_name $sta_pin]"
+  return [list $x $y]
 }
-puts "repair: $sram_buffers SRAM outputs within 5% of their load limit buffered"
+proc buffer_near_limit_drivers {stage} {
+  global near_limit_buffers output
+  set drivers [near_limit_drivers]
+  dict for {name entry} $drivers {
+    lassign $entry driver net reason
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} {
+      puts "repair: $name ($reason) drives a clock, held or port net, left to the check"
+      continue
+    }
+    set buffer_name "load_buffer_${output}_$near_limit_buffers"
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster]
+    if {[string match RM_IHPSG13_* [$master getName]]} {
+      lassign [pin_location $driver] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $buffer_name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts "repair: $stage, buffer at $name ($reason)"
+    } else {
+      lassign [pin_location $driver] driver_x driver_y
+      set loads {}
+      set farthest 0
+      foreach load [sta::net_load_pins $net] {
+        lassign [pin_location $load] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        lappend loads [list $load $x $y $distance]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+      if {![llength $loads]} {
+        puts "repair: $name ($reason) drives no load pin, left to the check"
+        continue
+      }
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load pin x y distance
+        if {$distance >= $farthest / 2} {
+          lappend far $pin
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $far -buffer_name $buffer_name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "repair: %s, buffer %.0f um from %s for %d of %d loads (%s)" $stage \
+        [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] $name [llength $far] [llength $loads] $reason]
+    }
+    incr near_limit_buffers
+  }
+}
+buffer_near_limit_drivers "after repair_design"
 
 # Repair setup with the resizer in the first two rounds, and by sizing up
 # drivers in the later ones
@@ -268,6 +329,8 @@ if {$::env(TOP_REPAIR_SETUP) eq "resizer"} {
   }
 }
 repair_timing -hold -hold_margin 0.05
+buffer_near_limit_drivers "after the timing repairs"
+puts "repair: $near_limit_buffers drivers near a slew or load limit buffered"
 
 # Start the incremental global route after the repairs
 # With it running, the repairs asked the global router for the changed nets'

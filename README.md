@@ -224,7 +224,7 @@ command, which is the project's sign-off and is required.
 | `make bench`, `make coverage`, `make mutants` | the sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | each level from synthesis through placement, stage by stage |
 | `make lane-check`, `make top-check` | the placed level against its floorplan and scan targets |
-| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the lane gets a diode at each input pin, beside each gate of an input net and at each driven SRAM input before routing; the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses; then the clock leaf stage moves the driver of each leaf whose clock pins are over the slew target at the typical corner, and a diode goes at each driven buffer bank input and beside each gate over 98% of the antenna limit without its diodes; two check rounds follow (a fresh extraction, a check against the libraries' limits at every pin, slews within 1% and loads within 2% of a limit counting as misses, a repair where it misses), and a last check stops the flow where the database still misses |
+| `make lane-final`, `make lane-abstract`, `make top-final` | each level to GDS, and the lane's views (LEF, Liberty per corner, SPEF); the lane gets a diode at each input pin, beside each gate of an input net and at each driven SRAM input before routing; the routed top is extracted and repaired in two ECO rounds (diodes, slew, load, setup, hold), then checked on a fresh extraction and with the router's DRC check over the whole top, and repaired again, at most twice, where either misses; then the clock leaf stage moves the driver of each leaf whose clock pins are over the slew target at the typical corner, and a diode goes at each driven buffer bank input and beside each gate over 98% of the antenna limit without its diodes; two check rounds follow (a fresh extraction, a check against the libraries' limits at every pin, slews within 1% and loads within 5% of a limit counting as misses, a repair where it misses), and a last check stops the flow where the database still misses; every repair round buffers each driver whose net the check would count after `repair_design` and again after the timing repairs, an SRAM output at its pin and any other driver halfway to its far loads |
 | `make lane-eco` | the ECO'd lane: the patched RTL synthesized, the changed registers' cones copied into a copy of the signed-off lane's routed database, a diode at each driven SRAM input that has none, only new cells legalized, only the nets whose pins change routed while every other net's wires are held, antenna rounds, then its GDS, views, edit list (cells and nets by kind, clock wiring before and after) and timing before and after, which fails on negative slack or any slew, capacitance or fanout miss after the ECO, before the views are written |
 | `make top-eco` | the top reassembled on the ECO'd lane: a copy of the signed-off top's routed database with the new lane views, re-timed, one repair round only where the new views call for it, a diode at each driven buffer bank input inside the banks' clearance and beside each gate that stands over 98% of the antenna limit without its diodes, routed incrementally, two check rounds and a last check as in the top flow, GDS with the ECO'd lane merged and an XOR of the lane cell in it |
 | `make signoff` | both levels and both ECO stages to GDS, the whole `signoff` run of all four configurations, the project's own scripts on both assemblies, the release runs of the post-ECO pair, then `make handoff` (hours) |
@@ -232,6 +232,7 @@ command, which is the project's sign-off and is required.
 | `make handoff-fault` | the hand-off timing check on an SDC with 10 ps more setup uncertainty, which it must fail |
 | `make top-gate-fault` | the top flow's last check on a copy of its checked database whose FIFO 1 entry 18 gets its clock through four delay cells, which must report the hold miss |
 | `make top-gate-s13` | the top of run S13 (commit de175e3) built to its diode stage in `build/s13` on this build's lane, and the top flow's check on a fresh extraction of it, which must report its hold miss |
+| `make top-round-loads` | the top of commit f6f1970 built to its second repair round in `build/loads`, whose check must count two flop outputs near their load limit, then this flow's round on it, after which the check must count neither; with `TOP_LOADS_SCRIPT` set to that commit's `flow/top/repair.tcl` and `TOP_LOADS_LABEL=before` it must fail |
 | `make lane-eco-summary-fault` | the lane ECO's timing table on a copy of its figures with one capacitance miss, which it must fail |
 | `make so-scripts`, `make so-faults` | the project's own sign-off scripts, and each one failing on its bad input |
 | `make so-antenna`, `make so-antenna SO_ASSEMBLY=eco` | the stricter antenna reading (a diffusion counts only where it is joined at the layer being etched) of the pre-ECO or post-ECO lane and top GDS, failing above a ratio of 200 |
