@@ -4,8 +4,8 @@
 # The diode stage puts diodes beside gates near the antenna limit, on nets
 # whose fanout the repairs had set. A diode is no logic load.
 proc logic_fanout {pin} {
-  set sta_pin [sta::find_pin $pin]
-  if {$sta_pin in {{} NULL}} {
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} {
     error "limits: no pin $pin"
   }
   set net [get_nets -quiet -of_objects $sta_pin]

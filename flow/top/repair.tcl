@@ -176,9 +176,12 @@ proc near_limit_drivers {} {
     lassign [near_limit_pins $check $margin] rows found
     foreach row $found {
       lassign $row name limit value
-      set pin [sta::find_pin $name]
-      if {$pin in {{} NULL}} {
-        puts "repair: $name at $value of $limit on $check is a port, left to the check"
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        if {[get_ports -quiet $name] eq {}} {
+          error "repair: no pin or port $name"
+        }
+        puts "repair: port $name at $value of $limit on $check, left to the check"
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
