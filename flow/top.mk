@@ -399,26 +399,31 @@ top-gate-s13: $(TOP_LANE_LEF) $(TOP_LANE_TIMING)
 # At that commit the rounds left two flop outputs within 5% of their load
 # limit, whose routed nets carry about twice their placement estimate, and
 # the top flow stopped at its last check on them. This target builds that
-# database from the commit's files and lane in its own folder, requires the
-# check on it to count both pins, runs this flow's round on it and requires
-# the check after the round to count neither. TOP_LOADS_SCRIPT names the
-# round's script and TOP_LOADS_LABEL its output, so the commit's own round
-# can be run the same way and must fail.
+# database from the commit's files in its own folder, the lane first as make
+# signoff does, and requires the check on it to count both pins. It then
+# runs this flow's round on it and requires the check after the round to
+# count neither. TOP_LOADS_SCRIPT names the round's script and
+# TOP_LOADS_LABEL its output, so the commit's own round can be run the same
+# way and must fail.
 TOP_LOADS_COMMIT := f6f1970
 TOP_LOADS_DIR ?= $(BUILD)/loads
 TOP_LOADS_TOP = $(abspath $(TOP_LOADS_DIR))/build/menard_top
 TOP_LOADS_SCRIPT ?= flow/top/repair.tcl
 TOP_LOADS_LABEL ?= round
 TOP_LOADS_PINS := 'u_buffer/bank_write_address[3]$$_DFF_P_/Q' 'g_link[1].u_link/g_up[1].code_data_q[13]$$_DFF_P_/Q'
-TOP_LOADS_ENV = $(TOP_CHECK_ENV) TOP_BUILD=$(TOP_LOADS_TOP)
+TOP_LOADS_VIEWS = $(abspath $(TOP_LOADS_DIR))/build/menard_lane/views
+TOP_LOADS_ENV = TOP_BUILD=$(TOP_LOADS_TOP) TOP_SDC=$(TOP_SDC) TOP_LANE_LEF=$(TOP_LOADS_VIEWS)/menard_lane.lef \
+  TOP_LANE_SLOW_LIB=$(TOP_LOADS_VIEWS)/menard_lane_slow.lib TOP_LANE_FAST_LIB=$(TOP_LOADS_VIEWS)/menard_lane_fast.lib
 
 top-round-loads:
 	@echo "top-round-loads: the top of commit $(TOP_LOADS_COMMIT) to its second repair round in $(TOP_LOADS_DIR), log in $(TOP_LOADS_DIR)/build.log"
 	mkdir -p $(TOP_LOADS_DIR)/src $(TOP_LOADS_DIR)/build
 	test -f $(TOP_LOADS_DIR)/src/Makefile || git archive $(TOP_LOADS_COMMIT) | tar -x -C $(TOP_LOADS_DIR)/src
 	ln -sfn $(abspath $(TOP_LOADS_DIR))/build $(TOP_LOADS_DIR)/src/build
-	$(MAKE) -C $(TOP_LOADS_DIR)/src BUILD=build build/menard_top/5_5_repair.odb \
+	$(MAKE) -C $(TOP_LOADS_DIR)/src BUILD=build lane-final lane-abstract \
 	  > $(TOP_LOADS_DIR)/build.log 2>&1 || { tail -30 $(TOP_LOADS_DIR)/build.log; exit 1; }
+	$(MAKE) -C $(TOP_LOADS_DIR)/src BUILD=build build/menard_top/5_5_repair.odb \
+	  >> $(TOP_LOADS_DIR)/build.log 2>&1 || { tail -30 $(TOP_LOADS_DIR)/build.log; exit 1; }
 	@echo "top-round-loads: extraction and check of 5_5_repair"
 	env $(TOP_LOADS_ENV) TOP_EXTRACT_STEM=5_5_repair openroad -threads $(TOP_CHECK_THREADS) -exit -no_init \
 	  flow/top/extract.tcl > $(TOP_LOADS_DIR)/extract_5_5_repair.log 2>&1 || { tail -20 $(TOP_LOADS_DIR)/extract_5_5_repair.log; exit 1; }
