@@ -656,6 +656,31 @@ change must be timed again before it is finished and signed off.
        (trial T1) meets every check of sign-off but the pending rows. No
        top built from an empty folder with these rounds has been signed
        off. ``make top-gate-fault`` on T1's top finds hold -1.966 ns
+   * - 33
+     - The top of commit f6f1970, built from an empty folder, stops at its
+       last check on two flop outputs within 5% of their 300 fF load limit,
+       ``u_buffer/bank_write_address[3]`` at 296.5 fF and ``g_link[1]``'s
+       ``code_data_q[13]`` at 291.0 fF, so ``make`` writes no top GDS. Both
+       routed nets carry about twice the wire of their placement estimate.
+       ``repair_design`` plans its buffers on that estimate, so it reports
+       both nets and changes neither, in every round from the second, and
+       the rounds' own buffer served SRAM outputs only.
+     - high
+     - Every repair round buffers each driver whose net the check would
+       count, with the check's margins (slews within 1%, loads within 5%),
+       after ``repair_design`` and again after the timing repairs. An SRAM
+       output gets the buffer at its pin. Any other driver has the
+       buffer's own load limit, so the buffer goes halfway to the driver's
+       far loads and drives only those. The check and the rounds read the
+       limits through one procedure (``flow/top/limits.tcl``).
+     - ``make top-round-loads`` (the second repair round's database of
+       commit f6f1970, whose check must count both pins, then a round,
+       after which it must count neither; with that commit's own round it
+       must fail), and ``make signoff``
+     - open: ``make top-round-loads`` passes (both loads cleared) and
+       fails with the round of commit f6f1970, and in run S15 the top flow
+       passes its last check (setup +0.044 ns, hold +0.052 ns, no slew,
+       load or fanout miss); that run's sign-off has not ended
 
 Budgets that held
 =================
