@@ -592,10 +592,9 @@ so its layouts must meet the rule too.
        sample whose diode is joined only through Metal4.
      - ``so-antenna`` on both assemblies in ``make signoff``, and
        ``so-faults``
-     - open: in run S13 the stricter reading finds no gate over 200 in
-       the pre-ECO lane or top, and the lane gives SIGNOFF PASS (also in
-       run S14), but no top of release 1.2 has passed sign-off (finding 32,
-       ``signoff/pending``)
+     - fixed in the flows. In run S15 the stricter reading finds no gate
+       over 200 in the lane or top of either assembly, and every
+       configuration gives SIGNOFF PASS
 
 Layout changes after the last timed repair
 ==========================================
@@ -647,15 +646,11 @@ change must be timed again before it is finished and signed off.
        ``g_entry[18]``), ``make top-gate-s13`` (the diode stage's database
        of commit de175e3), ``make lane-eco-summary-fault``, and ``make
        signoff``
-     - open: in run S14 the last check stopped the flow at setup -0.743 ns
-       with ``B_DOUT[19]`` at 64.54 fF, since that run's rounds still
-       split the diode-only fanout nets and left the SRAM output. With the
-       rounds of commit c70d0e2 the diode-stage database of commit de175e3
-       passes the last check after one round (trial G4, setup +0.049 ns,
-       hold +0.053 ns), and run S14's diode-stage database through them
-       (trial T1) meets every check of sign-off but the pending rows. No
-       top built from an empty folder with these rounds has been signed
-       off. ``make top-gate-fault`` on T1's top finds hold -1.966 ns
+     - fixed in the flow. In run S15 the check after the diode stage
+       reads hold -0.353 ns at ``g_entry[18]``, the round after it meets
+       hold, and the last check and sign-off read setup +0.044 ns and hold
+       +0.052 ns with no slew, load or fanout miss. In run S14, with the
+       rounds of commit bcb5495, the last check had stopped the flow
    * - 33
      - The top of commit f6f1970, built from an empty folder, stops at its
        last check on two flop outputs within 5% of their 300 fF load limit,
@@ -677,10 +672,10 @@ change must be timed again before it is finished and signed off.
        commit f6f1970, whose check must count both pins, then a round,
        after which it must count neither; with that commit's own round it
        must fail), and ``make signoff``
-     - open: ``make top-round-loads`` passes (both loads cleared) and
-       fails with the round of commit f6f1970, and in run S15 the top flow
-       passes its last check (setup +0.044 ns, hold +0.052 ns, no slew,
-       load or fanout miss); that run's sign-off has not ended
+     - fixed in the flow. ``make top-round-loads`` passes, and fails
+       with the round of commit f6f1970 (297.5 and 291.0 fF left). In run
+       S15 the first round buffers ``g_link[1]``'s ``code_data_q[13]``
+       and ``B_DOUT[19]``, and every configuration gives SIGNOFF PASS
 
 Budgets that held
 =================

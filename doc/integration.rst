@@ -379,15 +379,13 @@ the receiving side must use the class function of the block it reads.
 Status
 ======
 
-Release 1.2 adds antenna diodes to the pre-ECO lane and top and is not
-signed off. In runs S13 and S14 (``runs/clean_signoff.rst``)
-``menard_lane`` and ``menard_lane_eco`` give SIGNOFF PASS (setup +0.545 ns
-and hold +0.055 ns, +0.655 ns and +0.053 ns after the ECO). No top of
-release 1.2 has passed sign-off: the top flow checks its layout after its
-clock leaf and diode stages and stops where it still misses, and in run
-S14 it stopped at setup -0.743 ns with one SRAM output at 64.54 fF against
-64 fF (``signoff/pending``). Release 1.1, the post-ECO assembly of run S12 at
-commit 7b44167, is the last release at SIGNOFF PASS, and the views
+Release 1.2 adds antenna diodes to the pre-ECO lane and top, and is the
+post-ECO assembly of run S15, one ``make signoff`` from an empty build
+folder at commit 532eaba (``runs/clean_signoff.rst``). ``menard_lane``,
+``menard_lane_eco``, ``menard_top`` and ``menard_top_eco`` give SIGNOFF
+PASS, the post-ECO pair also in its release runs. The top meets setup by
+0.044 ns and hold by 0.052 ns, flat timing is met on both assemblies, and
+the stricter antenna reading finds no marker in either. The views
 in ``runs/handoff_manifest.rst`` come from that run. Points to note:
 
 * The lane repairs its pixel inputs for hold as if their data came 0.5 ns

@@ -303,4 +303,6 @@ standard-cell gates                not reported     0
 
 That top missed hold at sign-off (``runs/clean_signoff.rst``), so release
 1.2 is not signed off. The top of run S13b, with a further repair round,
-also had no marker (15.0 min), and missed setup at sign-off.
+also had no marker (15.0 min), and missed setup at sign-off. In run S15,
+whose top gives SIGNOFF PASS, the reading finds no marker in the lane or
+top of either assembly (``runs/clean_signoff.rst``).

@@ -1,4 +1,4 @@
-.. Written by make handoff (scripts/handoff.py) on 2026-12-29 19:24 UTC.
+.. Written by make handoff (scripts/handoff.py) on 2027-01-01 17:26 UTC.
    Do not edit: make handoff writes it anew.
 
 =================
@@ -7,7 +7,7 @@ Hand-off manifest
 
 The hand-off views of the post-ECO assembly, the lane ``menard_lane_eco`` and the top
 ``menard_top_eco``, as ``make handoff`` wrote them to ``build/handoff/``. They were
-written at commit ``7b44167666f44e8946f5ae70edeb20daac7cd074``, with 1 tracked files changed in the working tree. The sizes are in bytes.
+written at commit ``532eaba7e58766b2c6c1ae42894e85356b70ede7``, with 1 tracked files changed in the working tree. The sizes are in bytes.
 
 Sign-off runs
 =============
@@ -24,15 +24,15 @@ Sign-off runs
    * - ``menard_lane_eco``
      - PASS
      - yes
-     - 2026-12-29 19:07 UTC
+     - 2027-01-01 16:58 UTC
      - 1 of these views, all equal
    * - ``menard_top_eco``
      - PASS
      - yes
-     - 2026-12-29 19:20 UTC
+     - 2027-01-01 17:21 UTC
      - 6 of these views, all equal
 
-The sign-off run log begins: ``2026-12-29T14:31:38Z start at commit 7b44167 --record``.
+The sign-off run log begins: ``2027-01-01T10:37:13Z start at commit 532eaba --record``.
 
 Views
 =====
@@ -60,23 +60,23 @@ corner.
      - lane abstract (``build/menard_lane_eco/views/menard_lane.lef``)
    * - ``menard_lane_slow.lib``
      - 98,287
-     - ``e194277dd907b9b1e6053a62c0d7520a4ecbd096a369974a1927e9d2ad133d6a``
+     - ``1577700bd7df57c131df91571d4c473a18f4c71dec3c3c79a1f0f3f2181b10de``
      - lane timing view, slow (``build/menard_lane_eco/views/menard_lane_slow.lib``)
    * - ``menard_lane_typ.lib``
-     - 98,283
-     - ``f837249df65aabbb2e3eca16234b558dbdb5b7093e64a484e756a522fe3053ff``
+     - 98,280
+     - ``b3c7411b51547aef99a1b4e2f2102e09ebc6a4ec183b840308bb0c4a6b3002f8``
      - lane timing view, typ (``build/menard_lane_eco/views/menard_lane_typ.lib``)
    * - ``menard_lane_fast.lib``
      - 98,279
-     - ``200be3b90353cb80e2cdbe09ec90574327a303f8380dc357cb57a93ce1b699ed``
+     - ``3de5e37a1984afa7bba8f7fe9456db47740844386ec039f0570b317fea465b9e``
      - lane timing view, fast (``build/menard_lane_eco/views/menard_lane_fast.lib``)
    * - ``menard_lane.gds``
-     - 21,425,176
-     - ``83b772eb89a9a4601c308f1380e9dbda88a1296db97929c614c54bdadbc6fae4``
+     - 21,425,308
+     - ``58febd45e0d674467b477e88fde0d1afccbf77b36a4918649d5858dd1559830d``
      - lane layout, 335 dates set to 1970-01-01 00:00:00 (``build/menard_lane_eco/6_final.gds``)
    * - ``menard_lane.v``
-     - 3,119,488
-     - ``072e70d9c36366a99f896cd77a41bf46ba84fa51cd4b9a0842c9e854285c7018``
+     - 3,122,121
+     - ``ef9db8ae236da64b1bd7bc432442eb1654d1f2affbcfb3ba5aa85f022cffdde4``
      - lane netlist with scan (``build/menard_lane_eco/6_final.v``)
    * - ``menard_top.lef``
      - 28,826
@@ -84,95 +84,95 @@ corner.
      - top abstract (``build/handoff_views/menard_top.lef``)
    * - ``menard_top_slow.lib``
      - 136,592
-     - ``5c89f89c3e1498fcada7027c0f839ffce662d6e246cbdcdc1ef785a09124aa98``
+     - ``af7511c9bd6a7d7dc88068e99abf04036e42fe9f718d27db4781e1adf2a43bd7``
      - top timing view, slow (``build/handoff_views/menard_top_slow.lib``)
    * - ``menard_top_typ.lib``
      - 136,590
-     - ``0056b7e5fd6cedae70c7c84fb82312cff8c2ac371f7981550356b963cf2dc61c``
+     - ``f2f80dbc5a3563f57ea122121c89e4535d9f3975b8f13653939a16d5c9a202bc``
      - top timing view, typ (``build/handoff_views/menard_top_typ.lib``)
    * - ``menard_top_fast.lib``
-     - 136,593
-     - ``31f8393b73aec241e689a4d08473db376c8fc62487e73157a7aee273d932f87a``
+     - 136,592
+     - ``bef5b2afc1168657bcf52a4beb80e336d6a9de49e51c2a2b7a59b001d3140d5d``
      - top timing view, fast (``build/handoff_views/menard_top_fast.lib``)
    * - ``menard_top.gds``
-     - 71,361,870
-     - ``7c5b0c1911a145d03eb107c02d71fb7bfa8726d3f33d41e5c2767170f1b93ca8``
+     - 71,241,540
+     - ``5df428587cce59e3c00e36e3f9e885ba7a885b2c5b7203e04f6dd2488c595150``
      - top layout, lanes merged, 452 dates set to 1970-01-01 00:00:00 (``build/menard_top_eco/6_final.gds``)
    * - ``menard_top.v``
-     - 6,619,485
-     - ``74b18781fb2ed7f53482c60925b4941597cc26466800e6cc407d8b3188ec49a7``
+     - 6,607,681
+     - ``2ee7da717039c35736b8541e0e7fc90014dfeddb8be41355b2012890bd426cee``
      - top netlist with scan (``build/menard_top_eco/6_final.v``)
    * - ``menard_lane_slow.spef``
-     - 16,097,106
-     - ``3c4c279539a0dcdd24f93fe6eeb7ba96151e5f742539840b71ad0d80c0e3a69f``
+     - 16,122,839
+     - ``81bb14482295dbaf0ee7fbdfa021e3abad226db47ace416aa7fc4d444dba57f5``
      - lane parasitics, slow, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_lane_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_lane_typ.spef``
-     - 16,097,103
-     - ``3245f3f4e405438d68456b60c55829e842c4fa215f3cd5b8386ee2621249bf32``
+     - 16,122,836
+     - ``d53c39a69c467c6b3d17993dee1d24bc6610577986a349a34ef610f3e6dc95e0``
      - lane parasitics, typ, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_lane_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_lane_fast.spef``
-     - 16,097,106
-     - ``95d124d13a901a9f972a97404a804654a0ddc7d4a707821c2e7121c510f5ebe1``
+     - 16,122,839
+     - ``0e37104a4a7006853422e2d48d4123ad6376847289c61497421c7a7afc54e375``
      - lane parasitics, fast, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_lane_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_top_slow.spef``
-     - 38,969,728
-     - ``d7a57dfd4392e858c6dff045aee74307d6af72236a5b47aa53dad34acb85f728``
+     - 38,819,257
+     - ``829cbf4e8fe6a4ceddfa1711dc942028be505c692b5978fc88cea5591debf375``
      - top parasitics, slow, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/slow_1p08V_125C.spef``)
    * - ``menard_top_typ.spef``
-     - 38,969,725
-     - ``3073ef2637411026f91fa18403cdafce89d0fdc8873666791f981462af742bc1``
+     - 38,819,254
+     - ``1e45b66824944969e835aaac5662c4a593c67f088d78cdbef88d441b5d859d6e``
      - top parasitics, typ, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/typ_1p20V_25C.spef``)
    * - ``menard_top_fast.spef``
-     - 38,969,728
-     - ``a239186be6c08d0b6d31ca7e9a021fd7995863c733636405c6f4f4d98edf36ad``
+     - 38,819,257
+     - ``0eaf7459520acdd333229f38a3c922359137b08c166a21eb7fdd01ae5138e6dc``
      - top parasitics, fast, from sign-off, date set to 1970-01-01 00:00:00 (``build/signoff/menard_top_eco/parasitics/fast_1p32V_m40C.spef``)
    * - ``menard_lane_func_slow.sdc``
-     - 5,373
-     - ``b489e9786696d6296a2138b8d9c11349c8ffeaf81fa8e945f9427fef50dd0cb3``
+     - 5,069
+     - ``a4e1f900b68f7189be3edf770dfa891080a44eadbf1042b885ebc8bd379ade76``
      - lane constraints, func, slow (``constraints/menard_lane.sdc``)
    * - ``menard_lane_func_typ.sdc``
-     - 5,372
-     - ``f6fa76ff8f5ca679d255d8b4c71e91bc9ecf364e2a45197c2a327ed4d7f05d6e``
+     - 5,011
+     - ``7d44ffb1dbaac41075f82627db43fe204263441a073c971c5efa570a571546cd``
      - lane constraints, func, typ (``constraints/menard_lane.sdc``)
    * - ``menard_lane_func_fast.sdc``
-     - 5,069
-     - ``386574ddf625b9bd4a1a8934dc3cfb2e15e0afe999b070a1b5a98e470c04e270``
+     - 4,993
+     - ``5b9bbb3e4ec778431301619e57daf32cc8530a8bad41ebfeb8b4033829d74dc5``
      - lane constraints, func, fast (``constraints/menard_lane.sdc``)
    * - ``menard_lane_shift_slow.sdc``
-     - 3,873
-     - ``8a80adb773860d8086aad03304d4d5af7c4155a7c740545881956819901d9dd0``
+     - 3,697
+     - ``b523a1bad1ad04ccc4012094c6203e429dbc4d438b77fe2ebc2753b932d84988``
      - lane constraints, shift, slow (``constraints/menard_lane_shift.sdc``)
    * - ``menard_lane_shift_typ.sdc``
-     - 3,872
-     - ``60ba2153c7c8884756490f6f2c1fe5d79df574ca48424d5c4945b341d91fcc4c``
+     - 3,663
+     - ``38b2404d6d10512afe952c97567f3a5e1a3e0244bf9470a2edd3b135539f8453``
      - lane constraints, shift, typ (``constraints/menard_lane_shift.sdc``)
    * - ``menard_lane_shift_fast.sdc``
-     - 3,697
-     - ``c50e9c64dab3e85f32939a5c563cf54b41cce4446ba0fc3ca55d80cadb2d268e``
+     - 3,653
+     - ``48ee95830b8e5ee999e8b26dba4cb8a3551a9188c9c9ab3b3026f14384044bfc``
      - lane constraints, shift, fast (``constraints/menard_lane_shift.sdc``)
    * - ``menard_top_func_slow.sdc``
-     - 6,903
-     - ``a6f3c23a1bd1f0b420521656c2f4ad3c291c60a041995a067feccbee04767ec6``
+     - 7,085
+     - ``a6deff78f81654b4e78ef907bbb86103af5b78fdb2df733dd54ed03d4be36ae3``
      - top constraints, func, slow (``constraints/menard_top.sdc``)
    * - ``menard_top_func_typ.sdc``
-     - 6,902
-     - ``e5a0adcda2c5143bfb335689efbe908138cbc7b7d1dd457a488793a2e725323e``
+     - 6,777
+     - ``0840bac1d98633d3ca88170ec3da35e768cc2778784b534468103903baf08776``
      - top constraints, func, typ (``constraints/menard_top.sdc``)
    * - ``menard_top_func_fast.sdc``
-     - 7,062
-     - ``a457f1b0ac51e34d157ffc01f5e66e8155c50f0d9c40f8b028f3b5c257df9def``
+     - 7,060
+     - ``1aa38598bef134bd15e393d2cf7cb774a400369584fde58a58e9786305ba1482``
      - top constraints, func, fast (``constraints/menard_top.sdc``)
    * - ``menard_top_shift_slow.sdc``
-     - 4,287
-     - ``e2ad6d68f96cb2f57c4e35ce0e00ff0d06d2597d417cd98ec801b1950ccd211e``
+     - 4,362
+     - ``4b98cef56ec71ed96531b197adcf927975c49666eb95cdaa9c10de5863c85dda``
      - top constraints, shift, slow (``constraints/menard_top_shift.sdc``)
    * - ``menard_top_shift_typ.sdc``
-     - 4,286
-     - ``73d010e4e6bb09b795ff2caa4b553be89f6ca79674cd3978f45d5d6a3981df68``
+     - 4,361
+     - ``f37e266706c587a5ae8b605d5d79773e0e748cc95a145e0e00fa3c72049e7dd7``
      - top constraints, shift, typ (``constraints/menard_top_shift.sdc``)
    * - ``menard_top_shift_fast.sdc``
-     - 4,342
-     - ``9c505e2dc35a40691cd517d12e7a5de7d87f5ded2928f0c878bce4c232ec0294``
+     - 4,332
+     - ``6511fea7b15ca2294fda7fc1704131cfd01e0fff0681726a77414cae059cbb17``
      - top constraints, shift, fast (``constraints/menard_top_shift.sdc``)
 
 Timing of the views
@@ -189,30 +189,30 @@ checks count as setup and hold, as in sign-off. Every slack below is within that
 ===== ===== ====== ===== ============= ============== ===============
 Level Mode  Corner Check Sign-off (ns) Plain STA (ns) Difference (ps)
 ===== ===== ====== ===== ============= ============== ===============
-lane  func  slow   setup +0.359128     +0.359128      +0.000
-lane  func  slow   hold  +0.119805     +0.119806      +0.001
-lane  func  typ    setup +2.520511     +2.520511      +0.000
-lane  func  typ    hold  +0.129043     +0.129043      +0.000
-lane  func  fast   setup +3.098487     +3.098487      +0.000
-lane  func  fast   hold  +0.033149     +0.033149      +0.000
-lane  shift slow   setup +5.844290     +5.844291      +0.001
-lane  shift slow   hold  +0.119825     +0.119825      +0.000
-lane  shift typ    setup +6.842868     +6.842869      +0.001
-lane  shift typ    hold  +0.129059     +0.129059      +0.000
-lane  shift fast   setup +7.395356     +7.395357      +0.001
-lane  shift fast   hold  +0.033173     +0.033173      +0.000
-top   func  slow   setup +0.098469     +0.098469      +0.000
-top   func  slow   hold  +0.126964     +0.126964      +0.000
-top   func  typ    setup +2.018220     +2.018220      +0.000
-top   func  typ    hold  +0.115327     +0.115327      +0.000
-top   func  fast   setup +2.948501     +2.948501      +0.000
-top   func  fast   hold  +0.032591     +0.032591      +0.000
-top   shift slow   setup +25.656245    +25.656246     +0.001
-top   shift slow   hold  +0.126983     +0.126983      +0.000
-top   shift typ    setup +27.316020    +27.316020     +0.000
-top   shift typ    hold  +0.115320     +0.115320      +0.000
-top   shift fast   setup +28.247324    +28.247325     +0.001
-top   shift fast   hold  +0.031408     +0.031408      +0.000
+lane  func  slow   setup +0.655489     +0.655489      +0.000
+lane  func  slow   hold  +0.159962     +0.159962      +0.000
+lane  func  typ    setup +2.498278     +2.498278      +0.000
+lane  func  typ    hold  +0.090862     +0.090862      +0.000
+lane  func  fast   setup +3.074193     +3.074193      +0.000
+lane  func  fast   hold  +0.052558     +0.052558      +0.000
+lane  shift slow   setup +5.833733     +5.833734      +0.001
+lane  shift slow   hold  +0.159962     +0.159962      +0.000
+lane  shift typ    setup +6.835565     +6.835565      +0.000
+lane  shift typ    hold  +0.090839     +0.090839      +0.000
+lane  shift fast   setup +7.389578     +7.389578      +0.000
+lane  shift fast   hold  +0.052583     +0.052583      +0.000
+top   func  slow   setup +0.043889     +0.043889      +0.000
+top   func  slow   hold  +0.119721     +0.119721      +0.000
+top   func  typ    setup +1.927377     +1.927377      +0.000
+top   func  typ    hold  +0.115076     +0.115076      +0.000
+top   func  fast   setup +2.833218     +2.833218      +0.000
+top   func  fast   hold  +0.052348     +0.052348      +0.000
+top   shift slow   setup +25.495620    +25.495621     +0.001
+top   shift slow   hold  +0.119738     +0.119738      +0.000
+top   shift typ    setup +27.225948    +27.225948     +0.000
+top   shift typ    hold  +0.115047     +0.115047      +0.000
+top   shift fast   setup +28.132638    +28.132638     +0.000
+top   shift fast   hold  +0.051821     +0.051821      +0.000
 ===== ===== ====== ===== ============= ============== ===============
 
 The kit's Liberty read with them, the files that sign-off read:

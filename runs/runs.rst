@@ -629,3 +629,23 @@ The record named in the last column has the report lines, cause and fix.
      - 0 router violations
      - not recorded
      - clean_signoff.rst
+   * - L1
+     - top
+     - ``make top-round-loads`` at commit 9be7dbd: commit f6f1970 built from an empty folder to its second repair round, whose check counts both flop outputs near their load limit (297.4 and 291.0 fF), then one round: the present round clears both and passes; the round of f6f1970 leaves both and fails
+     - -1.117 (present round), -1.486 (round of f6f1970)
+     - not recorded
+     - -0.007 (present round)
+     - 0 (incremental)
+     - 0 router violations; ``fanout6544/X`` 420.8 fF after the sizing pass
+     - not recorded
+     - clean_signoff.rst
+   * - S15
+     - both
+     - ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at commit 532eaba (every driver near a limit buffered in each repair round): every configuration SIGNOFF PASS, the post-ECO pair also in its release runs, flat timing met on both assemblies, no stricter antenna marker, every project script passing, hand-off written
+     - +0.545 (lane), +0.044 (top)
+     - 0
+     - +0.055 (lane), +0.052 (top)
+     - 0 (global route)
+     - 0 router violations, 0 antenna markers (stricter reading, both assemblies)
+     - 603,070 cells (top)
+     - clean_signoff.rst

@@ -36,25 +36,23 @@ flow follows its clock leaf and diode stages with two check rounds and a
 last check that stops the flow where the database still misses, and so
 does the top ECO after its repair and diode stages.
 
-Release 1.2 is not signed off, and no top of it has reached sign-off. In
-run S14 (`make signoff` from an empty build folder, `runs/clean_signoff.rst`)
-both lanes give SIGNOFF PASS (lane setup +0.545 ns and hold +0.055 ns,
-+0.655 ns and +0.053 ns after the ECO), and the top flow stopped at its last
-check with setup at -0.743 ns and bank 0's `B_DOUT[19]` at 64.54 fF against
-64 fF, so nothing that needs the top ran. The repair rounds have changed
-since (commit c70d0e2): on run S13's diode-stage database they pass the last
-check after one round (trial G4), and run S14's diode-stage database through
-them (trial T1) meets every check of sign-off (setup +0.045 ns, hold
-+0.046 ns, drc and lvs) but the two pending rows that it no longer needs,
-with no stricter antenna marker.
-Release 1.1 (run S12, commit 7b44167) is the last release at SIGNOFF PASS,
-with the antenna faults of its pre-ECO layouts that finding 31 lists.
+Release 1.2 also buffers, in every repair round of the top, each driver
+whose net the top's check counts near a slew or load limit, since
+`repair_design` passes on nets whose routed wire is about twice its
+estimate (finding 33). In run S15 (`make signoff SIGNOFF_RECORD=--record`
+from an empty build folder at commit 532eaba, `runs/clean_signoff.rst`)
+`menard_lane`, `menard_lane_eco`, `menard_top` and `menard_top_eco` give
+SIGNOFF PASS, the top with setup +0.044 ns and hold +0.052 ns, and the
+stricter antenna reading finds no marker in the lane or top of either
+assembly. Flat timing is met across both levels on both assemblies, the
+post-ECO pair also passes its release runs, every project script passes,
+and the hand-off (`runs/handoff_manifest.rst`) comes from that run. The
+run took 6 h 49 min, over the six hours of the plan, with a test build
+sharing the machine for its first four hours.
 
 ![Routed top](runs/top_routed.png)
 
-*The routed top `menard_top` of trial T1 (run S14's diode-stage database
-through the late check rounds of commit c70d0e2, `runs/clean_signoff.rst`;
-not the top that `make` builds from an empty folder), 6.68 x 0.85 mm: the four lanes in a row along the north edge, each with its
+*The routed top `menard_top` of run S15, 6.68 x 0.85 mm: the four lanes in a row along the north edge, each with its
 previous-frame SRAM at the top and its two context tables at the bottom, and
 the strip along the south edge with the two buffer banks at the centre and
 the bus logic at the west end.*
@@ -62,9 +60,10 @@ the bus logic at the west end.*
 ## Targets and results
 
 Run S8 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an
-empty build folder (`runs/clean_signoff.rst`). Its figures are those of
-`runs/signoff.csv` and of the project's scripts in that run. The function
-figures come from the testbench runs inside each sign-off.
+empty build folder (`runs/clean_signoff.rst`). Its figures come from its
+sign-off and from the project's scripts in that run, and
+`runs/signoff.csv` now holds those of run S15. The function figures come
+from the testbench runs inside each sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -98,7 +97,8 @@ stage runs on a copy of run S8's build folder, and row TE1 reassembled
 release 1.0's top, which the new top layout replaces. Rows S9 and S10 come
 from the release runs of release 1.1 before it passed, rows S11 and A6
 from the runs in which every configuration first passed, and row S12 from
-its sign-off in one run from an empty folder. Rows S13, S14, G1 and G4 are release 1.2.
+its sign-off in one run from an empty folder. Rows S13 to S15 are release
+1.2, and S15 is its sign-off in one run from an empty folder.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -115,11 +115,13 @@ its sign-off in one run from an empty folder. Rows S13, S14, G1 and G4 are relea
 | Top on the ECO'd lane | SIGNOFF PASS, flat timing met | one repair round, 103 diodes at the bank pins; every check passed, split over three runs (drc and frozen each on its own), not one whole run; setup +0.091 ns, hold +0.048 ns | TE1 |
 | Flat timing, post-ECO assembly | 0 or better | setup +0.091 ns, hold +0.033 ns, both modes at slow and fast | TE1, `make so-flat` |
 | Stricter antenna reading | no gate above 200 | no marker in the post-ECO lane or top (four SRAM gates at 204 to 234 in release 1.0) | A5, `make so-antenna` |
-| Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks) +0.655 ns, +0.053 ns, 15 changed cells of 524 | S13 and S14 |
-| Top sign-off, release 1.2 | SIGNOFF PASS | not reached: the top flow stops at its last check, setup -0.743 ns and `B_DOUT[19]` 64.54 fF against 64 fF after two check rounds (S14); run S13, with no check after the clock leaf and diode stages, missed hold by 0.297 ns at fast and the same pin at 64.26 fF at sign-off | S14 and S13, `signoff/pending` |
-| Top through the present late rounds, from run S14's diode-stage database | SIGNOFF PASS | SIGNOFF FAIL only on the two pending rows that nothing fails under; 28 checks passed, setup +0.045 ns, hold +0.046 ns; stricter antenna reading no marker | T1, `runs/clean_signoff.rst` |
-| Late check rounds on run S13's diode-stage database | last check passes | passed after one round at commit c70d0e2: setup +0.049 ns, hold +0.053 ns, no slew, load or fanout miss (rounds of S14's commit: setup -1.048 ns, flow stopped) | G4 and G1, `runs/clean_signoff.rst` |
-| Stricter antenna reading, pre-ECO layouts, release 1.2 | no gate above 200 | no marker in the lane or top (release 1.1: five SRAM address gates at 222 to 260, as reported) | S13, `make so-antenna` |
+| Lane sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (28 checks); +0.545 ns, +0.055 ns; after the ECO (29 checks, 30 in its release run) +0.655 ns, +0.053 ns | S13 to S15 |
+| Top sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.044 ns, hold +0.052 ns, every slew, load and fanout limit met (S14: the flow stopped at its last check; S13: hold -0.297 ns at fast) | S15, `runs/signoff.csv` |
+| Top on the ECO'd lane, release 1.2 | SIGNOFF PASS, flat timing met | SIGNOFF PASS (30 checks, 31 in its release run), no repair round needed; setup +0.044 ns, hold +0.052 ns | S15 |
+| Flat timing, release 1.2 | 0 or better | setup +0.044 ns, hold +0.052 ns, both modes at slow and fast, on both assemblies | S15, `make so-flat` |
+| Stricter antenna reading, release 1.2 | no gate above 200 | no marker in the lane or top of either assembly (release 1.1 pre-ECO: five SRAM address gates at 222 to 260, as reported) | S15, `make so-antenna` |
+| Top repair round on the loads that stopped commit f6f1970 | both flop outputs out of the check's 5% margin | both cleared; with that commit's own round both stay (297.5 and 291.0 of 300 fF) and the target fails | `make top-round-loads` |
+| Clean `make signoff`, release 1.2 | within about six hours | missed: 6 h 49 min from an empty folder to the hand-off, uninterrupted, every configuration and script passing, with `make top-round-loads` on the same machine until 14:45 (release 1.1: 4 h 53 min in S12) | S15, `runs/clean_signoff.rst` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | within 0.001 ps at every level, mode and corner | H1 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29 and 30 of 30 (draws of the test plan; lane RTL and bench unchanged since); top 29 and 27 of 30, control 20 and 18 of 20 (default and `--seed 2`), both class functions, at commit 0aeb7a4 | `tb/README.rst` |
 | Top line and branch coverage | 90% | 99.4% and 99.2%, both class functions | commit 0aeb7a4, `tb/README.rst` |
@@ -133,11 +135,10 @@ kit has none at `fast_1p32V_m40C`.
 
 Closed: the specification (`doc/`), the reference model and its cases, the RTL
 of both levels, both testbenches with every run passing, mutants and coverage,
-the constraints of both modes, and the lane to GDS with its ECO (release
-1.2, runs S13 and S14). Release 1.1's top, reassembled top, flat timing on
-both assemblies and hand-off views with their manifest
-(`runs/handoff_manifest.rst`) were closed in run S12; for release 1.2 they
-are open (below). The RTL is frozen. It carries three
+the constraints of both modes, both levels to GDS with the ECO, the
+reassembled top, flat timing on both assemblies and the hand-off views with
+their manifest (`runs/handoff_manifest.rst`), all of release 1.2 in run
+S15. The RTL is frozen. It carries three
 changes since the freeze, all in the top: a `FRAME_COUNT` write above
 32,768 is answered ERROR (design review, finding 16), the bus bridge
 refuses every transfer while it sees the core reset (finding 29), and
@@ -145,9 +146,7 @@ refuses every transfer while it sees the core reset (finding 29), and
 
 The ECO (a fourth previous-frame class, 192 contexts) is a patch in `eco/`
 applied to a copy, so `make` builds the design without it as well as with
-it. `make` builds release 1.2, which is not signed off: in run S14, at
-commit bcb5495, its top flow stopped at its last check, and no `make
-signoff` has run at the present repair rounds. In
+it. `make` builds release 1.2, signed off in run S15. In
 release 1.0 the ECO'd lane changes 6 of its 17,253 placed cells and keeps
 both coder loops in one cycle (`runs/lane_eco.rst`), and the top
 reassembled on it needs no repair round (`runs/top_eco.rst`). With the
@@ -181,18 +180,15 @@ Open:
 * Release 1.0 carries the two top faults of findings 29 and 30: a write
   taken during a short core reset is served after it, and lit-band key
   frames take up to 5,224 cycles.
-* Release 1.2's top is not signed off (`signoff/pending`). The clock leaf
-  stage moves the leaf driver of FIFO 1's entry 18 by 558 um, which misses
-  hold by 0.297 ns until the check rounds after it repair it, and the diode
-  stage takes bank 0's `B_DOUT[19]` to 64.26 fF against its 64 fF limit.
-  In run S14 the check rounds' repairs split nets that were over their
-  fanout limit only through diodes, the incremental route detoured the new
-  nets, and the last check stopped the flow at setup -0.743 ns (finding
-  32). With the rounds of commit c70d0e2, run S13's diode-stage database
-  passes the last check after one round (trial G4), but no `make signoff`
-  from an empty folder has run at that commit, so neither top, flat
-  timing, the release runs nor the hand-off of release 1.2 is signed off.
-  `make top-gate-fault` passed on trial T1's top (hold -1.966 ns found).
+* The clock leaf stage moves the leaf driver of FIFO 1's entry 18 by
+  558 um, which misses hold by 0.353 ns until the check round after it
+  repairs it (run S15, finding 32). The check rounds, not the stage, close
+  this.
+* A round that repairs setup by sizing can lay nets anew that the
+  incremental route detours above the banks. On commit f6f1970's second
+  repair round (`make top-round-loads`) the sizing pass left FIFO 1's
+  `fanout6544/X` at 420.8 fF and setup at -1.117 ns, for a further round
+  to mend; in run S15 that stage needed no setup repair.
 * Release 1.1 carries the antenna faults of its pre-ECO layouts that
   finding 31 lists.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
