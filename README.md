@@ -189,6 +189,9 @@ Open:
   repair round (`make top-round-loads`) the sizing pass left FIFO 1's
   `fanout6544/X` at 420.8 fF and setup at -1.117 ns, for a further round
   to mend; in run S15 that stage needed no setup repair.
+* `make signoff` took 6 h 49 min in run S15, over the plan's six hours,
+  with a test build beside it for its first four hours; how long it takes
+  alone was not measured (`signoff/pending`).
 * Release 1.1 carries the antenna faults of its pre-ECO layouts that
   finding 31 lists.
 * The lane ECO lays SRAM input nets anew and repairs hold only before
